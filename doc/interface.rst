@@ -1,0 +1,179 @@
+Pegmatite-RoE interface
+=======================
+
+This document gives what you see at the ports and registers of
+``roe_analyzer``. Formats, rules and latencies that the ports follow are in
+*Pegmatite-RoE analyzer specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - function
+   * - ``core_clk``, ``fab_clk``, ``mac_clk``, ``cpri_clk``, ``scan_clk``
+     - in
+     -
+     - clocks
+   * - ``core_rst_n``, ``fab_rst_n``, ``mac_rst_n``, ``cpri_rst_n``
+     - in
+     - asynchronous
+     - resets, active low, at least 64 ns
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``scan_clk``
+     - 16 scan chains; ``scan_out`` is 0 while ``scan_mode`` is 0
+   * - ``mac_tdata[511:0]``, ``mac_tkeep[63:0]``, ``mac_tlast``,
+       ``mac_tvalid``, ``mac_tuser``
+     - in
+     - ``mac_clk``
+     - AXI4-Stream from the MAC, no backpressure; ``mac_tkeep`` is all ones
+       except on the last beat, where it marks the low bytes that are valid;
+       ``mac_tuser`` on the last beat marks a bad frame
+   * - ``cpri_data[255:0]``, ``cpri_valid``, ``cpri_bf_strobe``,
+       ``cpri_hf_strobe``
+     - out
+     - ``cpri_clk``
+     - CPRI word bus: word j of link n of a basic frame is sent in slot
+       8n + j of the period, with CPRI word 2j in bits 127 to 0 and word
+       2j + 1 in bits 255 to 128
+   * - ``tod_value[63:0]``, ``tod_sync``
+     - in
+     - ``cpri_clk``
+     - time of day in ns, hyperframe start
+   * - ``ahb_*``
+     - in, out
+     - ``fab_clk``
+     - AHB-Lite slave, 32-bit data, 16-bit address
+
+AHB-Lite slave
+--------------
+
+Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are
+supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored. An IDLE or BUSY
+transfer, and a transfer with ``ahb_hsel`` low, gets a zero-wait OKAY. A write
+to a read-write register completes with no wait state. Every read has at least
+one wait state. A transfer gets the two-cycle ERROR response (``ahb_hresp``
+high with ``ahb_hreadyout`` low, then high with ``ahb_hreadyout`` high) when:
+
+* its address is not in the register map;
+* it writes a read-only register, or has ``ahb_hsize`` other than 2;
+* it reads a core register while the core domain is in reset, or was waiting
+  for a core register when the core domain entered reset.
+
+Registers
+---------
+
+Addresses are byte addresses. Fab registers are read with one wait state.
+Core registers are read through the synchronous transfer into the core, with
+up to 8 wait states; control words and power bins also wait for a free bank
+cycle, up to 16 wait states in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``ID``
+     - RO, fab
+     - 0x524F4541
+     - block identifier
+   * - 0x0004
+     - ``STATUS``
+     - RO, core
+     - 0
+     - bits 7 to 0: flow n locked; bit 8: period events running
+   * - 0x0010
+     - ``DATA_SUBTYPE``
+     - RW, fab
+     - 0x10
+     - bits 7 to 0: subType of data packets
+   * - 0x0014
+     - ``CONTROL_SUBTYPE``
+     - RW, fab
+     - 0x11
+     - bits 7 to 0: subType of control-word packets
+   * - 0x0018
+     - ``TOLERANCE``
+     - RW, fab
+     - 16
+     - bits 4 to 0: presentation-time tolerance in ns
+   * - 0x001C
+     - ``HIST_SHIFT``
+     - RW, fab
+     - 6
+     - bits 3 to 0: histogram bin width is 2^HIST_SHIFT ns
+   * - 0x0020 + 4n
+     - ``FLOW_TABLE[n]``
+     - RW, fab
+     - 0x100 + n
+     - bits 7 to 0: RoE flowID of flow n; bit 8: enable
+   * - 0x0100 + 16n + 4k
+     - ``WINDOW_COUNT[n][k]``
+     - RO, core
+     - 0
+     - flow n; k = 0 lost, 1 late, 2 duplicate, 3 out of window
+   * - 0x0180 + 4n
+     - ``ACCEPTED[n]``
+     - RO, core
+     - 0
+     - data packets accepted into flow n's window
+   * - 0x01A0 + 4k
+     - ``DROPS[k]``
+     - RO, core
+     - 0
+     - packets dropped by the parser: k = 0 EtherType, 1 subType, 2 flowID,
+       3 length, 4 error flag; k = 5 counts control-word packets taken
+   * - 0x01B8
+     - ``INGRESS_DROPS``
+     - RO, core
+     - 0
+     - bits 15 to 0: packets dropped whole at the ingress FIFO
+   * - 0x01BC
+     - ``EGRESS_MISSED``
+     - RO, core
+     - 0
+     - bits 15 to 0: periods sent as zero words because their first word
+       was missing
+   * - 0x01C0
+     - ``PROTOCOL_ERRORS``
+     - RO, core
+     - 0
+     - window operations that met a state they cannot meet
+   * - 0x0200 + 16n + 4k
+     - ``LINK_COUNT[n][k]``
+     - RO, core
+     - 0
+     - link n; k = 0 frames played, 1 filler frames, 2 control-word misses
+   * - 0x0300 + 4i
+     - ``HISTOGRAM[i]``
+     - RO, core
+     - 0
+     - presentation-time lead bin i, i = 0 to 31
+   * - 0x1000 + 0x400 l + 16i + 4w
+     - ``CONTROL_WORD[l][i]``
+     - RO, core
+     - undefined
+     - control-word ring of link l, entry i (0 to 63), bits 32w+31 to 32w
+   * - 0x4000 + 0x80 c + 8h + 4w
+     - ``POWER_BIN[c][h]``
+     - RO, core
+     - undefined
+     - carrier c (0 to 63), hyperframe bin h (0 to 15), bits 32w+31 to 32w
+       of the 64-bit sum
+
+All counters are 32 bits and wrap, except where the table gives fewer bits. A
+fab register written while ``fab_rst_n`` is released takes effect in the core
+within 2 core cycles.

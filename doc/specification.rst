@@ -1,0 +1,563 @@
+Pegmatite-RoE analyzer specification
+====================================
+
+The ``roe_analyzer`` block takes IEEE 1914.3 structure-aware packets from one
+100GbE MAC, puts the packets of each of eight flows back in sequence order, and
+plays them out as CPRI option-7 basic frames and hyperframes for eight links.
+Each frame is released by its presentation time against the recovered time of
+day. On the way the block counts lost, late and duplicate packets, histograms
+presentation-time error and measures the power of 64 carriers. It is closed
+flat in ASAP7 at 1.0 GHz and placed four times in the chip, once per port.
+
+This document is the specification that the RTL, the reference model and the
+testbench follow. What is seen at the ports and registers is given in
+*Pegmatite-RoE interface*.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - basic frame
+     - 16 words of 128 bits: one control word and 15 IQ words
+     - 2,048 bits, 260.42 ns
+   * - egress
+     - 8 links x 2,048 bits x 3.84 MHz = 256 bits x 245.76 MHz
+     - 62.91 Gb/s, one word in every ``cpri_clk`` cycle
+   * - basic frame in ``cpri_clk`` cycles
+     - 245.76 / 3.84
+     - 64 cycles, 8 words a link
+   * - hyperframe
+     - 256 basic frames
+     - 16,384 ``cpri_clk`` cycles, 66.67 us
+   * - IQ sample
+     - 15-bit I and 15-bit Q
+     - 30 bits, 64 samples in the 1,920 IQ bits of a basic frame
+   * - rebuilt IQ
+     - 8 links x 64 samples x 3.84 MHz
+     - 1.966 Gsample/s
+   * - data packet
+     - one basic frame of IQ (240 bytes) of one link
+     - 3.84 M packets/s a flow, 30.72 M/s in all
+   * - ingress bus
+     - 512 bits x 322.27 MHz
+     - 165 Gb/s, a data packet is 5 beats
+   * - power lane capacity
+     - ``POWER_LANES`` x 1 sample a core cycle
+     - 3 to 8 Gsample/s, above 1.966
+
+Flow n is link n (n = 0 to 7).
+
+Packet formats
+--------------
+
+Frames arrive without the frame check sequence. Byte 0 is the first byte on the
+wire. Byte i of a frame is carried on beat i / 64 of the AXI4-Stream bus, in
+``mac_tdata[8*(i%64)+7 : 8*(i%64)]``. Multi-byte header fields are big-endian.
+
+.. list-table:: Header of every RoE packet
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value or check
+   * - 0 to 5
+     - destination address
+     - not checked
+   * - 6 to 11
+     - source address
+     - not checked
+   * - 12 to 13
+     - EtherType
+     - 0xFC3D, the RoE EtherType of IEEE 1914.3, clause 4
+   * - 14
+     - subType
+     - ``DATA_SUBTYPE`` for a data packet, ``CONTROL_SUBTYPE`` for a
+       control-word packet (registers, defaults 0x10 and 0x11 chosen by this
+       project within the experimental range of IEEE 1914.3, clause 4.4)
+   * - 15
+     - flowID
+     - looked up in the flow table, which gives the flow n
+   * - 16 to 17
+     - length
+     - bytes after byte 21: 244 for a data packet, 4 + 16 x N for a
+       control-word packet with N = 1 to 16 control words
+   * - 18 to 21
+     - orderingInfo
+     - sequence number (IEEE 1914.3 seqNum, 32 bits); the window uses its low
+       16 bits
+   * - 22 to 25
+     - presentation time
+     - low 32 bits of the time of day in ns at which the frame is due; this
+       field is the project's extension of the RoE header and is present in
+       both packet kinds (ignored in control-word packets)
+
+A data packet is 266 bytes (5 beats). Its payload, bytes 26 to 265, holds IQ
+words 1 to 15 of one basic frame of link n. Payload byte p (frame byte 26 + p)
+holds bits 8p+7 to 8p of the IQ bit stream, in which IQ word w (1 to 15)
+occupies bits 128(w-1)+127 to 128(w-1). IQ sample s (0 to 63) occupies stream
+bits 30s+29 to 30s, with I in its low 15 bits and Q in its high 15 bits, both
+two's complement.
+
+A control-word packet carries N control words of link n for consecutive basic
+frames. The low 8 bits of its sequence number give the basic-frame number b
+(0 to 255 within the hyperframe) of the first word. Control word j is frame
+bytes 26 + 16j to 41 + 16j, with byte 26 + 16j in bits 7 to 0, and belongs to
+basic frame (b + j) mod 256.
+
+A packet is dropped, and counted under its cause, when any of these holds:
+the EtherType is not 0xFC3D, the subType is neither programmed value, no
+enabled flow-table entry matches flowID, the length field disagrees with the
+subType or with the number of bytes received, or ``mac_tuser`` is set on its
+last beat (error). Frames longer than 16 beats are cut at 16 beats and dropped
+as errors.
+
+Time
+----
+
+``tod_value[63:0]`` is the recovered time of day as a count of nanoseconds,
+valid in every ``cpri_clk`` cycle. ``tod_sync`` is high for one cycle, the
+first cycle of a hyperframe. Basic frame k of the hyperframe starts 64k cycles
+after it. The time of a basic-frame start, S, is ``tod_value`` in that cycle.
+Presentation times and all times inside the core use the low 32 bits of the
+time of day, and are compared as 32-bit differences taken modulo 2^32 and read
+as signed.
+
+At each basic-frame start the timebase holds the time S, the basic-frame
+number b (0 to 255) and the hyperframe count h (modulo 16) in a register for
+64 cycles and toggles a flag. The flag is brought into the core by
+``sync_cell``; on its change the core takes the held values (the period
+event) and counts core cycles from S, so the core's time ``now`` is S plus the
+core cycles since the event, in ns.
+
+A step of the time of day is either a ``tod_sync`` in a cycle other than the
+first of a hyperframe as counted from the previous ``tod_sync``, or a
+basic-frame start whose S differs from the previous S by less than 259 ns or
+more than 262 ns. A step unlocks every flow. A ``tod_sync`` always restarts the
+basic-frame count, so a moved ``tod_sync`` starts a new period at once.
+
+The window and the accept pipeline
+----------------------------------
+
+Each flow has a base sequence number (16 bits), a locked bit, a count of
+consecutive rejected packets, and 16 slots. Slot i holds the packet with
+sequence number s where s mod 16 = i. A slot is empty, pending (being
+written), valid or draining (being read by playout), and holds the low 16 bits
+of the presentation time of its packet. The payload of slot i of flow n is at
+``(n, i)`` in the payload store.
+
+All changes go through one two-stage pipeline in the order in which they enter
+it. Stage 1 reads the flow's entry and computes differences; stage 2 compares,
+decodes the slot and writes the entry, and forwards its write to stage 1 for
+the same flow. ADVANCE and RELEASE have priority at the entry over the
+parser's operations, and the parser waits. ``TOLERANCE`` is a register (ns,
+default 16). For an operation with sequence number s, d = s - base, taken
+modulo 2^16 and read as signed.
+
+ACCEPT (flow, s, pt), from the parser at a data packet's header.
+  If the flow is not locked it is locked first (LOCK). Then: d < 0 is late;
+  d > 15 is out of window; a pending or valid slot is a duplicate; a draining
+  slot returns RETRY and the parser sends the ACCEPT again later; an empty
+  slot becomes pending with pt, and the result is ACCEPTED with the slot.
+  A late or out-of-window packet increments the flow's run of rejects; an
+  accepted one clears it. After 16 rejects in a row the flow is unlocked.
+
+LOCK (part of ACCEPT for an unlocked flow).
+  With S the start time of the current period (the last period event), let
+  x = pt - S - ``TOLERANCE`` and P = 260.42 ns. If pt - S < -``TOLERANCE`` the
+  packet is late and the flow stays unlocked. If x >= 16P it is out of window
+  and the flow stays unlocked. Otherwise q = the number of k in 1 to 15 with
+  x >= k P (thresholds rounded to whole ns: 260, 521, 781, 1042, 1302, 1563,
+  1823, 2083, 2344, 2604, 2865, 3125, 3385, 3646, 3906), base = s - q, every
+  slot that is pending or valid becomes empty, the flow is locked, and the
+  ACCEPT proceeds with d = q. The packet is then released at the first period
+  event whose ending period it falls in, as ADVANCE states.
+
+COMMIT (flow, s), from the parser after the last beat of an accepted packet is
+written.
+  A pending slot whose sequence number is still in the window (0 <= d <= 15)
+  becomes valid. A COMMIT below the window counts nothing, because ADVANCE has
+  already counted that packet.
+
+CANCEL (flow, s), from the parser for an accepted packet found bad after its
+header (error flag, short packet, a packet cut by a reset of the mac domain).
+  A pending slot with 0 <= d <= 15 becomes empty. Nothing is counted by the
+  window; the parser counts the error.
+
+ADVANCE (flow, [A, B)), from playout once a period, where [A, B) is the period
+that has just ended: A and B are the start times of the previous and of the
+current period. For an unlocked flow nothing changes and the result is
+UNLOCKED. Otherwise the head slot (base mod 16) is tested:
+
+  * valid and pt >= B + ``TOLERANCE``: stays; the result is STAY and playout
+    sends filler;
+  * valid and pt < A - ``TOLERANCE``: counted late and emptied; result LATE;
+  * valid otherwise: becomes draining; result RELEASED with the slot;
+  * pending: counted late and emptied; result LATE;
+  * empty: counted lost; result LOST;
+  * draining: cannot happen, because playout releases a slot before the next
+    ADVANCE of its flow; the result is LOST and a protocol error is counted.
+
+  Except for STAY, the base then increments.
+
+RELEASE (flow, slot), from playout after the last beat of a released frame has
+been read.
+  The draining slot becomes empty.
+
+A flow is unlocked by a reset of the core domain, by the core-side copy of the
+``cpri_clk`` domain reset, by a step of the time of day and by 16 rejected
+packets in a row. Unlocking clears the locked bit only. LOCK empties the
+pending and valid slots; draining slots are left to their RELEASE.
+
+With the tolerance, a healthy sender whose presentation times round to a
+nanosecond other than the period bounds is released in the intended period.
+The east output of a frame lands D ``cpri_clk`` cycles plus its link slot
+after the period start B, and D x 4.069 ns is larger than the largest
+``TOLERANCE`` that is allowed (31 ns), so no frame leaves the east edge before
+its presentation time.
+
+Playout
+-------
+
+At each period event with bounds [A, B), basic-frame number b and hyperframe
+count h, playout serves links 0 to 7 in order. For each link it issues ADVANCE,
+reads the control word of (link, b), and on RELEASED reads the slot's beats 0
+to 7 from the payload store, merges the control word into the low half of beat
+0 and writes the 8 words to the egress FIFO, then issues RELEASE. Any other
+result writes a filler frame: the control word and zero IQ. The first word of
+link 0 is marked in the FIFO's sideband as the period's first word with b mod
+16. The first period event after a reset, or after a step, has no previous
+period and plays filler on every link without ADVANCE.
+
+Playout overlaps links: it issues the next link's ADVANCE while the current
+link streams. Its release decision comes at most 7 core cycles before the
+link's first egress write. Beats are written at the rate at which the power
+lanes take IQ (30 x ``POWER_LANES`` bits a cycle), so a link takes
+64 / ``POWER_LANES`` cycles plus at most 11 cycles of overhead, and every link
+finishes within 32 core cycles for every lane count from 3 to 8. A period's 64
+words take at most 171 of its 260 cycles.
+
+A period event that comes while playout is still writing the previous period
+ends that period: the link being read is finished with RELEASE and not
+written further, and the links not yet served are not advanced (they are
+tested at the next event).
+
+Control words are held in a ring of 64 entries for each link, at index b mod
+64, each with a valid bit and the tag b / 64. Playout uses an entry whose
+valid bit is set and whose tag equals b / 64, and clears its valid bit; else
+it uses an all-zero control word and counts a control-word miss for the link.
+
+Egress
+------
+
+The egress FIFO holds 64 words with a sideband that marks the first word of
+each period with b mod 16. ``egress_port`` counts ``cpri_clk`` cycles from each
+basic-frame start (cycle 0). At cycle D of each period it looks for the
+period's first word among the words in the FIFO:
+
+* found: words older than it are discarded at once, and the 64 words from it
+  are sent in cycles D to D + 63 with ``cpri_valid``; the first carries
+  ``cpri_bf_strobe``, and in basic frame 0 also ``cpri_hf_strobe``;
+* not found: every word in the FIFO at that cycle is discarded, the period is
+  sent as 64 zero words with the strobes, and a missed period is counted.
+
+So a missed period start costs at most one period of output, and the FIFO
+never stays full. ``cpri_valid`` is high in every cycle from the first period
+start after the ``cpri_clk`` domain leaves reset and a ``tod_sync`` has been
+seen.
+
+D is the sum, each at its worst case, of the period event's transfer into the
+core, link 0's ADVANCE round trip and release decision, the 7-cycle playout
+and the write pointer's synchronizer. The east output of link n's frame of the
+period that starts at B therefore begins a constant number of ``cpri_clk``
+cycles after B: D + 8n + the output register's cycle. The value of D and the
+latency for each link slot are given in the table under *Latency*.
+
+Power lanes and bins
+--------------------
+
+A carrier is one of the 8 antenna-carrier containers of a link (8 consecutive
+samples of the basic frame, container c = s / 8), so carrier = link x 8 +
+container. The power lanes compute I^2 + Q^2 for every sample that playout
+writes, filler frames included, and add the 8 samples of each container. A
+power bin is the sum over one hyperframe of one carrier, kept for the last 16
+hyperframes at bin index h. The first update of a bin in a hyperframe (basic
+frame 0) overwrites it. Bins are 64 bits. Bank = carrier mod 4, address =
+(carrier / 4) x 16 + h.
+
+Timing checker
+--------------
+
+At each ACCEPT of a data packet the core computes the lead e = pt - now in ns.
+Bin 0 counts e < 0; bin 31 counts e >= 30 x 2^``HIST_SHIFT``; otherwise the bin
+is floor(e / 2^``HIST_SHIFT``) + 1. ``HIST_SHIFT`` is a register (0 to 15,
+default 6, 64 ns bins). The 32 counters are 32 bits and wrap.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain contents
+   * - ``core_clk``
+     - 1.0 GHz
+     - parser, reorder manager, stores, playout, timing checker, power lanes
+   * - ``fab_clk``
+     - 250 MHz, synchronous 1:4 with ``core_clk``, rising edges aligned
+     - AHB-Lite slave and registers
+   * - ``mac_clk``
+     - 322.27 MHz, asynchronous
+     - west capture, ingress FIFO write
+   * - ``cpri_clk``
+     - 245.76 MHz, asynchronous
+     - time of day, egress FIFO read, east bus
+   * - ``scan_clk``
+     - 100 MHz
+     - every register in ``shift``
+
+Each reset input is asynchronous on assertion. ``reset_sync`` releases it
+synchronously in its domain, and two ordinary flip-flops on the same clock
+follow it, so the logic of the domain, which resets synchronously, sees both
+edges of its reset timed. In ``shift`` the reset synchronizers are bypassed
+inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what a reset of this domain alone does
+   * - ``mac_rst_n``
+     - clears the west capture and the ingress FIFO on both sides; the parser
+       drops the packet it was reading and sends CANCEL for it if accepted
+   * - ``core_rst_n``
+     - clears the core logic, unlocks every flow, clears the control-word
+       valid bits and both FIFOs on both sides; AHB transfers to core
+       addresses get ERROR during it; the east bus sends zero periods
+   * - ``cpri_rst_n``
+     - clears the timebase, the egress port and the egress FIFO on both sides;
+       ``cpri_valid`` is low; the core ignores period events and unlocks every
+       flow
+   * - ``fab_rst_n``
+     - clears the AHB slave and the configuration registers to their defaults
+
+Every reset must stay asserted for at least 64 ns, which covers 8 cycles of
+every clock that it clears across. Data loss at a reset is limited to the
+packets and frames in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - the four functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` through a ``clock_mux`` at the root of each tree
+
+Internal interfaces
+-------------------
+
+Unit ports use ``clk`` and a synchronous active-low ``rst_n`` of their domain.
+Valid and ready handshakes move a transfer in a cycle where both are high.
+
+.. list-table:: Operations into the reorder manager
+   :header-rows: 1
+
+   * - source
+     - signals
+   * - parser
+     - ``op_valid``, ``op_ready``, ``op_code`` (ACCEPT 0, COMMIT 1, CANCEL 2),
+       ``op_flow[2:0]``, ``op_seq[15:0]``, ``op_time[31:0]``; result
+       ``op_result_valid``, ``op_result[2:0]`` (ACCEPTED 0, LATE 1,
+       DUPLICATE 2, OUT_OF_WINDOW 3, RETRY 4), ``op_result_slot[3:0]``
+   * - playout
+     - ``play_valid``, ``play_code`` (ADVANCE 0, RELEASE 1), ``play_flow[2:0]``,
+       ``play_slot[3:0]``, ``play_start[31:0]``, ``play_end[31:0]``; result
+       ``play_result_valid``, ``play_result[2:0]`` (RELEASED 0, STAY 1, LATE 2,
+       LOST 3, UNLOCKED 4), ``play_result_slot[3:0]``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - organisation
+     - bank select
+   * - ingress FIFO
+     - 8 x ``fakeregfile_64x64``
+     - 64 x 512 bits, and a 64 x 8-bit flop sideband
+     - byte lanes 64i to 64i+63 in macro i
+   * - payload store
+     - 4 x ``fakeram7_256x256``
+     - 8 flows x 16 slots x 8 beats x 256 bits
+     - beat mod 4, address (flow, slot, beat / 4)
+   * - control-word store
+     - 2 x ``fakeram_256x128``
+     - 8 links x 64 words x 128 bits, with a flop valid bit and tag per word
+     - link mod 2, address (link / 2, b mod 64)
+   * - power bins
+     - 4 x ``fakeram_256x64``
+     - 64 carriers x 16 hyperframe bins x 64 bits
+     - carrier mod 4, address (carrier / 4, h)
+   * - egress FIFO
+     - 4 x ``fakeregfile_64x64``
+     - 64 x 256 bits, and a 64 x 5-bit flop sideband
+     - bits 64i to 64i+63 in macro i
+
+Beat 0 of a payload slot holds IQ word 1 in bits 255 to 128 and zero in bits
+127 to 0, so playout merges the control word into beat 0 with one 128-bit
+multiplexer. Beat j (1 to 7) holds IQ words 2j and 2j + 1. Both the parser's
+writes and playout's reads run through beats 0 to 7, so banking on the beat
+spreads both over all four banks. Playout reads have priority, and a write
+that meets a read on the same bank waits one cycle.
+
+The kit's model of ``fakeregfile_64x64`` has ports that do not match its LEF
+and Liberty, and its ``fakeram`` models OR new data into old on a write. The
+project therefore simulates every macro with its own model
+(``models/macros``). Mask inputs that the design does not use are tied
+inactive in the wrappers.
+
+Stage budget
+------------
+
+A ``core_clk`` stage at the slow corner (SS, 0.63 V, 100 C) has about 800 ps
+of library delay for logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,000
+   * - setup uncertainty (3%)
+     - -30
+   * - scan flop clock-to-output (SDFHx1, LVT, derated 5%)
+     - -77
+   * - setup time
+     - -24
+   * - clock on-chip variation
+     - -15
+   * - left for logic and wire, before the 5% late derate
+     - 854
+   * - left as library delay
+     - about 810, budgeted as 800
+
+RVT flops would leave about 775 ps, so flops and clock buffers are LVT. The
+SRAM clock-to-output is 218 ps in a typical-only view, derated 10%, so every
+macro output is registered before further logic and every macro input comes
+from a register. The reorder manager and playout stand about 105 um apart,
+across the store columns, so their requests and results are registered once
+more in the store channel each way.
+
+Floorplan
+---------
+
+The core is 1.3 times as tall as it is wide, for the wide west and east buses,
+at a starting utilization of 54%. The macros take 19,600 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 4
+     - 11,172
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - 2,809
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4
+     - 2,809
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 12
+     - 2,809
+
+With about 8,000 um2 of standard cells the core is about 198 x 257 um. The
+macros stand in columns across the west-to-east data flow, each with its pin
+edge (all pins are on one vertical edge, on M4) facing the logic that drives
+it: R0 faces the pins west and MY faces them east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - contents
+   * - 0 to 14
+     - MAC input registers and sideband (``mac_clk``)
+   * - 14 to 22
+     - ingress FIFO, 8 regfiles abutted in one column (224 um), MY
+   * - 22 to 62
+     - ingress read, parser, reorder manager, timing checker
+   * - 62 to 95
+     - payload banks 0 and 1, abutted (168 um), MY
+   * - 95 to 117
+     - store channel: bank addresses, write data, read capture
+   * - 117 to 150
+     - payload banks 2 and 3, R0
+   * - 150 to 167
+     - control-word banks 0 and 1, MY
+   * - 167 to 190
+     - playout, egress FIFO write side, east output registers
+   * - 190 to 198
+     - egress FIFO, 4 regfiles abutted (112 um), R0, flush with the east
+       core edge
+
+The store and control-word columns stand at y 56 to 224. A south band below
+them holds the four power-bin banks as two facing pairs (MY, a 14 um channel,
+R0) at its east end, with the power lanes between the banks and playout. A
+north band above them holds the AHB slave and registers, the time-of-day
+capture under the ``tod_`` pins, and the counters. No standard-cell row
+narrower than 14 um is left beside a macro: macros abut, stand flush with the
+core edge, or keep 14 um from it and from each other.
+
+Signals route on M1 to M7. M8 and M9 carry only power: M1 rails, M2 and M3
+followpins, M5, M6 and M7 straps over the logic, a macro grid on M5 over the
+SRAM pins, and an M8 and M9 mesh fed from the M9 straps as block pins. The
+static IR drop must stay within 2% a rail, with 1.5 mW for each 256x256,
+0.8 mW for each 256x128 and 0.5 mW for each smaller macro.
+
+Clock trees
+-----------
+
+The five clock pins stand together at the middle of the south edge, with the
+four ``clock_mux`` cells beside them, so that no mode adds a trunk ahead of a
+mux. Each tree is built from its mux output with M5 clock wires, a skew target
+under 80 ps and an insertion target of 300 ps, which leaves 50 ps to the
+350 ps limit in both modes. The fab tree is balanced to the core tree by delay
+after its mux, so the balance holds in both modes. The SRAM clock pins are
+joined to the register tree after tree synthesis on an early tap, so that the
+SRAMs are clocked at least 22 ps ahead of the registers that drive them at the
+fast corner, for hold margin at their 50 ps hold pins.
+
+Scan
+----
+
+Sixteen chains are stitched by placement. A chain stays within one clock
+tree, and each tree gets chains in proportion to its scan flops, at least one.
+No chain ends on a synchronizer's first stage. ``scan_out`` is gated by
+``scan_mode``, so it is constant in ``func``. Clock gates are the kit's ICG
+with SE on ``scan_en``.

@@ -1,0 +1,58 @@
+// Shared sizes and codes
+package roe_pkg;
+
+  // sizes
+  localparam int FLOWS = 8;
+  localparam int SLOTS = 16;
+  localparam int BEATS = 8;
+  localparam int CARRIERS = 64;
+  localparam int HISTOGRAM_BINS = 32;
+
+  // fixed read latencies in core cycles
+  localparam int INGRESS_READ_LATENCY = 2;
+  localparam int PAYLOAD_READ_LATENCY = 3;
+  localparam int CONTROL_READ_LATENCY = 3;
+
+  // reorder manager operations from the parser
+  localparam logic [1:0] OP_ACCEPT = 2'd0;
+  localparam logic [1:0] OP_COMMIT = 2'd1;
+  localparam logic [1:0] OP_CANCEL = 2'd2;
+
+  // parser operation results
+  localparam logic [2:0] RESULT_ACCEPTED = 3'd0;
+  localparam logic [2:0] RESULT_LATE = 3'd1;
+  localparam logic [2:0] RESULT_DUPLICATE = 3'd2;
+  localparam logic [2:0] RESULT_OUT_OF_WINDOW = 3'd3;
+  localparam logic [2:0] RESULT_RETRY = 3'd4;
+
+  // reorder manager operations from playout
+  localparam logic PLAY_ADVANCE = 1'b0;
+  localparam logic PLAY_RELEASE = 1'b1;
+
+  // playout operation results
+  localparam logic [2:0] PLAY_RELEASED = 3'd0;
+  localparam logic [2:0] PLAY_STAY = 3'd1;
+  localparam logic [2:0] PLAY_LATE = 3'd2;
+  localparam logic [2:0] PLAY_LOST = 3'd3;
+  localparam logic [2:0] PLAY_UNLOCKED = 3'd4;
+
+  // register defaults
+  localparam logic [7:0] DEFAULT_DATA_SUBTYPE = 8'h10;
+  localparam logic [7:0] DEFAULT_CONTROL_SUBTYPE = 8'h11;
+  localparam logic [4:0] DEFAULT_TOLERANCE = 5'd16;
+  localparam logic [3:0] DEFAULT_HISTOGRAM_SHIFT = 4'd6;
+
+  // timebase and egress
+  // D counts cpri_clk cycles from a basic-frame start at the time-of-day pins
+  // to the cycle in which egress_port loads the period's first word into its
+  // output register. The first word appears on cpri_data one cycle later.
+  localparam int EGRESS_LATENCY = 15;
+  // cycles from the basic-frame start at the pins to cpri_period_begin
+  localparam int PERIOD_BEGIN_DELAY = 2;
+
+  // playout
+  // Worst case from period_valid to link 0's first egress write, with the
+  // window answering within 4 cycles and the egress FIFO and lanes ready.
+  localparam int PLAYOUT_FIRST_WRITE_MAX = 10;
+
+endpackage
