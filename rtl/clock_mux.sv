@@ -1,0 +1,26 @@
+// Clock multiplexer
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The kit has no MUX2 cell, so the mux is an AO22 with an inverted select.
+  // Both are instantiated to keep synthesis from merging them into the tree.
+  INVx2_ASAP7_75t_L u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
