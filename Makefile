@@ -1,0 +1,61 @@
+# Pegmatite-RoE analyzer build
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+SIGNOFF_CONFIG := signoff/roe_analyzer.toml
+THREADS ?= 8
+
+RTL_FILES := $(shell python3 scripts/design_files.py rtl)
+BENCH_FILES := $(shell python3 scripts/design_files.py bench)
+
+.PHONY: all help lint bench bench-lanes3 model ci signoff signoff-function signoff-placed signoff-early floorplan-check floorplan-check-bad-input clean
+
+all: place
+
+help:
+	@echo "make lint          lint the RTL"
+	@echo "make bench         run every testbench run in the simulator"
+	@echo "make bench-lanes3  run the workload with POWER_LANES = 3"
+	@echo "make synth|floorplan|place   run the flow to that stage"
+	@echo "make model         model-check the window protocol (outside CI)"
+	@echo "make ci            the checks that CI runs"
+	@echo "make signoff       every stage to GDS and the whole sign-off"
+
+# lint
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  --top-module roe_analyzer $(RTL_FILES) models/cells/*.sv models/macros/*.sv
+
+# checks that CI runs
+ci:
+	bash scripts/ci.sh
+
+# sign-off groups that need only the sources
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# constraints and taps on the placed design
+signoff-early: $(BUILD)/flow/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+
+# placement, macros and supply connections of the placed design
+signoff-placed: $(BUILD)/flow/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid -D layout=build/flow/place.def --out $(BUILD)/signoff/placed
+
+# placed design against the floorplan and scan targets
+floorplan-check: $(BUILD)/flow/place.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --netlist $(BUILD)/flow/synth.v \
+	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+
+# the floorplan check must fail on a damaged layout
+floorplan-check-bad-input: $(BUILD)/flow/place.def
+	bash scripts/floorplan_bad_input.sh
+
+include flow/flow.mk
+-include model/murphi/model.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work, and again later, against the
+requirements alone. Each row is a fault that the review showed with a failing
+case, the fix now in the specification, and the test or run that covers it.
+Test names are the testbench runs of *Pegmatite-RoE verification plan*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sender 15 periods ahead: ADVANCE freed the head slot, the next
+       ACCEPT took it, and the frame was overwritten before playout read it.
+     - high
+     - The head becomes draining at ADVANCE and empty only at RELEASE after
+       the last read. An ACCEPT on a draining slot gets RETRY.
+     - Pipeline model; run ``reorder`` (sender 15 and 16 periods ahead, every
+       IQ word checked).
+   * - R2
+     - A valid head whose presentation time had not yet come was cleared as
+       filler every period.
+     - high
+     - ADVANCE tests the head against the bounds of a period: stay after it,
+       late before it.
+     - Run ``timing`` (start, middle, end, before and after a period, every
+       link).
+   * - R3
+     - After a reset the base was 0 and a sender at sequence 1,000 stayed out
+       of window for ever.
+     - high
+     - LOCK sets the base from one packet's sequence number and presentation
+       time. Flows unlock after a core or cpri reset, a time-of-day step or 16
+       rejected packets in a row.
+     - Messages model; run ``lock``.
+   * - R4
+     - Serial playout overran the period at 3 lanes, and D left out link 0's
+       ADVANCE.
+     - high
+     - Playout overlaps links, every link finishes within 32 core cycles, and
+       D includes link 0's ADVANCE round trip.
+     - Workload at 3 lanes and at the chosen count; per-link assertion in
+       playout.
+   * - R5
+     - With every AHB input registered, HREADYOUT could not depend on the
+       transfer.
+     - medium
+     - Address-phase inputs are decoded straight into the HREADYOUT, HRESP and
+       address registers.
+     - AHB-Lite assertions in every run; run ``ahb``.
+   * - R6
+     - A reset alone created a false period event or lost one, and every later
+       word left in another link's slot.
+     - high
+     - The core ignores the period flag during the cpri reset and tracks it
+       during its own. The FIFO sideband marks each period's first word, and
+       the egress port realigns on it.
+     - Run ``resets`` (resets at several phases of the period); the latency
+       figure across resets and seeds.
+   * - R7
+     - An AHB read waiting on the core hung across a core reset.
+     - high
+     - The fab side sees the core reset as a 1:4 synchronous signal, and core
+       transfers get ERROR during it.
+     - Run ``ahb`` (core reset during a read, access during the reset).
+   * - R8
+     - Insertion delay over 350 ps in shift with the scan clock at the south
+       edge and the fab root in the north.
+     - high
+     - Clock pins and the four clock muxes together at the middle of the
+       south edge, an insertion target of 300 ps.
+     - Skew and insertion script on the routed layout, both modes.
+   * - R9
+     - The stage budget of 850 ps was 36 to 74 ps too large.
+     - medium
+     - 800 ps of library delay a stage, with LVT flops and clock buffers.
+     - Placed timing at the slow corner with scan flops, gates and OCV.
+   * - R10
+     - A packet still being written at its period was counted both lost and
+       late.
+     - low
+     - A pending head is counted late, and a COMMIT below the window counts
+       nothing.
+     - Run ``timing`` (packet that arrives in its own period).
+   * - R11
+     - The south band left an 8 um row between macros.
+     - low
+     - Store columns at y 56 to 224.
+     - Floorplan check in CI (keep-outs and channel widths).
+   * - S1
+     - A ``tod_sync`` 20 cycles into a period left the egress FIFO full of
+       unread words, and every link sent filler until a reset.
+     - high
+     - Playout ends a period at the next period event. At each period start
+       the egress port seeks the period's first word in the FIFO and jumps to
+       it; if it is missing it flushes the FIFO and sends one zero period.
+     - Run ``lock`` (moved ``tod_sync``, output back within two periods).
+   * - S2
+     - Presentation times that round 1 ns away from the period bounds made a
+       healthy flow late in most periods without ever relocking.
+     - high
+     - ``TOLERANCE`` (default 16 ns) widens the period bounds in ADVANCE and
+       LOCK.
+     - Run ``timing`` (times 1 ns off the bounds).
+   * - S3
+     - A frame was released up to a period before its presentation time, and
+       an early arrival could be counted lost and then late.
+     - high
+     - ADVANCE at each period start tests the period that has just ended. The
+       largest tolerance (31 ns) is below D x 4.069 ns, so no frame leaves
+       before its time.
+     - Run ``timing`` (frame due 200 ns into a period).
+   * - S4
+     - A packet found bad at its last beat stayed pending, and a good copy was
+       then dropped as a duplicate.
+     - medium
+     - CANCEL returns a pending slot in the window to empty.
+     - Both models; run ``reorder`` (error on the last beat, then a good copy).
+   * - S5
+     - Control words had no frame identity, so a lost control packet shifted
+       or repeated words without notice.
+     - medium
+     - Entries are indexed by basic-frame number with a tag and a valid bit,
+       consumed on use. A miss sends the all-zero control word and is counted.
+     - Run ``control`` (lost control-word packet).
+   * - S6
+     - A reset asserted just before a fab edge reached the response registers
+       on different sides of the edge, and the master saw a one-cycle ERROR.
+     - medium
+     - Two ordinary flip-flops follow each reset synchronizer, so every
+       synchronous reset is launched from a flop and timed.
+     - Setup and hold of the reset paths in sign-off timing.

@@ -1,0 +1,326 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+import argparse
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# plan figures
+ASPECT = 1.3
+ASPECT_TOLERANCE = 0.02
+UTILIZATION_PCT = 54.0
+UTILIZATION_TOLERANCE_PCT = 2.0
+CHANNEL_UM = 14.0
+# a gap under one row height holds no row, so it counts as abutted
+ABUT_UM = 0.27
+CLOCK_PIN_SPREAD_UM = 30.0
+SCAN_CHAINS = 16
+SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
+POWER_LAYERS = {"M8", "M9"}
+CLOCK_PINS = ["core_clk", "fab_clk", "mac_clk", "cpri_clk", "scan_clk"]
+
+# macro groups and their orientations (DEF: N is R0, FN is MY)
+MACRO_GROUPS = [
+    ("ingress FIFO", "fakeregfile_64x64", "ingress", ["FN"] * 8),
+    ("egress FIFO", "fakeregfile_64x64", "egress", ["N"] * 4),
+    ("payload store", "fakeram7_256x256", "", ["FN", "FN", "N", "N"]),
+    ("control-word store", "fakeram_256x128", "", ["FN", "FN"]),
+    ("power bins", "fakeram_256x64", "", ["FN", "N", "FN", "N"]),
+]
+
+# port sides by name
+PIN_SIDES = [
+    (re.compile(r"^(scan_|core_clk|fab_clk|mac_clk|cpri_clk|.*_rst_n)"), "south"),
+    (re.compile(r"^mac_"), "west"),
+    (re.compile(r"^cpri_(data|valid|bf_strobe|hf_strobe)"), "east"),
+    (re.compile(r"^(tod_|ahb_)"), "north"),
+]
+
+results = []
+
+
+def record(name, passed, detail):
+    results.append((name, passed, detail))
+    print(f"floorplan: {name}: {'PASS' if passed else 'FAIL'} {detail}")
+
+
+def read_make_variables(path):
+    variables = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
+        if match:
+            variables[match.group(1)] = match.group(2).strip()
+    return variables
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = [float(value) / units for value in die.groups()]
+
+    # components with their place and orientation
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
+        if match:
+            name, master, x, y, orientation = match.groups()
+            design["components"][name] = (master, float(x) / units, float(y) / units, orientation)
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name = re.search(r"-\s+(\S+)", entry).group(1)
+            design["components"][name] = (None, None, None, None)
+
+    # pins with their layer and place
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        design["pins"][name.group(1)] = (
+            layer.group(1) if layer else None,
+            float(place.group(1)) / units if place else None,
+            float(place.group(2)) / units if place else None,
+            use.group(1) if use else "SIGNAL",
+        )
+
+    # connections of signal nets
+    match = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if match:
+        for entry in match.group(1).split(";\n"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
+            head = entry.split("+")[0]
+            design["nets"][name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+    # layers that carry supply wires
+    match = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if match:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", match.group(1)))
+    return design
+
+
+def core_area(variables):
+    return [float(value) for value in variables["CORE_AREA"].split()]
+
+
+def check_outline(variables):
+    x0, y0, x1, y1 = core_area(variables)
+    aspect = (y1 - y0) / (x1 - x0)
+    record("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+           f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, height/width {aspect:.3f} (plan {ASPECT})")
+    return (x1 - x0) * (y1 - y0)
+
+
+def check_utilization(netlist, sizes, area):
+    counts = {}
+    for line in pathlib.Path(netlist).read_text().splitlines():
+        match = re.match(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\($", line) or re.match(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s+\(", line)
+        if match and match.group(1) in sizes:
+            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    if not counts:
+        record("utilization", False, f"no cells of the libraries found in {netlist}")
+        return
+    used = sum(sizes[master][0] * sizes[master][1] * count for master, count in counts.items())
+    percent = 100.0 * used / area
+    record("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+           f"synthesized cells and macros {used:.0f} um2 over a core of {area:.0f} um2: {percent:.1f}% (plan {UTILIZATION_PCT}%)")
+
+
+def macro_boxes(design, sizes):
+    boxes = {}
+    for name, (master, x, y, orientation) in design["components"].items():
+        if master in {group[1] for group in MACRO_GROUPS}:
+            width, height = sizes[master]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes[name] = (master, x, y, x + width, y + height, orientation)
+    return boxes
+
+
+def check_macros(design, sizes, variables):
+    boxes = macro_boxes(design, sizes)
+    claimed = set()
+    for label, master, pattern, orientations in MACRO_GROUPS:
+        names = sorted((name for name, box in boxes.items()
+                        if box[0] == master and pattern in name and name not in claimed),
+                       key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+        claimed.update(names)
+        found = [boxes[name][5] for name in names]
+        record(f"macros {label}", found == orientations,
+               f"{len(names)} of {len(orientations)}, orientations {' '.join(found)} (plan {' '.join(orientations)})")
+
+    # keep every gap beside a macro at zero or at least a channel
+    x0, y0, x1, y1 = core_area(variables)
+    narrow = []
+    for name, (_, left, bottom, right, top, _) in boxes.items():
+        if left < x0 - 0.01 or right > x1 + 0.01 or bottom < y0 - 0.01 or top > y1 + 0.01:
+            narrow.append(f"{name} outside the core")
+        for gap, edge in ((left - x0, "west edge"), (x1 - right, "east edge"), (bottom - y0, "south edge"), (y1 - top, "north edge")):
+            if ABUT_UM < gap < CHANNEL_UM - 0.01:
+                narrow.append(f"{name} {gap:.2f} um from the {edge}")
+        for other, (_, other_left, other_bottom, other_right, other_top, _) in boxes.items():
+            if other <= name:
+                continue
+            overlap_y = min(top, other_top) - max(bottom, other_bottom)
+            overlap_x = min(right, other_right) - max(left, other_left)
+            if overlap_x > 0.01 and overlap_y > 0.01:
+                narrow.append(f"{name} overlaps {other}")
+            elif overlap_y > 0.01:
+                gap = max(other_left - right, left - other_right)
+                if ABUT_UM < gap < CHANNEL_UM - 0.01:
+                    narrow.append(f"{name} and {other} {gap:.2f} um apart in x")
+            elif overlap_x > 0.01:
+                gap = max(other_bottom - top, bottom - other_top)
+                if ABUT_UM < gap < CHANNEL_UM - 0.01:
+                    narrow.append(f"{name} and {other} {gap:.2f} um apart in y")
+    record("channels", not narrow and len(boxes) == 22,
+           f"{len(boxes)} macros; " + ("; ".join(narrow[:8]) if narrow else f"every gap is 0 or at least {CHANNEL_UM} um"))
+
+
+def pin_side(design, x, y):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    distances = {"west": x - die_x0, "east": die_x1 - x, "south": y - die_y0, "north": die_y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(design):
+    wrong = []
+    layers = set()
+    for name, (layer, x, y, use) in design["pins"].items():
+        if use in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        if x is None:
+            wrong.append(f"{name} not placed")
+            continue
+        layers.add(layer)
+        expected = next((side for pattern, side in PIN_SIDES if pattern.match(base)), None)
+        if expected is None:
+            wrong.append(f"{name} has no planned side")
+        elif pin_side(design, x, y) != expected:
+            wrong.append(f"{name} on the {pin_side(design, x, y)} edge, planned {expected}")
+    record("pin sides", not wrong, "; ".join(wrong[:8]) if wrong else f"{len(design['pins'])} pins on their planned edges")
+
+    # keep the clock pins together at the middle of the south edge
+    die_x0, _, die_x1, _ = design["die"]
+    middle = (die_x0 + die_x1) / 2.0
+    far = [f"{name} at x {design['pins'][name][1]:.1f}" for name in CLOCK_PINS
+           if name not in design["pins"] or design["pins"][name][1] is None
+           or abs(design["pins"][name][1] - middle) > CLOCK_PIN_SPREAD_UM]
+    record("clock pins", not far, "; ".join(far) if far else f"within {CLOCK_PIN_SPREAD_UM} um of the south middle (x {middle:.1f})")
+    return layers
+
+
+def check_layers(design, variables, pin_layers):
+    problems = []
+    if variables.get("MIN_ROUTING_LAYER") != "M2" or variables.get("MAX_ROUTING_LAYER") != "M7":
+        problems.append(f"routing layers {variables.get('MIN_ROUTING_LAYER')} to {variables.get('MAX_ROUTING_LAYER')}, planned M2 to M7")
+    stray = pin_layers - SIGNAL_LAYERS
+    if stray:
+        problems.append(f"signal pins on {' '.join(sorted(stray))}")
+    if not POWER_LAYERS <= design["special_layers"]:
+        problems.append(f"supply wires on {' '.join(sorted(design['special_layers']))}, no mesh on M8 and M9")
+    supply_pins = {layer for layer, _, _, use in design["pins"].values() if use in ("POWER", "GROUND")}
+    if supply_pins and supply_pins != {"M9"}:
+        problems.append(f"supply pins on {' '.join(sorted(supply_pins))}, planned M9")
+    record("layers", not problems, "; ".join(problems) if problems else "signals M2 to M7, supply mesh on M8 and M9 with M9 pins")
+
+
+def check_chains(design):
+    users = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            users.setdefault(instance, {})[pin] = net
+    stitched = 0
+    lengths = []
+    for index in range(SCAN_CHAINS):
+        port = f"scan_in[{index}]"
+        net = next((net for net, connections in design["nets"].items() if ("PIN", port) in connections), None)
+        length = 0
+        seen = set()
+        while net is not None:
+            following = [instance for instance, pin in design["nets"].get(net, [])
+                         if pin == "SI" and instance not in seen]
+            if not following:
+                break
+            instance = following[0]
+            seen.add(instance)
+            length += 1
+            net = users[instance].get("QN") or users[instance].get("Q")
+        if length:
+            stitched += 1
+            lengths.append(length)
+    detail = f"{stitched} of {SCAN_CHAINS} chains stitched"
+    if lengths:
+        detail += f", {min(lengths)} to {max(lengths)} flops"
+    record("chains", stitched == SCAN_CHAINS, detail)
+
+
+def pending_keys():
+    path = ROOT / "signoff" / "pending"
+    keys = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                keys[key] = reason.strip()
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    arguments = parser.parse_args()
+
+    print(f"floorplan: reading {arguments.def_path}")
+    variables = read_make_variables(arguments.config)
+    platform = pathlib.Path(arguments.platform)
+    lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted((platform / "lef").glob("fake*.lef"))
+    sizes = read_lef_sizes(lefs)
+    design = read_def(arguments.def_path)
+
+    area = check_outline(variables)
+    check_utilization(arguments.netlist, sizes, area)
+    check_macros(design, sizes, variables)
+    pin_layers = check_pins(design)
+    check_layers(design, variables, pin_layers)
+    check_chains(design)
+
+    # hold a listed miss open instead of failing
+    pending = pending_keys()
+    failed = 0
+    for name, passed, _ in results:
+        key = "floorplan-" + name.replace(" ", "-")
+        if not passed and key in pending:
+            print(f"floorplan: {name}: OPEN ({key}: {pending[key]})")
+        elif not passed:
+            failed += 1
+    print(f"floorplan: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
