@@ -23,6 +23,7 @@
     "rtl/timebase.sv",
     "rtl/timing_checker.sv",
     "rtl/power_lanes.sv",
+    "rtl/power_squarer.sv",
     "rtl/power_bins.sv",
     "rtl/fabric_registers.sv",
     "rtl/core_register_read.sv",
@@ -82,14 +83,27 @@
   "bench": {
     "top": "roe_analyzer_tb",
     "files": [
+      "tb/packet_pkg.sv",
+      "tb/roe_model_pkg.sv",
       "tb/roe_analyzer_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=reorder +seed=2",
+      "+test=reorder +seed=12",
+      "+test=ahead +seed=3",
+      "+test=timing +seed=4",
+      "+test=lock +seed=5",
+      "+test=resets +seed=6",
+      "+test=reset_phase +seed=7",
+      "+test=ahb +seed=8",
+      "+test=control +seed=9",
+      "+test=latency +seed=10",
+      "+test=latency +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

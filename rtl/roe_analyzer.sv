@@ -1,6 +1,6 @@
 // RoE fronthaul analyzer
 module roe_analyzer #(
-  parameter int POWER_LANES = 4
+  parameter int POWER_LANES = 3
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -453,9 +453,11 @@ module roe_analyzer #(
     .missed             (egress_missed)
   );
 
+  // The east bus runs on the cpri reset alone, so a core reset sends zero
+  // periods instead of stopping the stream.
   egress_port u_egress_port (
     .clk                (cpri_clk_root),
-    .rst_n              (cpri_egress_reset_n),
+    .rst_n              (cpri_reset_n),
     .period_begin       (cpri_period_begin),
     .frame              (cpri_frame),
     .running            (cpri_running),

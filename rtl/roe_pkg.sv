@@ -42,17 +42,23 @@ package roe_pkg;
   localparam logic [4:0] DEFAULT_TOLERANCE = 5'd16;
   localparam logic [3:0] DEFAULT_HISTOGRAM_SHIFT = 4'd6;
 
-  // timebase and egress
-  // D counts cpri_clk cycles from a basic-frame start at the time-of-day pins
-  // to the cycle in which egress_port loads the period's first word into its
-  // output register. The first word appears on cpri_data one cycle later.
-  localparam int EGRESS_LATENCY = 15;
-  // cycles from the basic-frame start at the pins to cpri_period_begin
-  localparam int PERIOD_BEGIN_DELAY = 2;
-
   // playout
   // Worst case from period_valid to link 0's first egress write, with the
   // window answering within 4 cycles and the egress FIFO and lanes ready.
   localparam int PLAYOUT_FIRST_WRITE_MAX = 10;
+
+  // timebase and egress
+  // cycles from a basic-frame start at the time-of-day pins to cpri_period_begin
+  localparam int PERIOD_BEGIN_DELAY = 2;
+  // ns from the period flag toggle to the egress FIFO write pointer moving:
+  // flag into the core (4), first write, write register and pointer (2)
+  localparam int EGRESS_POINTER_NS = 4 + PLAYOUT_FIRST_WRITE_MAX + 2;
+  // cpri_clk edge after the toggle by which the pointer's first synchronizer
+  // stage has it, with one cycle kept for skew and metastability
+  localparam int EGRESS_CAPTURE_EDGE = (EGRESS_POINTER_NS * 1000 + 4068) / 4069 + 1;
+  // D, from the basic-frame start at the pins to the cycle in which
+  // egress_port loads the period's first word into its output register:
+  // second stage and binary register (2), seek and read (3)
+  localparam int EGRESS_LATENCY = PERIOD_BEGIN_DELAY + EGRESS_CAPTURE_EDGE + 2 + 3;
 
 endpackage
