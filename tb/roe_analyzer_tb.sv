@@ -1,0 +1,2085 @@
+// RoE analyzer testbench
+`timescale 1ns/1ps
+
+module roe_analyzer_tb;
+  import packet_pkg::*;
+  import roe_model_pkg::*;
+
+  // East latency D in cpri_clk cycles, from the latency table of the specification
+  localparam int DOCUMENTED_D = 12;
+
+  // cpri_clk of 4.069 ns split into whole picoseconds
+  localparam realtime CPRI_HIGH = 2.034;
+  localparam realtime CPRI_LOW = 2.035;
+  localparam realtime CPRI_PERIOD = 4.069;
+  localparam longint CPRI_PERIOD_PS = 4069;
+  localparam realtime CPRI_START = 5.3;
+  localparam realtime MAC_HIGH = 1.551;
+  localparam realtime MAC_LOW = 1.552;
+  localparam realtime MAC_PERIOD = 3.103;
+  localparam realtime BASIC_FRAME = 260.416;
+  localparam int FRAME_CYCLES = 64;
+  localparam realtime MINIMUM_RESET = 64.0;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  // +debug bits: 2 traces east words, 4 traces the AHB bus, 8 keeps haddr and hwrite
+  // on the bus after an address phase (a diagnosis aid, not AHB-Lite behaviour)
+  int debug_level = 0;
+  real core_period = 1.0;
+  realtime watchdog_ns = 200000.0;
+
+  // clocks
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic mac_clk = 0;
+  logic cpri_clk = 0;
+  logic scan_clk = 0;
+
+  // resets and static inputs
+  logic core_rst_n = 0;
+  logic fab_rst_n = 0;
+  logic mac_rst_n = 0;
+  logic cpri_rst_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // west
+  logic [511:0] mac_tdata = '0;
+  logic [63:0] mac_tkeep = '0;
+  logic mac_tlast = 0;
+  logic mac_tvalid = 0;
+  logic mac_tuser = 0;
+
+  // east
+  logic [255:0] cpri_data;
+  logic cpri_valid;
+  logic cpri_bf_strobe;
+  logic cpri_hf_strobe;
+
+  // north
+  logic [63:0] tod_value = '0;
+  logic tod_sync = 0;
+  logic ahb_hsel = 0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // Inputs reach the design 100 ps after the edge that the bench drives them
+  // on, as a board would deliver them, so no flop behind the clock muxes
+  // samples a value from the wrong side of its edge.
+  localparam realtime INPUT_DELAY = 0.1;
+
+  wire core_rst_n_pin;
+  wire fab_rst_n_pin;
+  wire mac_rst_n_pin;
+  wire cpri_rst_n_pin;
+  wire scan_mode_pin;
+  wire scan_en_pin;
+  wire [15:0] scan_in_pin;
+  wire [511:0] mac_tdata_pin;
+  wire [63:0] mac_tkeep_pin;
+  wire mac_tlast_pin;
+  wire mac_tvalid_pin;
+  wire mac_tuser_pin;
+  wire [63:0] tod_value_pin;
+  wire tod_sync_pin;
+  wire ahb_hsel_pin;
+  wire [15:0] ahb_haddr_pin;
+  wire [1:0] ahb_htrans_pin;
+  wire ahb_hwrite_pin;
+  wire [2:0] ahb_hsize_pin;
+  wire [2:0] ahb_hburst_pin;
+  wire [3:0] ahb_hprot_pin;
+  wire [31:0] ahb_hwdata_pin;
+  assign #(INPUT_DELAY) core_rst_n_pin = core_rst_n;
+  assign #(INPUT_DELAY) fab_rst_n_pin = fab_rst_n;
+  assign #(INPUT_DELAY) mac_rst_n_pin = mac_rst_n;
+  assign #(INPUT_DELAY) cpri_rst_n_pin = cpri_rst_n;
+  assign #(INPUT_DELAY) scan_mode_pin = scan_mode;
+  assign #(INPUT_DELAY) scan_en_pin = scan_en;
+  assign #(INPUT_DELAY) scan_in_pin = scan_in;
+  assign #(INPUT_DELAY) mac_tdata_pin = mac_tdata;
+  assign #(INPUT_DELAY) mac_tkeep_pin = mac_tkeep;
+  assign #(INPUT_DELAY) mac_tlast_pin = mac_tlast;
+  assign #(INPUT_DELAY) mac_tvalid_pin = mac_tvalid;
+  assign #(INPUT_DELAY) mac_tuser_pin = mac_tuser;
+  assign #(INPUT_DELAY) tod_value_pin = tod_value;
+  assign #(INPUT_DELAY) tod_sync_pin = tod_sync;
+  assign #(INPUT_DELAY) ahb_hsel_pin = ahb_hsel;
+  assign #(INPUT_DELAY) ahb_haddr_pin = ahb_haddr;
+  assign #(INPUT_DELAY) ahb_htrans_pin = ahb_htrans;
+  assign #(INPUT_DELAY) ahb_hwrite_pin = ahb_hwrite;
+  assign #(INPUT_DELAY) ahb_hsize_pin = ahb_hsize;
+  assign #(INPUT_DELAY) ahb_hburst_pin = ahb_hburst;
+  assign #(INPUT_DELAY) ahb_hprot_pin = ahb_hprot;
+  assign #(INPUT_DELAY) ahb_hwdata_pin = ahb_hwdata;
+
+  roe_analyzer dut (
+    .core_clk       (core_clk),
+    .fab_clk        (fab_clk),
+    .mac_clk        (mac_clk),
+    .cpri_clk       (cpri_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n_pin),
+    .fab_rst_n      (fab_rst_n_pin),
+    .mac_rst_n      (mac_rst_n_pin),
+    .cpri_rst_n     (cpri_rst_n_pin),
+    .scan_mode      (scan_mode_pin),
+    .scan_en        (scan_en_pin),
+    .scan_in        (scan_in_pin),
+    .scan_out       (scan_out),
+    .mac_tdata      (mac_tdata_pin),
+    .mac_tkeep      (mac_tkeep_pin),
+    .mac_tlast      (mac_tlast_pin),
+    .mac_tvalid     (mac_tvalid_pin),
+    .mac_tuser      (mac_tuser_pin),
+    .cpri_data      (cpri_data),
+    .cpri_valid     (cpri_valid),
+    .cpri_bf_strobe (cpri_bf_strobe),
+    .cpri_hf_strobe (cpri_hf_strobe),
+    .tod_value      (tod_value_pin),
+    .tod_sync       (tod_sync_pin),
+    .ahb_hsel       (ahb_hsel_pin),
+    .ahb_haddr      (ahb_haddr_pin),
+    .ahb_htrans     (ahb_htrans_pin),
+    .ahb_hwrite     (ahb_hwrite_pin),
+    .ahb_hsize      (ahb_hsize_pin),
+    .ahb_hburst     (ahb_hburst_pin),
+    .ahb_hprot      (ahb_hprot_pin),
+    .ahb_hwdata     (ahb_hwdata_pin),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp)
+  );
+
+  roe_model model;
+  random_source source;
+
+  // reset times seen by the checkers
+  realtime core_reset_time = -1;
+  realtime cpri_reset_time = -1;
+  realtime mac_reset_time = -1;
+  realtime fab_reset_time = -1;
+  realtime core_release_time = -1;
+  realtime cpri_release_time = -1;
+  realtime fab_release_time = -1;
+  bit cpri_reset_seen = 0;
+
+  // ------------------------------------------------------------------
+  // Failure reporting
+
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30) $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (failures == 100) begin
+      $display("BENCH FAIL: stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // collect model faults, which are bench faults
+  always @(posedge cpri_clk) begin
+    while (model != null && model.error_log.size() > 0) fail({"model: ", model.error_log.pop_front()});
+  end
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    #10;
+    forever begin
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #10;
+    forever begin
+      fab_clk = 1;
+      #(core_period * 2.0);
+      fab_clk = 0;
+      #(core_period * 2.0);
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      mac_clk = 1;
+      #(MAC_HIGH);
+      mac_clk = 0;
+      #(MAC_LOW);
+    end
+  end
+
+  initial begin
+    #(CPRI_START);
+    forever begin
+      cpri_clk = 1;
+      #(CPRI_HIGH);
+      cpri_clk = 0;
+      #(CPRI_LOW);
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Time of day and basic-frame starts
+
+  longint cpri_posedges = 0;
+  bit [63:0] tod_origin = 64'h0000_0012_0000_0000;
+  longint hyperframe_cycle = -1;
+  longint requested_sync_cycle = -1;
+  longint step_cycle = -1;
+  longint step_amount = 0;
+  int bench_frame = 0;
+  longint last_start_cycle = -1;
+  bit [31:0] last_start_tod;
+  realtime last_start_time;
+  event period_tick;
+  longint sync_ignore_until = -1;
+  period_record east_queue[$];
+
+  function automatic realtime cpri_edge_time(longint cycle);
+    return CPRI_START + real'(cycle) * CPRI_PERIOD;
+  endfunction
+
+  function automatic bit [63:0] tod_at_cycle(longint cycle);
+    longint picoseconds;
+    picoseconds = longint'(CPRI_START * 1000.0 + 0.5) + cycle * CPRI_PERIOD_PS;
+    return tod_origin + 64'(picoseconds / 1000);
+  endfunction
+
+  // next basic-frame start after this cycle, while the timebase runs undisturbed
+  function automatic longint next_start_after(longint cycle);
+    if (hyperframe_cycle < 0) return -1;
+    return hyperframe_cycle + ((cycle - hyperframe_cycle) / FRAME_CYCLES + 1) * FRAME_CYCLES;
+  endfunction
+
+  // drive tod for the coming edge
+  always @(negedge cpri_clk) begin
+    longint cycle;
+    cycle = cpri_posedges;
+    if (cycle == step_cycle) begin
+      tod_origin = tod_origin + 64'(step_amount);
+      model.tod_origin = tod_origin;
+      step_cycle = -1;
+    end
+    tod_value <= tod_at_cycle(cycle);
+    tod_sync <= 0;
+    if (cycle == requested_sync_cycle ||
+        (hyperframe_cycle >= 0 && cycle == hyperframe_cycle + HYPERFRAME_CYCLES)) begin
+      tod_sync <= 1;
+    end
+  end
+
+  // take each basic-frame start into the model at its edge
+  always @(posedge cpri_clk) begin
+    longint cycle;
+    bit sync;
+    bit start;
+    longint next_cycle;
+    period_record record;
+    cycle = cpri_posedges;
+    cpri_posedges++;
+    sync = tod_sync;
+    start = 0;
+    if (sync) begin
+      hyperframe_cycle = cycle;
+      requested_sync_cycle = (requested_sync_cycle == cycle) ? -1 : requested_sync_cycle;
+      bench_frame = 0;
+      start = 1;
+    end
+    else if (hyperframe_cycle >= 0 && (cycle - hyperframe_cycle) % FRAME_CYCLES == 0) begin
+      bench_frame = (bench_frame + 1) % 256;
+      start = 1;
+    end
+    if (start) begin
+      last_start_cycle = cycle;
+      last_start_tod = tod_value[31:0];
+      last_start_time = $realtime;
+      if (cpri_rst_n && !(sync && cycle < sync_ignore_until)) begin
+        record = model.period_event(cycle, $realtime, tod_value[31:0], sync);
+        if (record != null) east_queue.push_back(record);
+      end
+      // a requested tod_sync may start the next period early
+      next_cycle = cycle + FRAME_CYCLES;
+      if (requested_sync_cycle > cycle && requested_sync_cycle < next_cycle) next_cycle = requested_sync_cycle;
+      model.expect_next(cpri_edge_time(next_cycle), 32'(tod_at_cycle(next_cycle)));
+      ->period_tick;
+    end
+  end
+
+  // cycles of the next basic-frame start, for tests that aim at a phase
+  task automatic wait_period_phase(realtime offset);
+    @(period_tick);
+    #(offset);
+  endtask
+
+  task automatic wait_periods(int count);
+    repeat (count) @(period_tick);
+  endtask
+
+  // ------------------------------------------------------------------
+  // MAC driver
+
+  roe_packet mac_queue[$];
+  roe_packet recent_packets[$];
+  roe_packet mac_current;
+  int mac_beat_index;
+  int mac_pause_left;
+  int mac_maybe_kind;
+  realtime mac_wait_since = -1;
+  realtime mac_maybe_from = -1;
+  realtime mac_maybe_to = -1;
+  int packets_sent = 0;
+
+  function automatic realtime packet_duration(roe_packet packet);
+    return real'(packet.beat_count() + (packet.pause_after_beat >= 0 ? packet.pause_cycles : 0)) * MAC_PERIOD;
+  endfunction
+
+  always @(negedge mac_clk) begin
+    beat_t beat;
+    mac_tvalid <= 0;
+    mac_tlast <= 0;
+    mac_tuser <= 0;
+    if (mac_current == null && mac_queue.size() > 0 && $realtime >= mac_queue[0].earliest_start) begin
+      roe_packet candidate;
+      realtime start;
+      realtime finish;
+      string reason;
+      bit definite;
+      bit go;
+      candidate = mac_queue[0];
+      start = $realtime + MAC_LOW;
+      finish = start + packet_duration(candidate);
+      definite = model.send_is_definite(candidate, start, finish, reason);
+      go = 0;
+      mac_maybe_kind = 0;
+      if (candidate.expect_drop) begin
+        go = 1;
+        mac_maybe_kind = 3;
+      end
+      else if (mac_maybe_from >= 0 && finish + 40.0 > mac_maybe_from && start < mac_maybe_to) begin
+        go = 1;
+        mac_maybe_kind = 2;
+      end
+      else if (definite) go = 1;
+      else if (candidate.allow_maybe && candidate.kind == DATA_PACKET &&
+               model.window[candidate.flow].locked && reason != "no period event yet") begin
+        go = 1;
+        mac_maybe_kind = 1;
+      end
+      if (go) begin
+        mac_current = mac_queue.pop_front();
+        mac_beat_index = 0;
+        mac_pause_left = 0;
+        mac_wait_since = -1;
+        packets_sent++;
+        void'(model.packet_start(mac_current, start, mac_maybe_kind));
+      end
+      else begin
+        if (mac_wait_since < 0) mac_wait_since = $realtime;
+        if ($realtime - mac_wait_since > 4.0 * BASIC_FRAME && !model.core_in_reset && !model.cpri_in_reset) begin
+          fail($sformatf("%s cannot be sent unambiguously (%s)", candidate.describe(), reason));
+          void'(mac_queue.pop_front());
+          mac_wait_since = -1;
+        end
+      end
+    end
+    if (mac_current != null) begin
+      if (mac_pause_left > 0) mac_pause_left--;
+      else begin
+        beat = mac_current.beat(mac_beat_index);
+        mac_tdata <= beat.data;
+        mac_tkeep <= beat.keep;
+        mac_tlast <= beat.last;
+        mac_tuser <= beat.user;
+        mac_tvalid <= 1;
+        if (mac_beat_index == mac_current.pause_after_beat) mac_pause_left = mac_current.pause_cycles;
+        mac_beat_index++;
+        if (beat.last) begin
+          model.packet_end(mac_current, $realtime + MAC_LOW, mac_maybe_kind);
+          recent_packets.push_back(mac_current);
+          if (recent_packets.size() > 400) void'(recent_packets.pop_front());
+          mac_current = null;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Traffic generator
+
+  bit traffic_on = 0;
+  realtime traffic_hold_until = 0;
+  bit flow_active[8];
+  int flow_lead[8];
+  int flow_send_offset[8] = '{default: -1};
+  int flow_variant[8] = '{default: -1};
+  int flow_special[8] = '{default: 0};
+  bit [31:0] flow_sequence[8];
+  bit [7:0] flow_wire_id[8];
+  int pt_offset_low = 20;
+  int pt_offset_high = 240;
+  int loss_percent = 0;
+  int duplicate_percent = 0;
+  int reorder_percent = 0;
+  int late_percent = 0;
+  int out_of_window_percent = 0;
+  int error_percent = 0;
+  bit flow_allow_maybe[8] = '{default: 0};
+  bit control_active = 1;
+  int control_lead = 6;
+  int control_loss_percent = 0;
+  realtime control_hold_until = 0;
+  longint generated_periods = 0;
+  roe_packet deferred_packets[$];
+  longint deferred_period[$];
+
+  function automatic void queue_packet(roe_packet packet, realtime earliest);
+    packet.earliest_start = earliest;
+    mac_queue.push_back(packet);
+  endfunction
+
+  function automatic void defer_packet(roe_packet packet, longint period_index);
+    deferred_packets.push_back(packet);
+    deferred_period.push_back(period_index);
+  endfunction
+
+  function automatic roe_packet copy_packet(roe_packet original);
+    roe_packet packet;
+    packet = new();
+    packet.kind = original.kind;
+    packet.flow = original.flow;
+    packet.ethertype = original.ethertype;
+    packet.subtype = original.subtype;
+    packet.flow_id = original.flow_id;
+    packet.length = original.length;
+    packet.sequence_number = original.sequence_number;
+    packet.presentation = original.presentation;
+    packet.payload = original.payload;
+    return packet;
+  endfunction
+
+  // presentation time of a boundary variant in the period that starts at cycle target
+  function automatic bit [31:0] variant_time(int variant, longint target);
+    bit [31:0] start;
+    bit [31:0] next;
+    bit [31:0] tolerance;
+    start = 32'(tod_at_cycle(target));
+    next = 32'(tod_at_cycle(target + FRAME_CYCLES));
+    tolerance = 32'(model.tolerance);
+    case (variant)
+      0: return start;
+      1: return start + 130;
+      2: return next - 1;
+      3: return start - tolerance - 1;
+      4: return next + tolerance;
+      5: return start - 1;
+      6: return next;
+      7: return start + 200;
+      8: return start - tolerance;
+      9: return next + tolerance - 1;
+      default: return start + 32'(source.range(pt_offset_low, pt_offset_high));
+    endcase
+  endfunction
+
+  // packets of one flow for the period that starts lead periods after this one
+  function automatic void generate_flow(int n, longint cycle, realtime start_time);
+    roe_packet packet;
+    longint target;
+    bit [31:0] presentation;
+    realtime earliest;
+    int special;
+    target = cycle + FRAME_CYCLES * flow_lead[n];
+    presentation = variant_time(flow_variant[n], target);
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n], presentation);
+    packet.allow_maybe = flow_allow_maybe[n];
+    flow_sequence[n]++;
+    special = flow_special[n];
+    flow_special[n] = 0;
+    if (flow_send_offset[n] >= 0) earliest = start_time + real'(flow_send_offset[n]);
+    else earliest = start_time + 30.0 + real'(source.below(60));
+
+    // sent in its own period, whole or with its tail after the period
+    if (special != 0) begin
+      packet.send_offset = (special == 1) ? 60.0 + 20.0 * n : 150.0;
+      if (special == 2) begin
+        packet.pause_after_beat = 0;
+        packet.pause_cycles = 90;
+      end
+      defer_packet(packet, generated_periods + flow_lead[n]);
+      return;
+    end
+    if (source.chance(loss_percent)) return;
+    if (source.chance(out_of_window_percent)) begin
+      roe_packet stray;
+      stray = make_data(source, n, flow_wire_id[n], model.data_subtype, packet.sequence_number + 20,
+                        presentation + 32'(20 * 260));
+      queue_packet(stray, earliest);
+    end
+    if (source.chance(late_percent)) begin
+      defer_packet(packet, generated_periods + flow_lead[n] + 2);
+      return;
+    end
+    if (source.chance(error_percent)) begin
+      roe_packet bad;
+      bad = copy_packet(packet);
+      if (source.chance(50)) bad.error_last = 1;
+      else bad.truncate_bytes = 1 + source.below(40);
+      queue_packet(bad, earliest);
+      defer_packet(packet, generated_periods + 1);
+      return;
+    end
+    if (source.chance(reorder_percent) && flow_lead[n] >= 3) begin
+      defer_packet(packet, generated_periods + 1);
+      return;
+    end
+    queue_packet(packet, earliest);
+    if (source.chance(duplicate_percent)) defer_packet(copy_packet(packet), generated_periods + 1);
+  endfunction
+
+  // control words of one link for the frames from control_lead periods on
+  function automatic void generate_control(int n, realtime start_time);
+    roe_packet packet;
+    int first_frame;
+    first_frame = (bench_frame + control_lead) % 256;
+    packet = make_control(source, n, flow_wire_id[n], model.control_subtype,
+                          {source.next32() & 32'hFFFF_FF00} | 32'(first_frame), 16);
+    if (source.chance(control_loss_percent)) return;
+    queue_packet(packet, start_time + 30.0 + real'(source.below(100)));
+  endfunction
+
+  always @(period_tick) begin
+    longint cycle;
+    realtime start_time;
+    int order[8];
+    cycle = last_start_cycle;
+    start_time = last_start_time;
+    generated_periods++;
+    for (int i = deferred_packets.size() - 1; i >= 0; i--) begin
+      if (deferred_period[i] <= generated_periods) begin
+        if (deferred_packets[i].send_offset >= 0)
+          queue_packet(deferred_packets[i], start_time + deferred_packets[i].send_offset);
+        else queue_packet(deferred_packets[i], start_time + 30.0 + real'(source.below(60)));
+        deferred_packets.delete(i);
+        deferred_period.delete(i);
+      end
+    end
+    // sequence numbers run on while traffic is held, as for lost packets
+    if (traffic_on && !($realtime >= traffic_hold_until && cpri_rst_n && core_rst_n)) begin
+      for (int n = 0; n < 8; n++) if (flow_active[n]) flow_sequence[n]++;
+    end
+    else if (traffic_on) begin
+      for (int n = 0; n < 8; n++) order[n] = n;
+      for (int n = 7; n > 0; n--) begin
+        int other;
+        int keep;
+        other = source.below(n + 1);
+        keep = order[n];
+        order[n] = order[other];
+        order[other] = keep;
+      end
+      for (int i = 0; i < 8; i++) if (flow_active[order[i]]) generate_flow(order[i], cycle, start_time);
+      if (control_active && $realtime >= control_hold_until)
+        for (int n = 0; n < 8; n++)
+          if (bench_frame % 16 == (2 * n) % 16) generate_control(n, start_time);
+    end
+  end
+
+  task automatic start_traffic(int lead_low, int lead_high);
+    for (int n = 0; n < 8; n++) begin
+      flow_active[n] = 1;
+      flow_lead[n] = source.range(lead_low, lead_high);
+    end
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+  endtask
+
+  // Pause new traffic and hold back what is queued
+  function automatic void hold_traffic(realtime hold_end);
+    traffic_hold_until = hold_end;
+    control_hold_until = hold_end;
+    mac_queue.delete();
+    deferred_packets.delete();
+    deferred_period.delete();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // East port checker
+
+  int east_latency = -1;
+  int frame_latency = -1;
+  period_record east_current;
+  int east_index = 64;
+  bit stream_started = 0;
+  bit stream_wanted = 0;
+  longint stream_start_cycle = 0;
+  longint gap_cycles = 0;
+  longint valid_cycles = 0;
+  longint measured_cycles = 0;
+  bit measuring = 0;
+  longint frames_checked = 0;
+  longint frames_played = 0;
+  longint played_by_link[8];
+  bit match_packet[8];
+  bit match_filler[8];
+  realtime east_free_until = -1;
+  int east_mismatches = 0;
+  bit valid_low_reported = 0;
+  int hyperframe_strobes = 0;
+
+  function automatic void east_period_begin(longint cycle);
+    period_record record;
+    if (east_latency < 0) begin
+      // learn the latency from the latest start at or before this strobe
+      for (int i = east_queue.size() - 1; i >= 0; i--) begin
+        if (east_queue[i].cycle <= cycle) begin
+          east_latency = int'(cycle - east_queue[i].cycle);
+          break;
+        end
+      end
+      if (east_latency < 0) begin
+        fail("bf strobe before any basic-frame start");
+        return;
+      end
+      // a word launched D edges after the edge that takes S is on the pins in cycle D + 1
+      note($sformatf("east latency D is %0d cpri_clk cycles", east_latency));
+      if (east_latency != DOCUMENTED_D)
+        fail($sformatf("east latency D is %0d cycles, the specification gives %0d", east_latency, DOCUMENTED_D));
+    end
+    while (east_queue.size() > 0 && east_queue[0].cycle + east_latency < cycle) begin
+      record = east_queue.pop_front();
+      if ($realtime > east_free_until)
+        fail($sformatf("no bf strobe for the period that started at cycle %0d", record.cycle));
+    end
+    if (east_queue.size() > 0 && east_queue[0].cycle + east_latency == cycle) begin
+      east_current = east_queue.pop_front();
+      east_index = 0;
+      valid_low_reported = 0;
+      if (cpri_hf_strobe) hyperframe_strobes++;
+      if (cpri_hf_strobe != (east_current.frame == 0))
+        fail($sformatf("hf strobe %0b in basic frame %0d", cpri_hf_strobe, east_current.frame));
+      for (int n = 0; n < 8; n++) begin
+        match_packet[n] = 1;
+        match_filler[n] = 1;
+      end
+    end
+    else begin
+      east_current = null;
+      east_index = 64;
+      if ($realtime > east_free_until) fail($sformatf("bf strobe at cycle %0d matches no period", cycle));
+    end
+  endfunction
+
+  function automatic void east_check_word(longint cycle);
+    link_expect expect_link;
+    int link;
+    int j;
+    word256_t seen;
+    word256_t expected;
+    word256_t mask;
+    link = east_index / 8;
+    j = east_index % 8;
+    expect_link = east_current.links[link];
+    seen = cpri_data;
+    mask = '1;
+    if (j == 0 && !expect_link.control_known) mask[127:0] = '0;
+    if (!cpri_valid && !valid_low_reported) begin
+      fail($sformatf("cpri_valid low from word %0d of the period at cycle %0d", east_index, east_current.cycle));
+      valid_low_reported = 1;
+    end
+    case (expect_link.kind)
+      FRAME_ZERO: begin
+        if (seen != '0 && !east_current.dont_care)
+          fail($sformatf("word %0d of a zero period is not zero", east_index));
+      end
+      FRAME_FILLER, FRAME_PACKET: begin
+        if (debug_level[1] && j == 1)
+          note($sformatf("cycle %0d link %0d kind %0d dont_care %0b seen %h", cycle, link, expect_link.kind,
+                         east_current.dont_care, seen));
+        expected = east_word(expect_link.control, expect_link.kind == FRAME_PACKET ? expect_link.packet : null, j);
+        if ((seen & mask) != (expected & mask) && !east_current.dont_care) begin
+          east_mismatches++;
+          if (east_mismatches <= 8) begin
+            string what;
+            what = "filler";
+            if (expect_link.kind == FRAME_PACKET) what = expect_link.packet.describe();
+            if (j == 0) begin
+              foreach (recent_packets[k])
+                if (recent_packets[k].kind == CONTROL_PACKET)
+                  for (int w = 0; w < recent_packets[k].payload.size() / 16; w++)
+                    if (control_word(recent_packets[k], w) == seen[127:0])
+                      note($sformatf("control word seen is word %0d (frame %0d) of %s", w,
+                                     (recent_packets[k].sequence_number[7:0] + w) % 256, recent_packets[k].describe()));
+            end
+            if (j == 1) begin
+              foreach (recent_packets[k])
+                if (recent_packets[k].kind == DATA_PACKET && recent_packets[k].flow == link &&
+                    east_word('0, recent_packets[k], 1) == seen)
+                  note($sformatf("word 1 seen is that of %s", recent_packets[k].describe()));
+              if (seen[255:128] == '0) note("word 1 seen is that of a filler frame");
+            end
+            fail($sformatf("period at cycle %0d (frame %0d) link %0d word %0d: expected %s\n  expected %h\n  seen     %h",
+                           east_current.cycle, east_current.frame, link, j, what, expected, seen));
+          end
+          else failures++;
+        end
+      end
+      FRAME_EITHER: begin
+        if ((seen & mask) != (east_word(expect_link.control, expect_link.packet, j) & mask)) match_packet[link] = 0;
+        if ((seen & mask) != (east_word(expect_link.control, null, j) & mask)) match_filler[link] = 0;
+      end
+      default: ;
+    endcase
+
+    // first word of a played frame
+    if (j == 0 && (expect_link.kind == FRAME_PACKET || expect_link.kind == FRAME_EITHER) && !east_current.dont_care) begin
+      bit [31:0] now_tod;
+      int latency;
+      // count from the period's own start, which a later step cannot move
+      now_tod = east_current.start + 32'((cycle - east_current.cycle) * CPRI_PERIOD_PS / 1000);
+      if ($signed(now_tod - expect_link.packet.presentation) < 0 &&
+          (expect_link.kind == FRAME_PACKET || match_packet[link]))
+        fail($sformatf("%s leaves the east edge at tod 0x%08h, before its presentation time",
+                       expect_link.packet.describe(), now_tod));
+      latency = int'(cycle - 8 * link - east_current.previous_cycle) + 1;
+      if (expect_link.kind == FRAME_PACKET) begin
+        if (frame_latency < 0) frame_latency = latency;
+        else if (latency != frame_latency)
+          fail($sformatf("latency %0d cycles for link %0d, earlier %0d", latency, link, frame_latency));
+      end
+    end
+
+    if (j == 7) begin
+      frames_checked++;
+      if (expect_link.kind == FRAME_PACKET) begin
+        frames_played++;
+        played_by_link[link]++;
+      end
+      if (expect_link.kind == FRAME_EITHER) begin
+        if (match_packet[link]) begin
+          if (expect_link.packet.expect_drop)
+            fail($sformatf("%s was sent in the first cycle after a mac reset but played", expect_link.packet.describe()));
+          model.resolve(expect_link.outcome, 1);
+          frames_played++;
+          played_by_link[link]++;
+        end
+        else if (match_filler[link]) model.resolve(expect_link.outcome, 0);
+        else fail($sformatf("period %0d link %0d: neither %s nor filler", east_current.cycle, link,
+                            expect_link.packet.describe()));
+      end
+    end
+  endfunction
+
+  always @(negedge cpri_clk) begin
+    longint cycle;
+    cycle = cpri_posedges - 1;
+    if (!cpri_rst_n) begin
+      stream_started = 0;
+      east_current = null;
+      east_index = 64;
+      east_queue.delete();
+      if (cpri_valid === 1'b1 && $realtime > cpri_reset_time + 4.0 * CPRI_PERIOD)
+        fail("cpri_valid high during a cpri reset");
+    end
+    else begin
+      if (cpri_bf_strobe === 1'b1) begin
+        if (!stream_started) begin
+          stream_started = 1;
+          stream_start_cycle = cycle;
+        end
+        east_period_begin(cycle);
+      end
+      else if (cpri_hf_strobe === 1'b1) fail("hf strobe without bf strobe");
+      if (stream_started) begin
+        if (measuring) begin
+          measured_cycles++;
+          if (cpri_valid === 1'b1) valid_cycles++;
+        end
+        if (cpri_valid !== 1'b1) begin
+          gap_cycles++;
+          if ($realtime > east_free_until) fail($sformatf("cpri_valid low at cycle %0d after the stream started", cycle));
+        end
+      end
+      if (east_current != null && east_index < 64) begin
+        east_check_word(cycle);
+        east_index++;
+      end
+      if (stream_wanted && !stream_started && east_queue.size() > 0 &&
+          cycle > east_queue[0].cycle + 63 && $realtime > east_free_until)
+        fail("no east stream after the first basic-frame start");
+    end
+  end
+
+  // Leave the east side unchecked for a while around a disturbance
+  function automatic void east_free(realtime length);
+    if ($realtime + length > east_free_until) east_free_until = $realtime + length;
+    if (east_current != null) east_current.dont_care = 1;
+    foreach (east_queue[i]) if (east_queue[i].start_time < $realtime + length - 64.0 * CPRI_PERIOD) east_queue[i].dont_care = 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Resets
+
+
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    core_reset_time = $realtime;
+    model.core_reset($realtime);
+    hold_traffic($realtime + 1.0e6);
+    east_free(2.0 * BASIC_FRAME);
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1;
+    core_release_time = $realtime;
+    model.core_release($realtime);
+    // traffic resumes after the first period event that the core surely takes
+    traffic_hold_until = $realtime + 2.0 * BASIC_FRAME + 60.0;
+    control_hold_until = traffic_hold_until;
+    east_free(2.0 * BASIC_FRAME + 64.0 * CPRI_PERIOD);
+  endtask
+
+  task automatic assert_cpri_reset();
+    cpri_rst_n = 0;
+    cpri_reset_time = $realtime;
+    cpri_reset_seen = 1;
+    model.cpri_reset($realtime);
+    hold_traffic($realtime + 1.0e6);
+    hyperframe_cycle = -1;
+    requested_sync_cycle = -1;
+  endtask
+
+  // release and restart the hyperframe some cycles later
+  task automatic release_cpri_reset(int sync_delay);
+    @(negedge cpri_clk);
+    cpri_rst_n = 1;
+    cpri_release_time = $realtime;
+    model.cpri_release($realtime);
+    requested_sync_cycle = cpri_posedges + sync_delay;
+    traffic_hold_until = $realtime + real'(sync_delay) * CPRI_PERIOD + 2.0 * BASIC_FRAME;
+    control_hold_until = traffic_hold_until;
+  endtask
+
+  task automatic assert_mac_reset();
+    mac_rst_n = 0;
+    mac_reset_time = $realtime;
+  endtask
+
+  task automatic release_mac_reset();
+    mac_rst_n = 1;
+  endtask
+
+  task automatic assert_fab_reset();
+    fab_rst_n = 0;
+    fab_reset_time = $realtime;
+    model.fab_reset($realtime);
+  endtask
+
+  task automatic release_fab_reset();
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    fab_release_time = $realtime;
+  endtask
+
+  // Mac reset of the given length; packets near it may be lost whole
+  task automatic pulse_mac_reset(realtime length);
+    mac_maybe_from = $realtime;
+    mac_maybe_to = $realtime + 150.0 + length + 40.0;
+    control_hold_until = $realtime + 150.0 + length + 300.0;
+    for (int i = mac_queue.size() - 1; i >= 0; i--)
+      if (mac_queue[i].kind == CONTROL_PACKET) mac_queue.delete(i);
+    #150.0;
+    assert_mac_reset();
+    #(length);
+    release_mac_reset();
+    #40.0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+
+  typedef struct {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    int address;
+    bit [2:0] size;
+    bit [31:0] wdata;
+  } ahb_request_t;
+
+  typedef struct {
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+  } ahb_response_t;
+
+  function automatic ahb_request_t ahb_read_request(int address);
+    ahb_request_t request;
+    request.select = 1;
+    request.trans = 2'b10;
+    request.write = 0;
+    request.address = address;
+    request.size = 3'd2;
+    request.wdata = 0;
+    return request;
+  endfunction
+
+  function automatic ahb_request_t ahb_write_request(int address, bit [31:0] data);
+    ahb_request_t request;
+    request = ahb_read_request(address);
+    request.write = 1;
+    request.wdata = data;
+    return request;
+  endfunction
+
+  function automatic ahb_request_t ahb_idle_request(bit select);
+    ahb_request_t request;
+    request = ahb_read_request(0);
+    request.select = select;
+    request.trans = 2'b00;
+    return request;
+  endfunction
+
+  semaphore ahb_lock = new(1);
+
+  function automatic void ahb_drive(ahb_request_t request);
+    ahb_hsel <= request.select;
+    ahb_htrans <= request.trans;
+    if (debug_level[3] && request.trans == 2'b00) return;
+    ahb_hwrite <= request.write;
+    ahb_haddr <= 16'(request.address);
+    ahb_hsize <= request.size;
+  endfunction
+
+  // Pipelined transfers; the next address phase overlaps the current data phase
+  task automatic ahb_run(input ahb_request_t requests[$], output ahb_response_t responses[$]);
+    int next;
+    int address_index;
+    int data_index;
+    int completed;
+    bit ready;
+    bit response;
+    bit [31:0] read_data;
+    ahb_lock.get(1);
+    responses = {};
+    foreach (requests[i]) begin
+      ahb_response_t empty;
+      empty.rdata = 0;
+      empty.error = 0;
+      empty.waits = 0;
+      responses.push_back(empty);
+    end
+    @(posedge fab_clk);
+    ahb_drive(requests[0]);
+    address_index = 0;
+    next = 1;
+    data_index = -1;
+    completed = 0;
+    while (completed < requests.size()) begin
+      @(negedge fab_clk);
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        fail("fab reset during an AHB sequence");
+        break;
+      end
+      if (!ready) begin
+        if (data_index >= 0) responses[data_index].waits++;
+        continue;
+      end
+      if (data_index >= 0) begin
+        responses[data_index].rdata = read_data;
+        responses[data_index].error = response;
+        completed++;
+      end
+      data_index = address_index;
+      if (data_index >= 0) ahb_hwdata <= requests[data_index].wdata;
+      if (next < requests.size()) begin
+        ahb_drive(requests[next]);
+        address_index = next;
+        next++;
+      end
+      else begin
+        ahb_drive(ahb_idle_request(0));
+        address_index = -1;
+      end
+    end
+    ahb_drive(ahb_idle_request(0));
+    ahb_lock.put(1);
+  endtask
+
+  task automatic ahb_read(input int address, output bit [31:0] data, output bit error);
+    ahb_request_t requests[$];
+    ahb_response_t responses[$];
+    requests.push_back(ahb_read_request(address));
+    ahb_run(requests, responses);
+    data = responses[0].rdata;
+    error = responses[0].error;
+  endtask
+
+  task automatic ahb_write(input int address, input bit [31:0] data, output bit error);
+    ahb_request_t requests[$];
+    ahb_response_t responses[$];
+    requests.push_back(ahb_write_request(address, data));
+    ahb_run(requests, responses);
+    error = responses[0].error;
+    if (!error) model.register_write(address, data, $realtime);
+  endtask
+
+  task automatic write_register(int address, bit [31:0] data);
+    bit error;
+    if (address == 'h1C) model.register_write(address, data, $realtime);
+    ahb_write(address, data, error);
+    if (error) fail($sformatf("write of register 0x%04h got ERROR", address));
+  endtask
+
+  task automatic read_register(input int address, output bit [31:0] data);
+    bit error;
+    ahb_read(address, data, error);
+    if (error) fail($sformatf("read of register 0x%04h got ERROR", address));
+  endtask
+
+  // ------------------------------------------------------------------
+  // AHB-Lite protocol checker
+
+  typedef enum int {AHB_IDLE, AHB_WRITE_FAB, AHB_READ_FAB, AHB_READ_CORE, AHB_READ_STORE, AHB_ERROR} ahb_kind_e;
+
+  function automatic ahb_kind_e ahb_classify(bit write, int address, bit [2:0] size);
+    bit core;
+    bit store;
+    bit writable;
+    bit mapped;
+    core = 0;
+    store = 0;
+    writable = 0;
+    mapped = 1;
+    if (address == 'h0) ;
+    else if (address == 'h4) core = 1;
+    else if (address >= 'h10 && address <= 'h3C) writable = 1;
+    else if (address >= 'h100 && address <= 'h1C0) core = 1;
+    else if (address >= 'h200 && address < 'h280 && address % 16 != 12) core = 1;
+    else if (address >= 'h300 && address < 'h380) core = 1;
+    else if (address >= 'h1000 && address < 'h3000) store = 1;
+    else if (address >= 'h4000 && address < 'h6000) store = 1;
+    else mapped = 0;
+    if (!mapped || size != 3'd2 || (write && !writable)) return AHB_ERROR;
+    if (write) return AHB_WRITE_FAB;
+    if (store) return AHB_READ_STORE;
+    if (core) return AHB_READ_CORE;
+    return AHB_READ_FAB;
+  endfunction
+
+  bit checker_active = 0;
+  ahb_kind_e checker_kind;
+  int checker_waits;
+  bit checker_error_first;
+  bit checker_reset_at_capture;
+  bit checker_reset_during;
+  realtime checker_capture_edge;
+  int checker_address;
+  bit checker_ignorable;
+  longint ahb_transfers_checked = 0;
+  int fab_cycles_since_release = 0;
+
+  // Outcome of a core-register read that a core reset may have met
+  function automatic void check_core_read(bit error, realtime decision_edge);
+    bit error_required;
+    bit okay_allowed;
+    error_required = 0;
+    okay_allowed = 1;
+    if (checker_reset_at_capture && core_reset_time < checker_capture_edge - 8.0) error_required = 1;
+    if (checker_reset_during && core_reset_time < decision_edge - 8.0) error_required = 1;
+    if (core_release_time >= 0 && core_release_time > checker_capture_edge - 12.0 && core_rst_n) error_required = 0;
+    if (!checker_reset_at_capture && !checker_reset_during &&
+        !(core_release_time >= 0 && core_release_time > checker_capture_edge - 12.0)) okay_allowed = 0;
+    if (error_required && !error)
+      fail($sformatf("read of 0x%04h during a core reset got OKAY", checker_address));
+    if (error && !okay_allowed && !checker_reset_at_capture && !checker_reset_during &&
+        !(core_release_time >= 0 && core_release_time > checker_capture_edge - 12.0))
+      fail($sformatf("read of 0x%04h got ERROR outside a core reset", checker_address));
+  endfunction
+
+  always @(negedge fab_clk) begin
+    bit ready;
+    bit response;
+    ready = ahb_hreadyout;
+    response = ahb_hresp;
+    if (debug_level[2])
+      note($sformatf("ahb sel %0b trans %0d write %0b addr %04h size %0d wdata %08h | ready %0b resp %0b rdata %08h",
+                     ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hreadyout, ahb_hresp,
+                     ahb_hrdata));
+    if (!fab_rst_n) begin
+      checker_active = 0;
+      fab_cycles_since_release = 0;
+    end
+    else begin
+      fab_cycles_since_release++;
+      if (ahb_hreadyout === 1'bx || ahb_hresp === 1'bx) fail("AHB response is unknown");
+      if (!core_rst_n) checker_reset_during = 1;
+
+      // data phase
+      if (checker_active) begin
+        if (!ready) begin
+          if (response) begin
+            if (checker_error_first) fail("ERROR first cycle repeated");
+            checker_error_first = 1;
+          end
+          else begin
+            if (checker_error_first) fail("ERROR response not completed in the second cycle");
+            checker_waits++;
+          end
+          if (checker_waits > 20) begin
+            fail($sformatf("AHB transfer to 0x%04h hangs", checker_address));
+            checker_active = 0;
+          end
+        end
+        else begin
+          bit error;
+          error = response;
+          ahb_transfers_checked++;
+          if (error && !checker_error_first) fail($sformatf("one-cycle ERROR to 0x%04h", checker_address));
+          if (checker_ignorable && !error && checker_waits == 0) ;
+          else case (checker_kind)
+            AHB_IDLE: if (error || checker_waits != 0) fail("IDLE transfer without a zero-wait OKAY");
+            AHB_WRITE_FAB: if (error || checker_waits != 0)
+              fail($sformatf("write to 0x%04h: %0d waits, error %0b", checker_address, checker_waits, error));
+            AHB_READ_FAB: if (error || checker_waits != 1)
+              fail($sformatf("read of fab register 0x%04h: %0d waits, error %0b", checker_address, checker_waits, error));
+            AHB_READ_CORE, AHB_READ_STORE: begin
+              if (checker_waits < 1 && !error) fail($sformatf("read of 0x%04h without a wait state", checker_address));
+              if (checker_waits > (checker_kind == AHB_READ_CORE ? 8 : 16))
+                fail($sformatf("read of 0x%04h took %0d wait states", checker_address, checker_waits));
+              check_core_read(error, $realtime - 2.0 * core_period);
+            end
+            AHB_ERROR: if (!error) fail($sformatf("transfer to 0x%04h should get ERROR", checker_address));
+            default: ;
+          endcase
+          checker_active = 0;
+        end
+      end
+      else if (response) fail("hresp high outside a data phase");
+
+      // address phase taken at the coming edge
+      if (ready) begin
+        checker_active = 1;
+        checker_waits = 0;
+        checker_error_first = 0;
+        checker_reset_at_capture = !core_rst_n;
+        checker_reset_during = 0;
+        checker_capture_edge = $realtime + 2.0 * core_period;
+        checker_address = ahb_haddr;
+        checker_ignorable = fab_cycles_since_release <= 5;
+        if (!ahb_hsel || !ahb_htrans[1]) checker_kind = AHB_IDLE;
+        else checker_kind = ahb_classify(ahb_hwrite, ahb_haddr, ahb_hsize);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Audit of counters and stores against the model
+
+  task automatic check_counter(int address, int bits);
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned mask;
+    read_register(address, value);
+    model.expected_range(address, low, high);
+    mask = (bits == 32) ? 64'hFFFF_FFFF : ((64'h1 << bits) - 1);
+    if (high - low > mask) return;
+    if (((longint'(value) - low) & mask) > ((high - low) & mask))
+      fail($sformatf("register 0x%04h is %0d, model expects %0d to %0d", address, value, low & mask, high & mask));
+  endtask
+
+  task automatic check_status();
+    bit [31:0] value;
+    bit [8:0] expected;
+    read_register('h4, value);
+    expected = model.status_expected();
+    if (value[8:0] != expected)
+      fail($sformatf("STATUS is 0x%03h, model expects 0x%03h", value[8:0], expected));
+  endtask
+
+  // Freeze period events with a cpri reset late in a period, then read everything
+  task automatic audit(int check_power);
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    int histogram_sum;
+    note("audit: freezing period events");
+    stop_traffic();
+    hold_traffic($realtime + 1.0e6);
+    wait_periods(4);
+    if (!cpri_reset_seen) check_counter(EGRESS_MISSED_ADDRESS, 16);
+    wait_period_phase(250.0);
+    assert_cpri_reset();
+    #50;
+    check_status();
+    note("audit: window and link counters");
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 4; k++) check_counter(window_count_address(n, k), 32);
+      check_counter(accepted_address(n), 32);
+      for (int k = 0; k < 3; k++) check_counter(link_count_address(n, k), 32);
+    end
+    for (int k = 0; k < 6; k++) check_counter(drops_address(k), 32);
+    check_counter(INGRESS_DROPS_ADDRESS, 16);
+    check_counter(PROTOCOL_ERRORS_ADDRESS, 32);
+    note("audit: histogram");
+    histogram_sum = 0;
+    for (int i = 0; i < 32; i++) begin
+      read_register(histogram_address(i), value);
+      model.expected_range(histogram_address(i), low, high);
+      histogram_sum += value;
+      if (value < low || value > high)
+        fail($sformatf("HISTOGRAM[%0d] is %0d, model expects %0d to %0d", i, value, low, high));
+    end
+    if (histogram_sum < model.histogram_total_low || histogram_sum > model.histogram_total_high)
+      fail($sformatf("histogram holds %0d samples, model expects %0d to %0d", histogram_sum,
+                     model.histogram_total_low, model.histogram_total_high));
+    note("audit: control words");
+    for (int n = 0; n < 8; n++) begin
+      int entry;
+      entry = -1;
+      for (int i = 0; i < 64; i++) if (model.ring_written[n][(i + 5 * n) % 64] && !model.ring_unknown[n][(i + 5 * n) % 64]) begin
+        entry = (i + 5 * n) % 64;
+        break;
+      end
+      if (entry >= 0) begin
+        for (int w = 0; w < 4; w++) begin
+          read_register('h1000 + 'h400 * n + 16 * entry + 4 * w, value);
+          if (value != model.ring_data[n][entry][32*w +: 32])
+            fail($sformatf("CONTROL_WORD[%0d][%0d] word %0d is 0x%08h, model 0x%08h", n, entry, w, value,
+                           model.ring_data[n][entry][32*w +: 32]));
+        end
+      end
+    end
+    if (check_power > 0) audit_power(check_power > 1);
+  endtask
+
+  // Find the bin index of the current hyperframe, then check it and the one before
+  task automatic audit_power(bit required);
+    int index;
+    int carrier;
+    int found;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    index = model.hyperframe_index;
+    if (!model.power_history.exists(index) || !model.power_history_known[index] ||
+        model.power_history_epoch[index] != model.power_epoch - 1) begin
+      if (required) fail("no power bins of a known hyperframe to check");
+      else note("audit: no power bins of a known hyperframe to check");
+      return;
+    end
+    carrier = -1;
+    for (int c = 0; c < 64; c++) if (model.power_history[index][(c * 9) % 64] != 0) begin
+      carrier = (c * 9) % 64;
+      break;
+    end
+    if (carrier < 0) begin
+      if (required) fail("power bins of the current hyperframe hold only zeros");
+      return;
+    end
+    note("audit: power bins");
+    found = -1;
+    for (int h = 0; h < 16; h++) begin
+      read_register('h4000 + 'h80 * carrier + 8 * h, low_word);
+      read_register('h4000 + 'h80 * carrier + 8 * h + 4, high_word);
+      if ({high_word, low_word} == model.power_history[index][carrier] && found < 0) found = h;
+    end
+    if (found < 0) begin
+      fail($sformatf("no POWER_BIN[%0d][h] holds the model sum %0d", carrier, model.power_history[index][carrier]));
+      return;
+    end
+    note($sformatf("audit: current hyperframe is bin %0d", found));
+    for (int back = 0; back < 2; back++) begin
+      int previous;
+      int h;
+      previous = index - back;
+      h = (found - back + 16) % 16;
+      if (!model.power_history.exists(previous) || !model.power_history_known[previous] ||
+          model.power_history_epoch[previous] != model.power_epoch - 1) continue;
+      for (int i = 0; i < 8; i++) begin
+        int c;
+        c = 8 * i + (i * 3 + back) % 8;
+        read_register('h4000 + 'h80 * c + 8 * h, low_word);
+        read_register('h4000 + 'h80 * c + 8 * h + 4, high_word);
+        if ({high_word, low_word} != model.power_history[previous][c])
+          fail($sformatf("POWER_BIN[%0d][%0d] is %0d, model %0d", c, h, {high_word, low_word},
+                         model.power_history[previous][c]));
+      end
+      if (back == 1) note($sformatf("audit: previous hyperframe in bin %0d checked", h));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Start-up
+
+  task automatic start_bench(realtime reset_length);
+    model = new();
+    model.tod_origin = tod_origin;
+    for (int n = 0; n < 8; n++) begin
+      flow_wire_id[n] = 8'(n);
+      flow_sequence[n] = source.next32();
+      played_by_link[n] = 0;
+    end
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    mac_rst_n = 0;
+    cpri_rst_n = 0;
+    model.core_reset(0);
+    model.cpri_reset(0);
+    #(reset_length);
+    fab_rst_n = 1;
+    mac_rst_n = 1;
+    core_rst_n = 1;
+    model.core_release($realtime);
+    @(negedge cpri_clk);
+    cpri_rst_n = 1;
+    model.cpri_release($realtime);
+    requested_sync_cycle = cpri_posedges + 20;
+    stream_wanted = 1;
+    wait_periods(3);
+  endtask
+
+  task automatic finish_bench();
+    if (frame_latency >= 0) $display("FIGURE latency_cpri_cycles %0d", frame_latency);
+    note($sformatf("%0d packets sent, %0d frames checked, %0d played, %0d AHB transfers checked",
+                   packets_sent, frames_checked, frames_played, ahb_transfers_checked));
+    while (model.error_log.size() > 0) fail({"model: ", model.error_log.pop_front()});
+    if (frames_checked == 0) fail("no east frame was checked");
+    if (failures > 0) $display("BENCH FAIL (%0d failures)", failures);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+
+  // Frames played on every link since a mark, to see that output recovered
+  longint played_mark[8];
+
+  task automatic mark_played();
+    for (int n = 0; n < 8; n++) played_mark[n] = played_by_link[n];
+  endtask
+
+  task automatic expect_recovery(string after, int minimum);
+    for (int n = 0; n < 8; n++)
+      if (flow_active[n] && played_by_link[n] - played_mark[n] < minimum)
+        fail($sformatf("link %0d played %0d frames after %s, expected at least %0d", n,
+                       played_by_link[n] - played_mark[n], after, minimum));
+  endtask
+
+  function automatic int largest_lead();
+    int lead;
+    lead = 0;
+    for (int n = 0; n < 8; n++) if (flow_active[n] && flow_lead[n] > lead) lead = flow_lead[n];
+    return lead;
+  endfunction
+
+  // wait for traffic to settle, then see frames on every link
+  task automatic recover(string after);
+    while ($realtime < traffic_hold_until) @(period_tick);
+    wait_periods(largest_lead() + 4);
+    mark_played();
+    wait_periods(3);
+    expect_recovery(after, 2);
+    note($sformatf("output recovered after %s", after));
+  endtask
+
+  // Hold traffic until the ingress is idle, so that no ACCEPT meets a cpri reset
+  task automatic drain_ingress();
+    hold_traffic($realtime + 1.0e6);
+    while (mac_current != null) @(negedge mac_clk);
+    #120.0;
+  endtask
+
+  // Hold traffic from now until one and a half periods after the given cycle
+  function automatic void hold_until_after(longint cycle);
+    hold_traffic(cpri_edge_time(cycle) + 1.5 * BASIC_FRAME);
+  endfunction
+
+  // Hold traffic for about one period around a planned disturbance
+  task automatic quiet_traffic(int periods);
+    hold_traffic($realtime + real'(periods) * BASIC_FRAME);
+  endtask
+
+  // ------------------------------------------------------------------
+  // First-cycle accesses after a reset ends
+
+  task automatic fab_reset_first_access(realtime length);
+    bit [31:0] value;
+    int waits;
+    ahb_lock.get(1);
+    assert_fab_reset();
+    #(length);
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    fab_release_time = $realtime;
+
+    // write TOLERANCE with the address phase at the first edge
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_haddr = 16'h0018;
+    ahb_hsize = 3'd2;
+    @(posedge fab_clk);
+    ahb_drive(ahb_idle_request(0));
+    ahb_hwdata <= 32'd7;
+    waits = 0;
+    forever begin
+      @(negedge fab_clk);
+      if (ahb_hreadyout) break;
+      waits++;
+      if (waits > 20) begin
+        fail("first-cycle write after a fab reset hangs");
+        break;
+      end
+    end
+    @(posedge fab_clk);
+    ahb_lock.put(1);
+    repeat (10) @(posedge fab_clk);
+    read_register('h18, value);
+    if (value != 16)
+      fail($sformatf("write in the first cycle after a fab reset took effect (TOLERANCE %0d)", value));
+    read_register('h0, value);
+    if (value != 32'h524F_4541) fail($sformatf("ID reads 0x%08h", value));
+    note("fab reset: first-cycle write ignored, registers at defaults");
+  endtask
+
+  task automatic core_reset_first_access(realtime length);
+    bit [31:0] value;
+    bit error;
+    int waits;
+    assert_core_reset();
+    #(length);
+    ahb_lock.get(1);
+    @(negedge fab_clk);
+    release_core_reset();
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_haddr = 16'(accepted_address(1));
+    ahb_hsize = 3'd2;
+    @(posedge fab_clk);
+    ahb_drive(ahb_idle_request(0));
+    waits = 0;
+    forever begin
+      @(negedge fab_clk);
+      value = ahb_hrdata;
+      error = ahb_hresp;
+      if (ahb_hreadyout) break;
+      waits++;
+      if (waits > 20) begin
+        fail("first-cycle read after a core reset hangs");
+        break;
+      end
+    end
+    @(posedge fab_clk);
+    ahb_lock.put(1);
+    if (!error && value != 0) fail($sformatf("first-cycle read after a core reset gave %0d", value));
+    if (error) note("core reset: first-cycle read got ERROR");
+    else note("core reset: first-cycle read got OKAY with zero");
+  endtask
+
+  task automatic mac_reset_first_access(realtime length);
+    roe_packet packet;
+    int n;
+    n = source.below(8);
+    hold_traffic($realtime + 500.0);
+    mac_maybe_from = $realtime - 150.0;
+    mac_maybe_to = $realtime + 150.0 + length + 40.0;
+    control_hold_until = $realtime + length + 600.0;
+    mac_queue.delete();
+    #150.0;
+    assert_mac_reset();
+    #(length);
+    @(posedge mac_clk);
+    #0.2;
+    release_mac_reset();
+
+    // a packet whose first beat is at the first edge after the release
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n] + 2,
+                       32'(tod_at_cycle(last_start_cycle + 2 * FRAME_CYCLES)) + 100);
+    packet.expect_drop = 1;
+    mac_queue.push_front(packet);
+    packet.earliest_start = $realtime;
+    #40.0;
+    note($sformatf("mac reset released at %0.3f ns, first beat of packet %0d driven from %0.3f ns",
+                   $realtime - 40.0, packet.id, packet.start_time - MAC_LOW));
+  endtask
+
+  task automatic cpri_reset_first_access(realtime length);
+    assert_cpri_reset();
+    #(length);
+    release_cpri_reset(0);
+    sync_ignore_until = cpri_posedges + 3;
+    repeat (12) @(posedge cpri_clk);
+    requested_sync_cycle = cpri_posedges + 1;
+    note("cpri reset: tod_sync in the first cycle, then another 12 cycles later");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  task automatic test_reorder();
+    bit [31:0] value;
+    roe_packet packet;
+    start_bench(MINIMUM_RESET);
+    write_register('h1C, 9);
+    for (int n = 0; n < 4; n++) flow_sequence[n] = 32'hFFFF_FFF4 + 32'(source.below(8));
+    for (int n = 4; n < 8; n++) flow_sequence[n] = {source.next32() & 32'hFFFF_0000} | 32'hFFF2;
+    loss_percent = 5;
+    duplicate_percent = 6;
+    reorder_percent = 10;
+    late_percent = 4;
+    out_of_window_percent = 4;
+    error_percent = 6;
+    start_traffic(4, 9);
+    note("reordering, loss, duplicates, late, out-of-window and bad packets across sequence wrap");
+    for (int i = 0; i < 4; i++) begin
+      wait_periods(10);
+      note($sformatf("period %0d, %0d frames played", 10 * (i + 1), frames_played));
+    end
+
+    // header faults, each dropped and counted by cause
+    note("packets with a bad EtherType, subType, flowID and length");
+    packet = make_data(source, 0, flow_wire_id[0], model.data_subtype, 32'h1234, 32'h0);
+    packet.ethertype = 16'h0800;
+    queue_packet(packet, $realtime);
+    packet = make_data(source, 1, flow_wire_id[1], 8'h33, 32'h1234, 32'h0);
+    queue_packet(packet, $realtime);
+    packet = make_data(source, 2, 8'h77, model.data_subtype, 32'h1234, 32'h0);
+    queue_packet(packet, $realtime);
+    packet = make_data(source, 3, flow_wire_id[3], model.data_subtype, 32'h1234, 32'h0);
+    packet.length = 200;
+    queue_packet(packet, $realtime);
+    packet = make_control(source, 4, flow_wire_id[4], model.control_subtype, 32'h10, 2);
+    packet.length = 40;
+    queue_packet(packet, $realtime);
+    packet = make_control(source, 5, flow_wire_id[5], model.control_subtype, 32'(bench_frame + 3), 4);
+    packet.error_last = 1;
+    queue_packet(packet, $realtime);
+    wait_periods(4);
+
+    // new flow IDs and subtypes while traffic is held
+    note("remapping flow 3 and the subtypes");
+    quiet_traffic(3);
+    wait_periods(1);
+    write_register('h20 + 4 * 3, 32'h15A);
+    flow_wire_id[3] = 8'h5A;
+    write_register('h10, 32'h20);
+    write_register('h14, 32'h21);
+    read_register('h20 + 4 * 3, value);
+    if (value[8:0] != 9'h15A) fail($sformatf("FLOW_TABLE[3] reads 0x%03h", value[8:0]));
+    wait_periods(2);
+    packet = make_data(source, 6, flow_wire_id[6], 8'h10, flow_sequence[6] + 3, 32'h0);
+    queue_packet(packet, $realtime);
+    for (int i = 0; i < 3; i++) begin
+      wait_periods(10);
+      note($sformatf("period %0d after the remap, %0d frames played", 10 * (i + 1), frames_played));
+    end
+    audit(0);
+  endtask
+
+  task automatic test_ahead();
+    start_bench(MINIMUM_RESET);
+    write_register('h1C, 9);
+    start_traffic(3, 6);
+    flow_lead[0] = 15;
+    flow_lead[1] = 15;
+    flow_lead[2] = 16;
+    flow_allow_maybe[0] = 1;
+    flow_allow_maybe[1] = 1;
+    model.retry_flows = 8'b0000_0011;
+    note("flows 0 and 1 send 15 periods ahead, flow 2 16 periods ahead");
+    for (int i = 0; i < 70; i++) begin
+      flow_send_offset[0] = (i * 13) % 130;
+      flow_send_offset[1] = 60 + (i * 29) % 100;
+      wait_periods(1);
+      if (i % 10 == 9) note($sformatf("period %0d, %0d frames played", i + 1, frames_played));
+    end
+    if (played_by_link[0] < 30 || played_by_link[1] < 30)
+      fail($sformatf("15 periods ahead: links 0 and 1 played %0d and %0d frames", played_by_link[0],
+                     played_by_link[1]));
+    note($sformatf("16 periods ahead: link 2 played %0d frames", played_by_link[2]));
+    audit(0);
+  endtask
+
+  task automatic test_timing();
+    start_bench(MINIMUM_RESET);
+    start_traffic(3, 5);
+    note("presentation times on and around the period bounds on every link");
+    wait_periods(3);
+    for (int i = 0; i < 36; i++) begin
+      for (int n = 0; n < 8; n++) begin
+        int variant;
+        variant = (i + n) % 9;
+        flow_variant[n] = (variant >= 4) ? variant + 1 : variant;
+      end
+      // a packet in its own period, whole or with its tail after the period
+      if (i == 6) flow_special[0] = 1;
+      if (i == 9) flow_special[1] = 1;
+      if (i == 14) flow_special[0] = 2;
+      if (i == 20) flow_special[2] = 1;
+      if (i == 24) flow_special[1] = 2;
+      wait_periods(1);
+      if (i % 12 == 11) note($sformatf("period %0d, %0d frames played", i + 1, frames_played));
+    end
+
+    // a head after its period stays, and the flow then lags by one period
+    note("presentation times after the period on each link");
+    for (int i = 0; i < 10; i++) begin
+      for (int n = 0; n < 8; n++) flow_variant[n] = (n == i) ? 4 : 1;
+      wait_periods(1);
+    end
+    for (int n = 0; n < 8; n++) flow_variant[n] = 1;
+    wait_periods(8);
+    audit(0);
+  endtask
+
+  task automatic test_lock();
+    tod_origin = 64'h0000_0012_0000_0000 - 64'd12000;
+    start_bench(MINIMUM_RESET);
+    for (int n = 0; n < 8; n++) flow_sequence[n] = source.next32();
+    start_traffic(3, 8);
+    note("lock from random sequence numbers, time of day wraps its low 32 bits");
+    recover("lock");
+
+    note("time-of-day step forward");
+    step_amount = 7777;
+    step_cycle = next_start_after(cpri_posedges) + FRAME_CYCLES;
+    hold_until_after(step_cycle);
+    east_free(3.0 * BASIC_FRAME);
+    recover("a step forward");
+
+    note("time-of-day step backward");
+    step_amount = -3001;
+    step_cycle = next_start_after(cpri_posedges) + FRAME_CYCLES;
+    hold_until_after(step_cycle);
+    east_free(3.0 * BASIC_FRAME);
+    recover("a step backward");
+
+    note("tod_sync moved into the middle of a period");
+    requested_sync_cycle = next_start_after(cpri_posedges) + FRAME_CYCLES + 29;
+    hold_until_after(requested_sync_cycle);
+    east_free(4.0 * BASIC_FRAME);
+    recover("a moved tod_sync");
+
+    note("16 out-of-window packets in a row unlock flow 5");
+    flow_active[5] = 0;
+    wait_periods(1);
+    for (int i = 0; i < 16; i++) begin
+      roe_packet stray;
+      stray = make_data(source, 5, flow_wire_id[5], model.data_subtype, flow_sequence[5] + 40 + i,
+                        32'(tod_at_cycle(last_start_cycle)) + 32'(40 * 260));
+      queue_packet(stray, $realtime);
+    end
+    wait_periods(2);
+    flow_active[5] = 1;
+    recover("relock of flow 5");
+
+    note("cpri reset alone in mid-traffic");
+    drain_ingress();
+    wait_period_phase(real'(source.range(0, 250)));
+    assert_cpri_reset();
+    #(MINIMUM_RESET + real'(source.below(100)));
+    release_cpri_reset(10);
+    wait_periods(2);
+    recover("a cpri reset");
+    audit(1);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    start_bench(MINIMUM_RESET);
+    start_traffic(3, 8);
+    wait_periods(12);
+
+    note("mac reset alone in mid-traffic");
+    pulse_mac_reset(MINIMUM_RESET);
+    recover("a mac reset");
+
+    note("mac resets in each beat of a packet");
+    for (int beat = 0; beat < 5; beat++) begin
+      roe_packet packet;
+      wait_period_phase(20.0);
+      mac_maybe_from = $realtime - 150.0;
+      mac_maybe_to = $realtime + 300.0;
+      control_hold_until = $realtime + 600.0;
+      for (int i = mac_queue.size() - 1; i >= 0; i--)
+        if (mac_queue[i].kind == CONTROL_PACKET) mac_queue.delete(i);
+      while (mac_current != null) @(negedge mac_clk);
+      @(negedge mac_clk);
+      if (mac_current == null && mac_queue.size() > 0) begin
+        mac_queue[0].earliest_start = $realtime;
+        @(posedge mac_clk);
+        #(MAC_PERIOD * real'(beat) + 0.5);
+        assert_mac_reset();
+        #(MINIMUM_RESET);
+        release_mac_reset();
+      end
+      wait_periods(2);
+    end
+    recover("mac resets in each beat");
+
+    note("core reset alone in mid-traffic, read in the first cycle after it");
+    wait_period_phase(real'(source.range(0, 250)));
+    core_reset_first_access(MINIMUM_RESET);
+    recover("a core reset");
+
+    note("cpri reset alone in mid-traffic, tod_sync in the first cycle after it");
+    drain_ingress();
+    wait_period_phase(real'(source.range(0, 250)));
+    cpri_reset_first_access(MINIMUM_RESET);
+    wait_periods(3);
+    recover("a cpri reset");
+
+    note("fab reset alone in mid-traffic, write in the first cycle after it");
+    write_register('h18, 32'd12);
+    write_register('h1C, 32'd3);
+    mark_played();
+    fab_reset_first_access(MINIMUM_RESET);
+    read_register('h1C, value);
+    if (value != 6) fail($sformatf("HIST_SHIFT is %0d after a fab reset", value));
+    wait_periods(6);
+    expect_recovery("a fab reset", 4);
+    note("fab reset: traffic went on");
+
+    note("mac resets with a packet in the first cycle after each");
+    for (int i = 0; i < 3; i++) begin
+      wait_period_phase(40.0 + 70.0 * i);
+      mac_reset_first_access(MINIMUM_RESET + real'(i) * 0.7);
+      wait_periods(1);
+    end
+    recover("a mac reset");
+
+    note("all four resets together");
+    drain_ingress();
+    wait_period_phase(real'(source.range(0, 250)));
+    assert_core_reset();
+    assert_cpri_reset();
+    assert_mac_reset();
+    assert_fab_reset();
+    #(MINIMUM_RESET);
+    release_mac_reset();
+    release_fab_reset();
+    release_core_reset();
+    release_cpri_reset(7);
+    wait_periods(3);
+    recover("all resets");
+    audit(0);
+  endtask
+
+  task automatic test_reset_phase();
+    realtime phases[6] = '{0.0, 23.0, 71.0, 133.0, 197.0, 251.0};
+    start_bench(MINIMUM_RESET);
+    start_traffic(3, 4);
+    wait_periods(10);
+    foreach (phases[i]) begin
+      note($sformatf("core reset %0.0f ns into a period", phases[i]));
+      wait_period_phase(phases[i]);
+      assert_core_reset();
+      #(MINIMUM_RESET);
+      release_core_reset();
+      wait_periods(3);
+      recover("a core reset");
+    end
+    foreach (phases[i]) begin
+      note($sformatf("cpri reset %0.0f ns into a period", phases[i]));
+      drain_ingress();
+      wait_period_phase(phases[i]);
+      assert_cpri_reset();
+      #(MINIMUM_RESET);
+      release_cpri_reset(5 + 9 * i);
+      wait_periods(3);
+      recover("a cpri reset");
+    end
+    audit(0);
+  endtask
+
+  task automatic test_ahb();
+    ahb_request_t requests[$];
+    ahb_response_t responses[$];
+    bit [31:0] value;
+    bit error;
+    int entry;
+    start_bench(MINIMUM_RESET);
+    start_traffic(3, 6);
+    wait_periods(10);
+
+    note("register defaults and read-back");
+    read_register('h0, value);
+    if (value != 32'h524F_4541) fail($sformatf("ID reads 0x%08h", value));
+    for (int address = 'h10; address < 'h40; address += 4) begin
+      read_register(address, value);
+      if (value != model.register_value(address))
+        fail($sformatf("register 0x%04h reads 0x%08h, model 0x%08h", address, value, model.register_value(address)));
+    end
+    write_register('h18, 32'd9);
+    write_register('h1C, 32'd11);
+    read_register('h18, value);
+    if (value != 9) fail($sformatf("TOLERANCE reads %0d", value));
+    read_register('h1C, value);
+    if (value != 11) fail($sformatf("HIST_SHIFT reads %0d", value));
+    check_status();
+
+    note("back-to-back and IDLE transfers");
+    requests = {};
+    requests.push_back(ahb_read_request('h0));
+    requests.push_back(ahb_write_request('h1C, 32'd4));
+    requests.push_back(ahb_read_request('h1C));
+    requests.push_back(ahb_idle_request(1));
+    requests.push_back(ahb_read_request('h4));
+    requests.push_back(ahb_read_request(accepted_address(2)));
+    requests.push_back(ahb_write_request('h18, 32'd16));
+    requests.push_back(ahb_idle_request(0));
+    requests.push_back(ahb_read_request('h1000 + 'h400 * 1 + 16 * 3));
+    requests.push_back(ahb_read_request('h4000 + 'h80 * 5 + 8 * 2));
+    requests.push_back(ahb_read_request('h0008));
+    requests.push_back(ahb_write_request('h0000, 32'h1));
+    requests.push_back(ahb_write_request(accepted_address(0), 32'h1));
+    requests.push_back(ahb_read_request('h020C));
+    requests.push_back(ahb_read_request('h0380));
+    requests.push_back(ahb_read_request('h3000));
+    requests.push_back(ahb_read_request('h6000));
+    requests.push_back(ahb_read_request('h0010));
+    requests[requests.size() - 1].size = 3'd1;
+    requests.push_back(ahb_read_request('h0000));
+    requests.push_back(ahb_write_request('h0020, 32'h100));
+    requests.push_back(ahb_read_request('h0020));
+    ahb_run(requests, responses);
+    model.register_write('h1C, 4, $realtime);
+    model.register_write('h18, 16, $realtime);
+    if (responses[0].rdata != 32'h524F_4541 || responses[2].rdata != 4 || responses[18].rdata != 32'h524F_4541 ||
+        responses[20].rdata != 32'h100)
+      fail("back-to-back reads returned wrong data");
+    for (int i = 10; i <= 17; i++) if (!responses[i].error) fail($sformatf("transfer %0d of the sequence got OKAY", i));
+    for (int i = 0; i < 10; i++) if (responses[i].error) fail($sformatf("transfer %0d of the sequence got ERROR", i));
+
+    // a known control word for the core reset during a read
+    entry = -1;
+    wait_periods(20);
+    for (int i = 0; i < 64; i++) if (model.ring_written[3][i] && !model.ring_unknown[3][i]) entry = i;
+    if (entry < 0) fail("no control word of link 3 to read");
+    else begin
+      read_register('h1000 + 'h400 * 3 + 16 * entry, value);
+      if (value != model.ring_data[3][entry][31:0]) fail($sformatf("CONTROL_WORD[3][%0d] reads 0x%08h", entry, value));
+    end
+
+    note("core reset during an AHB read of a store");
+    for (int delay = 0; delay < 4; delay++) begin
+      bit [31:0] expected;
+      expected = (entry >= 0) ? model.ring_data[3][entry][31:0] : 0;
+      fork
+        ahb_read('h1000 + 'h400 * 3 + 16 * (entry < 0 ? 0 : entry), value, error);
+        begin
+          @(posedge fab_clk);
+          #(1.0 + 4.0 * real'(delay));
+          assert_core_reset();
+        end
+      join
+      if (!error && value != expected) fail($sformatf("read across a core reset returned 0x%08h", value));
+      if (error) note($sformatf("read with a core reset %0d ns into it got ERROR", 1 + 4 * delay));
+      else note($sformatf("read with a core reset %0d ns into it got OKAY", 1 + 4 * delay));
+
+      // accesses during the reset
+      ahb_read(accepted_address(0), value, error);
+      if (!error) fail("counter read during a core reset got OKAY");
+      ahb_read('h1000, value, error);
+      if (!error) fail("control-word read during a core reset got OKAY");
+      read_register('h0, value);
+      if (value != 32'h524F_4541) fail("ID read during a core reset failed");
+      write_register('h1C, 32'd9);
+      read_register('h1C, value);
+      if (value != 9) fail("fab register write during a core reset failed");
+      #(MINIMUM_RESET);
+      release_core_reset();
+      wait_periods(3);
+      recover("a core reset");
+    end
+
+    note("core reset with a read in the first cycle after it");
+    core_reset_first_access(MINIMUM_RESET);
+    recover("a core reset");
+    audit(1);
+  endtask
+
+  task automatic test_control();
+    start_bench(MINIMUM_RESET);
+    write_register('h1C, 9);
+    control_loss_percent = 30;
+    start_traffic(3, 7);
+    note("control-word packets lost at random");
+    for (int i = 0; i < 5; i++) begin
+      wait_periods(12);
+      note($sformatf("period %0d, %0d frames played", 12 * (i + 1), frames_played));
+    end
+    note("short control-word packets");
+    for (int n = 0; n < 8; n++) begin
+      roe_packet packet;
+      packet = make_control(source, n, flow_wire_id[n], model.control_subtype, 32'((bench_frame + 5 + n) % 256), 1 + n);
+      queue_packet(packet, $realtime + 40.0 * n);
+    end
+    wait_periods(20);
+    audit(1);
+  endtask
+
+  task automatic test_latency();
+    int kinds[$];
+    start_bench(MINIMUM_RESET * (1 + source.below(3)));
+    start_traffic(3, 5);
+    wait_periods(12);
+    for (int i = 0; i < 6; i++) kinds.push_back(i % 4);
+    kinds.push_back(4);
+    for (int i = 0; i < kinds.size(); i++) begin
+      int other;
+      int keep;
+      other = source.below(kinds.size());
+      keep = kinds[i];
+      kinds[i] = kinds[other];
+      kinds[other] = keep;
+    end
+    foreach (kinds[i]) begin
+      realtime length;
+      length = MINIMUM_RESET + real'(source.below(3)) * 50.0;
+      if (kinds[i] == 1 || kinds[i] == 4) drain_ingress();
+      wait_period_phase(real'(source.range(0, 255)));
+      case (kinds[i])
+        0: begin
+          note("core reset");
+          assert_core_reset();
+          #(length);
+          release_core_reset();
+        end
+        1: begin
+          note("cpri reset");
+          assert_cpri_reset();
+          #(length);
+          release_cpri_reset(source.range(4, 60));
+        end
+        2: begin
+          note("mac reset");
+          pulse_mac_reset(length);
+        end
+        3: begin
+          note("fab reset");
+          assert_fab_reset();
+          #(length);
+          release_fab_reset();
+        end
+        default: begin
+          note("all resets");
+          assert_core_reset();
+          assert_cpri_reset();
+          assert_mac_reset();
+          assert_fab_reset();
+          #(length);
+          release_mac_reset();
+          release_fab_reset();
+          release_core_reset();
+          release_cpri_reset(source.range(4, 60));
+        end
+      endcase
+      wait_periods(3);
+      recover("the reset");
+    end
+    if (frame_latency < 0) fail("no released frame gave a latency");
+  endtask
+
+  task automatic test_workload();
+    int periods;
+    periods = 260;
+    start_bench(MINIMUM_RESET * 2.0);
+    write_register('h1C, 9);
+    start_traffic(3, 9);
+    note("traffic on all eight flows with control words");
+    wait_periods(20);
+    measuring = 1;
+    for (int i = 0; i < periods; i += 20) begin
+      wait_periods(20);
+      note($sformatf("period %0d of %0d, %0d frames played, %0d hyperframe strobes", i + 20, periods,
+                     frames_played, hyperframe_strobes));
+      if (i == 40) check_status();
+    end
+    measuring = 0;
+    $display("FIGURE egress_mbps %0.1f",
+             256.0 * real'(valid_cycles) / (real'(measured_cycles) * CPRI_PERIOD) * 1000.0);
+    $display("FIGURE egress_gap_cycles %0d", gap_cycles);
+    for (int n = 0; n < 8; n++)
+      if (played_by_link[n] < periods / 2) fail($sformatf("link %0d played only %0d frames", n, played_by_link[n]));
+    if (hyperframe_strobes < 2) fail($sformatf("%0d hyperframe strobes in the workload", hyperframe_strobes));
+    audit(2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Watchdog and dispatch
+
+  initial begin
+    #(watchdog_ns);
+    $display("BENCH FAIL: watchdog at %0.1f ns in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  initial begin
+    real period_argument;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("debug=%d", debug_level));
+    if ($value$plusargs("period_ns=%f", period_argument)) core_period = period_argument;
+    source = new(64'(seed) * 64'h1_0000_0001 + 64'h5EED);
+    model = new();
+    note($sformatf("seed %0d, core_clk %0.3f ns", seed, core_period));
+    case (test_name)
+      "workload": test_workload();
+      "reorder": test_reorder();
+      "ahead": test_ahead();
+      "timing": test_timing();
+      "lock": test_lock();
+      "resets": test_resets();
+      "reset_phase": test_reset_phase();
+      "ahb": test_ahb();
+      "control": test_control();
+      "latency": test_latency();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_bench();
+  end
+
+endmodule
