@@ -1,0 +1,56 @@
+# roe_analyzer flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_BUILD := $(PROJECT_DIR)/build/flow
+
+# design
+export DESIGN_NAME = roe_analyzer
+export DESIGN_NICKNAME = roe_analyzer
+export PLATFORM = asap7
+export WORK_HOME = $(FLOW_BUILD)/orfs
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth.v
+export VERILOG_FILES = $(FLOW_BUILD)/synth.v
+export SDC_FILE = $(FLOW_BUILD)/roe_analyzer_func.sdc
+
+# Flops and clock buffers are LVT. RVT and SLVT are there for logic only.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Keep DFFHQx4 and DFFLQx4 out, since they have no scan twin, and every
+# sequential cell but LVT. The platform sets this list after the design does,
+# so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# macros
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners, with the typical-only SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 214.758 277.83
+export CORE_AREA = 2.16 2.16 212.598 275.67
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins are placed by script in the floorplan stage, which keeps the flow's
+# own pin placer from moving them later.
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_outputs.tcl

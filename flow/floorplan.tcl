@@ -1,0 +1,71 @@
+# roe_analyzer macro placement
+
+# Macros of one master whose names match a pattern, in bank order
+proc find_macros_of {master_name {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "floorplan: no $master_name matches $pattern"
+  }
+  set named {}
+  foreach inst $found {
+    lappend named [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+}
+
+# Stack macros upward from a corner, abutted, and fix them
+proc place_column {instances x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst $instances {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    set y [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left [expr {[$core xMin] / double($dbu)}]
+set bottom [expr {[$core yMin] / double($dbu)}]
+set width [expr {[$core dx] / double($dbu)}]
+set height [expr {[$core dy] / double($dbu)}]
+
+set ingress [find_macros_of fakeregfile_64x64 *ingress*]
+set egress [find_macros_of fakeregfile_64x64 *egress*]
+set payload [find_macros_of fakeram7_256x256]
+set control [find_macros_of fakeram_256x128]
+set bins [find_macros_of fakeram_256x64]
+set regfile_width [expr {[[[lindex $ingress 0] getMaster] getWidth] / double($dbu)}]
+set payload_width [expr {[[[lindex $payload 0] getMaster] getWidth] / double($dbu)}]
+set bin_width [expr {[[[lindex $bins 0] getMaster] getWidth] / double($dbu)}]
+
+# ingress FIFO, one column centred on the core, pins east to the parser
+set column_bottom [expr {$bottom + ($height - 224.0) / 2.0}]
+place_column $ingress [expr {$left + 14.0}] $column_bottom MY
+
+# Payload store in two columns facing the store channel, control-word banks
+# back to back with banks 2 and 3, pins east to playout
+set store_bottom [expr {$bottom + 56.0}]
+place_column [lrange $payload 0 1] [expr {$left + 62.0}] $store_bottom MY
+place_column [lrange $payload 2 3] [expr {$left + 117.0}] $store_bottom R0
+place_column $control [expr {$left + 117.0 + $payload_width}] $store_bottom MY
+
+# egress FIFO flush with the east edge, pins west to playout
+place_column $egress [expr {$left + $width - $regfile_width}] [expr {$bottom + 84.0}] R0
+
+# Power bins on the south edge as two facing pairs, with a 14 um channel
+# inside each pair and another between the pairs for the clock pins
+set middle [expr {$left + $width / 2.0}]
+set pair_width [expr {2.0 * $bin_width + 14.0}]
+set west_pair [expr {$middle - 7.0 - $pair_width}]
+set east_pair [expr {$middle + 7.0}]
+place_column [lrange $bins 0 0] $west_pair $bottom MY
+place_column [lrange $bins 1 1] [expr {$west_pair + $bin_width + 14.0}] $bottom R0
+place_column [lrange $bins 2 2] $east_pair $bottom MY
+place_column [lrange $bins 3 3] [expr {$east_pair + $bin_width + 14.0}] $bottom R0
