@@ -1,0 +1,76 @@
+# roe_analyzer tool invocations
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+
+# synthesis at the slow corner
+$(FLOW_DIR)/synth.v: $(RTL_FILES) constraints/roe_analyzer_func.sdc tools/synth.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/synth
+	SYNTH_DIR=$(FLOW_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=roe_analyzer \
+	  POWER_LANES=$(POWER_LANES) SYNTH_SDC=constraints/roe_analyzer_func.sdc \
+	  SYNTH_NETLIST=$@.new SYNTH_FILES="$(RTL_FILES)" \
+	  $(GATESYN) --run-record $(FLOW_DIR)/synth/run.json tools/synth.tcl > $(FLOW_LOGS)/synth_$(FLOW_RUN).log 2>&1
+	mv $@.new $@
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_LOGS)/synth_$(FLOW_RUN).log
+
+# netlist into the layout database
+$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/roe_analyzer_func.sdc $(FLOW_DIR)/roe_analyzer_shift.sdc $(FLOW_CONFIG)
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(FLOW_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_DIR)/roe_analyzer_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) do-1_synth > $(FLOW_LOGS)/synth_odb_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+
+# floorplan, pins, scan swap, macros, taps and power grid
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOORPLAN_SCRIPTS)
+	$(ORFS_MAKE) do-floorplan > $(FLOW_LOGS)/floorplan_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# global placement, repair and legalization
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS_MAKE) do-place > $(FLOW_LOGS)/place_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place.odb
+	cp $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/place.def
+
+# placed timing in each mode at the slow corner
+$(FLOW_DIR)/timing_%.rpt: $(FLOW_DIR)/place.odb $(FLOW_DIR)/roe_analyzer_%.sdc flow/report_timing.tcl
+	FLOW_DB=$(FLOW_DIR)/place.odb FLOW_SDC=$(FLOW_DIR)/roe_analyzer_$*.sdc FLOW_REPORT=$@ \
+	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/report_timing.tcl > $(FLOW_LOGS)/timing_$*_$(FLOW_RUN).log 2>&1
+
+# equivalence of the synthesized netlist with the RTL
+EQ_DIR = $(FLOW_DIR)/eqcheck
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS = $(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(EQ_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib* $(EQ_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+comma := ,
+EQ_MACRO_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
+EQ_CLOCKS = core_clk fab_clk mac_clk cpri_clk scan_clk
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/pass
+
+$(EQ_DIR)/pass: $(FLOW_DIR)/synth.v $(RTL_FILES)
+	@mkdir -p $(FLOW_LOGS)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_LOGS)/eqcheck_ref_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_DIR)/synth.v $(EQ_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'roe_analyzer'" \
+	  "verilog_design2_top: 'roe_analyzer'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS) $(EQ_MACRO_LIBS))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS))]" \
+	  "hints: ['in/stages']" \
+	  "report_json: report.json" \
+	  "budget_wall_s: 1800" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_$(FLOW_RUN).log 2>&1
+	touch $@
