@@ -1,0 +1,608 @@
+-- Reorder window, accept pipeline model
+
+const
+  FLOWS: 2;            -- 8 in the block
+  SLOTS: 4;            -- 16 in the block
+  SEQS: 16;            -- 2^16 in the block
+  HALF: 8;
+  BEATS: 2;            -- 8 in the block
+  PERIOD: 3;           -- time unit is a third of a period
+  TOLERANCE: 1;
+  PHASE: 1;
+  REJECT_LIMIT: 2;     -- 16 in the block
+  UNLOCK_ON_REJECTS: false;
+  LEAD_MIN: -1;
+  LEAD_MAX: 3;
+  FLOOR: -5;
+  CEILING: 11;
+
+  -- rule switches, flipped by the make recipe
+  MUTANT_EARLY_FREE: false;
+  MUTANT_NO_FORWARD: false;
+  FIX_LATE_ACCEPT: true;
+  FIX_FRESH_LOCK: true;
+  FIX_FRESH_STAGE: true;
+
+type
+  flow_t: 0..FLOWS-1;
+  seq_t: 0..SEQS-1;
+  slot_t: 0..SLOTS-1;
+  beat_t: 0..BEATS-1;
+  time_t: FLOOR..CEILING;
+  wide_t: -SEQS*PERIOD..SEQS*PERIOD;
+  diff_t: -HALF..HALF-1;
+  slot_state_t: enum { EMPTY, PENDING, VALID, DRAINING };
+  op_t: enum { ACCEPT, COMMIT, CANCEL, ADVANCE, RELEASE };
+  result_t: enum { ACCEPTED, LATE, DUPLICATE, OUT_OF_WINDOW, RETRY,
+                   RELEASED, STAY, LOST, UNLOCKED, NO_RESULT };
+
+  entry_rec: record
+    base: seq_t;
+    locked: boolean;
+    fresh: boolean;
+    rejects: 0..REJECT_LIMIT-1;
+    state: array [slot_t] of slot_state_t;
+    time: array [slot_t] of time_t;
+  end;
+
+  op_rec: record
+    code: op_t;
+    flow: flow_t;
+    seq: seq_t;
+    slot: slot_t;
+    time: time_t;
+  end;
+
+  -- stage register: the operation, the entry it read and what stage 1 computed
+  stage_rec: record
+    valid: boolean;
+    op: op_rec;
+    entry: entry_rec;
+    d: diff_t;
+    offset: wide_t;      -- pt - S of a LOCK, against the S of stage 1's cycle
+    same_period: boolean;
+  end;
+
+  parser_state_t: enum { PARSER_IDLE, PARSER_REQUEST, PARSER_WAIT, PARSER_WRITE,
+                         PARSER_COMMIT, PARSER_CANCEL };
+  reader_state_t: enum { READER_IDLE, READER_READ, READER_RELEASE };
+  advancer_state_t: enum { ADVANCER_REQUEST, ADVANCER_WAIT, ADVANCER_HOLD, ADVANCER_DONE };
+
+var
+  table: array [flow_t] of entry_rec;
+  shadow: array [flow_t] of entry_rec;
+  store: array [flow_t] of array [slot_t] of array [beat_t] of seq_t;
+  stage1: stage_rec;
+  stage2: stage_rec;
+
+  current: seq_t;
+
+  parser_state: parser_state_t;
+  parser_op: op_rec;
+  parser_beat: beat_t;
+  parser_result: result_t;
+
+  advancer_state: advancer_state_t;
+  advancer_flow: flow_t;
+  advancer_result: result_t;
+  advancer_slot: slot_t;
+  advancer_seq: seq_t;
+
+  reader_state: reader_state_t;
+  reader_flow: flow_t;
+  reader_slot: slot_t;
+  reader_seq: seq_t;
+  reader_beat: beat_t;
+
+  lost: array [flow_t] of array [seq_t] of boolean;
+  last_released: array [flow_t] of seq_t;
+
+function diff(a: seq_t; b: seq_t): diff_t;
+begin
+  return ((a - b + SEQS + HALF) % SEQS) - HALF;
+end;
+
+function add(a: seq_t; n: -SEQS..SEQS): seq_t;
+begin
+  return (a + n + 2 * SEQS) % SEQS;
+end;
+
+function sender_time(s: seq_t): wide_t;
+begin
+  return diff(s, current) * PERIOD + PHASE;
+end;
+
+function clamp(t: wide_t): time_t;
+begin
+  if t < FLOOR then return FLOOR; end;
+  if t > CEILING then return CEILING; end;
+  return t;
+end;
+
+procedure empty_slot(var e: entry_rec; i: slot_t);
+begin
+  e.state[i] := EMPTY;
+  undefine e.time[i];
+end;
+
+procedure note_reject(var e: entry_rec);
+begin
+  if !UNLOCK_ON_REJECTS then return; end;
+  if e.rejects = REJECT_LIMIT - 1 then
+    e.locked := false;
+    e.rejects := 0;
+  else
+    e.rejects := e.rejects + 1;
+  end;
+end;
+
+-- stage 2: compare, decode and write one entry
+-- d and offset come from stage 1; checks are on only for the table's copy
+procedure execute(var e: entry_rec; op: op_rec; d_in: diff_t; offset: wide_t;
+                  same_period: boolean; checks: boolean;
+                  var result: result_t; var seq_out: seq_t);
+var d: diff_t;
+var x: wide_t;
+var q: 0..SLOTS;
+var h: slot_t;
+var pt: time_t;
+begin
+  if !isundefined(d_in) then d := d_in; end;
+  result := NO_RESULT;
+  undefine seq_out;
+  switch op.code
+  case ACCEPT:
+    if !e.locked then
+      if offset < -TOLERANCE then
+        result := LATE;
+        return;
+      end;
+      x := offset - TOLERANCE;
+      if x >= SLOTS * PERIOD then
+        result := OUT_OF_WINDOW;
+        return;
+      end;
+      q := 0;
+      for k: 1..SLOTS-1 do
+        if x >= k * PERIOD then q := q + 1; end;
+      end;
+      e.base := add(op.seq, -q);
+      for j: slot_t do
+        if e.state[j] = PENDING | e.state[j] = VALID then empty_slot(e, j); end;
+      end;
+      e.locked := true;
+      e.rejects := 0;
+      if FIX_FRESH_LOCK then e.fresh := same_period | !FIX_FRESH_STAGE; end;
+      if checks then
+        undefine lost[op.flow];
+        undefine last_released[op.flow];
+      end;
+      d := q;
+    end;
+    if d < 0 then
+      if checks & !FIX_LATE_ACCEPT then
+        assert isundefined(lost[op.flow][op.seq]) "packet counted lost and late";
+      end;
+      note_reject(e);
+      result := LATE;
+    elsif d >= SLOTS then
+      note_reject(e);
+      result := OUT_OF_WINDOW;
+    elsif e.state[op.slot] = DRAINING then
+      result := RETRY;
+    elsif e.state[op.slot] != EMPTY then
+      result := DUPLICATE;
+    else
+      e.state[op.slot] := PENDING;
+      e.time[op.slot] := op.time;
+      e.rejects := 0;
+      result := ACCEPTED;
+    end;
+
+  case COMMIT:
+    if checks then assert d < SLOTS "COMMIT above the window"; end;
+    if d >= 0 then
+      if checks then assert e.state[op.slot] = PENDING "COMMIT to a slot that is not pending"; end;
+      e.state[op.slot] := VALID;
+    end;
+
+  case CANCEL:
+    if checks then assert d < SLOTS "CANCEL above the window"; end;
+    if d >= 0 then
+      if checks then assert e.state[op.slot] = PENDING "CANCEL to a slot that is not pending"; end;
+      empty_slot(e, op.slot);
+    end;
+
+  case ADVANCE:
+    if !e.locked | e.fresh then
+      result := UNLOCKED;
+      return;
+    end;
+    h := e.base % SLOTS;
+    switch e.state[h]
+    case VALID:
+      pt := e.time[h];
+      if pt >= TOLERANCE then
+        result := STAY;
+        return;
+      elsif pt < -PERIOD - TOLERANCE then
+        if checks then assert false "valid head of a timely sender counted late"; end;
+        empty_slot(e, h);
+        result := LATE;
+      else
+        if checks & !isundefined(last_released[op.flow]) then
+          assert diff(e.base, last_released[op.flow]) > 0 "frames released out of order";
+        end;
+        if checks then last_released[op.flow] := e.base; end;
+        if MUTANT_EARLY_FREE then
+          empty_slot(e, h);
+        else
+          e.state[h] := DRAINING;
+          undefine e.time[h];
+        end;
+        seq_out := e.base;
+        result := RELEASED;
+      end;
+    case PENDING:
+      if checks then assert sender_time(e.base) < TOLERANCE "packet counted late before its period ended"; end;
+      empty_slot(e, h);
+      result := LATE;
+    case EMPTY:
+      if checks then assert sender_time(e.base) < TOLERANCE "packet counted lost before its period ended"; end;
+      if checks & !FIX_LATE_ACCEPT then lost[op.flow][e.base] := true; end;
+      result := LOST;
+    case DRAINING:
+      if checks then assert false "ADVANCE found a draining head"; end;
+      result := LOST;
+    end;
+    if checks then
+      undefine lost[op.flow][add(e.base, -SLOTS)];
+      if !isundefined(last_released[op.flow]) then
+        if diff(e.base, last_released[op.flow]) >= SLOTS then undefine last_released[op.flow]; end;
+      end;
+    end;
+    e.base := add(e.base, 1);
+
+  case RELEASE:
+    if !MUTANT_EARLY_FREE then
+      if checks then assert e.state[op.slot] = DRAINING "RELEASE of a slot that is not draining"; end;
+      empty_slot(e, op.slot);
+    end;
+  end;
+end;
+
+-- renumber every sequence number by -SLOTS, which keeps slots and differences
+procedure rotate();
+var held: array [seq_t] of boolean;
+begin
+  for f: flow_t do
+    table[f].base := add(table[f].base, -SLOTS);
+    shadow[f].base := add(shadow[f].base, -SLOTS);
+    for i: slot_t do for b: beat_t do
+      if !isundefined(store[f][i][b]) then store[f][i][b] := add(store[f][i][b], -SLOTS); end;
+    end; end;
+    if !isundefined(last_released[f]) then last_released[f] := add(last_released[f], -SLOTS); end;
+    held := lost[f];
+    undefine lost[f];
+    for s: seq_t do
+      if !isundefined(held[s]) then lost[f][add(s, -SLOTS)] := held[s]; end;
+    end;
+  end;
+  if stage1.valid then
+    if !isundefined(stage1.op.seq) then stage1.op.seq := add(stage1.op.seq, -SLOTS); end;
+    stage1.entry.base := add(stage1.entry.base, -SLOTS);
+  end;
+  if stage2.valid then
+    if !isundefined(stage2.op.seq) then stage2.op.seq := add(stage2.op.seq, -SLOTS); end;
+    stage2.entry.base := add(stage2.entry.base, -SLOTS);
+  end;
+  if !isundefined(parser_op.seq) then parser_op.seq := add(parser_op.seq, -SLOTS); end;
+  if !isundefined(advancer_seq) then advancer_seq := add(advancer_seq, -SLOTS); end;
+  if !isundefined(reader_seq) then reader_seq := add(reader_seq, -SLOTS); end;
+end;
+
+procedure shift_time(var t: time_t);
+begin
+  if !isundefined(t) then t := clamp(t - PERIOD); end;
+end;
+
+procedure clear_stage(var s: stage_rec);
+begin
+  s.valid := false;
+  undefine s.op;
+  undefine s.entry;
+  undefine s.d;
+  undefine s.offset;
+  undefine s.same_period;
+end;
+
+startstate "reset"
+begin
+  for f: flow_t do
+    table[f].base := 0;
+    table[f].locked := false;
+    table[f].fresh := false;
+    table[f].rejects := 0;
+    for i: slot_t do
+      table[f].state[i] := EMPTY;
+      undefine table[f].time[i];
+    end;
+  end;
+  shadow := table;
+  undefine store;
+  clear_stage(stage1);
+  clear_stage(stage2);
+  current := 0;
+  parser_state := PARSER_IDLE;
+  undefine parser_op;
+  undefine parser_beat;
+  undefine parser_result;
+  advancer_state := ADVANCER_DONE;
+  undefine advancer_flow;
+  undefine advancer_result;
+  undefine advancer_slot;
+  undefine advancer_seq;
+  reader_state := READER_IDLE;
+  undefine reader_flow;
+  undefine reader_slot;
+  undefine reader_seq;
+  undefine reader_beat;
+  undefine lost;
+  undefine last_released;
+end;
+
+-- packet header reaches the parser: any flow, any packet of the lead range
+ruleset f: flow_t; lead: LEAD_MIN..LEAD_MAX do
+  rule "parser takes a packet"
+    parser_state = PARSER_IDLE
+  ==>
+  begin
+    parser_op.code := ACCEPT;
+    parser_op.flow := f;
+    parser_op.seq := add(current, lead);
+    parser_op.slot := parser_op.seq % SLOTS;
+    parser_op.time := clamp(sender_time(parser_op.seq));
+    parser_state := PARSER_REQUEST;
+  end;
+endruleset;
+
+-- period event, once playout has served every link
+rule "period event"
+  advancer_state = ADVANCER_DONE & reader_state = READER_IDLE
+  & !(parser_state = PARSER_WRITE | parser_state = PARSER_COMMIT | parser_state = PARSER_CANCEL)
+==>
+begin
+  current := add(current, 1);
+  if current = SLOTS then
+    current := 0;
+    rotate();
+  end;
+  for f: flow_t do
+    table[f].fresh := false;
+    shadow[f].fresh := false;
+    for i: slot_t do
+      shift_time(table[f].time[i]);
+      shift_time(shadow[f].time[i]);
+    end;
+  end;
+  if stage1.valid then
+    for i: slot_t do shift_time(stage1.entry.time[i]); end;
+    shift_time(stage1.op.time);
+    stage1.entry.fresh := false;
+    stage1.same_period := false;
+  end;
+  if stage2.valid then
+    for i: slot_t do shift_time(stage2.entry.time[i]); end;
+    shift_time(stage2.op.time);
+    stage2.entry.fresh := false;
+    stage2.same_period := false;
+  end;
+  if !isundefined(parser_op.time) then shift_time(parser_op.time); end;
+  advancer_state := ADVANCER_REQUEST;
+  advancer_flow := 0;
+end;
+
+-- one core cycle; write and read say whether the store port serves the parser
+-- and playout in this cycle, and abort stands for a bad packet or a mac reset
+ruleset write: boolean; read: boolean; abort: boolean do
+  rule "core cycle"
+    (write | parser_state = PARSER_WRITE)
+    & (read | reader_state = READER_READ)
+    & (!abort | parser_state = PARSER_WRITE)
+  ==>
+  var entry_op: op_rec;
+  var entry_valid: boolean;
+  var from_playout: boolean;
+  var next1: stage_rec;
+  var result: result_t;
+  var shadow_result: result_t;
+  var seq_out: seq_t;
+  var shadow_seq: seq_t;
+  var d: diff_t;
+  var written: entry_rec;
+  begin
+    -- stage 2: execute, write the table and the shadow, return the result
+    undefine written;
+    if stage2.valid then
+      execute(stage2.entry, stage2.op, stage2.d, stage2.offset, stage2.same_period, true, result, seq_out);
+      written := stage2.entry;
+      table[stage2.op.flow] := written;
+      undefine d;
+      if stage2.op.code = ACCEPT | stage2.op.code = COMMIT | stage2.op.code = CANCEL then
+        d := diff(stage2.op.seq, shadow[stage2.op.flow].base);
+      end;
+      execute(shadow[stage2.op.flow], stage2.op, d, stage2.offset, stage2.same_period, false,
+              shadow_result, shadow_seq);
+      assert shadow[stage2.op.flow] = written "pipelined entry differs from the abstract window";
+      assert shadow_result = result "pipelined result differs from the abstract window";
+      if stage2.op.code = ADVANCE then
+        advancer_result := result;
+        if result = RELEASED then
+          advancer_slot := seq_out % SLOTS;
+          advancer_seq := seq_out;
+        end;
+      elsif stage2.op.code = ACCEPT then
+        parser_result := result;
+      end;
+    end;
+
+    -- stage 1: read the entry, with stage 2's write forwarded for the same flow
+    if stage1.valid then
+      next1 := stage1;
+      if stage2.valid & stage2.op.flow = stage1.op.flow & !MUTANT_NO_FORWARD then
+        next1.entry := written;
+      end;
+      if next1.op.code = ACCEPT | next1.op.code = COMMIT | next1.op.code = CANCEL then
+        next1.d := diff(next1.op.seq, next1.entry.base);
+      end;
+      stage2 := next1;
+    else
+      clear_stage(stage2);
+    end;
+
+    -- pipeline entry: playout first, RELEASE before ADVANCE
+    entry_valid := true;
+    from_playout := true;
+    if reader_state = READER_RELEASE then
+      entry_op.code := RELEASE;
+      entry_op.flow := reader_flow;
+      undefine entry_op.seq;
+      entry_op.slot := reader_slot;
+      undefine entry_op.time;
+      reader_state := READER_IDLE;
+      undefine reader_flow;
+      undefine reader_slot;
+      undefine reader_seq;
+      undefine reader_beat;
+    elsif advancer_state = ADVANCER_REQUEST then
+      entry_op.code := ADVANCE;
+      entry_op.flow := advancer_flow;
+      undefine entry_op.seq;
+      undefine entry_op.slot;
+      undefine entry_op.time;
+      advancer_state := ADVANCER_WAIT;
+    else
+      from_playout := false;
+      if parser_state = PARSER_REQUEST then
+        entry_op := parser_op;
+        parser_state := PARSER_WAIT;
+      elsif parser_state = PARSER_COMMIT | parser_state = PARSER_CANCEL then
+        entry_op := parser_op;
+        if parser_state = PARSER_COMMIT then
+          entry_op.code := COMMIT;
+        else
+          entry_op.code := CANCEL;
+        end;
+        undefine entry_op.time;
+        parser_state := PARSER_IDLE;
+        undefine parser_op;
+        undefine parser_beat;
+      else
+        entry_valid := false;
+      end;
+    end;
+    if entry_valid then
+      stage1.valid := true;
+      stage1.op := entry_op;
+      stage1.entry := table[entry_op.flow];
+      undefine stage1.d;
+      if entry_op.code = ACCEPT then
+        stage1.offset := entry_op.time;
+      else
+        undefine stage1.offset;
+      end;
+      stage1.same_period := true;
+    else
+      clear_stage(stage1);
+    end;
+
+    -- parser: result, beat writes, then COMMIT or CANCEL
+    if parser_state = PARSER_WAIT & !isundefined(parser_result) then
+      switch parser_result
+      case ACCEPTED:
+        parser_state := PARSER_WRITE;
+        parser_beat := 0;
+      case RETRY:
+        parser_state := PARSER_REQUEST;
+      else
+        parser_state := PARSER_IDLE;
+        undefine parser_op;
+      end;
+      undefine parser_result;
+    elsif parser_state = PARSER_WRITE then
+      if abort then
+        parser_state := PARSER_CANCEL;
+      elsif write then
+        assert !(reader_state = READER_READ & reader_flow = parser_op.flow & reader_slot = parser_op.slot)
+          "parser writes a slot that playout is reading";
+        assert table[parser_op.flow].state[parser_op.slot] != DRAINING "parser writes a draining slot";
+        store[parser_op.flow][parser_op.slot][parser_beat] := parser_op.seq;
+        if parser_beat = BEATS - 1 then
+          parser_state := PARSER_COMMIT;
+        else
+          parser_beat := parser_beat + 1;
+        end;
+      end;
+    end;
+
+    -- playout: store reads of the released frame, then RELEASE
+    if reader_state = READER_READ & read then
+      assert store[reader_flow][reader_slot][reader_beat] = reader_seq "playout read another packet's payload";
+      if reader_beat = BEATS - 1 then
+        reader_state := READER_RELEASE;
+      else
+        reader_beat := reader_beat + 1;
+      end;
+    end;
+
+    -- playout: ADVANCE result; the next link is advanced while this one streams
+    if advancer_state = ADVANCER_WAIT & !isundefined(advancer_result) then
+      if advancer_result = RELEASED then
+        advancer_state := ADVANCER_HOLD;
+      else
+        advancer_state := ADVANCER_DONE;
+      end;
+      undefine advancer_result;
+    end;
+    if advancer_state = ADVANCER_HOLD & reader_state = READER_IDLE then
+      reader_state := READER_READ;
+      reader_flow := advancer_flow;
+      reader_slot := advancer_slot;
+      reader_seq := advancer_seq;
+      reader_beat := 0;
+      undefine advancer_slot;
+      undefine advancer_seq;
+      advancer_state := ADVANCER_DONE;
+    end;
+    if advancer_state = ADVANCER_DONE & !isundefined(advancer_flow) then
+      if advancer_flow = FLOWS - 1 then
+        undefine advancer_flow;
+      else
+        advancer_flow := advancer_flow + 1;
+        advancer_state := ADVANCER_REQUEST;
+      end;
+    end;
+
+    -- forget payload that nobody owns, so idle slots do not split states
+    for f: flow_t do for i: slot_t do
+      if table[f].state[i] = EMPTY
+         & !((parser_state = PARSER_WRITE | parser_state = PARSER_COMMIT | parser_state = PARSER_CANCEL)
+             & parser_op.flow = f & parser_op.slot = i)
+         & !(reader_state = READER_READ & reader_flow = f & reader_slot = i) then
+        undefine store[f][i];
+      end;
+    end; end;
+  end;
+endruleset;
+
+-- properties
+
+invariant "draining slot belongs to playout"
+  forall f: flow_t do forall i: slot_t do
+    table[f].state[i] = DRAINING ->
+      (reader_state != READER_IDLE & reader_flow = f & reader_slot = i
+       | advancer_state = ADVANCER_HOLD & advancer_flow = f & advancer_slot = i
+       | advancer_state = ADVANCER_WAIT & advancer_flow = f
+       | stage1.valid & stage1.op.code = RELEASE & stage1.op.flow = f & stage1.op.slot = i
+       | stage2.valid & stage2.op.code = RELEASE & stage2.op.flow = f & stage2.op.slot = i)
+  end end;
