@@ -55,6 +55,7 @@ floorplan-check-bad-input: $(BUILD)/flow/place.def
 	bash scripts/floorplan_bad_input.sh
 
 include flow/flow.mk
+include tools/scan_sim.mk
 -include model/murphi/model.mk
 
 clean:

@@ -159,12 +159,14 @@ default 16). For an operation with sequence number s, d = s - base, taken
 modulo 2^16 and read as signed.
 
 ACCEPT (flow, s, pt), from the parser at a data packet's header.
-  If the flow is not locked it is locked first (LOCK). Then: d < 0 is late;
-  d > 15 is out of window; a pending or valid slot is a duplicate; a draining
-  slot returns RETRY and the parser sends the ACCEPT again later; an empty
-  slot becomes pending with pt, and the result is ACCEPTED with the slot.
-  A late or out-of-window packet increments the flow's run of rejects; an
-  accepted one clears it. After 16 rejects in a row the flow is unlocked.
+  If the flow is not locked it is locked first (LOCK). Then: d > 15 is out of
+  window; a pending or valid slot is a duplicate; a draining slot returns
+  RETRY and the parser sends the ACCEPT again later; an empty slot becomes
+  pending with pt, and the result is ACCEPTED with the slot. d < 0 returns
+  LATE but is not counted as a late packet, because ADVANCE has already
+  counted that sequence number (released, late or lost), or it precedes the
+  lock. A late or out-of-window packet increments the flow's run of rejects;
+  an accepted one clears it. After 16 rejects in a row the flow is unlocked.
 
 LOCK (part of ACCEPT for an unlocked flow).
   With S the start time of the current period (the last period event), let
@@ -176,6 +178,16 @@ LOCK (part of ACCEPT for an unlocked flow).
   slot that is pending or valid becomes empty, the flow is locked, and the
   ACCEPT proceeds with d = q. The packet is then released at the first period
   event whose ending period it falls in, as ADVANCE states.
+
+  LOCK also marks the flow fresh. Every period event clears the mark. An
+  ADVANCE of a fresh flow changes nothing and returns UNLOCKED, because a
+  LOCK after a period event and before that flow's ADVANCE of the same event
+  has already aligned the base to the next event. Stage 1 latches, with its
+  differences, a bit that says no period event has come since; a period event
+  clears it in both stages, and LOCK marks the flow fresh only while the bit
+  is set, so a LOCK whose differences were taken in the previous period is
+  aligned correctly. No LOCK is made before the first period event after a
+  reset (the result is LATE and nothing is counted), because S is not known.
 
 COMMIT (flow, s), from the parser after the last beat of an accepted packet is
 written.
@@ -200,7 +212,13 @@ UNLOCKED. Otherwise the head slot (base mod 16) is tested:
   * pending: counted late and emptied; result LATE;
   * empty: counted lost; result LOST;
   * draining: cannot happen, because playout releases a slot before the next
-    ADVANCE of its flow; the result is LOST and a protocol error is counted.
+    ADVANCE of its flow; the result is LOST, nothing is counted lost, and a
+    protocol error is counted.
+
+  Times are compared modulo 2^16, which equals the 32-bit rule while the
+  presentation time lies within 32,767 ns of the bound. A head that is both
+  after the period and before it (possible only with a very large step)
+  stays.
 
   Except for STAY, the base then increments.
 
@@ -247,9 +265,15 @@ written further, and the links not yet served are not advanced (they are
 tested at the next event).
 
 Control words are held in a ring of 64 entries for each link, at index b mod
-64, each with a valid bit and the tag b / 64. Playout uses an entry whose
+64, each with a valid bit and the tag b / 64. The parser writes a control-word
+packet's words as they arrive, and each write clears its entry's valid bit.
+Only when the packet ends good does the parser commit it, which sets the
+valid bit and tag of its N entries at once. A bad control-word packet
+therefore leaves the entries it reached invalid. Playout uses an entry whose
 valid bit is set and whose tag equals b / 64, and clears its valid bit; else
 it uses an all-zero control word and counts a control-word miss for the link.
+A parser write and a playout read of one entry are served in the order they
+reach the bank, playout first in the same cycle.
 
 Egress
 ------

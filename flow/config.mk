@@ -51,6 +51,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
-# placement
+# placement, with the scan chains stitched by location after global placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_outputs.tcl

@@ -8,12 +8,12 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_RUN := $(shell date +%Y%m%d-%H%M%S)
 FLOW_RESULTS := $(FLOW_DIR)/orfs/results/asap7/roe_analyzer/base
 FLOW_THREADS ?= 8
-POWER_LANES ?= 4
+POWER_LANES ?= 3
 
 RTL_FILES ?= rtl/roe_pkg.sv $(filter-out rtl/roe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_CONFIG := flow/config.mk
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/dont_use.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := $(FLOW_CONFIG) flow/place_outputs.tcl
+PLACE_SCRIPTS := $(FLOW_CONFIG) flow/scan_stitch.tcl flow/place_outputs.tcl
 
 .PHONY: synth floorplan place flow-timing flow-picture
 synth: $(FLOW_DIR)/synth.odb

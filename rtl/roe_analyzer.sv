@@ -177,6 +177,10 @@ module roe_analyzer #(
   logic [2:0]   control_write_link;
   logic [7:0]   control_write_frame;
   logic [127:0] control_write_data;
+  logic         control_commit;
+  logic [2:0]   control_commit_link;
+  logic [7:0]   control_commit_frame;
+  logic [4:0]   control_commit_count;
 
   // timing checker samples
   logic        lead_valid;
@@ -219,6 +223,10 @@ module roe_analyzer #(
     .control_write_link  (control_write_link),
     .control_write_frame (control_write_frame),
     .control_write_data  (control_write_data),
+    .control_commit      (control_commit),
+    .control_commit_link (control_commit_link),
+    .control_commit_frame (control_commit_frame),
+    .control_commit_count (control_commit_count),
     .lead_valid          (lead_valid),
     .lead_time           (lead_time),
     .accepted_counters   (accepted_counters),
@@ -256,7 +264,9 @@ module roe_analyzer #(
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
     .tolerance         (tolerance),
+    .period_valid      (period_valid),
     .period_start      (period_start),
+    .running           (core_running),
     .unlock_all        (unlock_all),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
@@ -337,6 +347,10 @@ module roe_analyzer #(
     .write_link          (control_write_link),
     .write_frame         (control_write_frame),
     .write_data          (control_write_data),
+    .commit              (control_commit),
+    .commit_link         (control_commit_link),
+    .commit_frame        (control_commit_frame),
+    .commit_count        (control_commit_count),
     .read                (control_read),
     .read_link           (control_read_link),
     .read_frame          (control_read_frame),

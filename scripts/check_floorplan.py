@@ -136,14 +136,19 @@ def check_utilization(netlist, sizes, area):
     for line in pathlib.Path(netlist).read_text().splitlines():
         match = re.match(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\($", line) or re.match(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s+\(", line)
         if match and match.group(1) in sizes:
-            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+            master = match.group(1)
+            # count each plain flop at the size of the scan flop it becomes
+            swap = re.match(r"^DFF([HL])QNx([123])_ASAP7_75t_L$", master)
+            if swap:
+                master = f"SDF{swap.group(1)}x{swap.group(2)}_ASAP7_75t_L"
+            counts[master] = counts.get(master, 0) + 1
     if not counts:
         record("utilization", False, f"no cells of the libraries found in {netlist}")
         return
     used = sum(sizes[master][0] * sizes[master][1] * count for master, count in counts.items())
     percent = 100.0 * used / area
     record("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-           f"synthesized cells and macros {used:.0f} um2 over a core of {area:.0f} um2: {percent:.1f}% (plan {UTILIZATION_PCT}%)")
+           f"synthesized cells (flops as scan flops) and macros {used:.0f} um2 over a core of {area:.0f} um2: {percent:.1f}% (plan {UTILIZATION_PCT}%)")
 
 
 def macro_boxes(design, sizes):
@@ -246,6 +251,23 @@ def check_layers(design, variables, pin_layers):
     record("layers", not problems, "; ".join(problems) if problems else "signals M2 to M7, supply mesh on M8 and M9 with M9 pins")
 
 
+def next_scan_flop(design, users, net, seen, depth=4):
+    # follow repair buffers to the next scan input
+    loads = design["nets"].get(net, [])
+    for instance, pin in loads:
+        if pin == "SI" and instance not in seen:
+            return instance
+    if depth == 0:
+        return None
+    for instance, pin in loads:
+        master = design["components"].get(instance, (None,))[0] or ""
+        if pin == "A" and re.match(r"^(BUF|HB)", master) and "Y" in users.get(instance, {}):
+            found = next_scan_flop(design, users, users[instance]["Y"], seen, depth - 1)
+            if found is not None:
+                return found
+    return None
+
+
 def check_chains(design):
     users = {}
     for net, connections in design["nets"].items():
@@ -259,11 +281,9 @@ def check_chains(design):
         length = 0
         seen = set()
         while net is not None:
-            following = [instance for instance, pin in design["nets"].get(net, [])
-                         if pin == "SI" and instance not in seen]
-            if not following:
+            instance = next_scan_flop(design, users, net, seen)
+            if instance is None:
                 break
-            instance = following[0]
             seen.add(instance)
             length += 1
             net = users[instance].get("QN") or users[instance].get("Q")
