@@ -64,7 +64,8 @@ to a read-write register completes with no wait state. Every read has at least
 one wait state. A transfer gets the two-cycle ERROR response (``ahb_hresp``
 high with ``ahb_hreadyout`` low, then high with ``ahb_hreadyout`` high) when:
 
-* its address is not in the register map;
+* its address is not in the register map (holes included: 0x0008, 0x000C,
+  0x01C4 to 0x01FF and ``LINK_COUNT[n][3]``), or is not word aligned;
 * it writes a read-only register, or has ``ahb_hsize`` other than 2;
 * it reads a core register while the core domain is in reset, or was waiting
   for a core register when the core domain entered reset.
@@ -73,9 +74,12 @@ Registers
 ---------
 
 Addresses are byte addresses. Fab registers are read with one wait state.
-Core registers are read through the synchronous transfer into the core, with
-up to 8 wait states; control words and power bins also wait for a free bank
-cycle, up to 16 wait states in all.
+Core registers are read through the synchronous transfer into the core, with 3
+wait states when the core is free (4 back to back); control words and power
+bins take 3 plus the store's delay. A write is stored two fab cycles after its
+address phase, and a read right behind it returns the new value. After a fab
+reset, the next core read waits until the core has finished any read it
+abandoned.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +181,49 @@ cycle, up to 16 wait states in all.
 All counters are 32 bits and wrap, except where the table gives fewer bits. A
 fab register written while ``fab_rst_n`` is released takes effect in the core
 within 2 core cycles.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as below. You can rely on each row in a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a parser write and a playout read on one payload bank in one cycle
+     - The read is served; the write waits one cycle. Requests take effect in
+       the order they are accepted, so a read accepted after a write to the
+       same beat returns the new data.
+   * - ACCEPT and ADVANCE or RELEASE on one flow and slot
+     - ADVANCE and RELEASE enter the pipeline first, and every operation sees
+       the result of the ones ahead of it. An ACCEPT of a slot that an
+       ADVANCE has just made draining gets RETRY, and succeeds once RELEASE
+       has emptied it. An ACCEPT behind a RELEASE of its slot takes the slot.
+   * - a control-word packet and playout's read of the same entry
+     - Served in the order they reach the bank, playout first in one cycle.
+       A read before the write returns the old word if it is valid with the
+       right tag (and consumes it); a write clears the entry's valid bit, and
+       the new word is used only after the packet's commit. A read in the
+       same cycle as the commit of its entry sees the entry before the commit.
+   * - an AHB read of a power bin and the power lanes' update of it
+     - The update has priority. The read takes the first bank cycle with no
+       update access and returns the bin as it stands then: before or after
+       a given update, in an order that the interface leaves free.
+   * - an AHB read of a control word and playout's read of it
+     - The register read takes a free cycle and does not consume the entry.
+       Whether it sees the word before or after playout consumes it is free.
+   * - an AHB access and a core reset
+     - A transfer to a core register gets the two-cycle ERROR while the core
+       reset is seen, and a transfer waiting on the core when the reset is
+       seen gets ERROR, even in the cycle its data arrives. Fab registers are
+       not affected.
+   * - a transfer in the first cycles after a reset input rises
+     - Each domain leaves reset 4 cycles of its own clock after its reset
+       input rises (two synchronizer stages and two flops). Until then its
+       ports take nothing: an AHB write is answered OKAY by the slave's reset
+       state and not stored, a MAC frame that starts then is dropped whole,
+       ``tod_sync`` is not taken, and a core read gets ERROR. A transfer in the
+       first cycle after that is taken as in any other cycle.

@@ -520,7 +520,14 @@ at a starting utilization of 54%. The macros take 19,600 um2:
      - 12
      - 2,809
 
-With about 8,000 um2 of standard cells the core is about 198 x 257 um. The
+The plan's estimate of 8,000 um2 of standard cells gave a core of about
+198 x 257 um. The first synthesis (67,051 cells at ``POWER_LANES`` = 3,
+10,130 um2 before the scan swap) and the scan swap replaced that estimate, and
+the core is 210.4 x 273.5 um (die 214.8 x 277.8 um) at 54% starting
+utilization. The x positions below are measured from the west core edge, so
+the playout region grows from 23 to 35 um. Pins are on M4 on the west edge,
+M6 on the east edge (over the egress FIFO) and M5 on the north and south
+edges. The
 macros stand in columns across the west-to-east data flow, each with its pin
 edge (all pins are on one vertical edge, on M4) facing the logic that drives
 it: R0 faces the pins west and MY faces them east.
@@ -552,7 +559,9 @@ it: R0 faces the pins west and MY faces them east.
 
 The store and control-word columns stand at y 56 to 224. A south band below
 them holds the four power-bin banks as two facing pairs (MY, a 14 um channel,
-R0) at its east end, with the power lanes between the banks and playout. A
+R0) on either side of a 14 um channel at the middle of the south edge. That
+channel holds the five clock pins, the resets, ``scan_mode`` and ``scan_en``,
+which the plan's placement of both pairs at the east end would have blocked. A
 north band above them holds the AHB slave and registers, the time-of-day
 capture under the ``tod_`` pins, and the counters. No standard-cell row
 narrower than 14 um is left beside a macro: macros abut, stand flush with the
@@ -582,6 +591,76 @@ Scan
 
 Sixteen chains are stitched by placement. A chain stays within one clock
 tree, and each tree gets chains in proportion to its scan flops, at least one.
-No chain ends on a synchronizer's first stage. ``scan_out`` is gated by
-``scan_mode``, so it is constant in ``func``. Clock gates are the kit's ICG
-with SE on ``scan_en``.
+No chain ends on a synchronizer's first stage (a ``sync_cell`` flop named
+``stage[0]``). ``scan_out`` is gated by ``scan_mode``, so it is constant in
+``func``. Clock gates are the kit's ICG with SE on ``scan_en``.
+
+Chains are shared out so that every tree gets one and the longest chain is as
+short as possible: 12 on the core tree, 2 on mac, 1 on cpri and 1 on fab.
+Each tree is cut into upright strips of equal flop count, each strip is
+ordered as a serpentine of an even number of columns so that every chain
+starts and ends at the south edge, and chains are numbered west to east. The
+kit's scan flop has only an inverted output, so a chain inverts once per flop,
+and its parity is its length mod 2. Each ``scan_out[i]`` is driven by an AND of
+``scan_mode`` and the last flop (``scan_out_gate_<i>``). The flops of
+``reset_sync`` have an asynchronous clear, have no scan twin and stay out of
+the chains.
+
+Unit details
+------------
+
+The rules below complete the sections above where a unit had to choose.
+
+Ingress
+  A frame is admitted when the FIFO shows at least 16 free entries, less the
+  write still in the capture register. A cut at 16 beats marks the 16th beat
+  last and error, and a last beat with ``mac_tkeep`` all zero counts as one
+  byte. After a mac reset the first valid beat starts a frame. The drop
+  counter resets only with the mac reset. The FIFO's read data holds until the
+  next read. The parser reads one entry every three cycles and takes 16 to 18
+  core cycles a data packet. Header causes are checked in the order of
+  ``DROPS`` (k = 0 to 3); at the end an error flag wins over a length fault.
+  Header bytes past the end of a runt frame read as zero. If both subType
+  registers hold one value a packet is taken as data. ``ACCEPTED`` counts
+  packets that were committed, so every packet is counted once. A packet cut
+  by a FIFO reset counts as an error and gets CANCEL if it was accepted.
+
+Playout
+  The next link's ADVANCE goes out when beat 5 (3 and 8 lanes) or beat 4
+  (other lane counts) of the current link is written. A link takes
+  ceil(64 / ``POWER_LANES``) cycles, 22 at 3 lanes, so a period's 64 words
+  take 171 cycles from first to last write at 3 lanes. Link 0's first write
+  comes at most 10 core cycles after the period event. RELEASE is issued
+  when the last beat's data returns. Frames are counted played or filler when
+  a link starts streaming, and a miss when the control word returns without a
+  hit. When a period is cut, playout waits for reads in flight, releases the
+  cut link and any frame released meanwhile, and drops the unwritten beats;
+  the lanes drop the rest of a frame that is cut.
+
+Power bins
+  A bin is read one cycle after its update and written three cycles later.
+  An overwrite skips the read. A register read takes a bank cycle with no
+  update access and answers four cycles after it starts.
+
+Timebase
+  S, b, h and the step bit are held in two alternating registers, so a
+  ``tod_sync`` moved by one cycle is still captured safely. The step check uses
+  the full 64-bit S. h is 0 at the first ``tod_sync`` after a cpri reset.
+  ``now`` trails the true time of day by the crossing delay, 8 to 12 ns.
+
+Egress
+  The seek is issued in cycle D - 3. A read never passes the next period's
+  marked word, so a period cut short sends zero words in its remaining slots.
+  After a failed seek, later words of the missing period are dropped as they
+  arrive. A read of an empty FIFO does not pop, and that slot carries a zero
+  word. The read pointer jumps at a seek, so it crosses to the core as a
+  value held for two cycles with a toggling flag instead of in Gray code.
+
+Window
+  COMMIT or CANCEL above the window or on an in-window slot that is not
+  pending, RELEASE of a slot that is not draining, and ADVANCE on a draining
+  head change nothing and are counted as protocol errors. COMMIT and CANCEL
+  below the window change nothing. Duplicates, RETRY and LOCK's own late or
+  out-of-window results leave the run of rejects unchanged. A RELEASE on an
+  unlocked flow still empties its draining slot. Results return three cycles
+  after the handshake, and counters move one cycle later.
