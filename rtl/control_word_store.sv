@@ -13,6 +13,12 @@ module control_word_store
   input  logic [7:0]   write_frame,
   input  logic [127:0] write_data,
 
+  // parser commits
+  input  logic         commit,
+  input  logic [2:0]   commit_link,
+  input  logic [7:0]   commit_frame,
+  input  logic [4:0]   commit_count,
+
   // playout reads
   input  logic         read,
   input  logic [2:0]   read_link,
@@ -101,7 +107,10 @@ module control_word_store
   logic [1:0] request_read_tag;
   logic       request_write;
   logic [8:0] request_write_entry;
-  logic [1:0] request_write_tag;
+  logic       request_commit;
+  logic [2:0] request_commit_link;
+  logic [7:0] request_commit_frame;
+  logic [4:0] request_commit_count;
   logic       request_register;
   logic       request_register_bank;
 
@@ -110,11 +119,13 @@ module control_word_store
       request_read <= 1'b0;
       request_write <= 1'b0;
       request_register <= 1'b0;
+      request_commit <= 1'b0;
     end
     else begin
       request_read <= read_take;
       request_write <= write_take;
       request_register <= register_take;
+      request_commit <= commit;
     end
   end
 
@@ -122,7 +133,9 @@ module control_word_store
     request_read_entry <= {read_link, read_frame[5:0]};
     request_read_tag <= read_frame[7:6];
     request_write_entry <= {write_link, write_frame[5:0]};
-    request_write_tag <= write_frame[7:6];
+    request_commit_link <= commit_link;
+    request_commit_frame <= commit_frame;
+    request_commit_count <= commit_count;
     request_register_bank <= register_link[0];
   end
 
@@ -150,6 +163,8 @@ module control_word_store
   logic [8:0] clear_entry;
   logic       lookup_hit;
 
+  // A lookup in the cycle of a commit sees the entries as they were before
+  // it, so playout comes first here as it does against a write.
   assign lookup_hit = entry_valid[request_read_entry]
                       && entry_tag[request_read_entry] == request_read_tag
                       && !(clear_pending && clear_entry == request_read_entry);
@@ -167,24 +182,46 @@ module control_word_store
     clear_entry <= request_read_entry;
   end
 
-  // A write reaches the bank after any read of its entry, so it wins.
+  // mark the committed run of a link
+  logic [63:0][5:0] commit_offset;
+  logic [63:0]      commit_index;
+  logic [63:0]      commit_wrap;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      commit_offset[i] = 6'(i) - request_commit_frame[5:0];
+      commit_index[i] = request_commit && (commit_offset[i] < 6'(request_commit_count));
+      commit_wrap[i] = 6'(i) < request_commit_frame[5:0];
+    end
+  end
+
+  // Clears override a commit of the same cycle. A write that meets a commit
+  // belongs to a later packet, so its entry must stay invalid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end
     else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (commit_index[e % 64] && (request_commit_link == 3'(e / 64))) begin
+          entry_valid[e] <= 1'b1;
+        end
+      end
       if (clear_pending) begin
         entry_valid[clear_entry] <= 1'b0;
       end
       if (request_write) begin
-        entry_valid[request_write_entry] <= 1'b1;
+        entry_valid[request_write_entry] <= 1'b0;
       end
     end
   end
 
+  // tag each entry with its own frame / 64, one more where the run wraps
   always_ff @(posedge clk) begin
-    if (request_write) begin
-      entry_tag[request_write_entry] <= request_write_tag;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (commit_index[e % 64] && (request_commit_link == 3'(e / 64))) begin
+        entry_tag[e] <= request_commit_frame[7:6] + 2'(commit_wrap[e % 64]);
+      end
     end
   end
 
@@ -232,17 +269,22 @@ module control_word_store
   assign register_data = capture[output_register_bank];
 
   // checks
+  // Each check also requires rst_n, so that it stays vacuous while rst_n is
+  // still unknown in a four-state run, before the reset synchronizer fills.
   read_latency_check: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid == $past(read_take, CONTROL_READ_LATENCY));
+    rst_n |-> read_valid == $past(read_take, CONTROL_READ_LATENCY));
 
   write_bank_check: assert property (@(posedge clk) disable iff (!rst_n)
-    write_take |-> !(read_take && read_link[0] == write_link[0]));
+    rst_n && write_take |-> !(read_take && read_link[0] == write_link[0]));
 
   register_bank_check: assert property (@(posedge clk) disable iff (!rst_n)
-    register_take |-> !(read_take && read_link[0] == register_link[0])
+    rst_n && register_take |-> !(read_take && read_link[0] == register_link[0])
                       && !(write_take && write_link[0] == register_link[0]));
 
   register_done_check: assert property (@(posedge clk) disable iff (!rst_n)
-    register_done |-> register_busy);
+    rst_n && register_done |-> register_busy);
+
+  commit_count_check: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && commit |-> (commit_count != '0) && (commit_count <= 5'd16));
 
 endmodule

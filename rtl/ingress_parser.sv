@@ -32,6 +32,10 @@ module ingress_parser (
   output logic [2:0]        control_write_link,
   output logic [7:0]        control_write_frame,
   output logic [127:0]      control_write_data,
+  output logic              control_commit,
+  output logic [2:0]        control_commit_link,
+  output logic [7:0]        control_commit_frame,
+  output logic [4:0]        control_commit_count,
   output logic              lead_valid,
   output logic [31:0]       lead_time,
   output logic [8*32-1:0]   accepted_counters,
@@ -548,10 +552,12 @@ module ingress_parser (
       lead_valid <= 1'b0;
       count_valid <= 1'b0;
       count_index <= '0;
+      control_commit <= 1'b0;
     end
     else begin
       lead_valid <= 1'b0;
       count_valid <= 1'b0;
+      control_commit <= 1'b0;
       accepted <= accepted_next;
 
       // hand operations to the window
@@ -625,6 +631,7 @@ module ingress_parser (
           phase <= PHASE_IDLE;
         end
         count_valid <= !window_counted && (cause_valid || accepted || is_control);
+        control_commit <= is_control && !cause_valid;
         if (cause_valid) begin
           count_index <= {1'b1, cause};
         end
@@ -678,6 +685,12 @@ module ingress_parser (
   assign payload_write_flow = op_flow;
   assign control_write_link = op_flow;
 
+  // The commit pulse comes in the cycle after completion, before any decode
+  // of the next packet can load these registers.
+  assign control_commit_link = op_flow;
+  assign control_commit_frame = sequence_number[7:0];
+  assign control_commit_count = words;
+
   // packet counters, one shared incrementer
   localparam int COUNTERS = FLOWS + 6;
 
@@ -713,10 +726,13 @@ module ingress_parser (
     end
   end
 
+  // Each check also requires rst_n, so that it stays vacuous while rst_n is
+  // still unknown in a four-state run, before the reset synchronizer fills.
+
   // the skid never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) save_any |-> (!skid_now || take_skid));
+  assert property (@(posedge clk) disable iff (!rst_n) rst_n && save_any |-> (!skid_now || take_skid));
 
   // one read in flight
-  assert property (@(posedge clk) disable iff (!rst_n) read |-> !read_delayed);
+  assert property (@(posedge clk) disable iff (!rst_n) rst_n && read |-> !read_delayed);
 
 endmodule

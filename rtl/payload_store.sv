@@ -126,10 +126,12 @@ module payload_store
   end
 
   // checks
+  // Each check also requires rst_n, so that it stays vacuous while rst_n is
+  // still unknown in a four-state run, before the reset synchronizer fills.
   read_latency_check: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid == $past(read_take, PAYLOAD_READ_LATENCY));
+    rst_n |-> read_valid == $past(read_take, PAYLOAD_READ_LATENCY));
 
   write_bank_check: assert property (@(posedge clk) disable iff (!rst_n)
-    write_take |-> !(read_take && read_bank == write_bank));
+    rst_n && write_take |-> !(read_take && read_bank == write_bank));
 
 endmodule

@@ -622,22 +622,25 @@ module playout
 
   assign check_elapsed = check_time - check_stamp[entry_link[0][0]];
 
+  // Each check also requires rst_n, so that it stays vacuous while rst_n is
+  // still unknown in a four-state run, before the reset synchronizer fills.
+
   link_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-    fire && (entry_beat[0] == 3'd7) |-> check_elapsed < 6'd32);
+    rst_n && fire && (entry_beat[0] == 3'd7) |-> check_elapsed < 6'd32);
 
   read_return: assert property (@(posedge clk) disable iff (!rst_n)
-    payload_read_valid == (line_return && !line_filler[LINE_STAGES-1]));
+    rst_n |-> payload_read_valid == (line_return && !line_filler[LINE_STAGES-1]));
 
   one_advance: assert property (@(posedge clk) disable iff (!rst_n)
-    advance_outstanding < 2'd2);
+    rst_n |-> advance_outstanding < 2'd2);
 
   one_release: assert property (@(posedge clk) disable iff (!rst_n)
-    line_return && line_release[LINE_STAGES-1] |-> !release_want);
+    rst_n && line_return && line_release[LINE_STAGES-1] |-> !release_want);
 
   one_decision: assert property (@(posedge clk) disable iff (!rst_n)
-    load_advance |-> !decision_valid);
+    rst_n && load_advance |-> !decision_valid);
 
   request_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    play_valid && !play_ready |=> play_valid && $stable(play_code) && $stable(play_flow));
+    rst_n && play_valid && !play_ready |=> play_valid && $stable(play_code) && $stable(play_flow));
 
 endmodule

@@ -175,13 +175,16 @@ module power_bins (
     end
   end
 
+  // Each check also requires rst_n, so that it stays vacuous while rst_n is
+  // still unknown in a four-state run, before the reset synchronizer fills.
+
   // The lanes send one update a carrier a basic frame. An update that
   // reaches a bank while an earlier one still writes it would lose a sum.
   bank_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !(update_reads && stage_valid[2] && (stage_bank[2] == update_bank)));
+    rst_n |-> !(update_reads && stage_valid[2] && (stage_bank[2] == update_bank)));
 
   bin_free: assert property (@(posedge clk) disable iff (!rst_n)
-    update |-> !(stage_valid[0] && (stage_bank[0] == update_bank) && (stage_address[0] == update_address))
+    rst_n && update |-> !(stage_valid[0] && (stage_bank[0] == update_bank) && (stage_address[0] == update_address))
             && !(stage_valid[1] && (stage_bank[1] == update_bank) && (stage_address[1] == update_address))
             && !(stage_valid[2] && (stage_bank[2] == update_bank) && (stage_address[2] == update_address)));
 
