@@ -56,6 +56,7 @@ floorplan-check-bad-input: $(BUILD)/flow/place.def
 
 include flow/flow.mk
 include tools/scan_sim.mk
+include scripts/own_checks.mk
 -include model/murphi/model.mk
 
 clean:

@@ -1,0 +1,290 @@
+# Clock skew and insertion delay
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set report_path $::env(CLOCK_REPORT)
+set skew_limit 80.0
+set insertion_limit 350.0
+set functional_clocks {core_clk fab_clk mac_clk cpri_clk}
+
+proc fail {message} {
+  puts "check_clocks: $message"
+  puts "check_clocks: $::mode $::corner FAIL"
+  exit 1
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+}
+
+# read the layout
+set layout $::env(CLOCK_LAYOUT)
+require_file $layout
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  foreach lef $::env(CLOCK_LEFS) {
+    require_file $lef
+    read_lef $lef
+  }
+  read_def $layout
+}
+puts "check_clocks: $mode at $corner, layout $layout"
+
+# read the corner's libraries
+foreach lib $::env(CLOCK_LIBS) {
+  require_file $lib
+  read_liberty $lib
+}
+
+# read the mode's constraints behind a built tree
+set ::clock_tree_built 1
+require_file $::env(CLOCK_SDC)
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract once, write the SPEF and stop. The four sessions read it.
+set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_SPEF_OUT)]} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed == 0} {
+    fail "$layout has no routed wires to extract"
+  }
+  puts "check_clocks: extracting $routed routed nets"
+  extract_parasitics -ext_model_file $::env(CLOCK_RULES)
+  write_spef $::env(CLOCK_SPEF_OUT)
+  puts "check_clocks: wrote $::env(CLOCK_SPEF_OUT)"
+  exit 0
+}
+
+# load parasitics
+set parasitics $::env(CLOCK_PARASITICS)
+if {$parasitics eq "estimate"} {
+  # Placement estimates are for trees that are not yet routed. The verdict
+  # says so, and no sign-off run takes this branch.
+  source $::env(CLOCK_RC_SCRIPT)
+  estimate_parasitics -placement
+  set parasitics_note "placement estimate"
+} else {
+  require_file $parasitics
+  read_spef $parasitics
+  set parasitics_note "SPEF $parasitics"
+}
+puts "check_clocks: parasitics from $parasitics_note"
+
+# Follow a clock net up to the cell that a functional clock port feeds. That
+# cell is the root of one tree in either mode.
+array set tree_of_net {}
+proc port_on_net {net} {
+  foreach port [get_ports -quiet -of_objects $net] {
+    return [get_name $port]
+  }
+  return ""
+}
+
+proc tree_of {net} {
+  global tree_of_net functional_clocks
+  set visited {}
+  set tree ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set name [get_full_name $net]
+    if {[info exists tree_of_net($name)]} {
+      set tree $tree_of_net($name)
+      break
+    }
+    lappend visited $name
+    set port [port_on_net $net]
+    if {$port ne ""} {
+      set tree $port
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    set next ""
+    foreach input $inputs {
+      set input_net [get_nets -quiet -of_objects $input]
+      if {$input_net eq ""} {
+        continue
+      }
+      set port [port_on_net $input_net]
+      if {[lsearch -exact $functional_clocks $port] >= 0} {
+        set tree $port
+        break
+      }
+    }
+    if {$tree ne ""} {
+      break
+    }
+    foreach preferred {CLK A A1} {
+      foreach input $inputs {
+        if {[get_property $input lib_pin_name] eq $preferred} {
+          set next [get_nets -quiet -of_objects $input]
+          break
+        }
+      }
+      if {$next ne ""} {
+        break
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  if {$tree eq ""} {
+    set tree "unknown"
+  }
+  foreach name $visited {
+    set tree_of_net($name) $tree
+  }
+  return $tree
+}
+
+# Gather register and macro clock pins. The timer counts a macro's clock pin
+# as a register's, so macros are taken out of the register list first.
+set macro_masters {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+set leaves {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend leaves [list $pin register]
+  }
+}
+set macro_count 0
+foreach inst $macros {
+  incr macro_count
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[get_property $pin is_clock]} {
+      lappend leaves [list $pin macro]
+    }
+  }
+}
+puts "check_clocks: [llength $leaves] clock pins, $macro_count macros"
+if {[llength $leaves] == 0} {
+  fail "no register clock pins found"
+}
+
+# Latest rising arrival at each pin, with the SDC's late derate. Every pin of
+# a domain carries the same derate, so the spread is at most 5% wide.
+array set earliest {}
+array set latest {}
+array set count {}
+array set insertion {}
+set unclocked {}
+foreach leaf $leaves {
+  lassign $leaf pin kind
+  set net [get_nets -quiet -of_objects $pin]
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$net eq "" || [llength $clocks] == 0 || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  set tree [tree_of $net]
+  foreach clock $clocks {
+    set domain [get_name $clock]
+    set source [lindex [get_property $clock sources] 0]
+    set port_arrival [get_property $source arrival_max_rise]
+    foreach key [list "$domain,$kind" "$domain,all" "$domain,$tree,$kind"] {
+      if {![info exists count($key)]} {
+        set count($key) 0
+        set earliest($key) $arrival
+        set latest($key) $arrival
+      }
+      incr count($key)
+      set earliest($key) [expr {min($earliest($key), $arrival)}]
+      set latest($key) [expr {max($latest($key), $arrival)}]
+    }
+    set tree_key "$domain,$tree"
+    set delay [expr {$arrival - $port_arrival}]
+    if {![info exists insertion($tree_key)] || $delay > [lindex $insertion($tree_key) 0]} {
+      set insertion($tree_key) [list $delay [get_full_name $pin]]
+    }
+  }
+}
+
+# write the report
+set report [open $report_path w]
+proc say {line} {
+  puts $::report $line
+  puts "check_clocks: $line"
+}
+set failures 0
+say "mode $mode, corner $corner, parasitics from $parasitics_note"
+say "arrivals are the latest rising edge at each clock pin, in ps, derates as the SDC sets them"
+say ""
+say [format "%-10s %9s %9s %9s %7s   %7s %12s %7s" domain registers earliest latest skew macros "with macros" verdict]
+set figures {}
+foreach key [lsort [array names count *,register]] {
+  if {[llength [split $key ,]] != 2} {
+    continue
+  }
+  set domain [lindex [split $key ,] 0]
+  set skew [expr {$latest($key) - $earliest($key)}]
+  set all_skew [expr {$latest($domain,all) - $earliest($domain,all)}]
+  set macros [expr {[info exists count($domain,macro)] ? $count($domain,macro) : 0}]
+  set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  say [format "%-10s %9d %9.1f %9.1f %7.1f   %7d %12.1f %7s" $domain $count($key) \
+    $earliest($key) $latest($key) $skew $macros $all_skew $verdict]
+  lappend figures "skew $mode $corner $domain [format %.1f $skew] [format %.1f $all_skew] $verdict"
+}
+say ""
+say [format "%-10s %-10s %9s %9s %9s %7s %9s %7s  %s" domain tree registers earliest latest skew insertion verdict "latest pin"]
+foreach key [lsort [array names insertion]] {
+  lassign [split $key ,] domain tree
+  lassign $insertion($key) delay pin
+  set tree_key "$domain,$tree,register"
+  if {[info exists count($tree_key)]} {
+    set spread [format "%9d %9.1f %9.1f %7.1f" $count($tree_key) $earliest($tree_key) $latest($tree_key) \
+      [expr {$latest($tree_key) - $earliest($tree_key)}]]
+  } else {
+    set spread [format "%9d %9s %9s %7s" 0 - - -]
+  }
+  set verdict [expr {$delay <= $insertion_limit && $tree ne "unknown" ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  say [format "%-10s %-10s %s %9.1f %7s  %s" $domain $tree $spread $delay $verdict $pin]
+  lappend figures "insertion $mode $corner $tree [format %.1f $delay] $verdict"
+}
+if {[llength $unclocked] > 0} {
+  incr failures
+  say ""
+  say "[llength $unclocked] clock pins have no clock arrival, such as [lindex $unclocked 0]"
+}
+say ""
+foreach figure $figures {
+  puts $report "figure $figure"
+}
+if {$parasitics eq "estimate"} {
+  set verdict [expr {$failures ? "FAIL" : "ESTIMATE"}]
+} else {
+  set verdict [expr {$failures ? "FAIL" : "PASS"}]
+}
+say "limits: skew $skew_limit ps at registers, insertion $insertion_limit ps a tree"
+puts $report "verdict $mode $corner $verdict"
+close $report
+puts "check_clocks: $mode $corner $verdict"
+if {$failures} {
+  exit 1
+}
