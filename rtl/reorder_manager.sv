@@ -5,7 +5,9 @@ module reorder_manager
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [4:0]              tolerance,
+  input  logic                    period_valid,
   input  logic [31:0]             period_start,
+  input  logic                    running,
   input  logic                    unlock_all,
 
   // parser operations
@@ -95,6 +97,7 @@ module reorder_manager
   logic [31:0] s1_offset;
   logic [15:0] s1_stay_bound;
   logic [15:0] s1_late_bound;
+  logic        s1_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,6 +132,7 @@ module reorder_manager
       s1_seq <= op_seq;
       s1_time <= op_time[15:0];
       s1_offset <= op_offset;
+      s1_running <= running;
     end
   end
 
@@ -155,6 +159,8 @@ module reorder_manager
   logic [3:0]             s2_lock_steps;
   logic                   s2_stay;
   logic                   s2_time_late;
+  logic                   s2_running;
+  logic                   s2_same_period;
 
   // stage 2 results used by stage 1
   logic                   lock_now;
@@ -319,6 +325,8 @@ module reorder_manager
       s2_lock_steps <= lock_steps;
       s2_stay <= head_stay;
       s2_time_late <= head_late;
+      s2_running <= s1_running;
+      s2_same_period <= ~period_valid;
       if (forward_same) begin
         s2_base <= next_base;
         s2_locked <= next_locked;
@@ -347,19 +355,36 @@ module reorder_manager
   assign slot_state = s2_state[slot];
   assign head_state = s2_state[head];
   assign in_window = ~s2_window_late & ~s2_window_beyond;
-  assign lock_now = s2_accept & ~s2_locked & ~s2_lock_late & ~s2_lock_beyond;
+  assign lock_now = s2_accept & ~s2_locked & s2_running & ~s2_lock_late & ~s2_lock_beyond;
+
+  // A period event acts at the start of its cycle, with the new period_start,
+  // so it also clears both bits for the operation in stage 2. The differences
+  // are taken at entry, so only a later event makes them stale, and stage 1
+  // needs no copy of the same-period bit.
+  logic [FLOWS-1:0] window_fresh;
+  logic             fresh_now;
+  logic             same_period_now;
+
+  assign fresh_now = window_fresh[s2_flow] & ~period_valid;
+  assign same_period_now = s2_same_period & ~period_valid;
 
   // ACCEPT outcome
   logic [2:0] accept_result;
   logic       accept_taken;
   logic       accept_rejected;
+  logic       accept_late;
 
   always_comb begin
     accept_taken = 1'b0;
     accept_rejected = 1'b0;
+    accept_late = 1'b0;
     if (!s2_locked) begin
-      if (s2_lock_late) begin
+      if (!s2_running) begin
         accept_result = RESULT_LATE;
+      end
+      else if (s2_lock_late) begin
+        accept_result = RESULT_LATE;
+        accept_late = 1'b1;
       end
       else if (s2_lock_beyond) begin
         accept_result = RESULT_OUT_OF_WINDOW;
@@ -413,7 +438,7 @@ module reorder_manager
     advance_late = 1'b0;
     advance_lost = 1'b0;
     advance_error = 1'b0;
-    if (!s2_locked) begin
+    if (!s2_locked || fresh_now) begin
       advance_result = PLAY_UNLOCKED;
     end
     else begin
@@ -449,7 +474,7 @@ module reorder_manager
     end
   end
 
-  assign step_now = s2_advance & s2_locked & ~(head_state == VALID && s2_stay);
+  assign step_now = s2_advance & s2_locked & ~fresh_now & ~(head_state == VALID && s2_stay);
 
   // RELEASE finds its slot draining
   logic release_taken;
@@ -555,6 +580,18 @@ module reorder_manager
     end
   end
 
+  // mark fresh at LOCK, clear at every period event
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_fresh <= '0;
+    end
+    else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        window_fresh[f] <= (window_fresh[f] & ~period_valid) | (lock_now && same_period_now && s2_flow == 3'(f));
+      end
+    end
+  end
+
   assign flow_locked = window_locked;
 
   // results
@@ -593,7 +630,7 @@ module reorder_manager
     end
     else begin
       count_kind[KIND_LOST] <= s2_advance & advance_lost;
-      count_kind[KIND_LATE] <= (s2_advance & advance_late) | (s2_accept && accept_result == RESULT_LATE);
+      count_kind[KIND_LATE] <= (s2_advance & advance_late) | (s2_accept & accept_late);
       count_kind[KIND_DUPLICATE] <= s2_accept && accept_result == RESULT_DUPLICATE;
       count_kind[KIND_BEYOND] <= s2_accept && accept_result == RESULT_OUT_OF_WINDOW;
       count_error <= (s2_advance & advance_error)
@@ -637,38 +674,51 @@ module reorder_manager
     end
   endfunction
 
+  // Every check below is off until rst_n is a known 1, and samples only
+  // registers that reset clears or that a reset register qualifies.
+
   // stage 2 works on the entry that the table holds
-  stage2_entry_check: assert property (@(posedge clk) disable iff (!rst_n)
+  stage2_entry_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_valid |-> s2_base == window_base[s2_flow] && s2_state == window_state[s2_flow]
                  && s2_rejects == window_rejects[s2_flow] && s2_locked == window_locked[s2_flow]);
 
   // one draining slot a flow at most
   for (genvar f = 0; f < FLOWS; f++) begin : g_draining_check
-    draining_check: assert property (@(posedge clk) disable iff (!rst_n)
+    draining_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0(draining_slots(window_state[f])));
   end
 
   // RELEASE only to a draining slot
-  release_check: assert property (@(posedge clk) disable iff (!rst_n)
+  release_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_release |-> slot_state == DRAINING);
 
   // ADVANCE never meets a draining head
-  advance_head_check: assert property (@(posedge clk) disable iff (!rst_n)
-    s2_advance && s2_locked |-> head_state != DRAINING);
+  advance_head_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s2_advance && s2_locked && !fresh_now |-> head_state != DRAINING);
 
   // an accepted packet only takes an empty slot
-  accept_slot_check: assert property (@(posedge clk) disable iff (!rst_n)
+  accept_slot_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_accept && accept_taken |-> slot_state != DRAINING && (lock_now || slot_state == EMPTY));
 
-  // one result for each ACCEPT and each ADVANCE, three cycles after entry
-  op_result_check: assert property (@(posedge clk) disable iff (!rst_n)
-    op_result_valid == $past(take_op && op_code == OP_ACCEPT, 3));
+  // a period event leaves no flow fresh
+  fresh_clear_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    period_valid |=> window_fresh == '0);
 
-  play_result_check: assert property (@(posedge clk) disable iff (!rst_n)
-    play_result_valid == $past(take_play && play_code == PLAY_ADVANCE, 3));
+  // one result for each ACCEPT and each ADVANCE, three cycles after entry
+  op_result_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(take_op && op_code == OP_ACCEPT, 3) |-> op_result_valid);
+
+  op_result_source_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    op_result_valid |-> $past(take_op && op_code == OP_ACCEPT, 3));
+
+  play_result_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(take_play && play_code == PLAY_ADVANCE, 3) |-> play_result_valid);
+
+  play_result_source_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    play_result_valid |-> $past(take_play && play_code == PLAY_ADVANCE, 3));
 
   // nothing is taken in reset
   reset_ready_check: assert property (@(posedge clk)
-    !rst_n |-> !op_ready && !play_ready);
+    rst_n === 1'b0 |-> !op_ready && !play_ready);
 
 endmodule
