@@ -182,11 +182,13 @@ LOCK (part of ACCEPT for an unlocked flow).
   LOCK also marks the flow fresh. Every period event clears the mark. An
   ADVANCE of a fresh flow changes nothing and returns UNLOCKED, because a
   LOCK after a period event and before that flow's ADVANCE of the same event
-  has already aligned the base to the next event. Stage 1 latches, with its
-  differences, a bit that says no period event has come since; a period event
-  clears it in both stages, and LOCK marks the flow fresh only while the bit
-  is set, so a LOCK whose differences were taken in the previous period is
-  aligned correctly. No LOCK is made before the first period event after a
+  has already aligned the base to the next event. The differences are taken
+  when an operation enters the pipeline. Stage 2 holds a bit that says no
+  period event has come since then; a period event clears it, and LOCK marks
+  the flow fresh only while the bit is set, so a LOCK whose differences were
+  taken in the previous period is aligned correctly. A period event takes
+  effect at the start of its cycle, together with the new S. LOCK's own late
+  result (pt - S below -``TOLERANCE``) is counted as a late packet. No LOCK is made before the first period event after a
   reset (the result is LATE and nothing is counted), because S is not known.
 
 COMMIT (flow, s), from the parser after the last beat of an accepted packet is

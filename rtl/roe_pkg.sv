@@ -4,12 +4,8 @@ package roe_pkg;
   // sizes
   localparam int FLOWS = 8;
   localparam int SLOTS = 16;
-  localparam int BEATS = 8;
-  localparam int CARRIERS = 64;
-  localparam int HISTOGRAM_BINS = 32;
 
   // fixed read latencies in core cycles
-  localparam int INGRESS_READ_LATENCY = 2;
   localparam int PAYLOAD_READ_LATENCY = 3;
   localparam int CONTROL_READ_LATENCY = 3;
 
