@@ -1,5 +1,12 @@
 // RoE packet building
 `timescale 1ns/1ps
+
+// Turn off width and delay lint for the bench, which mixes widths and uses variable delays.
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off SIDEEFFECT */
 package packet_pkg;
 
   localparam bit [15:0] ROE_ETHERTYPE = 16'hFC3D;
@@ -81,6 +88,7 @@ package packet_pkg;
     bit allow_maybe = 0;
     bit expect_drop = 0;
     int verdict = 0;
+    int lock_straddle = 0;
 
     function new();
       id = next_id;

@@ -1,6 +1,13 @@
 // RoE analyzer testbench
 `timescale 1ns/1ps
 
+// Turn off width and delay lint for the bench, which mixes widths and uses variable delays.
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off SIDEEFFECT */
+
 module roe_analyzer_tb;
   import packet_pkg::*;
   import roe_model_pkg::*;
@@ -14,6 +21,7 @@ module roe_analyzer_tb;
   localparam realtime CPRI_PERIOD = 4.069;
   localparam longint CPRI_PERIOD_PS = 4069;
   localparam realtime CPRI_START = 5.3;
+  localparam realtime MAC_START = 3.7;
   localparam realtime MAC_HIGH = 1.551;
   localparam realtime MAC_LOW = 1.552;
   localparam realtime MAC_PERIOD = 3.103;
@@ -24,8 +32,7 @@ module roe_analyzer_tb;
   // run options
   string test_name = "workload";
   int seed = 1;
-  // +debug bits: 2 traces east words, 4 traces the AHB bus, 8 keeps haddr and hwrite
-  // on the bus after an address phase (a diagnosis aid, not AHB-Lite behaviour)
+  // +debug bits: 2 traces east words, 4 traces the AHB bus
   int debug_level = 0;
   real core_period = 1.0;
   realtime watchdog_ns = 200000.0;
@@ -228,7 +235,7 @@ module roe_analyzer_tb;
   end
 
   initial begin
-    #3.7;
+    #(MAC_START);
     forever begin
       mac_clk = 1;
       #(MAC_HIGH);
@@ -533,6 +540,12 @@ module roe_analyzer_tb;
     if (flow_send_offset[n] >= 0) earliest = start_time + real'(flow_send_offset[n]);
     else earliest = start_time + 30.0 + real'(source.below(60));
 
+    // sent again two periods after its own period ended
+    if (special == 3) begin
+      defer_packet(packet, generated_periods + flow_lead[n] + 2);
+      return;
+    end
+
     // sent in its own period, whole or with its tail after the period
     if (special != 0) begin
       packet.send_offset = (special == 1) ? 60.0 + 20.0 * n : 150.0;
@@ -720,6 +733,7 @@ module roe_analyzer_tb;
     seen = cpri_data;
     mask = '1;
     if (j == 0 && !expect_link.control_known) mask[127:0] = '0;
+    if (j == 0 && expect_link.control_or_zero && seen[127:0] == '0) mask[127:0] = '0;
     if (!cpri_valid && !valid_low_reported) begin
       fail($sformatf("cpri_valid low from word %0d of the period at cycle %0d", east_index, east_current.cycle));
       valid_low_reported = 1;
@@ -982,7 +996,6 @@ module roe_analyzer_tb;
   function automatic void ahb_drive(ahb_request_t request);
     ahb_hsel <= request.select;
     ahb_htrans <= request.trans;
-    if (debug_level[3] && request.trans == 2'b00) return;
     ahb_hwrite <= request.write;
     ahb_haddr <= 16'(request.address);
     ahb_hsize <= request.size;
@@ -1279,7 +1292,8 @@ module roe_analyzer_tb;
     for (int n = 0; n < 8; n++) begin
       int entry;
       entry = -1;
-      for (int i = 0; i < 64; i++) if (model.ring_written[n][(i + 5 * n) % 64] && !model.ring_unknown[n][(i + 5 * n) % 64]) begin
+      for (int i = 0; i < 64; i++) if (model.ring_written[n][(i + 5 * n) % 64] && !model.ring_unknown[n][(i + 5 * n) % 64] &&
+                                        !model.ring_maybe[n][(i + 5 * n) % 64]) begin
         entry = (i + 5 * n) % 64;
         break;
       end
@@ -1674,7 +1688,124 @@ module roe_analyzer_tb;
     audit(0);
   endtask
 
+  // Unlock flow n with 16 out-of-window packets in a row
+  task automatic unlock_flow(int n);
+    for (int i = 0; i < 16; i++) begin
+      roe_packet stray;
+      stray = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n] + 40 + i,
+                        32'(tod_at_cycle(last_start_cycle)) + 32'(40 * 260));
+      queue_packet(stray, $realtime);
+    end
+    flow_sequence[n] += 60;
+    wait_periods(2);
+    if (model.window[n].locked) fail($sformatf("flow %0d still locked after 16 rejects", n));
+  endtask
+
+  // Find the first mac_clk rising edge at or after a time
+  function automatic realtime mac_edge_after(realtime when);
+    longint edges;
+    edges = longint'($ceil((when - MAC_START) / MAC_PERIOD - 1.0e-6));
+    return MAC_START + real'(edges) * MAC_PERIOD;
+  endfunction
+
+  // Lock flow n with a packet whose first beat is offset ns from a basic-frame start,
+  // due in that period. Returns 1 if the design locked before that period event.
+  task automatic lock_near_event(int n, realtime offset, output bit locked_early, output realtime actual);
+    roe_packet packet;
+    longint target;
+    int address;
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    realtime best;
+    unlock_flow(n);
+
+    // pick the coming period whose mac edge lands closest to the offset
+    target = -1;
+    best = MAC_PERIOD;
+    for (longint k = 2; k < 16; k++) begin
+      longint cycle;
+      realtime slack;
+      cycle = last_start_cycle + k * FRAME_CYCLES;
+      slack = mac_edge_after(cpri_edge_time(cycle) + offset) - (cpri_edge_time(cycle) + offset);
+      if (slack < best - 0.01) begin
+        best = slack;
+        target = cycle;
+      end
+    end
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n],
+                       32'(tod_at_cycle(target)) + 100);
+    flow_sequence[n] += 60;
+    queue_packet(packet, cpri_edge_time(target) + offset - MAC_LOW - 0.01);
+    while (last_start_cycle < target) @(period_tick);
+
+    // read the lost count once this period's ADVANCE is done and before the next
+    #240.0;
+    actual = packet.start_time - cpri_edge_time(target);
+    address = window_count_address(n, COUNT_LOST);
+    model.expected_range(address, low, high);
+    low = low & 64'hFFFF_FFFF;
+    high = high & 64'hFFFF_FFFF;
+    read_register(address, value);
+    if (value < low || value > high) begin
+      fail($sformatf("flow %0d lost count %0d, model expects %0d to %0d", n, value, low, high));
+      locked_early = 0;
+    end
+    else begin
+      locked_early = (value == high) && (packet.lock_straddle != 0);
+      model.count(address, int'(value - low), int'(value - high));
+    end
+
+    // take the side from the send time where only one side was possible
+    if (packet.lock_straddle == 0) locked_early = (actual < 0.0);
+  endtask
+
+  // Bisect the send time of a locking packet down to the core cycle of the period event
+  task automatic lock_across_event(int n);
+    realtime low_offset;
+    realtime high_offset;
+    realtime offset;
+    realtime actual;
+    bit locked_early;
+    bit seen_before;
+    bit seen_after;
+    int attempts;
+    model.straddle_flows[n] = 1;
+    low_offset = -95.0;
+    high_offset = 30.0;
+    seen_before = 0;
+    seen_after = 0;
+    for (attempts = 0; attempts < 14; attempts++) begin
+      if (attempts == 0) offset = low_offset;
+      else if (attempts == 1) offset = high_offset;
+      else if (high_offset - low_offset > 1.0) offset = (low_offset + high_offset) / 2.0;
+      else if (attempts < 11) offset = low_offset + 0.25 * (high_offset - low_offset);
+      else offset = low_offset + 0.25 * real'(attempts - 10) * (high_offset - low_offset);
+      lock_near_event(n, offset, locked_early, actual);
+      note($sformatf("flow %0d locked by a packet %0.2f ns from the period start, %s the period event", n, actual,
+                     locked_early ? "before" : "after"));
+      if (locked_early) begin
+        seen_before = 1;
+        if (actual > low_offset || attempts == 0) low_offset = actual;
+      end
+      else begin
+        seen_after = 1;
+        if (actual < high_offset || attempts == 1) high_offset = actual;
+      end
+    end
+    model.straddle_flows[n] = 0;
+    if (!seen_before || !seen_after || high_offset - low_offset > 1.5)
+      fail($sformatf("flow %0d: locks not found 1.5 ns either side of the period event (%0.2f, %0.2f ns)", n,
+                     low_offset, high_offset));
+    else note($sformatf("flow %0d: the period event falls between locks at %0.2f and %0.2f ns", n, low_offset,
+                        high_offset));
+  endtask
+
   task automatic test_lock();
+    bit [31:0] lost_before;
+    bit [31:0] late_before;
+    bit [31:0] lost_after;
+    bit [31:0] late_after;
     tod_origin = 64'h0000_0012_0000_0000 - 64'd12000;
     start_bench(MINIMUM_RESET);
     for (int n = 0; n < 8; n++) flow_sequence[n] = source.next32();
@@ -1705,15 +1836,50 @@ module roe_analyzer_tb;
     note("16 out-of-window packets in a row unlock flow 5");
     flow_active[5] = 0;
     wait_periods(1);
-    for (int i = 0; i < 16; i++) begin
-      roe_packet stray;
-      stray = make_data(source, 5, flow_wire_id[5], model.data_subtype, flow_sequence[5] + 40 + i,
-                        32'(tod_at_cycle(last_start_cycle)) + 32'(40 * 260));
-      queue_packet(stray, $realtime);
-    end
-    wait_periods(2);
+    unlock_flow(5);
     flow_active[5] = 1;
     recover("relock of flow 5");
+
+    note("flow 3 packet sent again after its period: counted lost, not late");
+    read_register(window_count_address(3, COUNT_LOST), lost_before);
+    read_register(window_count_address(3, COUNT_LATE), late_before);
+    flow_special[3] = 3;
+    wait_periods(flow_lead[3] + 5);
+    read_register(window_count_address(3, COUNT_LOST), lost_after);
+    read_register(window_count_address(3, COUNT_LATE), late_after);
+    if (lost_after - lost_before != 1 || late_after != late_before)
+      fail($sformatf("flow 3 resent packet: lost went up by %0d and late by %0d, expected 1 and 0",
+                     lost_after - lost_before, late_after - late_before));
+
+    note("flow 7 locks after the period event and before its ADVANCE");
+    flow_active[7] = 0;
+    flow_active[6] = 0;
+    hold_traffic($realtime + 1.0e6);
+    wait_periods(1);
+    unlock_flow(7);
+    @(period_tick);
+    begin
+      roe_packet packet;
+      packet = make_data(source, 7, flow_wire_id[7], model.data_subtype, flow_sequence[7],
+                         32'(tod_at_cycle(last_start_cycle)) + 5);
+      flow_sequence[7] += 60;
+      queue_packet(packet, $realtime + 35.0 - MAC_LOW);
+    end
+    mark_played();
+    wait_periods(3);
+    if (played_by_link[7] - played_mark[7] != 1)
+      fail($sformatf("flow 7 locked before its ADVANCE: %0d frames played, expected 1",
+                     played_by_link[7] - played_mark[7]));
+
+    note("flow 6 locks across the period event");
+    lock_across_event(6);
+    unlock_flow(6);
+    unlock_flow(7);
+    flow_active[6] = 1;
+    flow_active[7] = 1;
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+    recover("locks at the period event");
 
     note("cpri reset alone in mid-traffic");
     drain_ingress();
@@ -1896,7 +2062,7 @@ module roe_analyzer_tb;
     // a known control word for the core reset during a read
     entry = -1;
     wait_periods(20);
-    for (int i = 0; i < 64; i++) if (model.ring_written[3][i] && !model.ring_unknown[3][i]) entry = i;
+    for (int i = 0; i < 64; i++) if (model.ring_written[3][i] && !model.ring_unknown[3][i] && !model.ring_maybe[3][i]) entry = i;
     if (entry < 0) fail("no control word of link 3 to read");
     else begin
       read_register('h1000 + 'h400 * 3 + 16 * entry, value);

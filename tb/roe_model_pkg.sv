@@ -1,5 +1,12 @@
 // RoE analyzer reference model
 `timescale 1ns/1ps
+
+// Turn off width and delay lint for the bench, which mixes widths and uses variable delays.
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off SIDEEFFECT */
 package roe_model_pkg;
   import packet_pkg::*;
 
@@ -75,6 +82,7 @@ package roe_model_pkg;
 
   typedef struct {
     accept_result_e result;
+    bit counted;
     bit locks;
     bit [15:0] new_base;
     int slot;
@@ -90,6 +98,7 @@ package roe_model_pkg;
 
   class flow_window;
     bit locked;
+    bit fresh;
     bit [15:0] base;
     int reject_run;
     slot_state_e state[16];
@@ -100,6 +109,7 @@ package roe_model_pkg;
       flow_window other;
       other = new();
       other.locked = locked;
+      other.fresh = fresh;
       other.base = base;
       other.reject_run = reject_run;
       other.state = state;
@@ -122,6 +132,8 @@ package roe_model_pkg;
     frame_kind_e kind = FRAME_ANY;
     word128_t control;
     bit control_known = 1;
+    bit control_or_zero = 0;
+    int control_entry = -1;
     roe_packet packet;
     maybe_outcome outcome;
   endclass
@@ -182,6 +194,7 @@ package roe_model_pkg;
     bit ring_valid[8][64];
     bit ring_written[8][64];
     bit ring_unknown[8][64];
+    bit ring_maybe[8][64];
     bit [1:0] ring_tag[8][64];
     word128_t ring_data[8][64];
 
@@ -275,8 +288,8 @@ package roe_model_pkg;
         count_low[address] = 0;
         count_high[address] = 0;
       end
-      count_low[address] += low_step;
-      count_high[address] += high_step;
+      count_low[address] += longint'(low_step);
+      count_high[address] += longint'(high_step);
     endfunction
 
     function void count_exact(int address);
@@ -317,6 +330,7 @@ package roe_model_pkg;
     function void reset_core_state();
       for (int n = 0; n < 8; n++) begin
         window[n].locked = 0;
+        window[n].fresh = 0;
         window[n].base = 0;
         window[n].reject_run = 0;
         window[n].clear_slots();
@@ -353,21 +367,31 @@ package roe_model_pkg;
       end
     endfunction
 
-    function void cpri_reset(realtime now);
-      // links that may not have finished may be cut short and counted as filler
+    // Links that may not have finished playout may be cut short, counted as filler
+    // and left with their control word unread
+    function void cut_playout(realtime now);
       if (playing_record != null && !core_in_reset) begin
         for (int n = 0; n < 8; n++) begin
           if (now < last_event_time + link_finish_latest(n)) begin
             link_expect expect_link;
             expect_link = playing_record.links[n];
             foreach (expect_link.counted[i]) count(expect_link.counted[i], -1, 0);
+            expect_link.counted.delete();
             count(link_count_address(n, LINK_FILLER), 0, 1);
             count(link_count_address(n, LINK_CONTROL_MISS), 0, 1);
+            if (expect_link.control_entry >= 0) begin
+              ring_valid[n][expect_link.control_entry] = 1;
+              ring_maybe[n][expect_link.control_entry] = 1;
+            end
             if (power_history_known.exists(hyperframe_index)) power_history_known[hyperframe_index] = 0;
           end
         end
       end
       playing_record = null;
+    endfunction
+
+    function void cpri_reset(realtime now);
+      cut_playout(now);
       cpri_in_reset = 1;
       have_sync = 0;
       have_start = 0;
@@ -399,12 +423,21 @@ package roe_model_pkg;
       accept_decision_t decision;
       int d;
       decision.locks = 0;
+      decision.counted = 1;
       decision.new_base = w.base;
       decision.slot = sequence_low % 16;
       if (!w.locked) begin
         int lead;
         int x;
         int q;
+
+        // no LOCK until a period event gives S
+        if (!have_start) begin
+          decision.result = LATE;
+          decision.counted = 0;
+          return decision;
+        end
+
         lead = int'(presentation - period_start);
         if (lead < -tolerance) begin
           decision.result = LATE;
@@ -423,7 +456,12 @@ package roe_model_pkg;
         return decision;
       end
       d = int'($signed(16'(sequence_low - w.base)));
-      if (d < 0) decision.result = LATE;
+
+      // below the window: ADVANCE has already counted it, or it precedes the lock
+      if (d < 0) begin
+        decision.result = LATE;
+        decision.counted = 0;
+      end
       else if (d > 15) decision.result = OUT_OF_WINDOW;
       else if (w.state[decision.slot] != SLOT_EMPTY) decision.result = DUPLICATE;
       else decision.result = ACCEPTED;
@@ -431,14 +469,22 @@ package roe_model_pkg;
     endfunction
 
     function bit same_decision(accept_decision_t a, accept_decision_t b);
-      return a.result == b.result && a.locks == b.locks && (!a.locks || a.new_base == b.new_base);
+      return a.result == b.result && a.counted == b.counted && a.locks == b.locks &&
+             (!a.locks || a.new_base == b.new_base);
+    endfunction
+
+    // Outcomes of one packet judged against two different period starts. A LOCK
+    // never gives the same outcome in both, because the earlier one is followed by
+    // that period's ADVANCE and the later one is not.
+    function bit same_across_event(accept_decision_t a, accept_decision_t b);
+      return same_decision(a, b) && !a.locks;
     endfunction
 
     // ADVANCE of one flow over [period_a, period_b)
     function advance_result_e advance_result(flow_window w, bit [31:0] period_a, bit [31:0] period_b);
       int head;
       bit [15:0] time_low;
-      if (!w.locked) return UNLOCKED;
+      if (!w.locked || w.fresh) return UNLOCKED;
       head = w.base % 16;
       case (w.state[head])
         SLOT_EMPTY: return LOST;
@@ -456,6 +502,7 @@ package roe_model_pkg;
       flow_window other;
       advance_result_e result;
       other = w.copy();
+      other.fresh = 0;
       result = advance_result(other, period_a, period_b);
       if (result == UNLOCKED || result == STAY) return other;
       other.state[other.base % 16] = SLOT_EMPTY;
@@ -484,6 +531,8 @@ package roe_model_pkg;
       accept_late = start + ACCEPT_DELAY_MAX;
       now_decision = decide(current, sequence_low, packet.presentation, last_start);
 
+      packet.lock_straddle = 0;
+
       // period event not yet seen by the core
       if (accept_early < last_event_time + EVENT_DELAY_MAX && !current.locked) begin
         if (!have_previous) begin
@@ -491,14 +540,15 @@ package roe_model_pkg;
           return 0;
         end
         other = decide(current, sequence_low, packet.presentation, previous_start);
-        if (!same_decision(other, now_decision)) begin
+        if (straddle_allowed(packet, other, now_decision)) packet.lock_straddle = 1;
+        else if (!same_across_event(other, now_decision)) begin
           reason = "lock across a period event";
           return 0;
         end
       end
 
-      // ADVANCE of this period not yet done
-      if (accept_early < last_event_time + advance_latest(packet.flow)) begin
+      // ADVANCE of this period not yet done; a fresh flow ignores it
+      if (accept_early < last_event_time + advance_latest(packet.flow) && !current.fresh) begin
         other = decide(window_before[packet.flow], sequence_low, packet.presentation, last_start);
         if (!same_decision(other, now_decision)) begin
           reason = "accept against this period's ADVANCE";
@@ -510,7 +560,8 @@ package roe_model_pkg;
       if (accept_late > next_event_time + EVENT_DELAY_MIN) begin
         other = decide(advanced_copy(current, last_start, next_start), sequence_low, packet.presentation,
                        next_start);
-        if (!same_decision(other, now_decision)) begin
+        if (!current.locked && straddle_allowed(packet, now_decision, other)) packet.lock_straddle = -1;
+        else if (!(current.locked ? same_decision(other, now_decision) : same_across_event(other, now_decision))) begin
           reason = "accept against the next ADVANCE";
           return 0;
         end
@@ -528,6 +579,16 @@ package roe_model_pkg;
         end
       end
       return 1;
+    endfunction
+
+    // A LOCK that the design may take in either of two periods. Taken in the earlier
+    // one it is aligned one period lower and that period's ADVANCE counts the empty
+    // head lost, so the frame plays at the same event and only the lost count moves.
+    bit [7:0] straddle_flows;
+
+    function bit straddle_allowed(roe_packet packet, accept_decision_t earlier, accept_decision_t later);
+      return straddle_flows[packet.flow] && earlier.locks && later.locks &&
+             16'(earlier.new_base + 16'd1) == later.new_base;
     endfunction
 
     // parser header checks; the drop cause is counted at the end
@@ -630,7 +691,7 @@ package roe_model_pkg;
       if (maybe_kind == 2 && decision.result != ACCEPTED) begin
         // a rejected packet that may also have been lost whole
         case (decision.result)
-          LATE: count(window_count_address(flow, COUNT_LATE), 0, 1);
+          LATE: if (decision.counted) count(window_count_address(flow, COUNT_LATE), 0, 1);
           OUT_OF_WINDOW: count(window_count_address(flow, COUNT_OUT_OF_WINDOW), 0, 1);
           DUPLICATE: count(window_count_address(flow, COUNT_DUPLICATE), 0, 1);
           default: ;
@@ -669,6 +730,10 @@ package roe_model_pkg;
       if (decision.locks) begin
         w.base = decision.new_base;
         w.locked = 1;
+        w.fresh = 1;
+        if (packet.lock_straddle != 0)
+          count(window_count_address(flow, COUNT_LOST), packet.lock_straddle < 0 ? -1 : 0,
+                packet.lock_straddle > 0 ? 1 : 0);
         for (int i = 0; i < 16; i++) begin
           if (w.state[i] != SLOT_EMPTY) begin
             w.state[i] = SLOT_EMPTY;
@@ -688,7 +753,7 @@ package roe_model_pkg;
           if (body_good(packet)) count_exact(accepted_address(flow));
           else count(accepted_address(flow), 0, 1);
         end
-        LATE: count_exact(window_count_address(flow, COUNT_LATE));
+        LATE: if (decision.counted) count_exact(window_count_address(flow, COUNT_LATE));
         OUT_OF_WINDOW: count_exact(window_count_address(flow, COUNT_OUT_OF_WINDOW));
         DUPLICATE: begin
           if (w.outcome[decision.slot] != null) fail($sformatf("%s: duplicate of an ambiguous slot", packet.describe()));
@@ -696,7 +761,7 @@ package roe_model_pkg;
         end
         default: ;
       endcase
-      if (decision.result == LATE || decision.result == OUT_OF_WINDOW) begin
+      if ((decision.result == LATE || decision.result == OUT_OF_WINDOW) && w.locked) begin
         w.reject_run++;
         if (w.reject_run >= 16) begin
           w.locked = 0;
@@ -745,8 +810,27 @@ package roe_model_pkg;
           ring_valid[flow][frame % 64] = 1;
           ring_written[flow][frame % 64] = 1;
           ring_unknown[flow][frame % 64] = !definite;
+          ring_maybe[flow][frame % 64] = 0;
           ring_tag[flow][frame % 64] = 2'(frame / 64);
           ring_data[flow][frame % 64] = control_word(packet, j);
+        end
+        return;
+      end
+
+      // A bad control-word packet leaves the entries it reached invalid. Which of its
+      // words it reached before the error was seen is the design's, so each entry
+      // keeps its committed word or becomes invalid, and its stored data is unknown.
+      if (packet.kind == CONTROL_PACKET && packet.subtype == control_subtype && flow >= 0 &&
+          packet.ethertype == ROE_ETHERTYPE) begin
+        int first;
+        int received;
+        first = packet.sequence_number[7:0];
+        received = packet.byte_count() - 26;
+        for (int j = 0; j < 16 && 16 * j < received; j++) begin
+          int entry;
+          entry = ((first + j) % 256) % 64;
+          if (definite) ring_maybe[flow][entry] = 1;
+          else ring_unknown[flow][entry] = 1;
         end
         return;
       end
@@ -816,8 +900,12 @@ package roe_model_pkg;
       end
       last_period_cycle = cycle;
 
+      // a period event ends playout of the previous period
+      if (!core_in_reset) cut_playout(now);
+
       uncertain = core_event_uncertain(now);
       processed = !core_in_reset;
+      for (int n = 0; n < 8; n++) window[n].fresh = 0;
       if (step) begin
         unlock_all();
         have_previous = 0;
@@ -907,8 +995,18 @@ package roe_model_pkg;
           ring_valid[n][frame % 64] = 0;
           ring_unknown[n][frame % 64] = 0;
         end
+        else if (ring_valid[n][frame % 64] && ring_tag[n][frame % 64] == 2'(frame / 64) &&
+                 ring_maybe[n][frame % 64]) begin
+          expect_link.control = ring_data[n][frame % 64];
+          expect_link.control_or_zero = 1;
+          expect_link.control_entry = frame % 64;
+          count(link_count_address(n, LINK_CONTROL_MISS), 0, 1);
+          ring_valid[n][frame % 64] = 0;
+          ring_maybe[n][frame % 64] = 0;
+        end
         else if (ring_valid[n][frame % 64] && ring_tag[n][frame % 64] == 2'(frame / 64)) begin
           expect_link.control = ring_data[n][frame % 64];
+          expect_link.control_entry = frame % 64;
           ring_valid[n][frame % 64] = 0;
         end
         else begin
