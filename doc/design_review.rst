@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work, and again later, against the
-requirements alone. Each row is a fault that the review showed with a failing
+requirements alone. Rows M1 to M3 are counterexamples that the window models
+found. Each row is a fault that the review showed with a failing
 case, the fix now in the specification, and the test or run that covers it.
 Test names are the testbench runs of *Pegmatite-RoE verification plan*.
 
@@ -21,7 +22,7 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - high
      - The head becomes draining at ADVANCE and empty only at RELEASE after
        the last read. An ACCEPT on a draining slot gets RETRY.
-     - Pipeline model; run ``reorder`` (sender 15 and 16 periods ahead, every
+     - Pipeline model; run ``ahead`` (sender 15 and 16 periods ahead, every
        IQ word checked).
    * - R2
      - A valid head whose presentation time had not yet come was cleared as
@@ -45,8 +46,8 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - high
      - Playout overlaps links, every link finishes within 32 core cycles, and
        D includes link 0's ADVANCE round trip.
-     - Workload at 3 lanes and at the chosen count; per-link assertion in
-       playout.
+     - Run ``workload`` at 3 lanes, which is the chosen count; per-link
+       assertion in playout.
    * - R5
      - With every AHB input registered, HREADYOUT could not depend on the
        transfer.
@@ -61,8 +62,8 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - The core ignores the period flag during the cpri reset and tracks it
        during its own. The FIFO sideband marks each period's first word, and
        the egress port realigns on it.
-     - Run ``resets`` (resets at several phases of the period); the latency
-       figure across resets and seeds.
+     - Runs ``resets`` and ``reset_phase`` (resets alone and at several phases
+       of the period); run ``latency``, one figure across resets and seeds.
    * - R7
      - An AHB read waiting on the core hung across a core reset.
      - high
@@ -128,7 +129,8 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - medium
      - Entries are indexed by basic-frame number with a tag and a valid bit,
        consumed on use. A miss sends the all-zero control word and is counted.
-     - Run ``control`` (lost control-word packet).
+     - Runs ``control`` (lost control-word packet) and ``reorder`` (error on
+       the last beat of a control-word packet).
    * - S6
      - A reset asserted just before a fab edge reached the response registers
        on different sides of the edge, and the master saw a one-cycle ERROR.
@@ -136,3 +138,24 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - Two ordinary flip-flops follow each reset synchronizer, so every
        synchronous reset is launched from a flop and timed.
      - Setup and hold of the reset paths in sign-off timing.
+   * - M1
+     - A packet accepted and cancelled was counted lost by ADVANCE, and its
+       copy arriving later was counted late as well.
+     - low
+     - An ACCEPT below the window returns LATE without counting a late
+       packet.
+     - Messages model; run ``lock`` (a packet resent after its period).
+   * - M2
+     - A LOCK between a period event and its flow's ADVANCE of that event
+       left the window one period ahead, and frames played a period early.
+     - high
+     - LOCK marks the flow fresh until the next period event, and ADVANCE of
+       a fresh flow returns UNLOCKED.
+     - Messages model; runs ``lock`` and ``ahead``.
+   * - M3
+     - A locking ACCEPT whose differences were taken before a period event
+       aligned the base to the old period, and every later head was late.
+     - high
+     - A stage bit says no period event has come since entry, and LOCK marks
+       fresh only while it is set.
+     - Pipeline model; run ``lock`` (a lock swept across the period event).
