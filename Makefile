@@ -8,7 +8,7 @@ THREADS ?= 8
 RTL_FILES := $(shell python3 scripts/design_files.py rtl)
 BENCH_FILES := $(shell python3 scripts/design_files.py bench)
 
-.PHONY: all help lint bench bench-lanes3 model ci signoff signoff-function signoff-placed signoff-early floorplan-check floorplan-check-bad-input clean
+.PHONY: all help lint equivalence bench bench-lanes3 model ci signoff signoff-function signoff-placed signoff-early floorplan-check floorplan-check-bad-input clean
 
 all: place
 
@@ -32,10 +32,13 @@ ci:
 	bash scripts/ci.sh
 
 # sign-off groups that need only the sources
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# the flow's netlist proved equal to the RTL
+equivalence: eqcheck
 
 # constraints and taps on the placed design
 signoff-early: $(BUILD)/flow/place.def
