@@ -99,6 +99,13 @@ The model applies the window rules of the specification as they now stand:
   moved ``tod_sync``), and a cpri reset, may cut the links not yet finished.
   Their counters become ranges, and their control-word entries may still be
   valid afterwards.
+* The ingress drop counter belongs to the ``mac_clk`` domain. A core reset
+  keeps it and a mac reset clears it. A frame whose first beat comes more than
+  20 ns after a core reset is asserted, and before it is released, is dropped
+  whole and counted.
+* A head packet sent against its flow's ADVANCE is either taken first and
+  counted late by that ADVANCE, or found below the window after the ADVANCE
+  has counted the head lost. The bench reads the lost count to learn which.
 
 The model never uses the design's cycle timing. The design acts some
 nanoseconds after the bench, and where that delay could change an outcome, the
@@ -173,8 +180,9 @@ What is checked
      - at the end of a run the bench stops period events with a cpri reset
        250 ns into a period and reads every counter, ``STATUS``, the histogram
        and its total, one control-word entry of each link and, where a whole
-       hyperframe is known, the power bins of 8 carriers in the current and
-       the previous hyperframe
+       hyperframe is known, the power bins of all 64 carriers in the current
+       hyperframe and of 8 carriers in each earlier hyperframe since the last
+       cpri reset, up to 15 back
 
 The bench finds the hyperframe bin index h by reading all 16 bins of one
 carrier, because the specification does not fix the value of h in the first
@@ -215,9 +223,14 @@ Runs
      - presentation times at the start, middle and end of a period, before and
        after it, 1 ns off its bounds, at the tolerance edges and 200 ns in, on
        every link; packets that arrive in their own period, whole and with
-       their tail after the period. A head that stays leaves its flow one
-       period behind, so every later head of that flow is late; the run ends
-       on this case for each link.
+       their tail after the period. A sweep of 64 periods then puts a
+       presentation time 1 or 2 ns below B + ``TOLERANCE`` and below
+       A - ``TOLERANCE`` in every slot of every flow, with bit 1 both high and
+       low. With all traffic held, flow 0's head packet is sent against its
+       ADVANCE 16 times, bisected to the cycle and then just after it, where
+       the ACCEPT follows the ADVANCE through the pipeline. A head that stays
+       leaves its flow one period behind, so every later head of that flow is
+       late; the run ends on this case for each link.
      - R2, R10, S2, S3
    * - ``+test=lock +seed=5``
      - lock from random sequence numbers while the low 32 bits of the time of
@@ -233,7 +246,8 @@ Runs
    * - ``+test=resets +seed=6``
      - each reset alone in mid-traffic, mac resets in each beat of a packet,
        an access in the first cycle after each reset ends, all four resets
-       together, all at 64 ns
+       together, all at 64 ns. A core reset of about 280 ns then takes 73
+       one-beat frames, which ``INGRESS_DROPS`` must count exactly.
      - R6, resets of the specification
    * - ``+test=reset_phase +seed=7``
      - core and cpri resets at 0, 23, 71, 133, 197 and 251 ns into a period
@@ -245,8 +259,11 @@ Runs
        first cycle after it
      - R5, R7
    * - ``+test=control +seed=9``
-     - 30% of control-word packets lost, short packets of 1 to 8 words
-     - S5
+     - 30% of control-word packets lost, short packets of 1 to 8 words. Eight
+       ``tod_sync`` pulses, each 56 cycles into a period after playout has
+       finished it, then move the power bins on to h = 8, and traffic fills
+       that hyperframe. The audit reads the bins of all nine hyperframes.
+     - S5, power-bin addressing
    * - ``+test=latency +seed=10``, ``+seed=11``
      - core, cpri, mac, fab and combined resets at random phases and lengths;
        the latency figure must keep one value
@@ -304,7 +321,11 @@ What the bench does not check
   may keep its committed word or become invalid, and the stored data of those
   entries is not read back.
 * ``ACCEPTED[n]`` for a packet cancelled later, and the histogram for an
-  ACCEPT repeated after RETRY, are checked as ranges.
+  ACCEPT repeated after RETRY, are checked as ranges. So is ``ACCEPTED[0]``
+  for a head packet of the ADVANCE sweep that was taken first, because its
+  COMMIT may come before or after the ADVANCE.
+* The words of a period that the core skips in reset are not compared, so a
+  seek that wrongly finds a word there goes unseen.
 * Counters of the links that a cpri reset or a moved ``tod_sync`` may cut
   during playout are checked as ranges, and ``EGRESS_MISSED`` is not compared
   after a cpri reset.
@@ -335,65 +356,66 @@ the simulation alone, one run at a time.
    * - ``workload``, seed 1
      - pass
      - egress_mbps 62,914.7, egress_gap_cycles 0, latency_cpri_cycles 77
-     - 80
-     - 1.28
+     - 83
+     - 1.27
    * - ``reorder``, seed 2
      - pass
      - latency_cpri_cycles 77
      - 26
-     - 0.63
+     - 0.78
    * - ``reorder``, seed 12
      - pass
      - latency_cpri_cycles 77
      - 26
-     - 0.59
+     - 0.58
    * - ``ahead``, seed 3
      - pass
      - latency_cpri_cycles 77
      - 24
-     - 0.40
+     - 0.39
    * - ``timing``, seed 4
      - pass
-     - latency_cpri_cycles 77
-     - 20
-     - 0.41
+     - latency_cpri_cycles 77; flow 0's ADVANCE between head packets at
+       -6.45 and -5.27 ns
+     - 60
+     - 0.87
    * - ``lock``, seed 5
      - pass
      - latency_cpri_cycles 77; period event between locks at -6.71 and -6.65 ns
-     - 93
-     - 1.20
+     - 96
+     - 1.40
    * - ``resets``, seed 6
      - pass
      - latency_cpri_cycles 77
-     - 43
-     - 0.60
+     - 49
+     - 0.69
    * - ``reset_phase``, seed 7
      - pass
      - latency_cpri_cycles 77
      - 56
-     - 1.02
+     - 0.71
    * - ``ahb``, seed 8
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.73
+     - 0.54
    * - ``control``, seed 9
      - pass
      - latency_cpri_cycles 77
-     - 28
-     - 0.61
+     - 48
+     - 0.70
    * - ``latency``, seed 10
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.75
+     - 0.49
    * - ``latency``, seed 11
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.75
+     - 0.48
 
-The twelve runs take 9.0 s together.
+The twelve runs take 8.9 s together.
 
 Every run prints ``FIGURE latency_cpri_cycles 77``, so the latency is the same
 across seeds and resets. The workload measures 62,914.7 Mb/s on the east bus
@@ -452,3 +474,93 @@ lies at B + ``TOLERANCE`` - 1.
 
 The four-state simulator was not run on this RTL, so the RTL assertions that
 failed there on unknown values before reset are not known to be fixed.
+
+Mutant check
+------------
+
+The sign-off mutant check draws 30 mutants from all modules and 20 from the
+control logic, and counts a mutant as caught when one of the twelve runs fails
+on it. You run it with ``signoff run signoff/roe_analyzer.toml -j 4 --only
+mutants``, which took 382 s. The draw is fixed, so the same mutants come back
+on every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught now
+     - needed
+   * - all modules
+     - 21 of 30
+     - 25 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+Four survivors are now caught by the cases added to ``timing``, ``resets``
+and ``control``. Each case was seen to fail with its mutant as the bad input,
+on a bench built against the mutated netlist, and passes on the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - first failure with the mutant
+   * - bit 1 of flow 3, slot 11's stored presentation time stuck at 1
+     - ``timing``
+     - 12,536 ns, link 3 carries a frame where the model expects filler
+       (bound sweep)
+   * - bit 6 of the ingress drop count inverted
+     - ``resets``
+     - 21,522 ns, ``INGRESS_DROPS`` reads 9 after 73 drops, model 73 to 85
+   * - address bit 3 of power-bin bank 0 stuck at 0
+     - ``control``
+     - 41,198 ns, carrier 0's sum of h = 8 is found in bin 0, and
+       ``POWER_BIN[1][0]`` then disagrees with it
+   * - stage 1 does not see the base that a stepping ADVANCE of the same
+       flow in stage 2 moves
+     - ``timing``
+     - 44,469 ns, link 0 sends filler where the model expects the follower
+       packet, because the head packet taken behind the ADVANCE holds its slot
+
+The drop count mutant shows only after an odd number of drops, because the
+inverted bit flips back on every second increment. That is why the case sends
+73 frames.
+
+Five mutants of the all-modules draw survive:
+
+* The runt-frame mask of the parser with ``side_last`` stuck at 1. It differs
+  only for a first beat that is not last and has ``mac_tkeep`` not all ones,
+  which *Pegmatite-RoE interface* does not allow. It is equivalent for legal
+  input.
+* The egress seek bound with bit 2 of the constant for entry 6 inverted. It
+  adds entry 6 to the search while the write pointer is at 3 to 6. When the
+  sought first word is present, it is always the older candidate and wins, so
+  the mutant shows only when that word is missing and entry 6 still holds a
+  stale first word with the same 4-bit tag. That needs a FIFO phase of 6 left
+  by a cut period and a later missed seek, which the bench cannot arrange from
+  the ports, and zero periods in reset are not compared.
+* The playout output buffer, whose shift from entry 2 into entry 1 loses its
+  link number. That write happens only when all three entries are full with no
+  read in flight, which needs the lanes or the egress FIFO to stall longer
+  than the read latency. At 3 lanes neither happens, and the only visible
+  effect would be a false first-word mark between links 0 and 1.
+* The payload read flow taken from the second read stage instead of the
+  first. It differs only when beat 0 of a link is read in the cycle right after
+  beat 7 of the previous one, which needs two read credits in a row. At 3
+  lanes the credits come at the lane rate, one in about 2.8 cycles. The bench
+  cannot override ``POWER_LANES``.
+* The inverted clock pin of payload bank 2. In a zero-delay simulation the
+  macro samples its registered inputs half a cycle early, and its output is
+  still captured at the next edge, so no run can see it. Only a timed gate-level
+  simulation would.
+
+The all-modules figure therefore stays one short of the 26 needed. The three
+control survivors (``response_valid`` of the core register read stuck at 1,
+bit 35 of the seek bound stuck at 1, and bit 20 of ``now`` inverted while the
+core copy of the cpri reset is asserted) were not attempted, because that
+figure passes.

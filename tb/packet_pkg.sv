@@ -87,6 +87,7 @@ package packet_pkg;
     realtime end_time = -1;
     bit allow_maybe = 0;
     bit expect_drop = 0;
+    bit race_advance = 0;
     int verdict = 0;
     int lock_straddle = 0;
 

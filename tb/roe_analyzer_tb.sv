@@ -398,6 +398,10 @@ module roe_analyzer_tb;
         go = 1;
         mac_maybe_kind = 3;
       end
+      else if (candidate.race_advance) begin
+        go = 1;
+        mac_maybe_kind = 4;
+      end
       else if (mac_maybe_from >= 0 && finish + 40.0 > mac_maybe_from && start < mac_maybe_to) begin
         go = 1;
         mac_maybe_kind = 2;
@@ -519,8 +523,20 @@ module roe_analyzer_tb;
       7: return start + 200;
       8: return start - tolerance;
       9: return next + tolerance - 1;
+      10: return just_below(next + tolerance, 0);
+      11: return just_below(start - tolerance, 0);
+      12: return just_below(next + tolerance, 1);
+      13: return just_below(start - tolerance, 1);
       default: return start + 32'(source.range(pt_offset_low, pt_offset_high));
     endcase
+  endfunction
+
+  // One or two ns below a bound, taking the one whose bit 1 is the given level
+  function automatic bit [31:0] just_below(bit [31:0] bound, bit level);
+    bit [31:0] one_below;
+    one_below = bound - 32'd1;
+    if (one_below[1] != level) return bound - 32'd2;
+    return one_below;
   endfunction
 
   // packets of one flow for the period that starts lead periods after this one
@@ -914,10 +930,12 @@ module roe_analyzer_tb;
   task automatic assert_mac_reset();
     mac_rst_n = 0;
     mac_reset_time = $realtime;
+    model.mac_reset($realtime);
   endtask
 
   task automatic release_mac_reset();
     mac_rst_n = 1;
+    model.mac_release($realtime);
   endtask
 
   task automatic assert_fab_reset();
@@ -1344,23 +1362,23 @@ module roe_analyzer_tb;
       return;
     end
     note($sformatf("audit: current hyperframe is bin %0d", found));
-    for (int back = 0; back < 2; back++) begin
+    for (int back = 0; back < 16; back++) begin
       int previous;
       int h;
       previous = index - back;
       h = (found - back + 16) % 16;
       if (!model.power_history.exists(previous) || !model.power_history_known[previous] ||
           model.power_history_epoch[previous] != model.power_epoch - 1) continue;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < (back == 0 ? 64 : 8); i++) begin
         int c;
-        c = 8 * i + (i * 3 + back) % 8;
+        c = (back == 0) ? i : 8 * i + (i * 3 + back) % 8;
         read_register('h4000 + 'h80 * c + 8 * h, low_word);
         read_register('h4000 + 'h80 * c + 8 * h + 4, high_word);
         if ({high_word, low_word} != model.power_history[previous][c])
           fail($sformatf("POWER_BIN[%0d][%0d] is %0d, model %0d", c, h, {high_word, low_word},
                          model.power_history[previous][c]));
       end
-      if (back == 1) note($sformatf("audit: previous hyperframe in bin %0d checked", h));
+      if (back > 0) note($sformatf("audit: hyperframe %0d back in bin %0d checked", back, h));
     end
   endtask
 
@@ -1559,6 +1577,29 @@ module roe_analyzer_tb;
                    $realtime - 40.0, packet.id, packet.start_time - MAC_LOW));
   endtask
 
+  // Frames that start while the core holds the ingress FIFO in reset are dropped
+  // whole and counted by the mac domain, which a core reset leaves alone.
+  task automatic core_reset_with_frames(int frames);
+    roe_packet packet;
+    drain_ingress();
+    wait_period_phase(real'(source.range(0, 250)));
+    check_counter(INGRESS_DROPS_ADDRESS, 16);
+    assert_core_reset();
+    #30.0;
+    for (int i = 0; i < frames; i++) begin
+      packet = make_data(source, i % 8, flow_wire_id[i % 8], model.data_subtype, 32'(i), 32'h0);
+      packet.ethertype = 16'h0800;
+      packet.truncate_bytes = IQ_BYTES;
+      queue_packet(packet, $realtime);
+    end
+    while (mac_queue.size() > 0 || mac_current != null) @(negedge mac_clk);
+    #20.0;
+    release_core_reset();
+    wait_periods(1);
+    check_counter(INGRESS_DROPS_ADDRESS, 16);
+    note("core reset: frames during it counted as ingress drops");
+  endtask
+
   task automatic cpri_reset_first_access(realtime length);
     assert_cpri_reset();
     #(length);
@@ -1677,6 +1718,20 @@ module roe_analyzer_tb;
       if (i % 12 == 11) note($sformatf("period %0d, %0d frames played", i + 1, frames_played));
     end
 
+    // Each block of 16 periods gives every slot of a flow one of the four cases,
+    // so that every slot meets both bounds with either level of bit 1.
+    note("presentation times one or two ns below each bound in every slot");
+    for (int i = 0; i < 64; i++) begin
+      for (int n = 0; n < 8; n++) flow_variant[n] = 10 + (i / 16 + n) % 4;
+      wait_periods(1);
+      if (i % 16 == 15) note($sformatf("bound sweep period %0d, %0d frames played", i + 1, frames_played));
+    end
+    for (int n = 0; n < 8; n++) flow_variant[n] = 1;
+
+    note("head packets of flow 0 against its ADVANCE");
+    race_across_advance(0);
+    recover("the ADVANCE sweep");
+
     // a head after its period stays, and the flow then lags by one period
     note("presentation times after the period on each link");
     for (int i = 0; i < 10; i++) begin
@@ -1686,6 +1741,128 @@ module roe_analyzer_tb;
     for (int n = 0; n < 8; n++) flow_variant[n] = 1;
     wait_periods(8);
     audit(0);
+  endtask
+
+  // Send the head packet of locked flow n, due long before, with its first beat
+  // offset ns from a basic-frame start. Returns 1 if the ACCEPT came before the ADVANCE.
+  task automatic race_advance(int n, realtime offset, output bit taken_first, output realtime actual);
+    roe_packet packet;
+    roe_packet follower;
+    longint target;
+    longint steps;
+    realtime best;
+    bit [15:0] head;
+    int address;
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+
+    // pick the coming period whose mac edge lands closest to the offset
+    target = -1;
+    steps = 0;
+    best = MAC_PERIOD;
+    for (longint k = 3; k < 11; k++) begin
+      longint cycle;
+      realtime slack;
+      cycle = last_start_cycle + k * FRAME_CYCLES;
+      slack = mac_edge_after(cpri_edge_time(cycle) + offset) - (cpri_edge_time(cycle) + offset);
+      if (slack < best - 0.01) begin
+        best = slack;
+        target = cycle;
+        steps = k;
+      end
+    end
+
+    // every head up to then is empty, so each ADVANCE moves the base by one
+    head = model.window[n].base + 16'(steps - 1);
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, {flow_sequence[n][31:16], head},
+                       32'(tod_at_cycle(target)) - 1000);
+    packet.race_advance = 1;
+    queue_packet(packet, cpri_edge_time(target) + offset - MAC_LOW - 0.01);
+    while (last_start_cycle < target) @(period_tick);
+
+    // read the lost count once this ADVANCE is done
+    #120.0;
+    actual = packet.start_time - cpri_edge_time(target);
+    address = window_count_address(n, COUNT_LOST);
+    model.expected_range(address, low, high);
+    low = low & 64'hFFFF_FFFF;
+    high = high & 64'hFFFF_FFFF;
+    read_register(address, value);
+    taken_first = 0;
+    if (value < low || value > high)
+      fail($sformatf("flow %0d lost count %0d after a head packet at its ADVANCE, model expects %0d to %0d", n,
+                     value, low, high));
+    else begin
+      taken_first = (value == low);
+      model.resolve(model.race_outcome, taken_first);
+      if (taken_first) model.window[n].reject_run = 0;
+      else model.window[n].reject_run++;
+    end
+
+    // an in-window packet clears the run of rejects and is played two periods on
+    follower = make_data(source, n, flow_wire_id[n], model.data_subtype, {flow_sequence[n][31:16], head + 16'd2},
+                         32'(tod_at_cycle(target + FRAME_CYCLES)) + 130);
+    queue_packet(follower, $realtime);
+  endtask
+
+  // Bisect the send time of a head packet down to the cycle of its flow's ADVANCE,
+  // then send more just after it, where the ACCEPT follows the ADVANCE through the pipeline
+  task automatic race_across_advance(int n);
+    realtime low_offset;
+    realtime high_offset;
+    realtime offset;
+    realtime actual;
+    bit taken_first;
+    bit seen_before;
+    bit seen_after;
+    int address;
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+
+    // quiet every flow and learn the exact lost and late counts of this one
+    hold_traffic($realtime + 1.0e6);
+    wait_periods(largest_lead() + 3);
+    wait_period_phase(120.0);
+    for (int k = 0; k < 2; k++) begin
+      address = window_count_address(n, k == 0 ? COUNT_LOST : COUNT_LATE);
+      model.expected_range(address, low, high);
+      read_register(address, value);
+      if (value < (low & 64'hFFFF_FFFF) || value > (high & 64'hFFFF_FFFF))
+        fail($sformatf("flow %0d count %0d is %0d, model expects %0d to %0d", n, k, value, low, high));
+      else model.count(address, int'(value - low), int'(value - high));
+    end
+
+    low_offset = -60.0;
+    high_offset = 40.0;
+    seen_before = 0;
+    seen_after = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      if (attempt == 0) offset = low_offset;
+      else if (attempt == 1) offset = high_offset;
+      else if (high_offset - low_offset > 1.0 && attempt < 10) offset = (low_offset + high_offset) / 2.0;
+      else offset = high_offset + 0.3 * real'(attempt % 6);
+      race_advance(n, offset, taken_first, actual);
+      note($sformatf("flow %0d head packet %0.2f ns from the period start, taken %s the ADVANCE", n, actual,
+                     taken_first ? "before" : "after"));
+      if (taken_first) begin
+        seen_before = 1;
+        if (actual > low_offset || attempt == 0) low_offset = actual;
+      end
+      else begin
+        seen_after = 1;
+        if (actual < high_offset || attempt == 1) high_offset = actual;
+      end
+    end
+    if (!seen_before || !seen_after || high_offset - low_offset > 1.5)
+      fail($sformatf("flow %0d: head packets not found 1.5 ns either side of the ADVANCE (%0.2f, %0.2f ns)", n,
+                     low_offset, high_offset));
+    else note($sformatf("flow %0d: the ADVANCE falls between head packets at %0.2f and %0.2f ns", n, low_offset,
+                        high_offset));
+    wait_periods(3);
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
   endtask
 
   // Unlock flow n with 16 out-of-window packets in a row
@@ -1930,6 +2107,11 @@ module roe_analyzer_tb;
     core_reset_first_access(MINIMUM_RESET);
     recover("a core reset");
 
+    // Use an odd count above 64, so that a fault in bit 0 or bit 6 of the count shows.
+    note("core reset with 73 one-beat frames arriving during it");
+    core_reset_with_frames(73);
+    recover("a core reset with frames");
+
     note("cpri reset alone in mid-traffic, tod_sync in the first cycle after it");
     drain_ingress();
     wait_period_phase(real'(source.range(0, 250)));
@@ -2124,7 +2306,22 @@ module roe_analyzer_tb;
       queue_packet(packet, $realtime + 40.0 * n);
     end
     wait_periods(20);
-    audit(1);
+
+    // Each early tod_sync starts a hyperframe and moves the power bin on by one.
+    // It comes after playout has finished its period, so no period is cut.
+    note("eight early tod_syncs move the power bins on by eight hyperframes");
+    hold_traffic($realtime + 1.0e6);
+    for (int i = 0; i < 8; i++) begin
+      requested_sync_cycle = next_start_after(cpri_posedges) + FRAME_CYCLES + 56;
+      east_free(4.0 * BASIC_FRAME);
+      while (requested_sync_cycle >= 0) @(period_tick);
+      wait_periods(1);
+    end
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+    recover("early tod_syncs");
+    wait_periods(8);
+    audit(2);
   endtask
 
   task automatic test_latency();

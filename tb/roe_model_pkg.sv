@@ -213,6 +213,9 @@ package roe_model_pkg;
     // flows whose ACCEPT may be sent twice after a RETRY
     bit [7:0] retry_flows;
 
+    // last head packet sent against its ADVANCE
+    maybe_outcome race_outcome;
+
     // bench failure hook
     int errors;
     string error_log[$];
@@ -346,13 +349,17 @@ package roe_model_pkg;
       power_known = 0;
     endfunction
 
+    // The ingress drop counter lives in the mac domain, so a core reset keeps it.
     function void core_reset(realtime now);
+      longint unsigned drops_low;
+      longint unsigned drops_high;
       playing_record = null;
       core_in_reset = 1;
       core_reset_time = now;
       if (power_history_known.exists(hyperframe_index)) power_history_known[hyperframe_index] = 0;
+      expected_range(INGRESS_DROPS_ADDRESS, drops_low, drops_high);
       reset_core_state();
-      count(INGRESS_DROPS_ADDRESS, 0, 2);
+      count(INGRESS_DROPS_ADDRESS, int'(drops_low), int'(drops_high) + 2);
     endfunction
 
     function void core_release(realtime now);
@@ -404,6 +411,16 @@ package roe_model_pkg;
     function void cpri_release(realtime now);
       cpri_in_reset = 0;
       cpri_release_time = now;
+    endfunction
+
+    function void mac_reset(realtime now);
+      mac_in_reset = 1;
+      count_low[INGRESS_DROPS_ADDRESS] = 0;
+      count_high[INGRESS_DROPS_ADDRESS] = 0;
+    endfunction
+
+    function void mac_release(realtime now);
+      mac_in_reset = 0;
     endfunction
 
     function void fab_reset(realtime now);
@@ -660,7 +677,8 @@ package roe_model_pkg;
     endfunction
 
     // ACCEPT at the first beat of a packet
-    // maybe_kind: 0 definite, 1 taken or out of window, 2 taken or lost whole, 3 lost whole
+    // maybe_kind: 0 definite, 1 taken or out of window, 2 taken or lost whole, 3 lost whole,
+    // 4 head packet against its ADVANCE
     function accept_result_e packet_start(roe_packet packet, realtime now, int maybe_kind);
       int cause;
       int flow;
@@ -676,9 +694,29 @@ package roe_model_pkg;
 
       cause = header_drop_cause(packet);
       packet.start_time = now;
+
+      // Once the reset has reached the ingress FIFO, a frame that starts is dropped whole.
       if (core_in_reset) begin
-        count(INGRESS_DROPS_ADDRESS, 0, 1);
+        if (!mac_in_reset && now > core_reset_time + 20.0) count(INGRESS_DROPS_ADDRESS, 1, 1);
+        else count(INGRESS_DROPS_ADDRESS, 0, 1);
         return REFUSED;
+      end
+
+      // The head packet of a locked flow sent against that flow's ADVANCE. Taken
+      // first, it is counted late there; taken after, the ADVANCE has counted the
+      // head lost and the packet is below the window. The bench reads which.
+      if (maybe_kind == 4) begin
+        flow = lookup_flow(packet.flow_id);
+        packet.flow = flow;
+        histogram_sample(packet, now, 1);
+        race_outcome = new();
+        race_outcome.packet = packet;
+        count(window_count_address(flow, COUNT_LOST), -1, 0);
+        race_outcome.no_counters.push_back(window_count_address(flow, COUNT_LOST));
+        maybe_count(race_outcome, 1, window_count_address(flow, COUNT_LATE));
+        count(accepted_address(flow), 0, 1);
+        packet.verdict = LATE;
+        return LATE;
       end
       if (cause >= 0 || packet.kind != DATA_PACKET || packet.subtype != data_subtype) return REFUSED;
       flow = lookup_flow(packet.flow_id);
