@@ -55,3 +55,32 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_outputs.tcl
+
+# estimates of every stage, with clock wires on M5
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
+
+# Clock trees are built from each clock_mux output on SLVT buffers, trunks on
+# M5 to M7. LVT buffers gave 310 ps of insertion on the core tree, over the
+# 300 ps target.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -max_skew 50 -max_slew 60 -distance_between_buffers 120 -sink_clustering_size 32 \
+  -no_gate_clones -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+
+# Repair after the tree runs in cts_finish.tcl, once the SRAM taps are in and
+# the mode constraints are read again, so the flow's own repair is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_MODE_SDC = $(FLOW_BUILD)/roe_analyzer_func.sdc
+export FLOW_SHIFT_SDC = $(FLOW_BUILD)/roe_analyzer_shift.sdc
+
+# repair margins
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

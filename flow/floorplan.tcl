@@ -18,13 +18,23 @@ proc find_macros_of {master_name {pattern *}} {
   return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
 }
 
-# Stack macros upward from a corner, abutted, and fix them
+# Stack macros upward from a corner and fix them. Abutted SRAMs break the M4
+# spacing rule where their edge shapes meet, so each pair keeps one row
+# apart, and a placement blockage keeps cells out of that row.
 proc place_column {instances x y orientation} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [[[lindex [$block getRows] 0] getSite] getHeight]
+  set previous ""
   foreach inst $instances {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {[[$inst getBBox] yMax] / double($dbu)}]
+    set box [$inst getBBox]
+    if {$previous ne ""} {
+      odb::dbBlockage_create $block [$box xMin] [$previous yMax] [$box xMax] [$box yMin]
+    }
+    set previous $box
+    set y [expr {([$box yMax] + $gap) / double($dbu)}]
   }
 }
 
@@ -69,3 +79,21 @@ place_column [lrange $bins 0 0] $west_pair $bottom MY
 place_column [lrange $bins 1 1] [expr {$west_pair + $bin_width + 14.0}] $bottom R0
 place_column [lrange $bins 2 2] $east_pair $bottom MY
 place_column [lrange $bins 3 3] [expr {$east_pair + $bin_width + 14.0}] $bottom R0
+
+# Keep cells 1 um off every macro's pin edge, so that the router can reach
+# the M4 pins. Without it, global routing overflowed by one track in a few
+# gcells along the pin edge of payload banks 2 and 3. The placer does not
+# heed partial blockages, so this one is hard.
+set pin_strip 1.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set strip [expr {round($pin_strip * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}

@@ -1,0 +1,313 @@
+# clock tree completion
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_path $::env(REPORTS_DIR)/4_clock_tree.rpt
+set report [open $report_path w]
+
+# Time the built trees with the helper that the mode constraints use
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Follow a tree down from its root net through buffers, returning each net
+# that carries the clock upright, with its driving pin
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==output"]
+    if {!$inverted && [llength $driver] == 1} {
+      lappend found [list $net $driver]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        set output [[$iterm getInst] findITerm Y]
+        set next [$output getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next [expr {[regexp {INV} $master] ? !$inverted : $inverted}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Balance the smaller trees to the core tree after their muxes, with buffers
+# at the mux outputs. Paths between trees are then timed almost without skew
+# in shift, where one clock feeds every tree, and on the 1:4 core-fab paths.
+# The balance is taken at the fast corner, where those paths need hold.
+set tree_buffer BUFx4_ASAP7_75t_SL
+set core_mean [mean_clock_arrival core_clk fast]
+puts $report [format "core_clk mean arrival %.1f ps at the fast corner before balancing" $core_mean]
+foreach clock {fab_clk mac_clk cpri_clk} {
+  set root [tree_root $clock]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set location [[$driver getInst] getLocation]
+  set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  set mean [mean_clock_arrival $clock fast]
+  set before $mean
+  set step 0.0
+  set added 0
+  while {$added < 16} {
+    set gap [expr {$core_mean - $mean}]
+    if {$gap <= 0.0 || ($step > 0.0 && $gap < $step / 2.0)} {
+      break
+    }
+    insert_buffer -net [$root getName] -buffer_cell $tree_buffer -location $place \
+      -buffer_name ${clock}_balance -net_name ${clock}_balanced
+    incr added
+    estimate_parasitics -placement
+    set now [mean_clock_arrival $clock fast]
+    set step [expr {$now - $mean}]
+    set mean $now
+  }
+  puts $report [format "%s mean arrival %.1f ps before, %.1f ps after %d balance buffers" $clock $before $mean $added]
+}
+
+# Hang each SRAM clock pin on a buffer of its own beside the pin, fed from a
+# tree net that passes near the macro and arrives early enough that the pin
+# leads the registers driving the SRAM by the margin below at the fast
+# corner. The SRAM inputs then meet their 50 ps hold with little padding. The
+# buffer keeps the 25 fF clock pin off the tree, and the tap stays within
+# reach of one of the net's own loads, so the tree keeps its timing.
+set sram_lead 35.0
+set lead_window 20.0
+set tap_reach 40.0
+set tap_buffer BUFx8_ASAP7_75t_SL
+set tap_delay 12.0
+
+# Early arrival at the fast corner of a clock's registers, the second
+# percentile, so that a few stray pins do not set it
+proc register_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_min_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {int(0.02 * [llength $arrivals])}]]
+}
+
+# Earliest arrival at the fast corner of the registers of a clock that drive
+# an SRAM's data inputs, or of the clock's registers where none is found
+proc driving_arrival {inst clock} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {![get_property [get_property $pin liberty_port] is_clock]} {
+      lappend inputs $pin
+    }
+  }
+  set earliest ""
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {![get_property $start is_register_clock]} {
+      continue
+    }
+    if {$clock ni [lmap item [get_property $start clocks] {get_name $item}]} {
+      continue
+    }
+    set arrival [get_property $start arrival_min_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    set earliest [register_arrival $clock]
+  }
+  return $earliest
+}
+
+# Tree nets above the leaves, each with its driver's arrival and the places
+# of its loads
+proc tap_candidates {root} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set candidates {}
+  foreach pair [tree_nets $root] {
+    lassign $pair net driver
+    set places {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set leaf 1
+        break
+      }
+      set location [[$iterm getInst] getLocation]
+      lappend places [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    }
+    if {!$leaf && [llength $places]} {
+      lappend candidates [list $net [get_property $driver arrival_min_rise] $places]
+    }
+  }
+  return $candidates
+}
+
+# Latest net in the window with a load within reach of a point; failing
+# that, the nearest earlier net
+proc pick_tap {candidates latest earliest reach x y {fallback_allowed 1}} {
+  set best ""
+  set best_arrival -1e9
+  set fallback ""
+  set fallback_distance 1e12
+  foreach candidate $candidates {
+    lassign $candidate net arrival places
+    if {$arrival > $latest} {
+      continue
+    }
+    set distance 1e12
+    foreach place $places {
+      lassign $place px py
+      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+    }
+    if {$arrival >= $earliest && $distance <= $reach && $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+    if {$distance < $fallback_distance} {
+      set fallback $net
+      set fallback_distance $distance
+    }
+  }
+  if {$best ne "" || !$fallback_allowed} {
+    return $best
+  }
+  return $fallback
+}
+
+set candidates_of {}
+set taps {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst mterm root
+  set root_name [$root getName]
+  set clock [dict get $::root_buffers_by_net $root_name]
+  if {![dict exists $candidates_of $root_name]} {
+    dict set candidates_of $root_name [tap_candidates $root]
+  }
+  set pin_name "[$inst getName]/[$mterm getName]"
+  set driving [driving_arrival $inst $clock]
+  set iterm [$inst findITerm [$mterm getName]]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set latest [expr {$driving - $sram_lead - $tap_delay}]
+  set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - $lead_window}] $tap_reach $x $y]
+  $iterm connect $tap
+  set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $pin_name] -location [list $x $y] \
+    -buffer_name sram_clock_tap -net_name sram_clock]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  dict set taps $pin_name [list $clock $driving $input $root_name $x $y]
+}
+estimate_parasitics -placement
+
+# Move a tap to an earlier net where the estimate leaves less than the lead
+set lead_floor [expr {$sram_lead - 8.0}]
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  dict for {pin_name tap} $taps {
+    lassign $tap clock driving input root_name x y
+    set lead [expr {$driving - [get_property [get_pins $pin_name] arrival_min_rise]}]
+    if {$lead >= $lead_floor} {
+      continue
+    }
+    set old [$input getNet]
+    set old_arrival [get_property [get_pins -of_objects [get_nets [$old getName]] -filter "direction==output"] arrival_min_rise]
+    set latest [expr {$old_arrival - ($sram_lead - $lead)}]
+    set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - 2.0 * $lead_window}] \
+      [expr {1.5 * $tap_reach}] $x $y 0]
+    if {$tap eq "" || $tap eq $old} {
+      continue
+    }
+    $input disconnect
+    $input connect $tap
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: round $round moved $moved SRAM taps earlier"
+  if {!$moved} {
+    break
+  }
+}
+
+puts $report ""
+puts $report [format "%-52s %-9s %10s %10s %7s" "SRAM clock pin" clock "registers" "pin" lead]
+dict for {pin_name tap} $taps {
+  lassign $tap clock driving
+  set arrival [get_property [get_pins $pin_name] arrival_min_rise]
+  puts $report [format "%-52s %-9s %10.1f %10.1f %7.1f" $pin_name $clock $driving $arrival [expr {$driving - $arrival}]]
+}
+puts $report "arrivals in ps, earliest at the fast corner; registers: the earliest of those driving the SRAM"
+
+# both modes behind the tree
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
+# Put a buffer between every switching data port and the logic behind it,
+# where scan stitching left none
+set port_buffers {}
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+  set net [$block findNet [get_name $port]]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name port_buffer -net_name port]
+  }
+}
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+puts "cts: [llength $port_buffers] port buffers added"
+estimate_parasitics -placement
+
+# Keep the trees as built and balanced. Repair would otherwise trade their
+# skew for setup slack, and insertion with it.
+set tree_cells {}
+foreach clock {core_clk fab_clk mac_clk cpri_clk} {
+  foreach pair [tree_nets [tree_root $clock]] {
+    lappend tree_cells [get_cells -of_objects [lindex $pair 1]]
+  }
+}
+set_dont_touch $tree_cells
+puts "cts: [llength $tree_cells] tree cells kept"
+
+# setup and hold repair at both corners in both modes
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# trees and slack after repair
+puts $report ""
+foreach clock {core_clk fab_clk mac_clk cpri_clk} {
+  puts $report [format "%-9s mean arrival %.1f ps slow, %.1f ps fast" $clock \
+    [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+close $report
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene >> $report_path
+}
+report_clock_skew >> $report_path
+report_clock_skew -hold >> $report_path
+report_worst_slack -max >> $report_path
+report_worst_slack -min >> $report_path
+report_tns >> $report_path
+puts "cts: [exec head -40 $report_path]"

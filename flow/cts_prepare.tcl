@@ -1,0 +1,73 @@
+# clock tree preparation
+
+# Take the SRAM clock pins off their clock nets, so that each tree is built
+# for its registers alone. cts_finish.tcl hangs them on early taps, which the
+# tree builder would not give them.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {![get_property [get_property $pin liberty_port] is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend ::sram_clock_pins [list $inst [$iterm getMTerm] $net]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off their trees"
+
+# Root net of a clock's tree: the output of the clock_mux cell that its port
+# feeds, behind the port buffer if there is one
+proc tree_root {clock} {
+  set nets [list [[ord::get_db_block] findNet [get_name [get_ports $clock]]]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match AO22* $master]} {
+        return [[[$iterm getInst] findITerm Y] getNet]
+      }
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  error "cts: no clock_mux behind $clock"
+}
+
+# Build each tree from its clock_mux output. Left to itself the tree builder
+# also buffers the short nets from the clock pins to the muxes, and copies the
+# muxes out into the core, which moves the root of every tree away from the
+# pins in both modes.
+set_cts_config -skip_nets [lmap port [get_ports {core_clk fab_clk mac_clk cpri_clk scan_clk}] {get_name $port}]
+
+# Put a strong buffer beside each mux. The mux alone drove the long wire to
+# the first buffer of the tree, 118 ps on the core tree. It also marks the
+# point after the mux where cts_finish.tcl balances the trees.
+set ::root_buffers {}
+set ::root_buffers_by_net {}
+foreach clock {core_clk fab_clk mac_clk cpri_clk} {
+  set mux_output [tree_root $clock]
+  dict set ::root_buffers_by_net [$mux_output getName] $clock
+  foreach iterm [$mux_output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set root_buffer [insert_buffer -net [$mux_output getName] -buffer_cell BUFx24_ASAP7_75t_SL \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu) + 1.0}]] \
+    -buffer_name ${clock}_root -net_name ${clock}_root]
+  set_dont_touch $root_buffer
+  dict set ::root_buffers $clock [[ord::get_db_block] findInst [get_full_name $root_buffer]]
+}
