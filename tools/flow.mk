@@ -6,7 +6,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
 # synthesis at the slow corner
-$(FLOW_DIR)/synth.v: $(RTL_FILES) constraints/roe_analyzer_func.sdc tools/synth.tcl
+$(FLOW_DIR)/synth.v: $(FLOW_INPUTS)/synth.sha256
 	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/synth
 	SYNTH_DIR=$(FLOW_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=roe_analyzer \
 	  POWER_LANES=$(POWER_LANES) SYNTH_SDC=constraints/roe_analyzer_func.sdc \
@@ -16,7 +16,7 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) constraints/roe_analyzer_func.sdc tools/synth.
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_LOGS)/synth_$(FLOW_RUN).log
 
 # netlist into the layout database
-$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/roe_analyzer_func.sdc $(FLOW_DIR)/roe_analyzer_shift.sdc $(FLOW_CONFIG)
+$(FLOW_DIR)/synth.odb: $(FLOW_INPUTS)/synth_odb.sha256
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(FLOW_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_DIR)/roe_analyzer_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -24,15 +24,58 @@ $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/roe_analyzer_func.sdc $(F
 	cp $(FLOW_RESULTS)/1_synth.odb $@
 
 # floorplan, pins, scan swap, macros, taps and power grid
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOORPLAN_SCRIPTS)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_INPUTS)/floorplan.sha256
+	cp $(FLOW_DIR)/synth.odb $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS_MAKE) do-floorplan > $(FLOW_LOGS)/floorplan_$(FLOW_RUN).log 2>&1
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # global placement, repair and legalization
-$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/floorplan.odb $(PLACE_SCRIPTS)
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_INPUTS)/place.sha256
+	cp $(FLOW_DIR)/floorplan.odb $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS_MAKE) do-place > $(FLOW_LOGS)/place_$(FLOW_RUN).log 2>&1
-	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place.odb
+	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_DIR)/place.sdc
 	cp $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/place.def
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place.odb
+
+# clock trees, SRAM taps, balance and repair after the tree
+$(FLOW_DIR)/cts.odb: $(FLOW_INPUTS)/cts.sha256
+	cp $(FLOW_DIR)/place.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_DIR)/place.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(ORFS_MAKE) do-cts > $(FLOW_LOGS)/cts_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_DIR)/cts.sdc
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	@grep -E "^cts:|hold buffers" $(FLOW_LOGS)/cts_$(FLOW_RUN).log
+
+# global route with repair on its parasitics
+$(FLOW_DIR)/grt.odb: $(FLOW_INPUTS)/grt.sha256
+	cp $(FLOW_DIR)/cts.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_DIR)/cts.sdc $(FLOW_RESULTS)/4_cts.sdc
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
+	$(ORFS_MAKE) do-5_1_grt > $(FLOW_LOGS)/grt_$(FLOW_RUN).log 2>&1
+	@grep -E "^Total |hold buffers" $(FLOW_LOGS)/grt_$(FLOW_RUN).log
+	@if grep -qs "violation type" $(FLOW_REPORTS)/congestion.rpt $(FLOW_REPORTS)/congestion_post_*.rpt; then \
+	  echo "grt: global route left overflow, see $(FLOW_REPORTS)/congestion*.rpt"; exit 1; fi
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_DIR)/grt.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+# detailed route, antenna repair and filler cells
+$(FLOW_DIR)/route.odb: $(FLOW_INPUTS)/route.sha256
+	cp $(FLOW_DIR)/grt.odb $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_DIR)/grt.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_LOGS)/route_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+	@grep -E "DRT-0199|violations|antenna" $(FLOW_LOGS)/route_$(FLOW_RUN).log | tail -5
+
+# final database, DEF (written before extraction), report and GDS
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_INPUTS)/final.sha256
+	cp $(FLOW_DIR)/route.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_DIR)/route.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_MAKE) do-finish do-gds > $(FLOW_LOGS)/final_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_DIR)/final.v
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/final.def
 
 # placed timing in each mode at the slow corner
 $(FLOW_DIR)/timing_%.rpt: $(FLOW_DIR)/place.odb $(FLOW_DIR)/roe_analyzer_%.sdc flow/report_timing.tcl
