@@ -1,0 +1,77 @@
+Runs
+====
+
+Every run of the layout flow that decided something, in order. Setup and
+hold are the worst slack in ps; a setup TNS is given only where it is not 0.
+From run 03 on the figures come from the sign-off's own timing on the final
+DEF, with extracted parasitics (slow SS, typical TT, fast FF). Runs 01 and
+02 are judged by placement estimates. Overflow is the global router's, in
+tracks. Area is the flow's design area, macros included, with utilization
+of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - func setup SS / TT / FF
+     - shift setup SS
+     - func hold SS / TT / FF
+     - shift hold SS / TT / FF
+     - overflow
+     - router DRC
+     - area (um2)
+   * - `01 <01_placed_real_rtl.rst>`_
+     - placement
+     - +99 on core_clk (SS, ideal clocks)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 31,880 (54% at floorplan)
+   * - `02 <02_clock_tree_trials.rst>`_
+     - clock tree trials
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+   * - `03 <03_first_route.rst>`_
+     - GDS
+     - +128 / +352 / +415
+     - +5,927
+     - +22.0 / +13.4 / +3.9
+     - -65.7 / -57.5 / -51.1 (TNS at FF -230.5)
+     - 133
+     - 13
+     - 32,431 (56%)
+   * - `04 <04_both_modes.rst>`_
+     - GDS
+     - +147 / +311 / +388
+     - +5,888
+     - +27.0 / +16.4 / +8.3
+     - +27.0 / +16.4 / +8.3
+     - 6
+     - 0
+     - 32,431 (56%)
+   * - `05 <05_route_capacity.rst>`_
+     - GDS
+     - as run 06
+     - as run 06
+     - as run 06
+     - as run 06
+     - 0
+     - 0
+     - 32,370 (56%)
+   * - `06 <06_signoff.rst>`_
+     - whole sign-off, OPEN (mutants)
+     - +141.4 / +314.6 / +389.7
+     - +5,888
+     - +27.5 / +16.6 / +8.7
+     - +27.5 / +16.6 / +8.7
+     - 0
+     - 0
+     - 32,370 (56.2%)
