@@ -38,7 +38,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 # the flow's netlist proved equal to the RTL
-equivalence: eqcheck
+equivalence: eqcheck eqcheck-placed
 
 # constraints and taps on the placed design
 signoff-early: $(BUILD)/flow/place.def
