@@ -117,3 +117,23 @@ $(EQ_DIR)/pass: $(FLOW_DIR)/synth.v $(RTL_FILES)
 	  "budget_wall_s: 1800" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_$(FLOW_RUN).log 2>&1
 	touch $@
+
+# equivalence of the placed, scan-stitched netlist with the RTL in functional mode
+EQ_PLACED_DIR = $(FLOW_DIR)/eqcheck_placed
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(EQ_PLACED_DIR)/pass
+
+$(EQ_PLACED_DIR)/pass: $(EQ_DIR)/pass $(FLOW_DIR)/place.odb $(RTL_FILES) scripts/strip_ports.py
+	@mkdir -p $(FLOW_LOGS)
+	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/in
+	SCAN_DB=$(FLOW_DIR)/place.odb SCAN_NETLIST=$(EQ_PLACED_DIR)/place.v \
+	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit scripts/scan_netlist.tcl > $(FLOW_LOGS)/eqcheck_placed_netlist_$(FLOW_RUN).log 2>&1
+	python3 scripts/strip_ports.py --netlist $(EQ_PLACED_DIR)/place.v --port scan_out --output $(EQ_PLACED_DIR)/in/net.v
+	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) --remove-port scan_out $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQ_PLACED_DIR)/in/findings.txt -o $(EQ_PLACED_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_LOGS)/eqcheck_placed_ref_$(FLOW_RUN).log 2>&1
+	cp -r $(FLOW_DIR)/synth/stages $(EQ_PLACED_DIR)/in/stages
+	sed '/^budget_wall_s/d' $(EQ_DIR)/job.yaml > $(EQ_PLACED_DIR)/job.yaml
+	printf '%s\n' "constants: {scan_en: 0, scan_mode: 0}" "budget_wall_s: 1800" >> $(EQ_PLACED_DIR)/job.yaml
+	cd $(EQ_PLACED_DIR) && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_placed_$(FLOW_RUN).log 2>&1
+	touch $@
