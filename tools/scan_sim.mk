@@ -4,7 +4,7 @@ POPPY ?= poppy
 SCAN_LAYPNR ?= laypnr
 SCAN_THREADS ?= 4
 SCAN_DIR := build/scan
-SCAN_LAYOUT ?= build/flow/place.odb
+SCAN_LAYOUT ?= build/flow/final.odb
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 SCAN_MACRO_MODELS := $(wildcard models/macros/*.sv)
 
