@@ -62,5 +62,8 @@ include tools/scan_sim.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
 
+# the scan shift simulation runs with the own checks on the final netlist
+own-checks: scan-sim
+
 clean:
 	rm -rf $(BUILD)/*
