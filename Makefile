@@ -32,7 +32,7 @@ ci:
 	bash scripts/ci.sh
 
 # sign-off groups that need only the sources
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
