@@ -81,6 +81,67 @@ signoff-run: final
 signoff-timing: final
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff/timing
 
+# hand-off views
+VIEWS_DIR := build/views
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_CORNERS := slow fast typical
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/model/roe_analyzer_func.sdc
+SIGNOFF_PARASITICS := build/signoff/roe_analyzer/parasitics
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/roe_analyzer_$(corner).lib)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/roe_analyzer_$(corner).spef)
+VIEWS := $(VIEWS_DIR)/roe_analyzer.gds $(VIEWS_DIR)/roe_analyzer.lef $(VIEWS_LIBS) $(VIEWS_DIR)/roe_analyzer.v \
+  $(VIEWS_SPEFS) $(VIEWS_DIR)/roe_analyzer_func.sdc $(VIEWS_DIR)/roe_analyzer_shift.sdc
+
+.PHONY: views
+views: $(VIEWS)
+	@for view in $(VIEWS); do \
+	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; \
+	  echo "views: $$view, $$(stat -c %s $$view) bytes"; \
+	done
+	@echo "views: reading the timing views back"
+	@mkdir -p $(VIEWS_LOGS)
+	@VIEWS_STEP=readback VIEWS_LEF=$(VIEWS_DIR)/roe_analyzer.lef VIEWS_LIBS="$(VIEWS_LIBS)" \
+	  sta -no_init -no_splash -exit flow/views.tcl > $(VIEWS_LOGS)/readback.log 2>&1 \
+	  || { cat $(VIEWS_LOGS)/readback.log; exit 1; }
+	@grep "^views:" $(VIEWS_LOGS)/readback.log
+	@if grep -E "Error|Warning" $(VIEWS_LOGS)/readback.log; then exit 1; fi
+
+# copy the layout, netlist and mode constraints
+$(VIEWS_DIR)/roe_analyzer.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The rule of final.gds writes final.v and final.odb too.
+$(VIEWS_DIR)/roe_analyzer.v: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/final.v $@
+	@grep -q "output .*scan_out" $@ || { echo "views: $@ has no scan outputs"; exit 1; }
+
+$(VIEWS_DIR)/roe_analyzer_%.sdc: constraints/roe_analyzer_%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Take the driving cells out of the constraints that the timing views are
+# written from, since write_timing_model counts the clock port's driver into
+# every arc.
+$(VIEWS_MODEL_SDC): constraints/roe_analyzer_func.sdc
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
+
+# Copy sign-off's parasitics, which must be newer than the layout.
+$(VIEWS_DIR)/roe_analyzer_slow.spef: $(SIGNOFF_PARASITICS)/SS.spef $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/roe_analyzer_fast.spef: $(SIGNOFF_PARASITICS)/FF.spef $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/roe_analyzer_typical.spef: $(SIGNOFF_PARASITICS)/TT.spef $(FLOW_DIR)/final.gds
+$(VIEWS_SPEFS):
+	@mkdir -p $(dir $@)
+	@if [ $< -ot $(FLOW_DIR)/final.gds ]; then echo "views: $< is older than the layout, run make signoff-run"; exit 1; fi
+	cp $< $@
+
+$(SIGNOFF_PARASITICS)/%.spef:
+	@echo "views: $@ is missing, run make signoff-run"
+	@exit 1
+
 include tools/flow.mk
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
