@@ -137,3 +137,23 @@ $(EQ_PLACED_DIR)/pass: $(EQ_DIR)/pass $(FLOW_DIR)/place.odb $(RTL_FILES) scripts
 	printf '%s\n' "constants: {scan_en: 0, scan_mode: 0}" "budget_wall_s: 1800" >> $(EQ_PLACED_DIR)/job.yaml
 	cd $(EQ_PLACED_DIR) && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_placed_$(FLOW_RUN).log 2>&1
 	touch $@
+
+# abstract of the routed layout
+$(VIEWS_DIR)/roe_analyzer.lef: $(FLOW_DIR)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	VIEWS_STEP=abstract VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_OUTPUT=$@.new \
+	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
+	@grep "^views:" $(VIEWS_LOGS)/abstract.log
+	mv $@.new $@
+
+# Write each corner's timing view in a session of its own. With several
+# corners loaded, the fast view takes the slow clock-to-output.
+$(VIEWS_DIR)/roe_analyzer_%.lib: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/roe_analyzer_%.spef $(VIEWS_MODEL_SDC) flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	VIEWS_STEP=$* VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_SPEF=$(VIEWS_DIR)/roe_analyzer_$*.spef \
+	  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_OUTPUT=$@.new \
+	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_LOGS)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/$*.log; exit 1; }
+	@grep -E "^views:|^worst slack|LPN-0006" $(VIEWS_LOGS)/$*.log
+	mv $@.new $@
