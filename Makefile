@@ -20,6 +20,7 @@ help:
 	@echo "make model         model-check the window protocol (outside CI)"
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every stage to GDS and the whole sign-off"
+	@echo "make views         the hand-off views under build/views"
 
 # lint
 lint:
