@@ -13,8 +13,6 @@ ASPECT_TOLERANCE = 0.02
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 CHANNEL_UM = 14.0
-# a gap under one row height holds no row, so it counts as abutted
-ABUT_UM = 0.27
 CLOCK_PIN_SPREAD_UM = 30.0
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
@@ -85,6 +83,13 @@ def read_def(path):
         elif re.search(r"-\s+\S+\s+\S+", entry):
             name = re.search(r"-\s+(\S+)", entry).group(1)
             design["components"][name] = (None, None, None, None)
+
+    # standard-cell rows
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, _ = match.groups()
+        design["rows"].append((float(x) / units, float(y) / units,
+                               (float(x) + int(count_x) * float(step_x)) / units, site))
 
     # pins with their layer and place
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
@@ -174,15 +179,27 @@ def check_macros(design, sizes, variables):
         record(f"macros {label}", found == orientations,
                f"{len(names)} of {len(orientations)}, orientations {' '.join(found)} (plan {' '.join(orientations)})")
 
-    # keep every gap beside a macro at zero or at least a channel
+    # keep every gap beside a macro at zero or at least a channel wide, where
+    # standard-cell rows run into it
     x0, y0, x1, y1 = core_area(variables)
+    row_height = 0.27
+
+    def rows_in(left, bottom, right, top):
+        return any(row_left < right - 0.01 and row_right > left + 0.01
+                   and row_y < top - 0.01 and row_y + row_height > bottom + 0.01
+                   for row_left, row_y, row_right, _ in design["rows"])
+
     narrow = []
     for name, (_, left, bottom, right, top, _) in boxes.items():
         if left < x0 - 0.01 or right > x1 + 0.01 or bottom < y0 - 0.01 or top > y1 + 0.01:
             narrow.append(f"{name} outside the core")
-        for gap, edge in ((left - x0, "west edge"), (x1 - right, "east edge"), (bottom - y0, "south edge"), (y1 - top, "north edge")):
-            if ABUT_UM < gap < CHANNEL_UM - 0.01:
-                narrow.append(f"{name} {gap:.2f} um from the {edge}")
+        edges = ((left - x0, "west edge", (x0, bottom, left, top)),
+                 (x1 - right, "east edge", (right, bottom, x1, top)),
+                 (bottom - y0, "south edge", (left, y0, right, bottom)),
+                 (y1 - top, "north edge", (left, top, right, y1)))
+        for gap, edge, region in edges:
+            if 0.01 < gap < CHANNEL_UM - 0.01 and rows_in(*region):
+                narrow.append(f"{name} {gap:.2f} um from the {edge} with rows in the gap")
         for other, (_, other_left, other_bottom, other_right, other_top, _) in boxes.items():
             if other <= name:
                 continue
@@ -192,14 +209,16 @@ def check_macros(design, sizes, variables):
                 narrow.append(f"{name} overlaps {other}")
             elif overlap_y > 0.01:
                 gap = max(other_left - right, left - other_right)
-                if ABUT_UM < gap < CHANNEL_UM - 0.01:
-                    narrow.append(f"{name} and {other} {gap:.2f} um apart in x")
+                region = (min(right, other_right), max(bottom, other_bottom), max(left, other_left), min(top, other_top))
+                if 0.01 < gap < CHANNEL_UM - 0.01 and rows_in(*region):
+                    narrow.append(f"{name} and {other} {gap:.2f} um apart in x with rows between")
             elif overlap_x > 0.01:
                 gap = max(other_bottom - top, bottom - other_top)
-                if ABUT_UM < gap < CHANNEL_UM - 0.01:
-                    narrow.append(f"{name} and {other} {gap:.2f} um apart in y")
+                region = (max(left, other_left), min(top, other_top), min(right, other_right), max(bottom, other_bottom))
+                if 0.01 < gap < CHANNEL_UM - 0.01 and rows_in(*region):
+                    narrow.append(f"{name} and {other} {gap:.2f} um apart in y with rows between")
     record("channels", not narrow and len(boxes) == 22,
-           f"{len(boxes)} macros; " + ("; ".join(narrow[:8]) if narrow else f"every gap is 0 or at least {CHANNEL_UM} um"))
+           f"{len(boxes)} macros; " + ("; ".join(narrow[:8]) if narrow else f"every gap with rows in it is at least {CHANNEL_UM} um"))
 
 
 def pin_side(design, x, y):
