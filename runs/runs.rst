@@ -75,3 +75,12 @@ of the core.
      - 0
      - 0
      - 32,370 (56.2%)
+   * - `07 <07_own_checks.rst>`_
+     - project checks
+     - as run 06
+     - as run 06
+     - as run 06
+     - as run 06
+     - 0
+     - 0
+     - 32,370 (56.2%)
