@@ -6,16 +6,14 @@ SIGNOFF_CONFIG := signoff/roe_analyzer.toml
 THREADS ?= 8
 
 RTL_FILES := $(shell python3 scripts/design_files.py rtl)
-BENCH_FILES := $(shell python3 scripts/design_files.py bench)
 
-.PHONY: all help lint equivalence bench bench-lanes3 model ci signoff signoff-function signoff-placed signoff-early floorplan-check floorplan-check-bad-input clean
+.PHONY: all help lint equivalence bench model ci signoff signoff-function signoff-placed signoff-early floorplan-check floorplan-check-bad-input clean
 
 all: place
 
 help:
 	@echo "make lint          lint the RTL"
-	@echo "make bench         run every testbench run in the simulator"
-	@echo "make bench-lanes3  run the workload with POWER_LANES = 3"
+	@echo "make bench         run every testbench run in the four-state simulator"
 	@echo "make synth|floorplan|place   run the flow to that stage"
 	@echo "make model         model-check the window protocol (outside CI)"
 	@echo "make ci            the checks that CI runs"
@@ -60,6 +58,7 @@ floorplan-check-bad-input: $(BUILD)/flow/place.def
 
 include flow/flow.mk
 include tools/scan_sim.mk
+include tools/sim.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
 
