@@ -36,9 +36,6 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
-# the flow's netlist proved equal to the RTL
-equivalence: eqcheck eqcheck-placed
-
 # constraints and taps on the placed design
 signoff-early: $(BUILD)/flow/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early

@@ -3,8 +3,8 @@ Run 04: repair in both modes, macro gaps, port buffers
 
 Three fixes from run 03 went into this run:
 
-* The flow times shift beside the functional mode from the tree on. laypnr
-  holds a second mode with scenes of its own (``set_mode shift``,
+* The flow times shift beside the functional mode from the tree on. The
+  timer holds a second mode with scenes of its own (``set_mode shift``,
   ``define_scene`` at both corners), so one hold repair pads the scan
   inputs, the chains and the paths between trees in shift.
 * A buffer goes on every scan port that has none after the tree, and is kept
