@@ -157,3 +157,7 @@ $(VIEWS_DIR)/roe_analyzer_%.lib: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/roe_analyzer
 	  || { tail -20 $(VIEWS_LOGS)/$*.log; exit 1; }
 	@grep -E "^views:|^worst slack|LPN-0006" $(VIEWS_LOGS)/$*.log
 	mv $@.new $@
+
+# both proofs, as CI calls them
+.PHONY: equivalence
+equivalence: eqcheck eqcheck-placed
