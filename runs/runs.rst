@@ -84,3 +84,12 @@ of the core.
      - 0
      - 0
      - 32,370 (56.2%)
+   * - `08 <08_clean_rebuild.rst>`_
+     - whole sign-off from a clean checkout
+     - as run 06
+     - as run 06
+     - as run 06
+     - as run 06
+     - 0
+     - 0
+     - as run 06
