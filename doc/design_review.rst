@@ -101,7 +101,8 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - Playout ends a period at the next period event. At each period start
        the egress port seeks the period's first word in the FIFO and jumps to
        it; if it is missing it flushes the FIFO and sends one zero period.
-     - Run ``lock`` (moved ``tod_sync``, output back within two periods).
+     - Run ``lock`` (``tod_sync`` moved 29 cycles into a period; output must
+       return on every link).
    * - S2
      - Presentation times that round 1 ns away from the period bounds made a
        healthy flow late in most periods without ever relocking.
