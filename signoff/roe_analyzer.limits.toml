@@ -121,3 +121,14 @@ min = 62900.0
 [[goal]]
 figure = "bench_egress_gap_cycles"
 max = 0.0
+
+# outline at RTL freeze: 54% starting utilization, 1.3 tall by 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 59700.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.28
+max = 1.32
