@@ -14,6 +14,7 @@ all: place
 help:
 	@echo "make lint          lint the RTL"
 	@echo "make bench         run every testbench run in the four-state simulator"
+	@echo "make lanes         run every testbench run at 4 and 8 power lanes"
 	@echo "make synth|floorplan|place   run the flow to that stage"
 	@echo "make model         model-check the window protocol (outside CI)"
 	@echo "make ci            the checks that CI runs"
@@ -56,6 +57,7 @@ floorplan-check-bad-input: $(BUILD)/flow/place.def
 include flow/flow.mk
 include tools/scan_sim.mk
 include tools/sim.mk
+include tools/lanes.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
 
