@@ -539,11 +539,11 @@ it: R0 faces the pins west and MY faces them east.
 
    * - x (um)
      - contents
-   * - 0 to 14
+   * - 0 to 16.5
      - MAC input registers and sideband (``mac_clk``)
-   * - 14 to 22
+   * - 16.5 to 24.9
      - ingress FIFO, 8 regfiles abutted in one column (224 um), MY
-   * - 22 to 62
+   * - 24.9 to 62
      - ingress read, parser, reorder manager, timing checker
    * - 62 to 95
      - payload banks 0 and 1, abutted (168 um), MY
@@ -559,15 +559,18 @@ it: R0 faces the pins west and MY faces them east.
      - egress FIFO, 4 regfiles abutted (112 um), R0, flush with the east
        core edge
 
-The store and control-word columns stand at y 56 to 224. A south band below
-them holds the four power-bin banks as two facing pairs (MY, a 14 um channel,
-R0) on either side of a 14 um channel at the middle of the south edge. That
+The store and control-word columns stand at y 60.5 to 228.8. A south band
+below them holds the four power-bin banks as two facing pairs (MY, a channel,
+R0) on either side of another channel at the middle of the south edge. That
 channel holds the five clock pins, the resets, ``scan_mode`` and ``scan_en``,
 which the plan's placement of both pairs at the east end would have blocked. A
 north band above them holds the AHB slave and registers, the time-of-day
 capture under the ``tod_`` pins, and the counters. No standard-cell row
-narrower than 14 um is left beside a macro: macros abut, stand flush with the
-core edge, or keep 14 um from it and from each other.
+narrower than 14 um is left beside a macro. Macros abut, stand flush with the
+core edge, or leave 14 um of rows between them. The flow cuts rows 2 um short
+of every macro, so a channel between two macros is 18.5 um wide and a gap to
+the core edge 16.5 um, half a micron more than the rows and halos need, since
+rows end on the 0.054 um site grid and would otherwise fall just short.
 
 Signals route on M1 to M7. M8 and M9 carry only power: M1 rails, M2 and M3
 followpins, M5, M6 and M7 straps over the logic, a macro grid on M5 over the

@@ -49,6 +49,11 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+
+# Rows stop 2 um short of every macro. The macro placement widens its
+# channels by this halo.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement, with the scan chains stitched by location after global placement

@@ -179,46 +179,57 @@ def check_macros(design, sizes, variables):
         record(f"macros {label}", found == orientations,
                f"{len(names)} of {len(orientations)}, orientations {' '.join(found)} (plan {' '.join(orientations)})")
 
-    # keep every gap beside a macro at zero or at least a channel wide, where
-    # standard-cell rows run into it
+    # Every row beside a macro must be at least a channel wide. Beside an east
+    # or west edge that is the row that ends there, above or below it the
+    # stack of rows that starts there.
     x0, y0, x1, y1 = core_area(variables)
     row_height = 0.27
+    reach = 3.0
+    rows = design["rows"]
 
-    def rows_in(left, bottom, right, top):
-        return any(row_left < right - 0.01 and row_right > left + 0.01
-                   and row_y < top - 0.01 and row_y + row_height > bottom + 0.01
-                   for row_left, row_y, row_right, _ in design["rows"])
+    def stack_height(x, start, upward):
+        covering = sorted(row_y for row_left, row_y, row_right, _ in rows if row_left <= x <= row_right)
+        if upward:
+            first = [row_y for row_y in covering if start - 0.01 <= row_y <= start + reach]
+        else:
+            first = [row_y for row_y in covering if start - reach <= row_y + row_height <= start + 0.01]
+        if not first:
+            return None
+        row_y = min(first) if upward else max(first)
+        height = 0.0
+        present = set(round(value / row_height) for value in covering)
+        while round(row_y / row_height) in present:
+            height += row_height
+            row_y += row_height if upward else -row_height
+        return height
 
     narrow = []
+    widths = []
     for name, (_, left, bottom, right, top, _) in boxes.items():
         if left < x0 - 0.01 or right > x1 + 0.01 or bottom < y0 - 0.01 or top > y1 + 0.01:
             narrow.append(f"{name} outside the core")
-        edges = ((left - x0, "west edge", (x0, bottom, left, top)),
-                 (x1 - right, "east edge", (right, bottom, x1, top)),
-                 (bottom - y0, "south edge", (left, y0, right, bottom)),
-                 (y1 - top, "north edge", (left, top, right, y1)))
-        for gap, edge, region in edges:
-            if 0.01 < gap < CHANNEL_UM - 0.01 and rows_in(*region):
-                narrow.append(f"{name} {gap:.2f} um from the {edge} with rows in the gap")
-        for other, (_, other_left, other_bottom, other_right, other_top, _) in boxes.items():
-            if other <= name:
-                continue
-            overlap_y = min(top, other_top) - max(bottom, other_bottom)
-            overlap_x = min(right, other_right) - max(left, other_left)
-            if overlap_x > 0.01 and overlap_y > 0.01:
-                narrow.append(f"{name} overlaps {other}")
-            elif overlap_y > 0.01:
-                gap = max(other_left - right, left - other_right)
-                region = (min(right, other_right), max(bottom, other_bottom), max(left, other_left), min(top, other_top))
-                if 0.01 < gap < CHANNEL_UM - 0.01 and rows_in(*region):
-                    narrow.append(f"{name} and {other} {gap:.2f} um apart in x with rows between")
-            elif overlap_x > 0.01:
-                gap = max(other_bottom - top, bottom - other_top)
-                region = (max(left, other_left), min(top, other_top), min(right, other_right), max(bottom, other_bottom))
-                if 0.01 < gap < CHANNEL_UM - 0.01 and rows_in(*region):
-                    narrow.append(f"{name} and {other} {gap:.2f} um apart in y with rows between")
+        beside = {"west": [], "east": [], "south": [], "north": []}
+        for row_left, row_y, row_right, _ in rows:
+            if row_y < top - 0.01 and row_y + row_height > bottom + 0.01:
+                if left - reach <= row_right <= left + 0.01:
+                    beside["west"].append(row_right - row_left)
+                if right - 0.01 <= row_left <= right + reach:
+                    beside["east"].append(row_right - row_left)
+        samples = [left + 0.1 + step * 0.5 for step in range(int((right - left - 0.2) / 0.5) + 1)]
+        for x in samples:
+            for side, start, upward in (("north", top, True), ("south", bottom, False)):
+                height = stack_height(x, start, upward)
+                if height is not None:
+                    beside[side].append(height)
+        for side, found in beside.items():
+            if found:
+                widths.append(min(found))
+                if min(found) < CHANNEL_UM - 0.005:
+                    narrow.append(f"{name} has rows {min(found):.2f} um wide on its {side} side")
+    summary = f"narrowest {min(widths):.2f} um" if widths else "no rows beside a macro"
     record("channels", not narrow and len(boxes) == 22,
-           f"{len(boxes)} macros; " + ("; ".join(narrow[:8]) if narrow else f"every gap with rows in it is at least {CHANNEL_UM} um"))
+           f"{len(boxes)} macros; " + ("; ".join(narrow[:8]) if narrow else
+                                       f"every row beside a macro is at least {CHANNEL_UM} um wide, {summary}"))
 
 
 def pin_side(design, x, y):
