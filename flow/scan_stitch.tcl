@@ -302,6 +302,19 @@ foreach chain $chains {
   incr index
 }
 
+# Make the scan_clk port buffer a fast SLVT one and keep it. Port buffering
+# leaves clock inputs alone, but scan_clk is no clock in func, so it got the
+# smallest RVT buffer, which put 34 ps ahead of every tree in shift.
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+set port_loads [$scan_clock_net getITerms]
+if {[llength $port_loads] != 1 || ![regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  error "scan_stitch: scan_clk does not drive one port buffer"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+$port_buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_SL]
+$port_buffer setDoNotTouch 1
+puts "scan_stitch: scan_clk port buffer [$port_buffer getName] is [[$port_buffer getMaster] getName]"
+
 # legalize the new gates and connect their supplies
 detailed_placement
 global_connect
