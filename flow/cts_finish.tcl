@@ -39,48 +39,13 @@ proc tree_nets {root} {
   return $found
 }
 
-# Balance the smaller trees to the core tree after their muxes, with buffers
-# at the mux outputs. Paths between trees are then timed almost without skew
-# in shift, where one clock feeds every tree, and on the 1:4 core-fab paths.
-# The balance is taken at the fast corner, where those paths need hold.
-set tree_buffer BUFx4_ASAP7_75t_SL
-set core_mean [mean_clock_arrival core_clk fast]
-puts $report [format "core_clk mean arrival %.1f ps at the fast corner before balancing" $core_mean]
-foreach clock {fab_clk mac_clk cpri_clk} {
-  set root [tree_root $clock]
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  set location [[$driver getInst] getLocation]
-  set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-  set mean [mean_clock_arrival $clock fast]
-  set before $mean
-  set step 0.0
-  set added 0
-  while {$added < 16} {
-    set gap [expr {$core_mean - $mean}]
-    if {$gap <= 0.0 || ($step > 0.0 && $gap < $step / 2.0)} {
-      break
-    }
-    insert_buffer -net [$root getName] -buffer_cell $tree_buffer -location $place \
-      -buffer_name ${clock}_balance -net_name ${clock}_balanced
-    incr added
-    estimate_parasitics -placement
-    set now [mean_clock_arrival $clock fast]
-    set step [expr {$now - $mean}]
-    set mean $now
-  }
-  puts $report [format "%s mean arrival %.1f ps before, %.1f ps after %d balance buffers" $clock $before $mean $added]
-}
-
-# Hang each SRAM clock pin on a buffer of its own beside the pin, fed from a
-# tree net that passes near the macro and arrives early enough that the pin
-# leads the registers driving the SRAM by the margin below at the fast
-# corner. The SRAM inputs then meet their 50 ps hold with little padding. The
-# buffer keeps the 25 fF clock pin off the tree, and the tap stays within
-# reach of one of the net's own loads, so the tree keeps its timing.
+# Hang each SRAM clock pin on a buffer of its own, fed from a tree net that
+# passes near the macro and arrives early enough that the pin leads the
+# registers driving the SRAM by the margin below at the fast corner. The
+# SRAM inputs then meet their 50 ps hold with little padding. The buffer
+# stands beside the net's nearest load and drives the wire to the pin, so
+# the tree sees one buffer input and no long stub. With the buffer beside
+# the pin, the stubs of ten taps on one net slowed its subtree by 20 ps.
 set sram_lead 35.0
 set lead_window 20.0
 set tap_reach 40.0
@@ -157,36 +122,77 @@ proc tap_candidates {root} {
   return $candidates
 }
 
-# Latest net in the window with a load within reach of a point; failing
-# that, the nearest earlier net
+# Latest net in the window with a load within reach of a point. Failing
+# that, the latest net that is not too late within twice the reach, then the
+# nearest net that is not too late, then the nearest net. Taking the nearest
+# net at once put taps on the root and the second level, which clocked a few
+# SRAMs over 70 ps early and loaded the trunk.
 proc pick_tap {candidates latest earliest reach x y {fallback_allowed 1}} {
   set best ""
   set best_arrival -1e9
+  set wide ""
+  set wide_arrival -1e9
+  set early ""
+  set early_distance 1e12
   set fallback ""
   set fallback_distance 1e12
   foreach candidate $candidates {
     lassign $candidate net arrival places
-    if {$arrival > $latest} {
-      continue
-    }
     set distance 1e12
     foreach place $places {
       lassign $place px py
       set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
     }
+    if {$distance < $fallback_distance} {
+      set fallback $net
+      set fallback_distance $distance
+    }
+    if {$arrival > $latest} {
+      continue
+    }
     if {$arrival >= $earliest && $distance <= $reach && $arrival > $best_arrival} {
       set best $net
       set best_arrival $arrival
     }
-    if {$distance < $fallback_distance} {
-      set fallback $net
-      set fallback_distance $distance
+    if {$distance <= 2.0 * $reach && $arrival > $wide_arrival} {
+      set wide $net
+      set wide_arrival $arrival
+    }
+    if {$distance < $early_distance} {
+      set early $net
+      set early_distance $distance
     }
   }
   if {$best ne "" || !$fallback_allowed} {
     return $best
   }
+  foreach choice [list $wide $early] {
+    if {$choice ne ""} {
+      return $choice
+    }
+  }
   return $fallback
+}
+
+# Place of the load of a net nearest to a point, in microns
+proc nearest_load {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best [list $x $y]
+  set best_distance 1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    set load_x [expr {[lindex $location 0] / double($dbu)}]
+    set load_y [expr {[lindex $location 1] / double($dbu)}]
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $load_x $load_y]
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 set candidates_of {}
@@ -206,8 +212,9 @@ foreach entry $::sram_clock_pins {
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set latest [expr {$driving - $sram_lead - $tap_delay}]
   set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - $lead_window}] $tap_reach $x $y]
+  set tap_place [nearest_load $tap $x $y]
   $iterm connect $tap
-  set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $pin_name] -location [list $x $y] \
+  set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $pin_name] -location $tap_place \
     -buffer_name sram_clock_tap -net_name sram_clock]
   set input [[$block findInst [get_full_name $buffer]] findITerm A]
   dict set taps $pin_name [list $clock $driving $input $root_name $x $y]
@@ -232,8 +239,10 @@ for {set round 0} {$round < 3} {incr round} {
     if {$tap eq "" || $tap eq $old} {
       continue
     }
+    lassign [nearest_load $tap $x $y] tap_x tap_y
     $input disconnect
     $input connect $tap
+    [$input getInst] setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
     incr moved
   }
   estimate_parasitics -placement
@@ -251,6 +260,43 @@ dict for {pin_name tap} $taps {
   puts $report [format "%-52s %-9s %10.1f %10.1f %7.1f" $pin_name $clock $driving $arrival [expr {$driving - $arrival}]]
 }
 puts $report "arrivals in ps, earliest at the fast corner; registers: the earliest of those driving the SRAM"
+
+# Balance the smaller trees to the core tree after their muxes, with buffers
+# at the mux outputs. Paths between trees are then timed almost without skew
+# in shift, where one clock feeds every tree, and on the 1:4 core-fab paths.
+# The balance is taken at the fast corner, where those paths need hold, and
+# after the SRAM taps, whose load made the core tree 15 to 35 ps later.
+set tree_buffer BUFx4_ASAP7_75t_SL
+set core_mean [mean_clock_arrival core_clk fast]
+puts $report [format "core_clk mean arrival %.1f ps at the fast corner before balancing" $core_mean]
+foreach clock {fab_clk mac_clk cpri_clk} {
+  set root [tree_root $clock]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set location [[$driver getInst] getLocation]
+  set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  set mean [mean_clock_arrival $clock fast]
+  set before $mean
+  set step 0.0
+  set added 0
+  while {$added < 16} {
+    set gap [expr {$core_mean - $mean}]
+    if {$gap <= 0.0 || ($step > 0.0 && $gap < $step / 2.0)} {
+      break
+    }
+    insert_buffer -net [$root getName] -buffer_cell $tree_buffer -location $place \
+      -buffer_name ${clock}_balance -net_name ${clock}_balanced
+    incr added
+    estimate_parasitics -placement
+    set now [mean_clock_arrival $clock fast]
+    set step [expr {$now - $mean}]
+    set mean $now
+  }
+  puts $report [format "%s mean arrival %.1f ps before, %.1f ps after %d balance buffers" $clock $before $mean $added]
+}
 
 # both modes behind the tree
 source [file join [file dirname [info script]] modes.tcl]
