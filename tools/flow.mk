@@ -68,8 +68,17 @@ $(FLOW_DIR)/route.odb: $(FLOW_INPUTS)/route.sha256
 	@grep -E "DRT-0199|violations|antenna" $(FLOW_LOGS)/route_$(FLOW_RUN).log | tail -5
 
 # final database, DEF (written before extraction), report and GDS
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_INPUTS)/final.sha256
+# hold ECO on the extracted routed design
+$(FLOW_DIR)/eco.odb: $(FLOW_INPUTS)/eco.sha256
 	cp $(FLOW_DIR)/route.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_DIR)/route.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  > $(FLOW_LOGS)/eco_$(FLOW_RUN).log 2>&1
+	@grep -E "^eco:" $(FLOW_LOGS)/eco_$(FLOW_RUN).log
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_INPUTS)/final.sha256
+	cp $(FLOW_DIR)/eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_DIR)/route.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS_MAKE) do-finish do-gds > $(FLOW_LOGS)/final_$(FLOW_RUN).log 2>&1
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/final.odb
