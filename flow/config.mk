@@ -84,6 +84,10 @@ export FLOW_SHIFT_SDC = $(FLOW_BUILD)/roe_analyzer_shift.sdc
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Hold slack that the ECO on the extracted routed design aims for. The
+# router's own extraction read hold about 3 ps under the sign-off's.
+export ECO_HOLD_MARGIN = 5
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 

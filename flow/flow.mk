@@ -19,16 +19,18 @@ FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) flow/dont_use.tcl flow/pins.tcl flow/floorpl
 PLACE_SCRIPTS := $(FLOW_CONFIG) flow/scan_stitch.tcl flow/place_outputs.tcl
 CTS_SCRIPTS := $(FLOW_CONFIG) flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/modes.tcl
 ROUTE_SCRIPTS := $(FLOW_CONFIG) flow/parasitics.tcl flow/global_route.tcl flow/modes.tcl $(MODE_SDCS)
+ECO_SCRIPTS := $(FLOW_CONFIG) flow/eco.tcl flow/modes.tcl $(MODE_SDCS)
 FINAL_SCRIPTS := $(FLOW_CONFIG) flow/parasitics.tcl flow/final_report.tcl
 SIGNOFF_CONFIG ?= signoff/roe_analyzer.toml
 
-.PHONY: synth floorplan place cts grt route final flow-timing flow-picture signoff-run signoff-timing
+.PHONY: synth floorplan place cts grt route eco final flow-timing flow-picture signoff-run signoff-timing
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 flow-timing: $(FLOW_DIR)/timing_func.rpt $(FLOW_DIR)/timing_shift.rpt
 flow-picture: $(FLOW_DIR)/place.png
@@ -50,7 +52,8 @@ $(FLOW_INPUTS)/place.sha256: $(FLOW_DIR)/floorplan.odb $(PLACE_SCRIPTS)
 $(FLOW_INPUTS)/cts.sha256: $(FLOW_DIR)/place.odb $(MODE_SDCS) $(CTS_SCRIPTS)
 $(FLOW_INPUTS)/grt.sha256: $(FLOW_DIR)/cts.odb $(ROUTE_SCRIPTS)
 $(FLOW_INPUTS)/route.sha256: $(FLOW_DIR)/grt.odb $(ROUTE_SCRIPTS)
-$(FLOW_INPUTS)/final.sha256: $(FLOW_DIR)/route.odb $(FINAL_SCRIPTS)
+$(FLOW_INPUTS)/eco.sha256: $(FLOW_DIR)/route.odb $(ECO_SCRIPTS)
+$(FLOW_INPUTS)/final.sha256: $(FLOW_DIR)/eco.odb $(FINAL_SCRIPTS)
 
 # copy the mode constraints
 $(FLOW_DIR)/%.sdc: constraints/%.sdc
