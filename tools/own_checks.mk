@@ -75,3 +75,15 @@ if $(OWN_RESET_SIM) $(OWN_BAD)/netlist.v > $(OWN_BAD)/reset_sim.log 2>&1; then \
   echo "reset-sim bad input: FAIL, it passed"; status=1; \
 else grep "cpri_valid FAIL" $(OWN_BAD)/reset_sim.log && echo "reset-sim bad input: PASS, it failed" || status=1; fi
 endef
+
+# hold paths through the hold cells, one session a mode and corner
+OWN_HOLD_SESSION = $(OWN_LAYPNR) -no_init -threads $(OWN_THREADS) -exit scripts/hold_timing.tcl
+
+$(OWN_DIR)/hold_timing_%.csv: $(OWN_LAYOUT) $(OWN_SPEF) scripts/hold_timing.tcl
+	@mkdir -p $(OWN_DIR)
+	@echo "own-hold: hold paths in $(subst _, at ,$*), parasitics from $(OWN_SPEF)"
+	@HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_LAYOUT=$(OWN_LAYOUT) \
+	  HOLD_LEFS="$(OWN_LEFS)" HOLD_LIBS="$(OWN_LIBS_$(word 2,$(subst _, ,$*)))" \
+	  HOLD_SDC=constraints/roe_analyzer_$(word 1,$(subst _, ,$*)).sdc HOLD_SPEF=$(OWN_SPEF) HOLD_OUT=$@ \
+	  $(OWN_HOLD_SESSION) > $(OWN_DIR)/hold_timing_$*.log 2>&1 || { tail -5 $(OWN_DIR)/hold_timing_$*.log; exit 1; }
+	@grep "^hold_timing: " $(OWN_DIR)/hold_timing_$*.log | tail -1
