@@ -58,12 +58,27 @@ own-vt:
 	  --report $(OWN_DIR)/vt.txt > $(OWN_DIR)/vt.log 2>&1; status=$$?; \
 	  cat $(OWN_DIR)/vt.log; grep "^slvt: " $(OWN_DIR)/vt.log | tail -1 > $(OWN_DIR)/vt.result; exit $$status
 
-# hold-buffer area by cause
-own-hold:
+# hold-buffer area by cause, with the hold paths of every mode and corner
+OWN_HOLD_SCENES := func_slow func_fast shift_slow shift_fast
+OWN_HOLD_TIMING := $(foreach scene,$(OWN_HOLD_SCENES),$(OWN_DIR)/hold_timing_$(scene).csv)
+
+# A cell serves a session where its path would miss the repair's own margin.
+OWN_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+OWN_HOLD_ARGS = --def $(OWN_LAYOUT) --pre-repair $(OWN_PRE_REPAIR) --lef $(OWN_LEFS) \
+  --timing $(OWN_HOLD_TIMING) --margin $(OWN_HOLD_MARGIN) \
+  --report $(OWN_DIR)/hold_report.txt --cells $(OWN_DIR)/hold_cells.csv
+
+own-hold: $(OWN_HOLD_TIMING)
 	@mkdir -p $(OWN_DIR)
-	python3 scripts/hold_report.py --def $(OWN_LAYOUT) --pre-repair $(OWN_PRE_REPAIR) --lef $(OWN_LEFS) \
-	  --report $(OWN_DIR)/hold_report.txt --cells $(OWN_DIR)/hold_cells.csv > $(OWN_DIR)/hold.log 2>&1; status=$$?; \
+	python3 scripts/hold_report.py $(OWN_HOLD_ARGS) > $(OWN_DIR)/hold.log 2>&1; status=$$?; \
 	  cat $(OWN_DIR)/hold.log; grep "^hold-buffers: " $(OWN_DIR)/hold.log | tail -1 > $(OWN_DIR)/hold.result; exit $$status
+
+# regenerate the page on hold buffers from the final layout
+.PHONY: hold-doc
+hold-doc: $(OWN_HOLD_TIMING)
+	@test -n "$(HOLD_RUN)" || { echo "hold-doc: name the run, such as make hold-doc HOLD_RUN=\"run 09\""; exit 1; }
+	python3 scripts/hold_report.py $(OWN_HOLD_ARGS) --document doc/hold_buffers.rst --run "$(HOLD_RUN)" \
+	  > $(OWN_DIR)/hold_doc.log 2>&1; status=$$?; tail -3 $(OWN_DIR)/hold_doc.log; exit $$status
 
 # Fold the four clock reports into one line: the worst register skew, the
 # worst skew with macros, the longest insertion.
@@ -103,12 +118,17 @@ $(OWN_BAD)/hold.def: $(OWN_LAYOUT)
 	@mkdir -p $(OWN_BAD)
 	head -n $$(( $$(grep -n "^NETS" $< | cut -d: -f1) + 1000 )) $< > $@
 
+$(OWN_BAD)/hold_timing.csv: $(OWN_DIR)/hold_timing_shift_fast.csv
+	@mkdir -p $(OWN_BAD)
+	head -n 2000 $< > $@
+
 $(OWN_BAD)/netlist.v: $(OWN_NETLIST)
 	@mkdir -p $(OWN_BAD)
 	sed 's/\.\([A-Za-z0-9]*\)(cpri_valid)/.\1(cpri_valid_cut)/' $< > $@
 	grep -q cpri_valid_cut $@
 
-own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/netlist.v $(OWN_DIR)/asap7_cells.v
+own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/hold_timing.csv $(OWN_BAD)/netlist.v \
+  $(OWN_DIR)/asap7_cells.v
 	@status=0; \
 	echo "bad input: every RVT cell turned SLVT"; \
 	if python3 scripts/check_vt.py --def $(OWN_BAD)/vt.def --lef $(OWN_CELL_LEFS) $(OWN_MACRO_LEFS) \
@@ -121,6 +141,13 @@ own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/netlist.
 	  echo "hold bad input: FAIL, it passed"; status=1; \
 	else cat $(OWN_BAD)/hold.log && grep -q "^hold-buffers: FAIL" $(OWN_BAD)/hold.log \
 	  && echo "hold bad input: PASS, it failed" || status=1; fi; \
+	echo "bad input: the shift FF hold paths cut off after 2000 lines"; \
+	if python3 scripts/hold_report.py --def $(OWN_LAYOUT) --pre-repair $(OWN_PRE_REPAIR) --lef $(OWN_LEFS) \
+	     --timing $(OWN_BAD)/hold_timing.csv --margin $(OWN_HOLD_MARGIN) \
+	     --report $(OWN_BAD)/hold_timing.txt --cells $(OWN_BAD)/hold_timing_cells.csv > $(OWN_BAD)/hold_timing.log 2>&1; then \
+	  echo "hold timing bad input: FAIL, it passed"; status=1; \
+	else tail -2 $(OWN_BAD)/hold_timing.log && grep -q "^hold-buffers: FAIL" $(OWN_BAD)/hold_timing.log \
+	  && echo "hold timing bad input: PASS, it failed" || status=1; fi; \
 	$(own_bad_clocks); \
 	$(own_bad_reset_sim); \
 	if [ $$status -ne 0 ]; then echo "own-checks-bad-inputs: FAIL"; exit 1; fi; \
