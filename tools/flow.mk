@@ -148,24 +148,44 @@ $(EQ_PLACED_DIR)/pass: $(EQ_DIR)/pass $(FLOW_DIR)/place.odb $(RTL_FILES) scripts
 	touch $@
 
 # abstract of the routed layout
-$(VIEWS_DIR)/roe_analyzer.lef: $(FLOW_DIR)/final.gds flow/views.tcl
-	@mkdir -p $(VIEWS_LOGS)
-	VIEWS_STEP=abstract VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_OUTPUT=$@.new \
+$(VIEWS_DIR)/roe_analyzer.lef: $(VIEWS_LAYOUT)/final.gds flow/views.tcl
+	@mkdir -p $(dir $@) $(VIEWS_LOGS)
+	VIEWS_STEP=abstract VIEWS_DB=$(VIEWS_LAYOUT)/final.odb VIEWS_OUTPUT=$@.new \
 	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
 	@grep "^views:" $(VIEWS_LOGS)/abstract.log
 	mv $@.new $@
 
-# Write each corner's timing view in a session of its own. With several
-# corners loaded, the fast view takes the slow clock-to-output.
-$(VIEWS_DIR)/roe_analyzer_%.lib: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/roe_analyzer_%.spef $(VIEWS_MODEL_SDC) flow/views.tcl
-	@mkdir -p $(VIEWS_LOGS)
-	VIEWS_STEP=$* VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_SPEF=$(VIEWS_DIR)/roe_analyzer_$*.spef \
-	  VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_OUTPUT=$@.new \
-	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_LOGS)/$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_LOGS)/$*.log; exit 1; }
-	@grep -E "^views:|^worst slack|LPN-0006" $(VIEWS_LOGS)/$*.log
-	mv $@.new $@
+# Time one mode at one corner of the hand-off netlist in a session of its
+# own, with the constraints given, and leave a record. With several corners
+# loaded, a fast timing view takes the slow clock-to-output.
+VIEWS_SESSION_INPUTS = $(VIEWS_DIR)/roe_analyzer.v $(VIEWS_SPEFS) flow/views.tcl
+views_session = mkdir -p $(VIEWS_TIMING) $(VIEWS_LOGS) && \
+  VIEWS_STEP=timing VIEWS_MODE=$(call view_mode,$(1)) VIEWS_CORNER=$(call view_corner,$(1)) \
+  VIEWS_NETLIST=$(VIEWS_DIR)/roe_analyzer.v \
+  VIEWS_SPEF=$(VIEWS_DIR)/roe_analyzer_$(call view_corner,$(1)).spef VIEWS_SDC=$(2) VIEWS_RECORD=$(3) $(4) \
+  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_LOGS)/$(basename $(notdir $(3))).log 2>&1 \
+  || { tail -20 $(VIEWS_LOGS)/$(basename $(notdir $(3))).log; exit 1; }
+
+# the mode constraints as sign-off reads them, and without port drivers
+$(VIEWS_TIMING)/%.driven.txt: $(VIEWS_SESSION_INPUTS) $(VIEWS_CONSTRAINTS)
+	@$(call views_session,$*,constraints/roe_analyzer_$(call view_mode,$*).sdc,$@)
+	@echo "views: $* timed with constraints/roe_analyzer_$(call view_mode,$*).sdc"
+
+$(VIEWS_TIMING)/%.undriven.txt: $(VIEWS_SESSION_INPUTS) $(foreach mode,$(VIEWS_MODES),$(VIEWS_TIMING)/roe_analyzer_$(mode)_undriven.sdc)
+	@$(call views_session,$*,$(VIEWS_TIMING)/roe_analyzer_$(call view_mode,$*)_undriven.sdc,$@)
+	@echo "views: $* timed without port drivers"
+
+# the hand-off SDC on nothing but the hand-off views and the kit
+$(VIEWS_TIMING)/%.handoff.txt: $(VIEWS_SESSION_INPUTS) $(VIEWS_DIR)/roe_analyzer_%.sdc
+	@$(call views_session,$*,$(VIEWS_DIR)/roe_analyzer_$*.sdc,$@)
+	@echo "views: $* timed with $(VIEWS_DIR)/roe_analyzer_$*.sdc"
+
+# timing view, written from the constraints without port drivers
+$(VIEWS_DIR)/roe_analyzer_%.lib $(VIEWS_TIMING)/%.model.txt &: $(VIEWS_SESSION_INPUTS) $(VIEWS_TIMING)/roe_analyzer_%_model.sdc
+	@$(call views_session,$*,$(VIEWS_TIMING)/roe_analyzer_$*_model.sdc,$(VIEWS_TIMING)/$*.model.txt,VIEWS_LIBERTY=$(VIEWS_DIR)/roe_analyzer_$*.lib.new)
+	@grep "LPN-0006" $(VIEWS_LOGS)/$*.model.log | sed 's/^/views: $* /' || true
+	mv $(VIEWS_DIR)/roe_analyzer_$*.lib.new $(VIEWS_DIR)/roe_analyzer_$*.lib
 
 # both proofs, as CI calls them
 .PHONY: equivalence
