@@ -85,65 +85,137 @@ signoff-timing: final
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff/timing
 
 # hand-off views
+# Each mode and corner gets its own timing view and its own SDC, with the
+# clock arrivals that the port budgets count from written in as numbers.
 VIEWS_DIR := build/views
-VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_TIMING := build/views_timing
+VIEWS_LOGS := $(VIEWS_TIMING)/logs
+VIEWS_LAYOUT := $(FLOW_DIR)
+VIEWS_SIGNOFF := build/signoff/roe_analyzer
+SIGNOFF_PARASITICS := $(VIEWS_SIGNOFF)/parasitics
+VIEWS_MODES := func shift
 VIEWS_CORNERS := slow fast typical
-VIEWS_MODEL_SDC := $(VIEWS_DIR)/model/roe_analyzer_func.sdc
-SIGNOFF_PARASITICS := build/signoff/roe_analyzer/parasitics
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/roe_analyzer_$(corner).lib)
+VIEWS_SCENES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),constraints/roe_analyzer_$(mode).sdc)
+VIEWS_KIT := $(FLOW_HOME)/platforms/asap7
+VIEWS_CELL_LEFS := $(foreach flavor,L R SL,$(VIEWS_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+VIEWS_LIBS := $(foreach scene,$(VIEWS_SCENES),$(VIEWS_DIR)/roe_analyzer_$(scene).lib)
+VIEWS_SDCS := $(foreach scene,$(VIEWS_SCENES),$(VIEWS_DIR)/roe_analyzer_$(scene).sdc)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/roe_analyzer_$(corner).spef)
 VIEWS := $(VIEWS_DIR)/roe_analyzer.gds $(VIEWS_DIR)/roe_analyzer.lef $(VIEWS_LIBS) $(VIEWS_DIR)/roe_analyzer.v \
-  $(VIEWS_SPEFS) $(VIEWS_DIR)/roe_analyzer_func.sdc $(VIEWS_DIR)/roe_analyzer_shift.sdc
+  $(VIEWS_SPEFS) $(VIEWS_SDCS)
+VIEWS_MODEL_SDCS := $(foreach scene,$(VIEWS_SCENES),$(VIEWS_TIMING)/roe_analyzer_$(scene)_model.sdc)
+VIEWS_RECORDS := $(foreach kind,driven undriven handoff model,$(foreach scene,$(VIEWS_SCENES),$(VIEWS_TIMING)/$(scene).$(kind).txt))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: views
-views: $(VIEWS)
+.PHONY: views views-bad-input integration-doc
+views: $(VIEWS) $(VIEWS_RECORDS) $(VIEWS_MODEL_SDCS)
 	@for view in $(VIEWS); do \
 	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; \
 	  echo "views: $$view, $$(stat -c %s $$view) bytes"; \
 	done
-	@echo "views: reading the timing views back"
+	@echo "views: reading the timing views back, each in a session of its own"
 	@mkdir -p $(VIEWS_LOGS)
-	@VIEWS_STEP=readback VIEWS_LEF=$(VIEWS_DIR)/roe_analyzer.lef VIEWS_LIBS="$(VIEWS_LIBS)" \
-	  sta -no_init -no_splash -exit flow/views.tcl > $(VIEWS_LOGS)/readback.log 2>&1 \
-	  || { cat $(VIEWS_LOGS)/readback.log; exit 1; }
-	@grep "^views:" $(VIEWS_LOGS)/readback.log
-	@if grep -E "Error|Warning" $(VIEWS_LOGS)/readback.log; then exit 1; fi
+	@for lib in $(VIEWS_LIBS); do \
+	  log=$(VIEWS_LOGS)/readback_$$(basename $$lib .lib).log; \
+	  VIEWS_STEP=readback VIEWS_LEF=$(VIEWS_DIR)/roe_analyzer.lef VIEWS_LIBS=$$lib \
+	    sta -no_init -no_splash -exit flow/views.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  grep "^views: .*read back" $$log; \
+	  if grep -E "Error|Warning" $$log; then exit 1; fi; \
+	done
+	@echo "views: checking that no SDC reads or sources another file"
+	@python3 scripts/views_check.py standalone $(VIEWS_DIR) $(VIEWS_MODEL_SDCS) > $(VIEWS_LOGS)/standalone.log \
+	  || { cat $(VIEWS_LOGS)/standalone.log; exit 1; }
+	@tail -1 $(VIEWS_LOGS)/standalone.log
+	@echo "views: timing each written SDC against the constraints it came from"
+	@status=0; for scene in $(VIEWS_SCENES); do \
+	  for pair in driven:handoff undriven:model; do \
+	    set -- $$(echo $$pair | tr : ' '); log=$(VIEWS_LOGS)/compare_$$scene.$$2.log; \
+	    python3 scripts/views_check.py compare --reference $(VIEWS_TIMING)/$$scene.$$1.txt \
+	      --candidate $(VIEWS_TIMING)/$$scene.$$2.txt > $$log || { cat $$log; status=1; }; \
+	    tail -1 $$log; \
+	  done; \
+	done; exit $$status
+	@python3 scripts/views_check.py drivers --folder $(VIEWS_TIMING) $(filter %_fast,$(VIEWS_SCENES))
 
-# copy the layout, netlist and mode constraints
-$(VIEWS_DIR)/roe_analyzer.gds: $(FLOW_DIR)/final.gds
+# Feed each check of the views a damaged input, which it must refuse: an
+# SDC that sources a file, one that opens a file, and a record whose MAC
+# input hold moved by 5 ps.
+VIEWS_BAD := $(VIEWS_TIMING)/bad
+views-bad-input: $(VIEWS_DIR)/roe_analyzer_func_fast.sdc $(VIEWS_TIMING)/func_fast.driven.txt
+	@mkdir -p $(VIEWS_BAD)
+	@{ cat $(VIEWS_DIR)/roe_analyzer_func_fast.sdc; echo "source /opt/signoff/sdc.tcl"; } > $(VIEWS_BAD)/sources.sdc
+	@{ cat $(VIEWS_DIR)/roe_analyzer_func_fast.sdc; echo "set arrival [read [open arrivals.txt]]"; } > $(VIEWS_BAD)/opens.sdc
+	@awk '$$1 == "port" && $$2 == "mac" { $$7 = $$7 + 5 } { print }' $(VIEWS_TIMING)/func_fast.driven.txt > $(VIEWS_BAD)/moved.txt
+	@status=0; \
+	for sdc in sources opens; do \
+	  if python3 scripts/views_check.py standalone $(VIEWS_BAD)/$$sdc.sdc > $(VIEWS_BAD)/$$sdc.log; then \
+	    echo "views-bad-input: FAIL, $$sdc.sdc passed the standalone check"; status=1; \
+	  else echo "views-bad-input: PASS, $$sdc.sdc refused: $$(grep -m1 'line ' $(VIEWS_BAD)/$$sdc.log | sed 's/^views_check: *//')"; fi; \
+	done; \
+	if python3 scripts/views_check.py compare --reference $(VIEWS_TIMING)/func_fast.driven.txt \
+	    --candidate $(VIEWS_BAD)/moved.txt > $(VIEWS_BAD)/moved.log; then \
+	  echo "views-bad-input: FAIL, the moved record passed the comparison"; status=1; \
+	else echo "views-bad-input: PASS, moved.txt refused: $$(grep -m1 'moved by' $(VIEWS_BAD)/moved.log | sed 's/^views_check: *//')"; fi; \
+	exit $$status
+
+# copy the layout and netlist
+$(VIEWS_DIR)/roe_analyzer.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # The rule of final.gds writes final.v and final.odb too.
-$(VIEWS_DIR)/roe_analyzer.v: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/roe_analyzer.v: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(dir $@)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(VIEWS_LAYOUT)/final.v $@
 	@grep -q "output .*scan_out" $@ || { echo "views: $@ has no scan outputs"; exit 1; }
 
-$(VIEWS_DIR)/roe_analyzer_%.sdc: constraints/roe_analyzer_%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-# Take the driving cells out of the constraints that the timing views are
-# written from, since write_timing_model counts the clock port's driver into
-# every arc.
-$(VIEWS_MODEL_SDC): constraints/roe_analyzer_func.sdc
-	@mkdir -p $(dir $@)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
-
 # Copy sign-off's parasitics, which must be newer than the layout.
-$(VIEWS_DIR)/roe_analyzer_slow.spef: $(SIGNOFF_PARASITICS)/SS.spef $(FLOW_DIR)/final.gds
-$(VIEWS_DIR)/roe_analyzer_fast.spef: $(SIGNOFF_PARASITICS)/FF.spef $(FLOW_DIR)/final.gds
-$(VIEWS_DIR)/roe_analyzer_typical.spef: $(SIGNOFF_PARASITICS)/TT.spef $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/roe_analyzer_slow.spef: $(SIGNOFF_PARASITICS)/SS.spef $(VIEWS_LAYOUT)/final.gds
+$(VIEWS_DIR)/roe_analyzer_fast.spef: $(SIGNOFF_PARASITICS)/FF.spef $(VIEWS_LAYOUT)/final.gds
+$(VIEWS_DIR)/roe_analyzer_typical.spef: $(SIGNOFF_PARASITICS)/TT.spef $(VIEWS_LAYOUT)/final.gds
 $(VIEWS_SPEFS):
 	@mkdir -p $(dir $@)
-	@if [ $< -ot $(FLOW_DIR)/final.gds ]; then echo "views: $< is older than the layout, run make signoff-run"; exit 1; fi
+	@if [ $< -ot $(VIEWS_LAYOUT)/final.gds ]; then echo "views: $< is older than the layout, run make signoff-run"; exit 1; fi
 	cp $< $@
 
 $(SIGNOFF_PARASITICS)/%.spef:
 	@echo "views: $@ is missing, run make signoff-run"
 	@exit 1
+
+# Drop the port drivers from the mode constraints for the timing views, since
+# write_timing_model counts the clock port's driver into every arc. The
+# arrivals measured without them go into the constraints that the views are
+# written from.
+$(VIEWS_TIMING)/roe_analyzer_%_undriven.sdc: constraints/roe_analyzer_%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
+
+# Write the clock arrivals of each mode and corner into its constraints:
+# with the sign-off drivers for hand-off, without them for the timing views.
+$(VIEWS_DIR)/roe_analyzer_%.sdc: $(VIEWS_TIMING)/%.driven.txt $(VIEWS_CONSTRAINTS) scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py --constraints constraints/roe_analyzer_$(call view_mode,$*).sdc \
+	  --record $< --output $@
+
+$(VIEWS_TIMING)/roe_analyzer_%_model.sdc: $(VIEWS_TIMING)/%.undriven.txt $(VIEWS_CONSTRAINTS) scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py --no-driver --constraints constraints/roe_analyzer_$(call view_mode,$*).sdc \
+	  --record $< --output $@
+
+# figures of the integration notes
+INTEGRATION_RUN ?=
+INTEGRATION_FIGURES := doc/integration_figures.rst
+INTEGRATION_SCAN_LOG := build/scan/scan_sim.log
+integration-doc: views scripts/integration_figures.py scripts/views_check.py signoff/roe_analyzer.limits.toml
+	@if [ -z "$(INTEGRATION_RUN)" ]; then \
+	  echo "integration-doc: set INTEGRATION_RUN to the number of the run that signed off the layout"; exit 1; fi
+	python3 scripts/integration_figures.py --run $(INTEGRATION_RUN) --timing $(VIEWS_TIMING) \
+	  --abstract $(VIEWS_DIR)/roe_analyzer.lef --netlist $(VIEWS_DIR)/roe_analyzer.v --gds $(VIEWS_DIR)/roe_analyzer.gds \
+	  --lef $(VIEWS_CELL_LEFS) --tech-lef $(VIEWS_KIT)/lef/asap7_tech_1x_201209.lef \
+	  --signoff $(VIEWS_SIGNOFF) --limits signoff/roe_analyzer.limits.toml --scan-log $(INTEGRATION_SCAN_LOG) \
+	  --output $(INTEGRATION_FIGURES)
 
 include tools/flow.mk
 
