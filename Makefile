@@ -17,6 +17,7 @@ help:
 	@echo "make lanes         run every testbench run at 4 and 8 power lanes"
 	@echo "make synth|floorplan|place   run the flow to that stage"
 	@echo "make model         model-check the window protocol (outside CI)"
+	@echo "make formal        check the egress seek bound of entry 6 (outside CI)"
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every stage to GDS and the whole sign-off"
 	@echo "make views         the hand-off views under build/views"
@@ -60,6 +61,7 @@ include tools/sim.mk
 include tools/lanes.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
+include formal/formal.mk
 
 # the scan shift simulation runs with the own checks on the final netlist
 own-checks: scan-sim

@@ -36,8 +36,10 @@ Ports
      - in
      - ``mac_clk``
      - AXI4-Stream from the MAC, no backpressure; ``mac_tkeep`` is all ones
-       except on the last beat, where it marks the low bytes that are valid;
-       ``mac_tuser`` on the last beat marks a bad frame
+       except on the last beat, where it marks the low bytes that are valid
+       (a partial ``mac_tkeep`` on an earlier beat is ignored, and all 64
+       bytes of that beat are taken); ``mac_tuser`` on the last beat marks a
+       bad frame
    * - ``cpri_data[255:0]``, ``cpri_valid``, ``cpri_bf_strobe``,
        ``cpri_hf_strobe``
      - out

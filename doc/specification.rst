@@ -191,14 +191,12 @@ LOCK (part of ACCEPT for an unlocked flow).
   result (pt - S below -``TOLERANCE``) is counted as a late packet. No LOCK is made before the first period event after a
   reset (the result is LATE and nothing is counted), because S is not known.
 
-COMMIT (flow, s), from the parser after the last beat of an accepted packet is
-written.
+COMMIT (flow, s), from the parser after the last beat of an accepted packet is written.
   A pending slot whose sequence number is still in the window (0 <= d <= 15)
   becomes valid. A COMMIT below the window counts nothing, because ADVANCE has
   already counted that packet.
 
-CANCEL (flow, s), from the parser for an accepted packet found bad after its
-header (error flag, short packet, a packet cut by a reset of the mac domain).
+CANCEL (flow, s), from the parser for an accepted packet found bad after its header (error flag, short packet, a packet cut by a reset of the mac domain).
   A pending slot with 0 <= d <= 15 becomes empty. Nothing is counted by the
   window; the parser counts the error.
 
@@ -224,8 +222,7 @@ UNLOCKED. Otherwise the head slot (base mod 16) is tested:
 
   Except for STAY, the base then increments.
 
-RELEASE (flow, slot), from playout after the last beat of a released frame has
-been read.
+RELEASE (flow, slot), from playout after the last beat of a released frame has been read.
   The draining slot becomes empty.
 
 A flow is unlocked by a reset of the core domain, by the core-side copy of the
@@ -629,6 +626,13 @@ Ingress
   registers hold one value a packet is taken as data. ``ACCEPTED`` counts
   packets that were committed, so every packet is counted once. A packet cut
   by a FIFO reset counts as an error and gets CANCEL if it was accepted.
+
+  ``mac_tkeep`` is read on the last beat of a frame only. On every other beat
+  the parser takes all 64 bytes of ``mac_tdata``, kept or not, so a frame that
+  breaks the interface rule with a partial ``mac_tkeep`` before its last beat
+  is parsed from the bytes on the bus. It is played, or dropped and counted
+  under its cause, as the same bytes with full ``mac_tkeep`` would be, and the
+  frames after it are not affected.
 
 Playout
   The next link's ADVANCE goes out when beat 5 (3 and 8 lanes) or beat 4

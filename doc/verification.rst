@@ -106,6 +106,17 @@ The model applies the window rules of the specification as they now stand:
 * A head packet sent against its flow's ADVANCE is either taken first and
   counted late by that ADVANCE, or found below the window after the ADVANCE
   has counted the head lost. The bench reads the lost count to learn which.
+* ``mac_tkeep`` is read on a frame's last beat only. For a frame with a
+  partial ``mac_tkeep`` on an earlier beat, the model takes the header and
+  payload from the bytes on the bus, kept or not, and judges the length by the
+  beat count and the last beat's ``mac_tkeep``.
+* The core's time runs on from the last period start while a cpri reset holds
+  period events off. A data packet that arrives then is histogrammed against
+  it, makes no LOCK and is counted nowhere else.
+* A period that the core spends in reset, or that it may or may not take as
+  its first after one, carries 64 zero words, because the core plays nothing
+  in reset and its first period after one is filler with no valid control
+  word.
 
 The model never uses the design's cycle timing. The design acts some
 nanoseconds after the bench, and where that delay could change an outcome, the
@@ -156,6 +167,10 @@ What is checked
    * - east timing
      - ``cpri_bf_strobe`` exactly D = 12 edges after the edge that takes S,
        64 words with ``cpri_valid``, ``cpri_hf_strobe`` only in basic frame 0
+   * - zero periods
+     - every word of a period that the core spends in a core reset, or that
+       may be its first after one, is zero, even where the rest of the check
+       is suspended around the reset
    * - stream
      - once the stream has started, ``cpri_valid`` is high in every cycle
        until a cpri reset, and low from 4 cycles into a cpri reset
@@ -166,13 +181,17 @@ What is checked
      - every played frame reaches the bus the same number of cycles after the
        start of the period that contains its presentation time, less 8 cycles
        a link slot; the run prints it once as ``FIGURE latency_cpri_cycles``
-       (64 + D + 1 = 77)
+       (64 + D + 1 = 77), and once the output has recovered from a reset, a
+       line ``latency after resets`` with the resets, their phase and the
+       latency of the frames played since
    * - AHB-Lite
      - in every cycle of every run: IDLE, BUSY and unselected transfers get a
        zero-wait OKAY, writes to read-write registers complete with no wait
        state, fab reads have exactly one wait state, core reads 1 to 8 and
        store reads 1 to 16, the ERROR response is two cycles, ``ahb_hresp`` is
-       low outside a data phase, and no transfer waits more than 20 cycles
+       low outside a data phase, and no transfer waits more than 20 cycles; a
+       core read in the first cycle that the slave takes after a fab reset,
+       with no read left to finish, has exactly 3 wait states
    * - ERROR cases
      - unmapped address, write to a read-only register, ``ahb_hsize`` other
        than 2, a core read during a core reset or across its assertion
@@ -210,8 +229,14 @@ Runs
        across the 16-bit and 32-bit wrap, bad EtherType, subType, flowID and
        length, a control-word packet with an error on its last beat, new flow
        ID and subtypes; 4% of packets are sent two periods after their own
-       period, which ADVANCE has counted lost
-     - S4, S5 (bad control-word packet), finding 1, parser drop counters
+       period, which ADVANCE has counted lost. Presentation times have a
+       nonzero top byte. Every flow is locked by a packet whose first beat
+       has a partial ``mac_tkeep`` (1 to 22 bytes kept), and six periods later
+       every packet has one on its first or a middle beat; in one period four
+       of them also carry zero in the lanes not kept, which drops them under
+       subType, and a good copy follows
+     - S4, S5 (bad control-word packet), finding 1, parser drop counters,
+       the ``mac_tkeep`` rule
    * - ``+test=ahead +seed=3``
      - flows 0 and 1 send 15 periods ahead with the send time swept across
        the period, flow 2 sends 16 periods ahead; every IQ word is checked.
@@ -247,11 +272,20 @@ Runs
      - each reset alone in mid-traffic, mac resets in each beat of a packet,
        an access in the first cycle after each reset ends, all four resets
        together, all at 64 ns. A core reset of about 280 ns then takes 73
-       one-beat frames, which ``INGRESS_DROPS`` must count exactly.
+       one-beat frames, which ``INGRESS_DROPS`` must count exactly. During a
+       cpri reset of about 600 ns, 12 data packets 41 ns apart arrive with
+       leads of 300 to 1,400 ns, and the histogram and ``STATUS`` are read
+       before the reset ends. A core read of ``STATUS`` in the first cycle
+       that the slave takes after a fab reset must have 3 wait states.
      - R6, resets of the specification
    * - ``+test=reset_phase +seed=7``
-     - core and cpri resets at 0, 23, 71, 133, 197 and 251 ns into a period
-     - R6
+     - core and cpri resets at 0, 23, 71, 133, 197 and 251 ns into a period.
+       Between the two sweeps, with traffic held, a core reset, then
+       ``tod_sync`` moved 12 and, two periods later, 14 cycles into a period,
+       which cuts each; traffic then resumes, and a core reset 50 ns into a
+       basic frame with b mod 16 = 0 spans a ``tod_sync`` 40 cycles later and
+       ends at it
+     - R6, egress seek after a core reset
    * - ``+test=ahb +seed=8``
      - register defaults and read-back, a pipelined sequence of 21 transfers
        with IDLE, back-to-back and ERROR transfers, a core reset 1, 5, 9 and
@@ -303,11 +337,13 @@ comes 35 ns after it, locks about 42 ns after the event.
 What the bench does not check
 -----------------------------
 
-* ``POWER_LANES`` other than 3. The bench cannot override parameters, so R4 is
-  covered at 3 lanes only.
-* The rule that no LOCK is made before the first period event after a reset.
-  The model applies it, but the bench never sends a packet between a reset and
-  the first period event after it, so the rule is not stimulated.
+* ``POWER_LANES`` other than 3 in the sign-off bench, which cannot override
+  parameters. ``make lanes`` runs the twelve runs at 4 and 8 lanes (see *Lane
+  counts*).
+* The rule that no LOCK is made before the first period event after a reset,
+  except during a cpri reset. ``resets`` sends packets while a cpri reset
+  holds period events off, but no run sends one between a core reset and the
+  first period event after it.
 * The exact cycle of the finding 3 hazard. The sweep brackets the period event
   between two send times at most 1.5 ns apart and fails if it cannot, but it
   cannot see in which cycle the ACCEPT entered stage 1.
@@ -324,8 +360,14 @@ What the bench does not check
   ACCEPT repeated after RETRY, are checked as ranges. So is ``ACCEPTED[0]``
   for a head packet of the ADVANCE sweep that was taken first, because its
   COMMIT may come before or after the ADVANCE.
-* The words of a period that the core skips in reset are not compared, so a
-  seek that wrongly finds a word there goes unseen.
+* Around a core reset the frames are not compared with the model, but every
+  word of a period that the core spends in reset, or that may be its first
+  after one, must be zero. Around a cpri reset and a moved ``tod_sync`` the
+  periods are not compared at all.
+* ``EGRESS_MISSED`` after a core reset whose first played period has
+  b mod 16 = 0. The design counts that period as missed (see *Design finding*
+  below). ``ahb`` is the only run with core resets whose audit reads
+  ``EGRESS_MISSED``, and it never meets the case.
 * Counters of the links that a cpri reset or a moved ``tod_sync`` may cut
   during playout are checked as ranges, and ``EGRESS_MISSED`` is not compared
   after a cpri reset.
@@ -335,15 +377,15 @@ What the bench does not check
   value.
 * ``cpri_valid`` may rise anywhere between the first period start and its
   first ``cpri_bf_strobe``.
-* Scan shift and the four-state reset behaviour have their own scripts, and the
-  bench was not rerun in the four-state simulator for these results.
+* Scan shift and the four-state reset behaviour have their own scripts.
 
 Results
 -------
 
-The runs below were made with Verilator 5.046 on the RTL that has the window
-rule changes and the control-word commit. Run times are wall-clock seconds for
-the simulation alone, one run at a time.
+The runs below are those of the sign-off bench (``signoff run
+signoff/roe_analyzer.toml -j 4 --only bench``, Verilator 5.046) on the frozen
+RTL with the bench of this revision. Run times are wall-clock seconds for the
+simulation alone, one run at a time.
 
 .. list-table::
    :header-rows: 1
@@ -357,65 +399,65 @@ the simulation alone, one run at a time.
      - pass
      - egress_mbps 62,914.7, egress_gap_cycles 0, latency_cpri_cycles 77
      - 83
-     - 1.27
+     - 0.98
    * - ``reorder``, seed 2
      - pass
      - latency_cpri_cycles 77
-     - 26
-     - 0.78
+     - 28
+     - 0.32
    * - ``reorder``, seed 12
      - pass
      - latency_cpri_cycles 77
-     - 26
-     - 0.58
+     - 28
+     - 0.48
    * - ``ahead``, seed 3
      - pass
      - latency_cpri_cycles 77
      - 24
-     - 0.39
+     - 0.45
    * - ``timing``, seed 4
      - pass
      - latency_cpri_cycles 77; flow 0's ADVANCE between head packets at
        -6.45 and -5.27 ns
      - 60
-     - 0.87
+     - 0.74
    * - ``lock``, seed 5
      - pass
      - latency_cpri_cycles 77; period event between locks at -6.71 and -6.65 ns
      - 96
-     - 1.40
+     - 1.71
    * - ``resets``, seed 6
      - pass
      - latency_cpri_cycles 77
-     - 49
-     - 0.69
+     - 55
+     - 0.80
    * - ``reset_phase``, seed 7
      - pass
      - latency_cpri_cycles 77
-     - 56
-     - 0.71
+     - 66
+     - 0.76
    * - ``ahb``, seed 8
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.54
+     - 0.45
    * - ``control``, seed 9
      - pass
      - latency_cpri_cycles 77
      - 48
-     - 0.70
+     - 0.71
    * - ``latency``, seed 10
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.49
+     - 0.45
    * - ``latency``, seed 11
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.48
+     - 0.44
 
-The twelve runs take 8.9 s together.
+The twelve runs take 8.3 s together.
 
 Every run prints ``FIGURE latency_cpri_cycles 77``, so the latency is the same
 across seeds and resets. The workload measures 62,914.7 Mb/s on the east bus
@@ -472,8 +514,101 @@ with D = 13 fails at the first period, and a model with the tolerance one
 nanosecond short fails ``timing`` at the first head whose presentation time
 lies at B + ``TOLERANCE`` - 1.
 
-The four-state simulator was not run on this RTL, so the RTL assertions that
-failed there on unknown values before reset are not known to be fixed.
+All twelve runs also pass in the four-state simulator with the RTL assertions
+on (``make bench``, 11 s for the twelve).
+
+Latency across resets and runs
+------------------------------
+
+The east output must leave the pins a fixed number of ``cpri_clk`` cycles after
+the start of the period that contains a frame's presentation time, whatever
+resets came before. *East latency* derives D = 12 cycles from the basic-frame
+start to ``cpri_bf_strobe``, so a frame of link 0 leaves 64 + D + 1 = 77 cycles
+after the start of the period that contains its presentation time, and link n
+8n cycles later. The bench measures D at the first strobe of every run, checks
+every played frame against the first one, and after each recovery from a
+reset prints the latency of the frames played since.
+
+The table below is generated by ``make latency-table``, which runs
+``latency``, ``resets`` and ``reset_phase`` with four seeds each in the
+four-state simulator and tabulates the logs with ``scripts/latency_table.py``.
+The script fails when a run does not pass, when a line cannot be read, or when
+any latency differs from 77 or any D from 12, and it was seen to fail on a log
+with one latency changed to 78 and on one with a reset it could not read. A
+reset phase is the time from the latest basic-frame start to the reset's
+assertion, and a reset of all four inputs together counts once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seed
+     - resets applied
+     - reset phases (ns into the period)
+     - latency (``cpri_clk`` cycles)
+   * - ``latency``
+     - 10
+     - core 2, cpri 2, mac 1, fab 1, all four 1
+     - 35, 43, 56, 58, 81, 115, 187
+     - 77 after each of 7
+   * - ``latency``
+     - 11
+     - core 2, cpri 2, mac 1, fab 1, all four 1
+     - 39, 117, 131, 154, 193, 242, 254
+     - 77 after each of 7
+   * - ``latency``
+     - 20
+     - core 2, cpri 2, mac 1, fab 1, all four 1
+     - 11, 74, 89, 108, 149, 225, 234
+     - 77 after each of 7
+   * - ``latency``
+     - 21
+     - core 2, cpri 2, mac 1, fab 1, all four 1
+     - 29, 32, 100, 114, 119, 127, 211
+     - 77 after each of 7
+   * - ``reset_phase``
+     - 7
+     - core 8, cpri 6
+     - 0, 23, 50, 71, 100, 133, 197, 251
+     - 77 after each of 14
+   * - ``reset_phase``
+     - 25
+     - core 8, cpri 6
+     - 0, 23, 50, 71, 100, 133, 197, 251
+     - 77 after each of 14
+   * - ``reset_phase``
+     - 26
+     - core 8, cpri 6
+     - 0, 23, 50, 71, 100, 133, 197, 251
+     - 77 after each of 14
+   * - ``reset_phase``
+     - 27
+     - core 8, cpri 6
+     - 0, 23, 50, 71, 100, 133, 197, 251
+     - 77 after each of 14
+   * - ``resets``
+     - 6
+     - core 2, cpri 2, mac 9, fab 2, all four 1
+     - 23, 25, 26, 27, 29, 33, 37, 61, 70, 85, 150, 167, 190, 227, 260
+     - 77 after each of 8
+   * - ``resets``
+     - 22
+     - core 2, cpri 2, mac 9, fab 2, all four 1
+     - 20, 25, 26, 29, 33, 37, 38, 70, 84, 150, 179, 190, 244, 245, 260
+     - 77 after each of 8
+   * - ``resets``
+     - 23
+     - core 2, cpri 2, mac 9, fab 2, all four 1
+     - 21, 25, 26, 29, 33, 37, 39, 49, 70, 126, 150, 165, 179, 189, 190, 260
+     - 77 after each of 8
+   * - ``resets``
+     - 24
+     - core 2, cpri 2, mac 9, fab 2, all four 1
+     - 22, 24, 25, 29, 33, 37, 39, 65, 70, 111, 128, 150, 186, 190, 213, 260
+     - 77 after each of 8
+
+Every run measured D = 12, and the latency after every one of the 116
+recoveries is 77 cycles, the value of the specification.
 
 Mutant check
 ------------
@@ -481,28 +616,32 @@ Mutant check
 The sign-off mutant check draws 30 mutants from all modules and 20 from the
 control logic, and counts a mutant as caught when one of the twelve runs fails
 on it. You run it with ``signoff run signoff/roe_analyzer.toml -j 4 --only
-mutants``, which took 382 s. The draw is fixed, so the same mutants come back
-on every run.
+mutants``, which took 294 s with the bench of this revision. The draw is
+fixed, so the same mutants come back on every run.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught before
-     - caught now
+     - first draw
+     - before these cases
+     - now
      - needed
    * - all modules
      - 21 of 30
      - 25 of 30
+     - 26 of 30
      - 26
    * - control logic
      - 17 of 20
      - 17 of 20
+     - 20 of 20
      - 14
 
-Four survivors are now caught by the cases added to ``timing``, ``resets``
-and ``control``. Each case was seen to fail with its mutant as the bad input,
-on a bench built against the mutated netlist, and passes on the design.
+Each case below was seen to fail with its mutant as the bad input, on a bench
+built in the four-state simulator against the mutated netlist of the draw, and
+passes on the design. The times are those of that simulator, and the sign-off
+check, which uses Verilator, confirmed each as caught.
 
 .. list-table::
    :header-rows: 1
@@ -526,41 +665,369 @@ on a bench built against the mutated netlist, and passes on the design.
      - ``timing``
      - 44,469 ns, link 0 sends filler where the model expects the follower
        packet, because the head packet taken behind the ADVANCE holds its slot
+   * - the parser's runt mask with ``side_last`` stuck at 1
+     - ``reorder``, seeds 2 and 12
+     - 2,477 ns (seed 2), link 6 sends filler where the model expects the packet
+       that locked flow 6; 2,444 ns (seed 12), the same on link 5
+   * - ``response_valid`` of the core register read stuck at 1 between
+       launches (control)
+     - ``resets``
+     - 38,834 ns, the first-cycle core read after a fab reset takes 5 wait
+       states
+   * - bit 35 of the seek bound stuck at 1 (control)
+     - ``reset_phase``
+     - 33,853 ns, word 0 of the first period after the core reset across
+       the ``tod_sync`` is not zero (64 words)
+   * - bit 20 of ``now`` inverted while the core copy of the cpri reset is
+       asserted (control)
+     - ``resets``
+     - 31,886 ns, ``HISTOGRAM[0]`` reads 5 during the cpri reset, model 0
 
 The drop count mutant shows only after an odd number of drops, because the
 inverted bit flips back on every second increment. That is why the case sends
 73 frames.
 
-Five mutants of the all-modules draw survive:
+The runt mask is unrolled for header bytes 12 to 25, and the drawn mutant
+forces the mask of byte 22 only, the top byte of the presentation time. It
+shows for a non-last first beat that keeps 22 bytes or fewer, and only where
+that byte is not zero and matters, which is at LOCK and in the histogram. The
+``reorder`` run therefore starts the time of day with 0x5A in that byte and
+locks every flow with such a beat. With the mutant the lead becomes huge, no
+LOCK is made, and the first frames of the flows are filler.
 
-* The runt-frame mask of the parser with ``side_last`` stuck at 1. It differs
-  only for a first beat that is not last and has ``mac_tkeep`` not all ones,
-  which *Pegmatite-RoE interface* does not allow. It is equivalent for legal
-  input.
-* The egress seek bound with bit 2 of the constant for entry 6 inverted. It
-  adds entry 6 to the search while the write pointer is at 3 to 6. When the
-  sought first word is present, it is always the older candidate and wins, so
-  the mutant shows only when that word is missing and entry 6 still holds a
-  stale first word with the same 4-bit tag. That needs a FIFO phase of 6 left
-  by a cut period and a later missed seek, which the bench cannot arrange from
-  the ports, and zero periods in reset are not compared.
-* The playout output buffer, whose shift from entry 2 into entry 1 loses its
-  link number. That write happens only when all three entries are full with no
-  read in flight, which needs the lanes or the egress FIFO to stall longer
-  than the read latency. At 3 lanes neither happens, and the only visible
-  effect would be a false first-word mark between links 0 and 1.
-* The payload read flow taken from the second read stage instead of the
-  first. It differs only when beat 0 of a link is read in the cycle right after
-  beat 7 of the previous one, which needs two read credits in a row. At 3
-  lanes the credits come at the lane rate, one in about 2.8 cycles. The bench
-  cannot override ``POWER_LANES``.
-* The inverted clock pin of payload bank 2. In a zero-delay simulation the
-  macro samples its registered inputs half a cycle early, and its output is
-  still captured at the next edge, so no run can see it. Only a timed gate-level
-  simulation would.
+The core read mutant holds ``response_valid`` high in every core cycle that
+is not a launch. The fab side samples it only after a launch, except while a
+fab reset stops the phase register, so it shows as two more wait states on a
+core read in the first cycle that the slave takes after a fab reset.
 
-The all-modules figure therefore stays one short of the 26 needed. The three
-control survivors (``response_valid`` of the core register read stuck at 1,
-bit 35 of the seek bound stuck at 1, and bit 20 of ``now`` inverted while the
-core copy of the cpri reset is asserted) were not attempted, because that
-figure passes.
+The ``now`` mutant inverts bit 20 in every cycle of the cpri reset, so about
+every second packet that arrives during the reset is histogrammed 2^20 ns off,
+in bin 0 or 31. Twelve packets at spacings that fall on both cycle parities
+make the outcome certain.
+
+The seek bound mutant of entry 35 needs a seek that finds nothing while
+entry 35 holds a first-word mark with the sought tag. Seeks find nothing right
+after a core reset, because the core reset clears the FIFO pointers but not
+the marks. The two cuts of the ``reset_phase`` case move the entry at which
+every period starts from 0 to 16 and then to 35, and the run then holds the
+core in reset across a ``tod_sync``, so that the first seek after the reset
+looks for tag 0 while entry 35 holds the mark of the last frame with
+b mod 16 = 0. The mutant takes that stale mark and sends its old words where
+the design sends zero words. The cut lengths of 16 and 19 words were measured
+in scratch runs with a probe bound into the egress FIFO, at eight phases
+between the clocks; they hold for this run's timing, and a change earlier in
+the run can move them.
+
+Four mutants of the all-modules draw survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run fails
+     - what would catch it
+   * - the egress seek bound with bit 2 of the constant for entry 6 inverted
+     - It adds entry 6 to the search while the synchronized write pointer is
+       3 to 6, and changes the outcome only at a seek that finds nothing while
+       entry 6, beyond that pointer, still holds a mark with the sought tag.
+       Such seeks come only after a core reset, or for a period whose first
+       word is late. After a core reset the first period is written from
+       entry 0, and the write pointer runs 4 or 5 words ahead of its
+       synchronized copy at the seek, so entry 6 is always written again
+       before the copy reaches 3 (scratch runs at 14 phases). After a cut by a
+       moved ``tod_sync`` the next period plays filler without ADVANCE, its
+       first word came 10 to 13 cycles after the period event in scratch
+       runs, and the seek still found it with about two ``cpri_clk`` cycles to
+       spare.
+     - A seek that finds nothing with the synchronized write pointer at 3 to
+       6, which no run produces. ``make formal`` shows that none comes within
+       60 core cycles of the end of a core reset, from any earlier FIFO
+       contents and any phase between the clocks; the unbounded proof did not
+       finish (see *Formal check of the seek bound*).
+   * - the playout output buffer, whose shift from entry 2 into entry 1 loses
+       its link number
+     - That write happens only when all three entries are full with no read
+       in flight, which needs the lanes or the egress FIFO to stall longer
+       than the read latency. At 3 lanes neither happens, and the only visible
+       effect would be a false first-word mark between links 0 and 1.
+     - A power-bin audit after a cpri reset that cuts playout, at 4 or 8
+       lanes, reading both links' carriers of the bin before a later
+       hyperframe overwrites it. The runs of ``make lanes`` at 4 and 8 lanes
+       reach the shift on a link boundary twice but do not catch the mutant
+       (see *Lane counts*), and at 3 lanes the shift never falls on a link
+       boundary, so the draw at 3 lanes cannot catch it.
+   * - the payload read flow taken from the second read stage instead of the
+       first
+     - It differs only when beat 0 of a link is read in the cycle right after
+       beat 7 of the previous one, which needs two read credits in a row. At
+       3 lanes the credits come at the lane rate, one in about 2.8 cycles.
+     - None from the ports. The runs of ``make lanes`` at 3, 4 and 8 lanes
+       never read beat 0 of a released frame in the cycle after beat 7 of
+       the previous link, since the next ADVANCE returns at least 3 cycles
+       after that read (see *Lane counts*). The mutant is equivalent for
+       this playout.
+   * - the inverted clock pin of payload bank 2
+     - In a zero-delay simulation the bank samples its registered inputs half
+       a cycle early and its output is still captured at the next edge, one
+       cycle early but held. The output could differ only for two reads of
+       bank 2 in consecutive cycles, and bank 2 holds beats 2 and 6 of a link,
+       which playout reads four beats apart, never in consecutive cycles. Writes do not change the output,
+       so a read after a write at the same edge looks the same.
+     - No bench-side check, because the macro models stay as they are. A timed
+       gate-level simulation with SDF would show setup and hold violations at
+       the bank's pins, and static timing sees the half-cycle paths.
+
+The all-modules figure is 26 of 30 against the 26 needed, and the
+control figure 20 of 20 against 14.
+
+Formal check of the seek bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``formal/egress_seek_check.sv`` holds the egress FIFO and the east port as
+built, with the data macros replaced by a stub, and models what drives them:
+basic-frame starts every 64 ``cpri_clk`` cycles or at any cycle for a moved
+``tod_sync`` (which starts frame 0), the period flag into the core as the
+timebase takes it, and playout's egress writes at 3 lanes. Link 0's first word
+comes 5 to 10 core cycles after ``period_valid``, and up to 7 more when the
+period cuts the one before, and then one word every 1 to 3 cycles, 64 in all.
+The 10 cycles are the specification's bound on link 0's first write, the first
+cycle of the window covers the model's clock steps, the 7 cycles of drain and
+the 10 to 13 cycles after a cut were measured in scratch runs, and 3 cycles is
+the lane rate of 256 bits at 90 bits a cycle. One step is one core cycle, and
+``cpri_clk`` rises every 4 or 5 steps, as 4.069 ns puts 4 or 5 core edges
+between two of its edges. Core resets of at least 16 ns can come at any time.
+The check asserts that no seek that finds nothing could take entry 6 under the
+mutant's bound.
+
+``make formal`` runs two tasks of ``formal/egress_seek.sby``. Task ``bounded``
+checks 60 steps (60 ns) from the end of a core reset, with any earlier FIFO
+contents and the east port in any state. It reaches the first seeks after the
+reset, including the one whose period's first word is dropped in the missed
+state (see *Design finding*), but not a second lap of the FIFO. It passed in
+490 s. Task ``entry35`` checks the same with entry 35's bound stuck at 1, a
+state that the bench reaches, and must fail: it gave a trace at step 33 in
+7 s, a seek right after a core reset that takes a stale mark at entry 35.
+``make formal`` passes only on both outcomes, and took 8 minutes 19 s. Task
+``prove``, the unbounded proof with ``abc pdr``, did not decide in 5 minutes on
+this model (and in about 10 minutes on an earlier version of it), so entry 6 is
+checked for the bound only, and its mutant is recorded as surviving.
+
+Lane counts
+-----------
+
+The block is built and signed off at ``POWER_LANES`` = 3, and the top accepts
+3 to 8. The sign-off bench cannot override parameters, so ``make lanes`` runs
+the twelve bench runs of ``design.json`` again at 4 and at 8 lanes in the
+four-state simulator. The simulator's parameter option reaches only the top,
+which is the testbench, so the target writes a configuration that sets
+``POWER_LANES`` of the ``dut`` instance. Probes bound into ``roe_analyzer``,
+``playout`` and ``power_lanes`` print the lane count that each was built with.
+
+A run passes when the simulator exits 0, the log ends with ``BENCH PASS`` and
+all three probes show the lane count asked for. A time-out, a crash, a
+missing last line or a probe with another value fails the run. The target
+prints each result as the run finishes, ends with ``lanes: N passed, N
+failed`` and exits non-zero on any failure. These variables change what it
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``LANES_COUNTS``
+     - ``4 8``
+     - lane counts to run
+   * - ``LANES_SOURCES``
+     - ``.``
+     - folder that holds ``rtl/``, ``tb/`` and ``models/``, such as a copy
+       with a mutant applied
+   * - ``LANES_DIR``
+     - ``build/lanes``
+     - logs, one folder per lane count
+   * - ``LANES_TIMEOUT``
+     - 120
+     - seconds a run may take
+   * - ``LANES_THREADS``
+     - 4
+     - simulator threads
+
+Each check of the target was seen to fail on a bad input. A crash takes the
+same path as the simulator's error in the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - playout left at its own default lane count, run at 8 lanes
+     - all 12 runs fail as built with another lane count
+   * - bit 0 of the link number stuck at 1 on every shift of the playout
+       output buffer
+     - 4 of 12 runs fail at 3 lanes, three on power bins and one on the
+       ``link_cycles`` assertion; the target exits non-zero
+   * - ``LANES_TIMEOUT=1``
+     - 6 of 12 runs fail as timed out
+   * - a ``LANES_SOURCES`` folder that does not exist
+     - all 12 runs fail with the simulator's error that it cannot read the
+       file
+
+Results at 4 and 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make lanes`` on the testbench of release 1.0,
+which passed all 24 runs in 20 s on 4 threads (21 to 26 s in three earlier
+runs on the testbench before its mutant cases), so it is fast enough for CI.
+Every run prints ``FIGURE latency_cpri_cycles 77`` at both lane counts, and
+the workload measures 62,914.7 Mb/s with no gap cycle at 4 and at 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 4 lanes
+     - 8 lanes
+     - simulated (us)
+   * - ``workload``, seed 1
+     - pass
+     - pass
+     - 83
+   * - ``reorder``, seed 2
+     - pass
+     - pass
+     - 26
+   * - ``reorder``, seed 12
+     - pass
+     - pass
+     - 26
+   * - ``ahead``, seed 3
+     - pass
+     - pass
+     - 24
+   * - ``timing``, seed 4
+     - pass
+     - pass
+     - 60
+   * - ``lock``, seed 5
+     - pass
+     - pass
+     - 96
+   * - ``resets``, seed 6
+     - pass
+     - pass
+     - 49
+   * - ``reset_phase``, seed 7
+     - pass
+     - pass
+     - 56
+   * - ``ahb``, seed 8
+     - pass
+     - pass
+     - 34
+   * - ``control``, seed 9
+     - pass
+     - pass
+     - 48
+   * - ``latency``, seed 10
+     - pass
+     - pass
+     - 34
+   * - ``latency``, seed 11
+     - pass
+     - pass
+     - 34
+
+With ``LANES_COUNTS="3 5 6 7"`` the same target passes all 48 runs in 55 s.
+
+The reference model needs no change for other lane counts. Its bounds on the
+ADVANCE of link n and on the end of its playout assume 32 cycles a link and
+171 a period, the worst case at 3 lanes, and more lanes only finish sooner.
+The flow 7 case of ``lock`` needs link 7's ADVANCE to come after the flow 7
+LOCK, about 42 ns after the period event. A monitor bound into playout for
+these measurements, and not kept in the repository, saw link 7's ADVANCE 152
+cycles after the period event in ``workload`` at 3 lanes, 116 at 4 and 120 at
+8.
+
+From 4 lanes on, playout rather than the lanes sets the pace. A beat holds one
+of the output buffer's three credits from its read until its write, which is
+at least six cycles, so playout writes at most half a beat a cycle. The same
+monitor saw a link's eight writes span 14 to 17 cycles at every lane count
+from 4 to 8, against 17 to 20 at 3. Every link still ends within its 32
+cycles, which the ``link_cycles`` assertion checks in every run.
+
+Mutants at more lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Two survivors of the mutant draw were expected to show only at more lanes.
+Each was applied by hand to a copy of the committed sources and run with
+``make lanes LANES_COUNTS="3 4 8" LANES_SOURCES=<copy>``. Neither is caught
+at 3, 4 or 8 lanes, and the same 36 runs pass on the unmutated RTL. The
+monitor in playout counted the cycles in which each mutant changes a value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the copy
+     - where it changes a value
+     - result
+   * - the playout output buffer's shift from entry 2 into entry 1 loses its
+       link number
+     - ``entry_link[1]`` is not written on that shift
+     - at 4 and 8 lanes in ``reset_phase`` seed 7 at 31,320 ns and
+       ``latency`` seed 10 at 30,014 ns, where beat 0 of link 1 (link 3)
+       takes the number of link 0 (link 2); at 3 lanes nowhere
+     - survives
+   * - the payload read flow taken from the second read stage
+     - ``payload_read_flow`` is ``line_link[1]``
+     - nowhere in the 36 runs
+     - survives
+
+In these runs the output buffer held three beats with no read in flight only
+while the egress FIFO's write side was in a cpri reset. The FIFO never filled,
+and the lanes never held playout that long. The shift from entry 2 comes at
+the first write after that reset, 1 to 3 times in ``lock``, ``resets``,
+``reset_phase`` and both ``latency`` runs. It falls on a link boundary only in
+the two cases of the table. The frame concerned was in flight at the reset,
+its words never reach the east bus (the east trace is the same as on the
+unmutated RTL), and the only change is one power-bin update that goes to the
+previous link's carrier. At 4 lanes in ``reset_phase`` that update (a sum of
+1,596,350,673 to bin 0 at 31,334 ns) goes to carrier 0 instead of carrier 8.
+At 8 lanes the moved update adds 0. Neither run reads back the power bins. To
+catch this mutant, a run would need a power-bin audit after such a cpri reset
+that reads the carriers of both links in that bin before a later hyperframe
+overwrites it. Each carrier would be allowed its cut frame whole, in part or
+not at all, but never another link's samples.
+
+The read flow mutant differs only when the first beat of a released frame is
+read in the cycle right after the last beat of the previous link. The next
+link's ADVANCE goes out when beat 4 (beat 5 at 3 and 8 lanes) of the current
+link is written, and its result comes back 4 cycles later. By then beat 7 has
+been read, at the latest one cycle after beat 4 was written, so at least 3
+cycles lie between the two reads (4 with beat 5). The monitor saw at least 5
+cycles at 3 lanes, 3 at 4 and 4 at 8 in every run. Two reads in a row are
+common at 4 and 8 lanes, but never across into a released frame. Filler
+frames can follow with no gap, but they read nothing from the store. No
+stimulus at the ports can reach this mutant at any lane count from 3 to 8,
+so it is equivalent for this playout.
+
+Design finding: a period counted missed after a core reset
+----------------------------------------------------------
+
+After a core reset the read side of the egress FIFO leaves reset as after a
+seek that found nothing for tag 0, while ``egress_port``, which runs on the
+cpri reset alone, keeps reading. If the first period that the core plays after
+the reset has b mod 16 = 0, its words are dropped as they arrive, as late words
+of a missed period would be. The period goes out as 64 zero words and
+``EGRESS_MISSED`` counts it, although its first word was written in time. The
+specification counts a period as missed only when its first word has not
+arrived.
+
+A scratch run with a 64 ns core reset 100 ns into basic frame 15 reads
+``EGRESS_MISSED`` = 1 afterwards, where the model expects 0, and the same run
+with frame 14 reads 0. The first period after a core reset is filler with no
+valid control word, so the east words are the same either way and only the
+count differs. Release 1.0 does not change the RTL for it, so the finding
+stays open for a change of the RTL or the specification. The scratch run that
+shows it is not kept in the bench, and no bench run meets the case.

@@ -76,6 +76,13 @@ package packet_pkg;
     int truncate_bytes = 0;
     bit error_last = 0;
 
+    // mac_tkeep of one beat before the last cut to its low bytes, which the
+    // interface does not allow; the lanes above may carry zero data or not
+    int keep_beat = -1;
+    int keep_bytes = 64;
+    bit keep_zero_data = 0;
+    bit bus_read = 0;
+
     // idle mac cycles inserted after the given beat
     int pause_after_beat = -1;
     int pause_cycles = 0;
@@ -87,6 +94,7 @@ package packet_pkg;
     realtime end_time = -1;
     bit allow_maybe = 0;
     bit expect_drop = 0;
+    bit send_in_reset = 0;
     bit race_advance = 0;
     int verdict = 0;
     int lock_straddle = 0;
@@ -143,6 +151,12 @@ package packet_pkg;
         end
       end
       result.last = (index == beat_count() - 1);
+      if (index == keep_beat && !result.last) begin
+        for (int lane = keep_bytes; lane < 64; lane++) begin
+          result.keep[lane] = 1'b0;
+          if (keep_zero_data) result.data[8*lane +: 8] = 8'h00;
+        end
+      end
       result.user = result.last && error_last;
       return result;
     endfunction

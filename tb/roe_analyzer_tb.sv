@@ -391,6 +391,7 @@ module roe_analyzer_tb;
       candidate = mac_queue[0];
       start = $realtime + MAC_LOW;
       finish = start + packet_duration(candidate);
+      model.take_bus_bytes(candidate);
       definite = model.send_is_definite(candidate, start, finish, reason);
       go = 0;
       mac_maybe_kind = 0;
@@ -398,6 +399,7 @@ module roe_analyzer_tb;
         go = 1;
         mac_maybe_kind = 3;
       end
+      else if (candidate.send_in_reset) go = 1;
       else if (candidate.race_advance) begin
         go = 1;
         mac_maybe_kind = 4;
@@ -460,6 +462,8 @@ module roe_analyzer_tb;
   int flow_send_offset[8] = '{default: -1};
   int flow_variant[8] = '{default: -1};
   int flow_special[8] = '{default: 0};
+  int flow_keep_beat[8] = '{default: 0};
+  int flow_keep_bytes[8] = '{default: 64};
   bit [31:0] flow_sequence[8];
   bit [7:0] flow_wire_id[8];
   int pt_offset_low = 20;
@@ -559,6 +563,26 @@ module roe_analyzer_tb;
     // sent again two periods after its own period ended
     if (special == 3) begin
       defer_packet(packet, generated_periods + flow_lead[n] + 2);
+      return;
+    end
+
+    // a partial mac_tkeep before the last beat, with every byte still on the bus
+    if (special == 4) begin
+      packet.keep_beat = flow_keep_beat[n];
+      packet.keep_bytes = flow_keep_bytes[n];
+      queue_packet(packet, earliest);
+      return;
+    end
+
+    // the same with zero data in the lanes not kept, then a good copy
+    if (special == 5) begin
+      roe_packet bad;
+      bad = copy_packet(packet);
+      bad.keep_beat = 0;
+      bad.keep_bytes = flow_keep_bytes[n];
+      bad.keep_zero_data = 1;
+      queue_packet(bad, earliest);
+      defer_packet(packet, generated_periods + 1);
       return;
     end
 
@@ -674,6 +698,7 @@ module roe_analyzer_tb;
 
   int east_latency = -1;
   int frame_latency = -1;
+  int recent_latency = -1;
   period_record east_current;
   int east_index = 64;
   bit stream_started = 0;
@@ -754,9 +779,12 @@ module roe_analyzer_tb;
       fail($sformatf("cpri_valid low from word %0d of the period at cycle %0d", east_index, east_current.cycle));
       valid_low_reported = 1;
     end
+    if (east_current.zero_words && seen != '0)
+      fail($sformatf("word %0d of the period at cycle %0d, which the core spends in or just after a reset, is not zero",
+                     east_index, east_current.cycle));
     case (expect_link.kind)
       FRAME_ZERO: begin
-        if (seen != '0 && !east_current.dont_care)
+        if (seen != '0 && !east_current.dont_care && !east_current.zero_words)
           fail($sformatf("word %0d of a zero period is not zero", east_index));
       end
       FRAME_FILLER, FRAME_PACKET: begin
@@ -810,6 +838,7 @@ module roe_analyzer_tb;
                        expect_link.packet.describe(), now_tod));
       latency = int'(cycle - 8 * link - east_current.previous_cycle) + 1;
       if (expect_link.kind == FRAME_PACKET) begin
+        recent_latency = latency;
         if (frame_latency < 0) frame_latency = latency;
         else if (latency != frame_latency)
           fail($sformatf("latency %0d cycles for link %0d, earlier %0d", latency, link, frame_latency));
@@ -887,8 +916,15 @@ module roe_analyzer_tb;
   // ------------------------------------------------------------------
   // Resets
 
+  // resets since the output last recovered, with their phase in the period
+  string resets_applied[$];
+
+  function automatic void log_reset(string kind);
+    resets_applied.push_back($sformatf("%s at %0.0f ns", kind, $realtime - last_start_time));
+  endfunction
 
   task automatic assert_core_reset();
+    log_reset("core");
     core_rst_n = 0;
     core_reset_time = $realtime;
     model.core_reset($realtime);
@@ -907,6 +943,7 @@ module roe_analyzer_tb;
   endtask
 
   task automatic assert_cpri_reset();
+    log_reset("cpri");
     cpri_rst_n = 0;
     cpri_reset_time = $realtime;
     cpri_reset_seen = 1;
@@ -928,6 +965,7 @@ module roe_analyzer_tb;
   endtask
 
   task automatic assert_mac_reset();
+    log_reset("mac");
     mac_rst_n = 0;
     mac_reset_time = $realtime;
     model.mac_reset($realtime);
@@ -939,6 +977,7 @@ module roe_analyzer_tb;
   endtask
 
   task automatic assert_fab_reset();
+    log_reset("fab");
     fab_rst_n = 0;
     fab_reset_time = $realtime;
     model.fab_reset($realtime);
@@ -1270,12 +1309,27 @@ module roe_analyzer_tb;
       fail($sformatf("STATUS is 0x%03h, model expects 0x%03h", value[8:0], expected));
   endtask
 
-  // Freeze period events with a cpri reset late in a period, then read everything
-  task automatic audit(int check_power);
+  task automatic check_histogram();
     bit [31:0] value;
     longint unsigned low;
     longint unsigned high;
     int histogram_sum;
+    histogram_sum = 0;
+    for (int i = 0; i < 32; i++) begin
+      read_register(histogram_address(i), value);
+      model.expected_range(histogram_address(i), low, high);
+      histogram_sum += value;
+      if (value < low || value > high)
+        fail($sformatf("HISTOGRAM[%0d] is %0d, model expects %0d to %0d", i, value, low, high));
+    end
+    if (histogram_sum < model.histogram_total_low || histogram_sum > model.histogram_total_high)
+      fail($sformatf("histogram holds %0d samples, model expects %0d to %0d", histogram_sum,
+                     model.histogram_total_low, model.histogram_total_high));
+  endtask
+
+  // Freeze period events with a cpri reset late in a period, then read everything
+  task automatic audit(int check_power);
+    bit [31:0] value;
     note("audit: freezing period events");
     stop_traffic();
     hold_traffic($realtime + 1.0e6);
@@ -1295,17 +1349,7 @@ module roe_analyzer_tb;
     check_counter(INGRESS_DROPS_ADDRESS, 16);
     check_counter(PROTOCOL_ERRORS_ADDRESS, 32);
     note("audit: histogram");
-    histogram_sum = 0;
-    for (int i = 0; i < 32; i++) begin
-      read_register(histogram_address(i), value);
-      model.expected_range(histogram_address(i), low, high);
-      histogram_sum += value;
-      if (value < low || value > high)
-        fail($sformatf("HISTOGRAM[%0d] is %0d, model expects %0d to %0d", i, value, low, high));
-    end
-    if (histogram_sum < model.histogram_total_low || histogram_sum > model.histogram_total_high)
-      fail($sformatf("histogram holds %0d samples, model expects %0d to %0d", histogram_sum,
-                     model.histogram_total_low, model.histogram_total_high));
+    check_histogram();
     note("audit: control words");
     for (int n = 0; n < 8; n++) begin
       int entry;
@@ -1450,10 +1494,23 @@ module roe_analyzer_tb;
     while ($realtime < traffic_hold_until) @(period_tick);
     wait_periods(largest_lead() + 4);
     mark_played();
+    recent_latency = -1;
     wait_periods(3);
     expect_recovery(after, 2);
     note($sformatf("output recovered after %s", after));
+    report_latency();
   endtask
+
+  // Print the latency of the frames played since the output recovered from the logged resets
+  function automatic void report_latency();
+    string list;
+    if (resets_applied.size() == 0) return;
+    list = resets_applied[0];
+    for (int i = 1; i < resets_applied.size(); i++) list = {list, ", ", resets_applied[i]};
+    if (recent_latency < 0) fail($sformatf("no played frame gave a latency after resets: %s", list));
+    else note($sformatf("latency after resets: %s: %0d cpri_clk cycles", list, recent_latency));
+    resets_applied.delete();
+  endfunction
 
   // Hold traffic until the ingress is idle, so that no ACCEPT meets a cpri reset
   task automatic drain_ingress();
@@ -1513,6 +1570,37 @@ module roe_analyzer_tb;
     read_register('h0, value);
     if (value != 32'h524F_4541) fail($sformatf("ID reads 0x%08h", value));
     note("fab reset: first-cycle write ignored, registers at defaults");
+  endtask
+
+  // Read STATUS with the address phase at the given fab edge after a fab reset ends
+  task automatic fab_reset_core_read(realtime length, int edge_count, output int waits, output bit error);
+    ahb_lock.get(1);
+    assert_fab_reset();
+    #(length);
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    fab_release_time = $realtime;
+    repeat (edge_count - 1) @(posedge fab_clk);
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 0;
+    ahb_haddr <= 16'h0004;
+    ahb_hsize <= 3'd2;
+    @(posedge fab_clk);
+    ahb_drive(ahb_idle_request(0));
+    waits = 0;
+    forever begin
+      @(negedge fab_clk);
+      error = ahb_hresp;
+      if (ahb_hreadyout) break;
+      waits++;
+      if (waits > 20) begin
+        fail("core read after a fab reset hangs");
+        break;
+      end
+    end
+    @(posedge fab_clk);
+    ahb_lock.put(1);
   endtask
 
   task automatic core_reset_first_access(realtime length);
@@ -1616,6 +1704,9 @@ module roe_analyzer_tb;
   task automatic test_reorder();
     bit [31:0] value;
     roe_packet packet;
+
+    // Give presentation times a nonzero top byte, which only LOCK and the histogram use.
+    tod_origin = 64'h0000_0012_5A00_0000;
     start_bench(MINIMUM_RESET);
     write_register('h1C, 9);
     for (int n = 0; n < 4; n++) flow_sequence[n] = 32'hFFFF_FFF4 + 32'(source.below(8));
@@ -1626,6 +1717,13 @@ module roe_analyzer_tb;
     late_percent = 4;
     out_of_window_percent = 4;
     error_percent = 6;
+
+    // lock every flow with a packet whose first beat has a partial mac_tkeep
+    for (int n = 0; n < 8; n++) begin
+      flow_special[n] = 4;
+      flow_keep_beat[n] = 0;
+      flow_keep_bytes[n] = 1 + 3 * n;
+    end
     start_traffic(4, 9);
     note("reordering, loss, duplicates, late, out-of-window and bad packets across sequence wrap");
     for (int i = 0; i < 4; i++) begin
@@ -1651,6 +1749,20 @@ module roe_analyzer_tb;
     packet = make_control(source, 5, flow_wire_id[5], model.control_subtype, 32'(bench_frame + 3), 4);
     packet.error_last = 1;
     queue_packet(packet, $realtime);
+    wait_periods(4);
+
+    // Cut mac_tkeep on the first or a middle beat. Every byte on the bus is
+    // parsed, so a packet whose bytes are all there plays, and one whose
+    // subType lane carries zero is dropped under subType.
+    note("frames with a partial mac_tkeep before the last beat");
+    for (int i = 0; i < 6; i++) begin
+      for (int n = 0; n < 8; n++) begin
+        flow_special[n] = (i == 2 && n % 2 == 1) ? 5 : 4;
+        flow_keep_beat[n] = (i < 4) ? 0 : 1 + (n + i) % 3;
+        flow_keep_bytes[n] = (flow_special[n] == 5) ? 14 : 1 + (7 * i + 3 * n) % 22;
+      end
+      wait_periods(1);
+    end
     wait_periods(4);
 
     // new flow IDs and subtypes while traffic is held
@@ -2071,6 +2183,9 @@ module roe_analyzer_tb;
 
   task automatic test_resets();
     bit [31:0] value;
+    int waits;
+    bit error;
+    roe_packet packet;
     start_bench(MINIMUM_RESET);
     start_traffic(3, 8);
     wait_periods(12);
@@ -2119,6 +2234,28 @@ module roe_analyzer_tb;
     wait_periods(3);
     recover("a cpri reset");
 
+    // The core's time runs on from the last period start while the cpri reset
+    // holds period events off, and packets that arrive then are histogrammed
+    // against it. No LOCK is made, so nothing else counts them.
+    note("cpri reset with data packets arriving during it");
+    drain_ingress();
+    wait_period_phase(real'(source.range(0, 250)));
+    assert_cpri_reset();
+    #30.0;
+    for (int i = 0; i < 12; i++) begin
+      packet = make_data(source, i % 8, flow_wire_id[i % 8], model.data_subtype, flow_sequence[i % 8] + 5,
+                         model.tod_at($realtime) + 32'(300 + 100 * i));
+      packet.send_in_reset = 1;
+      queue_packet(packet, $realtime + 41.0 * real'(i));
+    end
+    while (mac_queue.size() > 0 || mac_current != null) @(negedge mac_clk);
+    #120.0;
+    check_histogram();
+    check_status();
+    release_cpri_reset(10);
+    wait_periods(2);
+    recover("a cpri reset with packets");
+
     note("fab reset alone in mid-traffic, write in the first cycle after it");
     write_register('h18, 32'd12);
     write_register('h1C, 32'd3);
@@ -2129,6 +2266,15 @@ module roe_analyzer_tb;
     wait_periods(6);
     expect_recovery("a fab reset", 4);
     note("fab reset: traffic went on");
+
+    // The core has no read to finish, so the read takes the 3 wait states of a free core.
+    note("fab reset with a core read in the first cycle after it");
+    repeat (10) @(posedge fab_clk);
+    fab_reset_core_read(MINIMUM_RESET, 5, waits, error);
+    if (error || waits != 3)
+      fail($sformatf("core read in the first cycle after a fab reset: %0d wait states, error %0b, expected 3 and OKAY",
+                     waits, error));
+    else note("fab reset: first-cycle core read took 3 wait states");
 
     note("mac resets with a packet in the first cycle after each");
     for (int i = 0; i < 3; i++) begin
@@ -2155,6 +2301,39 @@ module roe_analyzer_tb;
     audit(0);
   endtask
 
+  // Two moved tod_syncs, 12 and 14 cycles into a period, cut it after 16 and
+  // after 19 words, so that every later period starts at entry 35 of the
+  // egress FIFO. A core reset 50 ns into a basic frame with b mod 16 = 0 leaves
+  // that frame's first-word mark behind, and a tod_sync during the reset starts
+  // frame 0 again. The first seek after the reset looks for the same tag and
+  // must find nothing, so that period goes out as zero words.
+  task automatic core_reset_after_cuts();
+    note("two periods cut by moved tod_syncs, then a core reset across a tod_sync");
+    hold_traffic($realtime + 1.0e6);
+    east_free(10.0 * BASIC_FRAME);
+    wait_period_phase(100.0);
+    assert_core_reset();
+    #(MINIMUM_RESET);
+    release_core_reset();
+    hold_traffic($realtime + 1.0e6);
+    wait_periods(3);
+    requested_sync_cycle = next_start_after(cpri_posedges) + 12;
+    while (requested_sync_cycle >= 0) @(posedge cpri_clk);
+    wait_periods(2);
+    requested_sync_cycle = next_start_after(cpri_posedges) + 14;
+    hold_until_after(requested_sync_cycle);
+    while (requested_sync_cycle >= 0) @(posedge cpri_clk);
+    recover("two moved tod_syncs");
+    while (bench_frame % 16 != 0) @(period_tick);
+    #50.0;
+    assert_core_reset();
+    requested_sync_cycle = cpri_posedges + 40;
+    while (requested_sync_cycle >= 0) @(posedge cpri_clk);
+    release_core_reset();
+    wait_periods(3);
+    recover("a core reset across a tod_sync");
+  endtask
+
   task automatic test_reset_phase();
     realtime phases[6] = '{0.0, 23.0, 71.0, 133.0, 197.0, 251.0};
     start_bench(MINIMUM_RESET);
@@ -2169,6 +2348,7 @@ module roe_analyzer_tb;
       wait_periods(3);
       recover("a core reset");
     end
+    core_reset_after_cuts();
     foreach (phases[i]) begin
       note($sformatf("cpri reset %0.0f ns into a period", phases[i]));
       drain_ingress();

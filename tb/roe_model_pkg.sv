@@ -146,6 +146,7 @@ package roe_model_pkg;
     int frame;
     bit first;
     bit dont_care;
+    bit zero_words;
     link_expect links[8];
 
     function new();
@@ -630,8 +631,43 @@ package roe_model_pkg;
       return -1;
     endfunction
 
+    // bytes received, from the beat count and the last beat's mac_tkeep
+    function int received_bytes(roe_packet packet);
+      beat_t last;
+      int highest;
+      last = packet.beat(packet.beat_count() - 1);
+      highest = 0;
+      for (int lane = 1; lane < 64; lane++) if (last.keep[lane]) highest = lane;
+      return 64 * (packet.beat_count() - 1) + highest + 1;
+    endfunction
+
     function bit body_good(roe_packet packet);
-      return packet.truncate_bytes == 0 && !packet.error_last;
+      return received_bytes(packet) == 26 + packet.payload.size() && !packet.error_last;
+    endfunction
+
+    // Only the last beat's mac_tkeep is read. Every byte of an earlier beat is
+    // taken from mac_tdata whether it is kept or not, so the packet is parsed
+    // from the bytes on the bus.
+    function void take_bus_bytes(roe_packet packet);
+      byte unsigned bytes[];
+      int total;
+      if (packet.keep_beat < 0 || packet.bus_read) return;
+      packet.bus_read = 1;
+      total = packet.byte_count();
+      bytes = new[total];
+      for (int k = 0; k < packet.beat_count(); k++) begin
+        beat_t beat;
+        beat = packet.beat(k);
+        for (int lane = 0; lane < 64 && 64 * k + lane < total; lane++) bytes[64 * k + lane] = beat.data[8*lane +: 8];
+      end
+      packet.ethertype = {bytes[12], bytes[13]};
+      packet.subtype = bytes[14];
+      packet.flow_id = bytes[15];
+      packet.length = {bytes[16], bytes[17]};
+      packet.sequence_number = {bytes[18], bytes[19], bytes[20], bytes[21]};
+      packet.presentation = {bytes[22], bytes[23], bytes[24], bytes[25]};
+      for (int p = 0; 26 + p < total; p++) packet.payload[p] = bytes[26 + p];
+      if (lookup_flow(packet.flow_id) >= 0) packet.flow = lookup_flow(packet.flow_id);
     endfunction
 
     // histogram sample for an ACCEPT that may land anywhere in [start + min, start + max]
@@ -950,8 +986,10 @@ package roe_model_pkg;
       end
       record.first = !have_previous;
 
+      // The core plays nothing in reset, and after it only filler with no control word.
       if (!processed) begin
         record.dont_care = 1;
+        record.zero_words = 1;
         record.links[0].kind = FRAME_ZERO;
         count(EGRESS_MISSED_ADDRESS, 0, 1);
         for (int n = 0; n < 8; n++) record.links[n].kind = FRAME_ZERO;
@@ -961,6 +999,7 @@ package roe_model_pkg;
       if (uncertain) begin
         // the core may take this event as its first or miss it
         record.dont_care = 1;
+        record.zero_words = 1;
         count(EGRESS_MISSED_ADDRESS, 0, 1);
         for (int n = 0; n < 8; n++) begin
           count(link_count_address(n, LINK_FILLER), 0, 1);
