@@ -93,3 +93,12 @@ of the core.
      - 0
      - 0
      - as run 06
+   * - `09 <09_closure_layout.rst>`_
+     - whole sign-off, OPEN until the mutant row was removed (26 of 30)
+     - +119.0 / +328.0 / +398.3
+     - +5,919
+     - +26.7 / +15.9 / +9.5
+     - +26.7 / +15.9 / +9.5
+     - 0
+     - 0
+     - 32,300 (56.6%)
