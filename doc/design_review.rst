@@ -160,3 +160,31 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - A stage bit says no period event has come since entry, and LOCK marks
        fresh only while it is set.
      - Pipeline model; run ``lock`` (a lock swept across the period event).
+
+Open finding
+------------
+
+One fault found by the testbench after the RTL freeze is not fixed in
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - After a core reset the egress FIFO's read side leaves reset as after
+       a seek that found nothing for tag 0, while the east port keeps
+       reading. If the first period played after the reset has b mod 16 =
+       0, it goes out as zero words and ``EGRESS_MISSED`` counts it,
+       although its first word came in time. The east words are the same,
+       since that period is filler.
+     - low
+     - Open: leave reset as after a seek that found its word, or state the
+       count in the specification.
+     - A scratch run only (a 64 ns core reset 100 ns into basic frame 15),
+       see *Design finding* in *Pegmatite-RoE verification plan*.
