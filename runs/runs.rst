@@ -94,7 +94,8 @@ of the core.
      - 0
      - as run 06
    * - `09 <09_closure_layout.rst>`_
-     - whole sign-off, OPEN until the mutant row was removed (26 of 30)
+     - whole sign-off, FAIL only on the stale mutant row (26 of 30 caught),
+       row removed
      - +119.0 / +328.0 / +398.3
      - +5,919
      - +26.7 / +15.9 / +9.5
@@ -102,3 +103,12 @@ of the core.
      - 0
      - 0
      - 32,300 (56.6%)
+   * - `10 <10_release.rst>`_
+     - release from a clean checkout, SIGNOFF PASS
+     - as run 09
+     - as run 09
+     - as run 09
+     - as run 09
+     - 0
+     - 0
+     - as run 09
