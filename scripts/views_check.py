@@ -110,39 +110,46 @@ def compare(args):
 
     print(f"views_check: {name} against {os.path.basename(args.reference)}")
     print(f"views_check: {'group':<16} {'check':<6} {'reference':>10} {'candidate':>10} {'change':>8}")
+    def compare(label, fields, other, moved):
+        for check in ("setup", "hold"):
+            before, after = number(fields[check]), number(other[check])
+            if before is None or after is None:
+                if before != after:
+                    faults.append(f"{label} {check}: {other[check]} against {fields[check]}")
+                continue
+            change = after - before
+            print(f"views_check: {label:<16} {check:<6} {before:10.3f} {after:10.3f} {change:+8.3f}")
+            fault = moved(check, change)
+            if fault:
+                faults.append(f"{label} {check} {fault}")
+
+    # Inputs must time as before. Outputs may only lose slack, since a
+    # written-in arrival has no common-path credit.
+    def port_moved(direction):
+        def moved(check, change):
+            if direction == "input" and abs(change) > TOLERANCE_PS:
+                return f"moved by {change:+.3f} ps"
+            if direction == "output" and change > TOLERANCE_PS:
+                return f"gained {change:+.3f} ps"
+            return None
+        return moved
+
+    def crossing_moved(check, change):
+        return f"moved by {change:+.3f} ps" if abs(change) > TOLERANCE_PS else None
+
     for (group, direction), fields in sorted(reference["port"].items()):
         other = candidate["port"].get((group, direction))
         if other is None:
             faults.append(f"{group} {direction}s are missing")
             continue
-        for check in ("setup", "hold"):
-            before, after = number(fields[check]), number(other[check])
-            if before is None or after is None:
-                if before != after:
-                    faults.append(f"{group} {direction} {check}: {other[check]} against {fields[check]}")
-                continue
-            change = after - before
-            print(f"views_check: {group + ' ' + direction:<16} {check:<6} {before:10.3f} {after:10.3f} {change:+8.3f}")
-            if direction == "input" and abs(change) > TOLERANCE_PS:
-                faults.append(f"{group} input {check} moved by {change:+.3f} ps")
-            if direction == "output" and change > TOLERANCE_PS:
-                faults.append(f"{group} output {check} gained {change:+.3f} ps")
+        compare(f"{group} {direction}", fields, other, port_moved(direction))
 
     for (launch, capture), fields in sorted(reference["crossing"].items()):
         other = candidate["crossing"].get((launch, capture))
         if other is None:
             faults.append(f"{launch} to {capture} paths are missing")
             continue
-        for check in ("setup", "hold"):
-            before, after = number(fields[check]), number(other[check])
-            if before is None or after is None:
-                if before != after:
-                    faults.append(f"{launch} to {capture} {check}: {other[check]} against {fields[check]}")
-                continue
-            change = after - before
-            print(f"views_check: {launch + ' to ' + capture:<16} {check:<6} {before:10.3f} {after:10.3f} {change:+8.3f}")
-            if abs(change) > TOLERANCE_PS:
-                faults.append(f"{launch} to {capture} {check} moved by {change:+.3f} ps")
+        compare(f"{launch} to {capture}", fields, other, crossing_moved)
 
     for check in ("setup", "hold"):
         before = float(reference["worst"][check]["slack"])
