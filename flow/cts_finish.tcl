@@ -267,6 +267,11 @@ puts $report "arrivals in ps, earliest at the fast corner; registers: the earlie
 # The balance is taken at the fast corner, where those paths need hold, and
 # after the SRAM taps, whose load made the core tree 15 to 35 ps later.
 set tree_buffer BUFx4_ASAP7_75t_SL
+
+# Delay of one balance buffer at the fast corner, which sets the first step.
+# Taken as zero, a 3 ps gap got a buffer and left the mac tree 8.5 ps behind
+# the core tree, which every scan-mode input path then padded for.
+set tree_step 11.0
 set core_mean [mean_clock_arrival core_clk fast]
 puts $report [format "core_clk mean arrival %.1f ps at the fast corner before balancing" $core_mean]
 foreach clock {fab_clk mac_clk cpri_clk} {
@@ -280,11 +285,11 @@ foreach clock {fab_clk mac_clk cpri_clk} {
   set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   set mean [mean_clock_arrival $clock fast]
   set before $mean
-  set step 0.0
+  set step $tree_step
   set added 0
   while {$added < 16} {
     set gap [expr {$core_mean - $mean}]
-    if {$gap <= 0.0 || ($step > 0.0 && $gap < $step / 2.0)} {
+    if {$gap < $step / 2.0} {
       break
     }
     insert_buffer -net [$root getName] -buffer_cell $tree_buffer -location $place \

@@ -6,9 +6,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::env(ECO_HOLD_MARGIN)
 
-# both modes at both corners
-source [file join [file dirname [info script]] modes.tcl]
-
 # Extract the routed wires and time every scene with them. ASAP7 has one
 # set of rules, so one file serves all four.
 proc extract_routed {name} {
@@ -30,7 +27,12 @@ proc hold_by_scene {label} {
   return $worst
 }
 
+# Read both modes once the routed wires are timed, so that the port budgets
+# count from the mean clock arrival under the extracted wires, and give the
+# new scenes the wires too.
 extract_routed before
+set ::mode_parasitics $::env(RESULTS_DIR)/5_eco_before.spef
+source [file join [file dirname [info script]] modes.tcl]
 set worst [hold_by_scene before]
 if {$worst >= $margin} {
   puts "eco: hold is $worst ps, at least the $margin ps margin, so nothing is changed"

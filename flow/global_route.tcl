@@ -11,5 +11,8 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
-# both modes for the repair on global routes
+# Both modes for the repair on global routes. Estimate the placed wires
+# first, so that the constraints choose the register at the mean clock
+# arrival as the tree stage did, not on a design without wires.
+estimate_parasitics -placement
 source [file join [file dirname [info script]] modes.tcl]

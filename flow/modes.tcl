@@ -18,6 +18,12 @@ set_propagated_clock [all_clocks]
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+
+# Time the new scenes on the routed wires where a stage has them, before the
+# constraints choose the register at the mean clock arrival.
+if {[info exists ::mode_parasitics]} {
+  read_spef $::mode_parasitics
+}
 read_sdc $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_mode func
