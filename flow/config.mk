@@ -81,12 +81,14 @@ export FLOW_MODE_SDC = $(FLOW_BUILD)/roe_analyzer_func.sdc
 export FLOW_SHIFT_SDC = $(FLOW_BUILD)/roe_analyzer_shift.sdc
 
 # repair margins
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 100
 export HOLD_SLACK_MARGIN = 10
 
 # Hold slack that the ECO on the extracted routed design aims for. The
-# router's own extraction read hold about 3 ps under the sign-off's.
-export ECO_HOLD_MARGIN = 5
+# router's own extraction reads hold within 2 to 4 ps of the sign-off's,
+# either way, and flat timing at the top reads a block's hold a few ps
+# worse than the block alone.
+export ECO_HOLD_MARGIN = 8
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
