@@ -1,7 +1,8 @@
-Run 10: release 1.0 from a clean checkout
-=========================================
+Run 10: first release candidate from a clean checkout
+=====================================================
 
-A fresh clone of commit ``4551071``, with an empty build folder under
+The layout of this run was superseded by runs 11 and 12, and release 1.0 is
+run 13. A fresh clone of commit ``4551071``, with an empty build folder under
 ``/var/cache`` and the locked limits beside it, ran the release sequence:
 
 .. list-table::

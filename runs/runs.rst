@@ -104,7 +104,7 @@ of the core.
      - 0
      - 32,300 (56.6%)
    * - `10 <10_release.rst>`_
-     - release from a clean checkout, SIGNOFF PASS
+     - first release candidate from a clean checkout, SIGNOFF PASS
      - as run 09
      - as run 09
      - as run 09
@@ -112,3 +112,21 @@ of the core.
      - 0
      - 0
      - as run 09
+   * - `11 <11_port_references.rst>`_
+     - slack, electrical, routing, own clocks and hold
+     - +99.5 (SS)
+     - not judged
+     - +8.4 (worst)
+     - +8.4 (worst)
+     - 0
+     - 0
+     - not judged
+   * - `12 <12_setup_margin.rst>`_
+     - slack, electrical, routing
+     - +158.4 (SS)
+     - not judged
+     - +10.7 (worst)
+     - +10.7 (worst)
+     - 0
+     - 0
+     - not judged
