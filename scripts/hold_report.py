@@ -81,6 +81,17 @@ class Failure(Exception):
     pass
 
 
+def eco_margin():
+    try:
+        text = open("flow/config.mk").read()
+    except OSError as error:
+        raise Failure(f"cannot read flow/config.mk: {error}")
+    match = re.search(r"^export ECO_HOLD_MARGIN\s*=\s*(\S+)", text, re.M)
+    if not match:
+        raise Failure("flow/config.mk sets no ECO_HOLD_MARGIN")
+    return f"{match.group(1)} ps"
+
+
 def log(message):
     print(f"hold_report: {message}", flush=True)
 
@@ -551,7 +562,7 @@ def write_document(path, summary):
         "",
         "Hold repair runs after clock tree synthesis and again after global routing. Each time it sees func "
         f"and shift at the SS and FF corners together and pads every hold path to a margin of {margin}. "
-        "The hold ECO on the extracted routed design then pads the paths still under its own margin of 5 ps. "
+        f"The hold ECO on the extracted routed design then pads the paths still under its own margin of {eco_margin()}. "
         f"The cells that it adds must stay under {100 * BUDGET_SHARE:.0f}% of the standard-cell area across "
         "all modes and corners. This page counts them by the cause of the paths they sit on, so that you can "
         "see where the budget goes.",
