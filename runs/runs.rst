@@ -130,3 +130,12 @@ of the core.
      - 0
      - 0
      - not judged
+   * - `13 <13_release.rst>`_
+     - release 1.0 from a clean checkout, SIGNOFF PASS
+     - +158.3 / +353.0 / +408.9
+     - +5,933
+     - +29.8 / +19.1 / +10.7
+     - +29.8 / +19.1 / +10.7
+     - 0
+     - 0
+     - 32,227 (56.5%)
