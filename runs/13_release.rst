@@ -18,7 +18,7 @@ layout 12c's flow settings:
    * - ``signoff run signoff/roe_analyzer.toml -j 8 --release --out
        build/signoff/release``
      - ``SIGNOFF PASS``, 29 checks passed, nothing open
-     - 35 minutes, beside ``make views``
+     - 32 minutes, beside ``make views``
    * - ``make views``, ``make views-bad-input``
      - every view written and read back, every SDC stands alone and times
        as its source, the three damaged inputs refused
