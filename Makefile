@@ -56,6 +56,7 @@ floorplan-check-bad-input: $(BUILD)/flow/place.def
 	bash scripts/floorplan_bad_input.sh
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/scan_sim.mk
 include tools/sim.mk
 include tools/lanes.mk

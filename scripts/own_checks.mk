@@ -25,7 +25,7 @@ OWN_LIBS_fast := $(call own_corner_libs,FF) $(OWN_MACRO_LIBS)
 # otherwise from an extraction of our own. "estimate" times an unrouted tree.
 OWN_CLOCK_PARASITICS ?= spef
 OWN_CLOCK_LAYOUT ?= $(OWN_LAYOUT)
-OWN_SIGNOFF_DIR := build/signoff/roe_analyzer
+OWN_SIGNOFF_DIR ?= build/signoff/roe_analyzer
 OWN_SIGNOFF_SPEF = $(firstword $(shell find $(OWN_SIGNOFF_DIR) -name '*.spef' -newer $(OWN_CLOCK_LAYOUT) 2>/dev/null))
 OWN_SPEF ?= $(or $(OWN_SIGNOFF_SPEF),$(OWN_DIR)/final.spef)
 OWN_CLOCK_INPUTS = $(if $(filter estimate,$(OWN_CLOCK_PARASITICS)),,$(OWN_SPEF))

@@ -1,0 +1,99 @@
+# roe_analyzer release 1.1 ECO
+
+# The ECO patches a copy of the RTL and bench, synthesizes the copy, and
+# takes the cones of the changed registers into the routed 1.0 database.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv))
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_DIR)/orfs/results/asap7/roe_analyzer/$(ECO_VARIANT)
+ECO_SIGNOFF_CONFIG := signoff/roe_analyzer_eco.toml
+
+# the shipped layout and its sign-off
+OWN_LAYOUT := $(ECO_DIR)/final.def
+OWN_NETLIST := $(ECO_DIR)/final.v
+OWN_SIGNOFF_DIR := build/signoff/roe_analyzer_eco
+SCAN_LAYOUT := $(ECO_DIR)/final.odb
+
+.PHONY: eco-sources eco-synth eco-patch eco-patch-bad-input eco-layout signoff-eco signoff-eco-function eco-bench-crossed
+eco-sources: $(ECO_DESIGN)
+eco-synth: $(ECO_DIR)/synth.v
+eco-patch: $(ECO_DIR)/patch.tcl
+eco-layout: $(ECO_DIR)/final.gds
+
+$(FLOW_INPUTS)/eco_sources.sha256: $(RTL_FILES) $(ECO_BENCH_FILES) design.json $(ECO_PATCHES) scripts/eco_design.py
+$(FLOW_INPUTS)/eco_synth.sha256: $(ECO_DESIGN) $(ECO_RTL_FILES) constraints/roe_analyzer_func.sdc tools/synth.tcl
+$(FLOW_INPUTS)/eco_patch.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(ECO_DIR)/synth.v scripts/eco_patch.py
+$(FLOW_INPUTS)/eco_layout.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb $(ECO_DIR)/patch.tcl \
+  flow/functional_eco.tcl $(ECO_SCRIPTS) $(FINAL_SCRIPTS)
+
+# copy the sources and apply every patch of eco/
+$(ECO_DESIGN) $(ECO_RTL_FILES) &: $(FLOW_INPUTS)/eco_sources.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --output $(ECO_DESIGN)
+
+# Compare the resynthesized netlist with the 1.0 layout's, register by
+# register, and write the cells to add and remove. Scan pins and outputs
+# exist only in the layout and are held or left out.
+ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(sort $(foreach flavor,LVT RVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(ECO_LIB_DIR)/$(macro).lib)
+
+$(ECO_DIR)/patch.tcl $(ECO_DIR)/patch.txt &: $(FLOW_INPUTS)/eco_patch.sha256
+	python3 scripts/eco_patch.py --frozen $(FLOW_DIR)/final.v --synth $(ECO_DIR)/synth.v --liberty $(ECO_LIBERTY) \
+	  --hold scan_en=0 scan_mode=0 --skip-port 'scan_out*' --prefix eco11_ \
+	  --tcl $(ECO_DIR)/patch.tcl.new --report $(ECO_DIR)/patch.txt
+	mv $(ECO_DIR)/patch.tcl.new $(ECO_DIR)/patch.tcl
+
+# The 1.0 netlist against itself must be refused, since nothing differs.
+eco-patch-bad-input: $(ECO_DIR)/patch.tcl
+	@if python3 scripts/eco_patch.py --frozen $(FLOW_DIR)/final.v --synth $(FLOW_DIR)/synth.v --liberty $(ECO_LIBERTY) \
+	    --hold scan_en=0 scan_mode=0 --skip-port 'scan_out*' --prefix eco11_ \
+	    --tcl $(ECO_DIR)/bad_input_patch.tcl --report $(ECO_DIR)/bad_input_patch.txt > $(ECO_DIR)/bad_input_patch.log 2>&1; then \
+	  echo "eco-patch-bad-input: FAIL, a patch was written for two netlists of one RTL"; exit 1; fi
+	@grep "FAIL" $(ECO_DIR)/bad_input_patch.log
+	@echo "eco-patch-bad-input: PASS, the 1.0 synthesized netlist gave no patch for the 1.0 layout"
+
+# sign-off of the ECO layout
+signoff-eco: eco-layout
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out build/signoff/roe_analyzer_eco
+
+# checks of the patched sources alone
+signoff-eco-function: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/eco_function
+
+# Cross the releases: the 1.1 bench on the 1.0 RTL must fail in reset_phase
+# on EGRESS_MISSED, and the 1.0 bench must pass on the 1.1 RTL.
+ECO_CROSSED := build/signoff/eco_crossed
+
+eco-bench-crossed: eco-sources
+	@mkdir -p $(ECO_CROSSED)
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched tb \
+	  --output $(ECO_DIR)/design_bench_on_1.0.json
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched rtl \
+	  --output $(ECO_DIR)/design_1.0_bench.json
+	@if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_bench_on_1.0.json \
+	    --out $(ECO_CROSSED)/bench_on_1.0 > $(ECO_CROSSED)/bench_on_1.0.log 2>&1; then \
+	  echo "eco-bench-crossed: FAIL, the 1.1 bench passed on the 1.0 RTL"; exit 1; fi
+	@grep "fail run/" $(ECO_CROSSED)/bench_on_1.0.log | cut -c1-200
+	@if grep "fail run/" $(ECO_CROSSED)/bench_on_1.0.log | grep -v "test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1" | grep -q .; then \
+	  echo "eco-bench-crossed: FAIL, a run other than the EGRESS_MISSED case failed on the 1.0 RTL"; exit 1; fi
+	@grep -q "test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1" $(ECO_CROSSED)/bench_on_1.0.log || \
+	  { echo "eco-bench-crossed: FAIL, reset_phase did not fail on EGRESS_MISSED"; exit 1; }
+	@echo "eco-bench-crossed: the 1.1 bench fails on the 1.0 RTL in reset_phase alone, on EGRESS_MISSED"
+	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_1.0_bench.json \
+	  --out $(ECO_CROSSED)/1.0_bench > $(ECO_CROSSED)/1.0_bench.log 2>&1 || \
+	  { tail -20 $(ECO_CROSSED)/1.0_bench.log; echo "eco-bench-crossed: FAIL, the 1.0 bench failed on the 1.1 RTL"; exit 1; }
+	@grep "^PASS  bench" $(ECO_CROSSED)/1.0_bench.log
+	@echo "eco-bench-crossed: PASS, the 1.0 bench passes on the 1.1 RTL"
+
+include tools/eco.mk

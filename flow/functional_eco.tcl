@@ -1,0 +1,290 @@
+# functional ECO on the routed release database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The patch names cells as the netlist writes them, and the database escapes
+# the brackets of flattened names.
+proc netlist_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+# index cells by their netlist names
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [netlist_name [$inst getName]] $inst
+}
+
+# Extract the routed wires, then time both modes at both corners with them.
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_$name.spef
+  write_spef $spef
+  read_spef $spef
+  return $spef
+}
+
+set ::mode_parasitics [extract_routed before]
+source [file join [file dirname [info script]] modes.tcl]
+
+# Print the worst setup and hold slack of each scene, in ps
+set scenes {slow fast shift_slow shift_fast}
+proc report_scenes {label} {
+  foreach scene $::scenes {
+    puts [format "eco: %s %-10s setup %9.2f ps hold %8.2f ps" $label $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+}
+report_scenes before
+
+# record each cell's place and master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Track the edits in the global route from here on.
+global_route -start_incremental
+
+# read the patch
+source $::env(ECO_PATCH)
+puts "eco: patch of [llength $eco_new_cells] new cells, [llength $eco_reconnect] reconnected pins,\
+  [llength $eco_removed_cells] removed cells"
+
+# Resolve a net of the patch: a driver pin or port of the database, or a
+# net that the patch adds.
+set new_nets {}
+proc patch_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      if {![dict exists $::new_nets $name]} {
+        dict set ::new_nets $name [odb::dbNet_create $::block $name]
+      }
+      return [dict get $::new_nets $name]
+    }
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $name"
+      }
+      return [$bterm getNet]
+    }
+    pin {
+      if {![dict exists $::cells $name]} {
+        error "eco: no cell $name"
+      }
+      set iterm [[dict get $::cells $name] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: $name/$pin drives no net"
+      }
+      return [$iterm getNet]
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+# add the new cells
+set added {}
+foreach entry $eco_new_cells {
+  lassign $entry name master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin reference} $connections {
+    [$inst findITerm $pin] connect [patch_net $reference]
+  }
+  lappend added $inst
+}
+
+# move the changed register inputs to their new nets
+set old_nets {}
+foreach entry $eco_reconnect {
+  lassign $entry name pin reference
+  if {![dict exists $cells $name]} {
+    error "eco: no register $name"
+  }
+  set iterm [[dict get $cells $name] findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $reference]
+  puts "eco: $name/$pin moved from [[lindex $old_nets end] getName] to [[$iterm getNet] getName]"
+}
+
+# remove the gates left without a load
+foreach name $eco_removed_cells {
+  if {![dict exists $cells $name]} {
+    error "eco: no cell $name to remove"
+  }
+  set inst [dict get $cells $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend old_nets $net
+    }
+  }
+  puts "eco: removing $name ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+  dict unset cells $name
+}
+
+# Remove the nets that the patch left without pins, and keep the rest to
+# route again.
+set touched {}
+foreach net $old_nets {
+  if {[catch {$net getName}]} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    puts "eco: removing net [$net getName], which has no pins left"
+    odb::dbNet_destroy $net
+  } else {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $new_nets {
+  dict set touched $name $net
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Start each new cell at the middle of the cells that it connects to.
+foreach inst $added {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        set box [$neighbour getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "eco: [$inst getName] connects to no placed cell"
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clear the fill within 1 um of each new cell only, so that the rest of the
+# fill keeps its place.
+set window [expr {round(1.0 * $dbu)}]
+set cleared 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    if {abs($other_x - $x) <= $window && abs($other_y - $y) <= $window} {
+      odb::dbInst_destroy $other
+      incr cleared
+    }
+  }
+}
+puts "eco: $cleared fill cells cleared"
+
+# Legalize with every other cell locked, so that only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s %s placed at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# route the touched nets again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# fill and supplies
+filler_placement -prefix eco11_fill_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# compare the cells with the start
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  lassign [dict get $before $name] location master
+  if {$master ne [[$inst getMaster] getName]} {
+    puts "eco: $name resized from $master to [[$inst getMaster] getName]"
+    incr resized
+  } elseif {$location ne [$inst getLocation]} {
+    puts "eco: $name moved"
+    incr moved
+  }
+}
+puts "eco: $resized cells resized, $moved cells of the start moved"
+if {$moved > 0} {
+  error "eco: $moved cells of the start moved"
+}
+
+# Time the patched cells on the extracted wires. A path through them must
+# keep the hold ECO's margin and positive setup slack, or the stage stops for
+# repair.
+extract_routed after
+report_scenes after
+set pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]] -filter "direction == output"]
+foreach scene $scenes {
+  foreach {kind delay margin} [list setup max 0 hold min $::env(ECO_HOLD_MARGIN)] {
+    set path [lindex [find_timing_paths -through $pins -path_delay $delay -scene $scene] 0]
+    if {$path eq ""} {
+      puts [format "eco: through the new cells %-10s %s no path" $scene $kind]
+      continue
+    }
+    set slack [get_property $path slack]
+    puts [format "eco: through the new cells %-10s %s %9.2f ps" $scene $kind $slack]
+    if {$slack < $margin} {
+      error "eco: a $kind path through the new cells misses the $margin ps margin in $scene"
+    }
+  }
+}
+puts "eco: paths through the new cells meet the margins, so no repair is run"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+# Design description of the ECO sources
+import argparse
+import json
+import pathlib
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True)
+parser.add_argument("--source", required=True, help="folder that holds the patched copies of rtl/ and tb/")
+parser.add_argument("--patched", nargs="+", default=["rtl", "tb"], choices=["rtl", "tb"],
+                    help="folders taken from the patched copy; the others stay as released")
+parser.add_argument("--output", required=True)
+arguments = parser.parse_args()
+
+
+# point a path of rtl/ or tb/ at its patched copy
+def patched(path):
+    if path.split("/")[0] in arguments.patched:
+        copy = pathlib.Path(arguments.source) / path
+        if not copy.is_file():
+            raise SystemExit(f"eco_design: FAIL, {copy} is missing")
+        return str(copy)
+    return path
+
+
+design = json.loads(pathlib.Path(arguments.design).read_text())
+design["files"] = [patched(path) for path in design["files"]]
+design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+design["model"] = patched(design["model"])
+pathlib.Path(arguments.output).write_text(json.dumps(design, indent=2) + "\n")
+print(f"eco_design: {arguments.output} takes {' and '.join(arguments.patched)} from {arguments.source}")
