@@ -165,6 +165,11 @@ views-bad-input: $(VIEWS_DIR)/roe_analyzer_func_fast.sdc $(VIEWS_TIMING)/func_fa
 	else echo "views-bad-input: PASS, moved.txt refused: $$(grep -m1 'moved by' $(VIEWS_BAD)/moved.log | sed 's/^views_check: *//')"; fi; \
 	exit $$status
 
+# floorplan picture of the shipped layout for the README
+.PHONY: layout-picture
+layout-picture: $(VIEWS_LAYOUT)/final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(VIEWS_LAYOUT)/final.def --output doc/layout.png
+
 # copy the layout and netlist
 $(VIEWS_DIR)/roe_analyzer.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(dir $@)
