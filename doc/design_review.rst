@@ -161,11 +161,11 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
        fresh only while it is set.
      - Pipeline model; run ``lock`` (a lock swept across the period event).
 
-Open finding
-------------
+Findings after the RTL freeze
+-----------------------------
 
-One fault found by the testbench after the RTL freeze is not fixed in
-release 1.0.
+Two faults were found after the RTL freeze. T1 is fixed in release 1.1 by an
+ECO, and T2 is open.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,21 @@ release 1.0.
        although its first word came in time. The east words are the same,
        since that period is filler.
      - low
-     - Open: leave reset as after a seek that found its word, or state the
-       count in the specification.
-     - A scratch run only (a 64 ns core reset 100 ns into basic frame 15),
-       see *Design finding* in *Pegmatite-RoE verification plan*.
+     - Fixed in release 1.1 by an ECO (``eco/egress_reset_open.patch``): the
+       read side leaves reset open and waiting at the next first word, as at
+       the end of a period that was found and read whole.
+     - ``reset_phase`` of the release 1.1 bench, 16 core resets, one in each
+       phase of b mod 16. It fails on the 1.0 RTL at the reset into frame 31
+       (b mod 16 = 15) and passes on the 1.1 RTL (run 14), see *Core resets
+       in every phase of b mod 16* in *Pegmatite-RoE verification plan*.
+   * - T2
+     - ``EGRESS_MISSED`` is counted in ``egress_port``, which only the cpri
+       reset clears, and the core side takes the count again after a core
+       reset. Periods missed before a core reset therefore still show after
+       it, while the register table gives the reset value 0 and the model
+       clears the count.
+     - low
+     - Open: clear the count with the egress FIFO's read-side reset, or state
+       in the specification that only a cpri reset clears it.
+     - Found by reading the RTL while the T1 test was written. No bench run
+       covers it, and the frame sweep takes either value.

@@ -222,6 +222,12 @@ as below. You can rely on each row in a test.
        reset is seen, and a transfer waiting on the core when the reset is
        seen gets ERROR, even in the cycle its data arrives. Fab registers are
        not affected.
+   * - a core reset and the east bus
+     - The east bus runs on and sends zero periods while the core is in
+       reset. The first period that the core writes after the reset is sent
+       in its slots if its first word reaches the egress FIFO by the seek,
+       whatever its b mod 16, and ``EGRESS_MISSED`` counts a period only when
+       its first word has not arrived by then.
    * - a transfer in the first cycles after a reset input rises
      - Each domain leaves reset 4 cycles of its own clock after its reset
        input rises (two synchronizer stages and two flops). Until then its

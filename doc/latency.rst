@@ -153,7 +153,9 @@ pointer for the oldest word marked with its tag.
   up to the next period's marked word, so late words never fill the FIFO.
 
 Either way the next period is sent in its own slots, so a missed period start
-costs at most one period of output.
+costs at most one period of output. The read side leaves reset as after a
+found period that has been read whole, so reads before the first seek stop at
+the first marked word and leave it for its seek.
 
 Clock-domain crossings
 ----------------------

@@ -289,7 +289,17 @@ period's first word among the words in the FIFO:
   sent as 64 zero words with the strobes, and a missed period is counted.
 
 So a missed period start costs at most one period of output, and the FIFO
-never stays full. ``cpri_valid`` is high in every cycle from the first period
+never stays full.
+
+The read side of the egress FIFO leaves reset open and waiting at the next
+period's first word, as at the end of a period that was found and read whole.
+The east port goes on reading through a core reset, and reads before the first
+seek stop at that word, so the first period that the core writes after a reset
+is found by its seek if its first word has arrived, whatever its b mod 16. A
+period is counted in ``EGRESS_MISSED`` only when its first word has not arrived
+at cycle D, after a reset as at any other time. (Release 1.0 left reset closed
+on tag 0 and counted a first period with b mod 16 = 0 although its first word
+had arrived. Release 1.1 corrects this by an ECO.) ``cpri_valid`` is high in every cycle from the first period
 start after the ``cpri_clk`` domain leaves reset and a ``tod_sync`` has been
 seen.
 

@@ -284,8 +284,10 @@ Runs
        ``tod_sync`` moved 12 and, two periods later, 14 cycles into a period,
        which cuts each; traffic then resumes, and a core reset 50 ns into a
        basic frame with b mod 16 = 0 spans a ``tod_sync`` 40 cycles later and
-       ends at it
-     - R6, egress seek after a core reset
+       ends at it. In release 1.1 the run ends with 16 core resets, each
+       100 ns into a basic frame, one in each phase of b mod 16, with
+       ``EGRESS_MISSED`` read after each
+     - R6, egress seek after a core reset, finding T1
    * - ``+test=ahb +seed=8``
      - register defaults and read-back, a pipelined sequence of 21 transfers
        with IDLE, back-to-back and ERROR transfers, a core reset 1, 5, 9 and
@@ -364,10 +366,12 @@ What the bench does not check
   word of a period that the core spends in reset, or that may be its first
   after one, must be zero. Around a cpri reset and a moved ``tod_sync`` the
   periods are not compared at all.
-* ``EGRESS_MISSED`` after a core reset whose first played period has
-  b mod 16 = 0. The design counts that period as missed (see *Design finding*
-  below). ``ahb`` is the only run with core resets whose audit reads
-  ``EGRESS_MISSED``, and it never meets the case.
+* Whether a core reset clears ``EGRESS_MISSED``. The register table gives it
+  the reset value 0 and the model clears the count at a core reset, but the
+  count is kept in ``egress_port``, which only the cpri reset clears, so the
+  design keeps it (finding T2). After each core reset of the frame sweep the
+  bench takes either the count kept or the count cleared. In the sweep both
+  are 0, since nothing is missed before it.
 * Counters of the links that a cpri reset or a moved ``tod_sync`` may cut
   during playout are checked as ranges, and ``EGRESS_MISSED`` is not compared
   after a cpri reset.
@@ -802,8 +806,9 @@ mutant's bound.
 ``make formal`` runs two tasks of ``formal/egress_seek.sby``. Task ``bounded``
 checks 60 steps (60 ns) from the end of a core reset, with any earlier FIFO
 contents and the east port in any state. It reaches the first seeks after the
-reset, including the one whose period's first word is dropped in the missed
-state (see *Design finding*), but not a second lap of the FIFO. It passed in
+reset, including the one whose period's first word the 1.0 RTL drops in the
+missed state (finding T1), but not a second lap of the FIFO. The tasks read the
+1.0 RTL. It passed in
 490 s. Task ``entry35`` checks the same with entry 35's bound stuck at 1, a
 state that the bench reaches, and must fail: it gave a trace at step 33 in
 7 s, a seek right after a core reset that takes a stale mark at entry 35.
@@ -1012,22 +1017,44 @@ frames can follow with no gap, but they read nothing from the store. No
 stimulus at the ports can reach this mutant at any lane count from 3 to 8,
 so it is equivalent for this playout.
 
-Design finding: a period counted missed after a core reset
-----------------------------------------------------------
+Core resets in every phase of b mod 16
+--------------------------------------
 
-After a core reset the read side of the egress FIFO leaves reset as after a
-seek that found nothing for tag 0, while ``egress_port``, which runs on the
-cpri reset alone, keeps reading. If the first period that the core plays after
-the reset has b mod 16 = 0, its words are dropped as they arrive, as late words
-of a missed period would be. The period goes out as 64 zero words and
-``EGRESS_MISSED`` counts it, although its first word was written in time. The
-specification counts a period as missed only when its first word has not
-arrived.
+Release 1.0 left the read side of the egress FIFO closed on tag 0 after a
+reset, while ``egress_port``, which runs on the cpri reset alone, kept
+reading. After a core reset a first period with b mod 16 = 0 was therefore
+dropped as it arrived and counted in ``EGRESS_MISSED``, although its first word
+came in time (finding T1). Release 1.1 leaves reset open, and its test patch
+(``eco/egress_reset_test.patch``) ends ``reset_phase`` with 16 core resets of
+64 ns, each 100 ns into a basic frame, in frames 14, 31, 48 and so on to 13 of
+the next hyperframe. They cover every b mod 16 that the first period after a
+reset can have, and the frame-14 and frame-15 cases side by side. After each
+reset the bench turns the strobe and ``cpri_valid`` checks on again at once,
+compares every word of the following periods with the model, and reads
+``EGRESS_MISSED``, which must equal the model's single expected value. A model
+range in place of one value fails the run.
 
-A scratch run with a 64 ns core reset 100 ns into basic frame 15 reads
-``EGRESS_MISSED`` = 1 afterwards, where the model expects 0, and the same run
-with frame 14 reads 0. The first period after a core reset is filler with no
-valid control word, so the east words are the same either way and only the
-count differs. Release 1.0 does not change the RTL for it, so the finding
-stays open for a change of the RTL or the specification. The scratch run that
-shows it is not kept in the bench, and no bench run meets the case.
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - result
+   * - release 1.1
+     - release 1.0
+     - ``reset_phase`` fails: ``BENCH FAIL at 69430.000 ns: EGRESS_MISSED is 1
+       after the core reset 100 ns into frame 31 (b mod 16 = 15), expected 0``.
+       The other 15 resets and the other eleven runs pass.
+   * - release 1.1
+     - release 1.1
+     - all twelve runs pass, ``EGRESS_MISSED`` is 0 after each of the 16
+       resets
+   * - release 1.0
+     - release 1.1
+     - all twelve runs pass
+
+These are runs of the sign-off bench check (Verilator 5.046) on copies of the
+sources. The longer ``reset_phase`` run simulates 136 us in about 1.5 s,
+against 66 us and 0.7 s before, and the twelve runs take about 10 s together.
+No reset of the sweep falls in frame 255, so the wrap of the frame number
+from 255 to 0 right after a reset is not covered.
