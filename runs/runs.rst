@@ -139,3 +139,12 @@ of the core.
      - 0
      - 0
      - 32,227 (56.5%)
+   * - `14 <14_eco_signoff.rst>`_
+     - release 1.1 ECO on the 1.0 layout, its sign-off SIGNOFF PASS
+     - +158.3 / +352.6 / +409.4
+     - +5,933
+     - +29.9 / +19.1 / +10.7
+     - +29.9 / +19.1 / +10.7
+     - 0
+     - 0
+     - 32,227 (56.5%)

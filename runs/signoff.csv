@@ -16,3 +16,20 @@ roe_analyzer,setup_slack_ns,0.158345
 roe_analyzer,synth_cells,66197
 roe_analyzer,timed_endpoints,79603
 roe_analyzer,wire_length_um,648493
+roe_analyzer_eco,bench_egress_gap_cycles,0
+roe_analyzer_eco,bench_egress_mbps,62914.7
+roe_analyzer_eco,bench_latency_cpri_cycles,77
+roe_analyzer_eco,cell_area_um2,12628.5
+roe_analyzer_eco,core_area_um2,57556.9
+roe_analyzer_eco,die_area_um2,59666.2
+roe_analyzer_eco,die_aspect,1.29369
+roe_analyzer_eco,excepted_endpoints,407
+roe_analyzer_eco,exceptions,21
+roe_analyzer_eco,hold_slack_ns,0.010686
+roe_analyzer_eco,max_delays_ns,12.172
+roe_analyzer_eco,period_ns,1
+roe_analyzer_eco,power_mw,121.144
+roe_analyzer_eco,setup_slack_ns,0.158345
+roe_analyzer_eco,synth_cells,66179
+roe_analyzer_eco,timed_endpoints,79603
+roe_analyzer_eco,wire_length_um,648577
