@@ -784,6 +784,14 @@ Four mutants of the all-modules draw survive:
 The all-modules figure is 26 of 30 against the 26 needed, and the
 control figure 20 of 20 against 14.
 
+On the release 1.1 sources (the patched RTL and bench) the draw gives 26 of 30
+with the same four survivors, and 19 of 20 in control logic (run 14). The
+control draw on the 1.0 RTL proves mutant 97 (``ingress_parser.sv`` line 254,
+``entry_index <= 4'd3`` stuck at 0) equivalent and replaces it. On the
+patched RTL that proof stops undecided, so the mutant counts as a survivor.
+The 1.0 bench on the patched RTL gives the same 19 of 20, so the new test
+does not cause it.
+
 Formal check of the seek bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
