@@ -125,9 +125,10 @@ The layout stage
 #. It checks that no cell of the start moved or changed size, extracts the
    wires again, and times every scene and every path through the new cells.
 
-Repair and the hold ECO run only when a path through the new cells misses
-the hold ECO's 8 ps margin or has negative setup slack. Otherwise the stage
-says so and changes nothing more. The final report and the GDS then come from
+The stage stops with an error when a path through the new cells misses the
+hold ECO's 8 ps margin or has negative setup slack, since the patch would then
+need repair or the hold ECO. This patch needed neither (run 14), so neither
+ran. The final report and the GDS then come from
 the flow's own finishing steps, run as a variant of the flow.
 
 Its sign-off
