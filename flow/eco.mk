@@ -18,13 +18,14 @@ OWN_NETLIST := $(ECO_DIR)/final.v
 OWN_SIGNOFF_DIR := build/signoff/roe_analyzer_eco
 SCAN_LAYOUT := $(ECO_DIR)/final.odb
 
-.PHONY: eco-sources eco-synth eco-patch eco-patch-bad-input eco-layout signoff-eco signoff-eco-function eco-bench-crossed
+.PHONY: eco-sources eco-synth eco-patch eco-patch-bad-input eco-layout eco-lanes signoff-eco signoff-eco-function eco-bench-crossed
 eco-sources: $(ECO_DESIGN)
 eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_DIR)/patch.tcl
 eco-layout: $(ECO_DIR)/final.gds
 
-$(FLOW_INPUTS)/eco_sources.sha256: $(RTL_FILES) $(ECO_BENCH_FILES) design.json $(ECO_PATCHES) scripts/eco_design.py
+$(FLOW_INPUTS)/eco_sources.sha256: $(RTL_FILES) $(ECO_BENCH_FILES) $(wildcard models/*/*.sv) design.json $(ECO_PATCHES) \
+  scripts/eco_design.py
 $(FLOW_INPUTS)/eco_synth.sha256: $(ECO_DESIGN) $(ECO_RTL_FILES) constraints/roe_analyzer_func.sdc tools/synth.tcl
 $(FLOW_INPUTS)/eco_patch.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(ECO_DIR)/synth.v scripts/eco_patch.py
 $(FLOW_INPUTS)/eco_layout.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb $(ECO_DIR)/patch.tcl \
@@ -34,7 +35,7 @@ $(FLOW_INPUTS)/eco_layout.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb $(
 $(ECO_DESIGN) $(ECO_RTL_FILES) &: $(FLOW_INPUTS)/eco_sources.sha256
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
+	cp -r rtl tb models $(ECO_SOURCE)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
@@ -62,6 +63,10 @@ eco-patch-bad-input: $(ECO_DIR)/patch.tcl
 	  echo "eco-patch-bad-input: FAIL, a patch was written for two netlists of one RTL"; exit 1; fi
 	@grep "FAIL" $(ECO_DIR)/bad_input_patch.log
 	@echo "eco-patch-bad-input: PASS, the 1.0 synthesized netlist gave no patch for the 1.0 layout"
+
+# the patched sources at 4 and 8 power lanes
+eco-lanes: eco-sources
+	$(MAKE) --no-print-directory lanes LANES_SOURCES=$(ECO_SOURCE) LANES_DIR=build/lanes_eco
 
 # sign-off of the ECO layout
 signoff-eco: eco-layout
