@@ -148,3 +148,13 @@ of the core.
      - 0
      - 0
      - 32,227 (56.5%)
+   * - `15 <15_release.rst>`_
+     - release 1.1 from a clean checkout, both sign-offs and the release run
+       SIGNOFF PASS
+     - as run 14
+     - as run 14
+     - as run 14
+     - as run 14
+     - 0
+     - 0
+     - as run 14
