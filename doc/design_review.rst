@@ -184,7 +184,7 @@ ECO, and T2 is open.
        although its first word came in time. The east words are the same,
        since that period is filler.
      - low
-     - Fixed in release 1.1 by an ECO (``eco/egress_reset_open.patch``): the
+     - Fixed in release 1.1 by an ECO (``eco/1.1/egress_reset_open.patch``): the
        read side leaves reset open and waiting at the next first word, as at
        the end of a period that was found and read whole.
      - ``reset_phase`` of the release 1.1 bench, 16 core resets, one in each

@@ -25,11 +25,11 @@ What changes
      - release 1.1
    * - RTL
      - ``open`` of ``egress_fifo`` resets to 0
-     - resets to 1 (``eco/egress_reset_open.patch``)
+     - resets to 1 (``eco/1.1/egress_reset_open.patch``)
    * - testbench
      - twelve runs
      - the same twelve runs, with a core reset in each of the 16 phases of
-       b mod 16 at the end of ``reset_phase`` (``eco/egress_reset_test.patch``)
+       b mod 16 at the end of ``reset_phase`` (``eco/1.1/egress_reset_test.patch``)
    * - layout
      - the release 1.0 database
      - two cells added and one removed in the cone of ``open``, 13 nets

@@ -1033,7 +1033,7 @@ reset, while ``egress_port``, which runs on the cpri reset alone, kept
 reading. After a core reset a first period with b mod 16 = 0 was therefore
 dropped as it arrived and counted in ``EGRESS_MISSED``, although its first word
 came in time (finding T1). Release 1.1 leaves reset open, and its test patch
-(``eco/egress_reset_test.patch``) ends ``reset_phase`` with 16 core resets of
+(``eco/1.1/egress_reset_test.patch``) ends ``reset_phase`` with 16 core resets of
 64 ns, each 100 ns into a basic frame, in frames 14, 31, 48 and so on to 13 of
 the next hyperframe. They cover every b mod 16 that the first period after a
 reset can have, and the frame-14 and frame-15 cases side by side. After each

@@ -5,7 +5,7 @@
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv))
 ECO_VARIANT := eco
