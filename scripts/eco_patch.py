@@ -19,6 +19,13 @@ MIN_ONES = 16
 # or removed
 NEIGHBOUR_NETS = 2
 
+# More inputs than this, moved to one new leaf, get a buffer of their own.
+BRANCH_LOADS = 8
+BRANCH_BUFFER = "BUFx4f_ASAP7_75t_R"
+
+# what each cell of a leaf substitution is for, for the report
+CELL_NOTES = {}
+
 
 def fail(message):
     print(f"eco_patch: FAIL {message}")
@@ -58,7 +65,7 @@ def liberty_cells(paths):
                     cell = {"outputs": {}, "inputs": set(), "sequential": False}
                     cells[name] = cell
                 elif kind in ("pin", "bus") and cell is not None and len(stack) == 3:
-                    pin, pin_direction, pin_function = name, None, None
+                    pin, pin_direction, pin_function, pin_load = name, None, None, 0.0
                 elif kind in ("ff", "latch") and cell is not None:
                     cell["sequential"] = True
                     cell["state"] = [part.strip() for part in name.split(",")] + [None]
@@ -71,6 +78,7 @@ def liberty_cells(paths):
                 if kind in ("pin", "bus") and cell is not None and len(stack) == 2:
                     if pin_direction == "output":
                         cell["outputs"][pin] = pin_function
+                        cell.setdefault("max_load", {})[pin] = pin_load
                     elif pin_direction == "input":
                         cell["inputs"].add(pin)
                     pin = None
@@ -83,6 +91,8 @@ def liberty_cells(paths):
                         pin_direction = value
                     elif key == "function":
                         pin_function = value
+                    elif key == "max_capacitance":
+                        pin_load = float(value)
                 if cell is not None and key == "clock_gating_integrated_cell":
                     cell["sequential"] = True
                     cell["clock_gate"] = True
@@ -363,6 +373,297 @@ def sinks(netlist, library):
     return found
 
 
+def substitute(old, new, differing, old_sinks, new_sinks, by_signature, cone, library, prefix):
+    """Pin moves that turn the layout's cones into the changed ones, or None.
+
+    A changed sink qualifies when its old cone reads exactly one register
+    output or port that its new cone does not. That leaf is replaced by one
+    of the new cone's leaves at every gate input of the old cones that reads
+    it, or its complement, directly or through buffers. The moves are kept
+    only if every changed sink then equals the changed netlist and every
+    other sink that the moved gates reach keeps its value.
+    """
+    def leaves(simulation, net):
+        return {bit for bit in cone(simulation, net) if not simulation.inputs_of(bit) and not bit.startswith("1'b")}
+
+    def gate_of(net):
+        source = old.driver.get(net)
+        if source is None or source[0] == "=" or not old.inputs_of(net):
+            return None
+        return source
+
+    # the cones of the layout that the moves may touch
+    region = set()
+    for key in differing:
+        region |= cone(old, old_sinks[key][1])
+
+    # gate inputs of the region that read a replaced leaf, but not the
+    # buffers and inverters of the leaf itself
+    def moves_for(mapping):
+        moves = {}
+        for net in region:
+            source = gate_of(net)
+            if source is None or old.value(net) in mapping:
+                continue
+            master, pins = old.netlist.cells[source[0]]
+            cell = library[master]
+            for input_pin, bits in pins.items():
+                if input_pin in cell["inputs"] and old.value(bits[0]) in mapping:
+                    moves[(source[0], input_pin)] = bits[0]
+        return moves
+
+    # evaluate a net of the layout with the moved inputs on their new leaves
+    def evaluate(net, domain, moves, mapping, memo):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = old.driver.get(current)
+            if current not in domain or not old.inputs_of(current):
+                memo[current] = old.value(current)
+                stack.pop()
+                continue
+            if source[0] == "=":
+                if source[1] not in memo:
+                    stack.append(source[1])
+                    continue
+                memo[current] = memo[source[1]]
+                stack.pop()
+                continue
+            name, pin, _ = source
+            master, pins = old.netlist.cells[name]
+            cell = library[master]
+            values = {}
+            pending = []
+            for input_pin, bits in pins.items():
+                if input_pin not in cell["inputs"]:
+                    continue
+                if (name, input_pin) in moves:
+                    values[input_pin] = mapping[old.value(bits[0])]
+                elif bits[0] in memo:
+                    values[input_pin] = memo[bits[0]]
+                else:
+                    pending.append(bits[0])
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = eval(old.compiled(master, pin), {"MASK": MASK}, {"v": values})
+            stack.pop()
+        return memo[net]
+
+    # pair each removed leaf with one that the changed cones read
+    groups = {}
+    for key in differing:
+        old_leaves = {old.value(bit): bit for bit in leaves(old, old_sinks[key][1])}
+        new_leaves = {new.value(bit): bit for bit in leaves(new, new_sinks[key][1])}
+        removed = [signature for signature in old_leaves if signature not in new_leaves]
+        if len(removed) != 1:
+            note(f"no leaf substitution: {key[0]}/{key[1]} reads {len(removed)} leaves that its new cone does not")
+            return None
+        added = [signature for signature in new_leaves if signature not in old_leaves]
+        candidates = added or sorted(new_leaves, key=lambda signature: new_leaves[signature])
+        groups.setdefault(removed[0], []).append((key, candidates))
+    mapping = {}
+    for removed, members in groups.items():
+        choices = [signature for signature in members[0][1] if all(signature in candidates for _, candidates in members)]
+        for choice in choices:
+            trial = {removed: choice, ~removed & MASK: ~choice & MASK}
+            moves = moves_for(trial)
+            memo = {}
+            if all(evaluate(old_sinks[key][1], region, moves, trial, memo) == new.value(new_sinks[key][1])
+                   for key, _ in members):
+                mapping.update(trial)
+                note(f"leaf substitution: {len(members)} sinks read another leaf in place of one")
+                break
+        else:
+            note(f"no leaf substitution: no leaf stands in for the one that {len(members)} sinks no longer read")
+            return None
+
+    # Where buffers or inverters of the old leaf feed only moved inputs, move
+    # the input of the first of them instead, so that the moved loads keep
+    # their buffering.
+    moves = moves_for(mapping)
+    while True:
+        loads_moved = {}
+        for gate_pin, net in moves.items():
+            loads_moved.setdefault(net, set()).add(gate_pin)
+        hoisted = False
+        for net, gate_pins in loads_moved.items():
+            source = gate_of(net)
+            if source is None:
+                continue
+            name, _, _ = source
+            master, pins = old.netlist.cells[name]
+            inputs = [(pin, bits[0]) for pin, bits in pins.items() if pin in library[master]["inputs"]]
+            if len(inputs) != 1 or len(library[master]["outputs"]) != 1 or old.value(inputs[0][1]) not in mapping:
+                continue
+            loads = old.loads.get(net, [])
+            if any((load, pin) not in gate_pins for load, pin, _ in loads):
+                continue
+            for gate_pin in gate_pins:
+                del moves[gate_pin]
+            moves[(name, inputs[0][0])] = inputs[0][1]
+            hoisted = True
+            break
+        if not hoisted:
+            break
+
+    # the nets of the old cones whose value changes
+    memo = {}
+    changed = {net for net in region if gate_of(net) and evaluate(net, region, moves, mapping, memo) != old.value(net)}
+    for net in changed:
+        name = gate_of(net)[0]
+        master, _ = old.netlist.cells[name]
+        if len(library[master]["outputs"]) != 1:
+            note(f"no leaf substitution: {name} ({master}) has more than one output")
+            return None
+
+    # the sinks that each changed net reaches
+    def reached_sinks(net):
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin, index in old.loads.get(current, []):
+                if name == "=":
+                    stack.append(pin)
+                    continue
+                if name == "port":
+                    found.add(("port", pin, 0))
+                    continue
+                master, pins = old.netlist.cells[name]
+                cell = library[master]
+                if cell["sequential"] or any(function is None for function in cell["outputs"].values()):
+                    owner = register_name(name) if cell["sequential"] else name
+                    found.add((owner, pin, index))
+                    continue
+                stack.extend(bits[0] for output_pin, bits in pins.items() if output_pin in cell["outputs"])
+        return found
+
+    # Change a gate in place where only changed sinks read it, and clone it
+    # where other sinks read it too, so that they keep the old gate.
+    differing_set = set(differing)
+    cloned = {}
+    for net in sorted(changed):
+        if not reached_sinks(net) <= differing_set:
+            cloned[net] = None
+    new_cells = []
+    reconnections = []
+
+    def version(net):
+        if net in cloned:
+            return ("new", cloned[net])
+        return ("layout", net)
+
+    # The branch buffer can sit far from the leaf's nets, so it takes the net
+    # whose driver allows the largest load.
+    def strongest(candidates):
+        def allowed(net):
+            name, pin, _ = old.driver[net]
+            return library[old.netlist.cells[name][0]].get("max_load", {}).get(pin, 0.0) if name != "=" else 0.0
+        return max(candidates, key=lambda net: (allowed(net), net))
+
+    def leaf_reference(net):
+        candidates = by_signature.get(mapping[old.value(net)], [])
+        if not candidates:
+            return None
+        return ("nearest", sorted(candidates))
+
+    for index, net in enumerate(sorted(cloned)):
+        cloned[net] = f"{prefix}net_{index + 1}"
+    for index, net in enumerate(sorted(cloned)):
+        name, pin, _ = gate_of(net)
+        master, pins = old.netlist.cells[name]
+        connections = {}
+        for input_pin, bits in pins.items():
+            if input_pin not in library[master]["inputs"]:
+                continue
+            if (name, input_pin) in moves:
+                connections[input_pin] = leaf_reference(bits[0])
+            elif bits[0] in changed:
+                connections[input_pin] = version(bits[0])
+            else:
+                connections[input_pin] = ("layout", bits[0])
+        if None in connections.values():
+            note(f"no leaf substitution: the layout has no net for a clone of {name}")
+            return None
+        connections[pin] = ("new", cloned[net])
+        new_cells.append((f"{prefix}cell_{index + 1}", master, connections, name))
+        CELL_NOTES[f"{prefix}cell_{index + 1}"] = f"a clone of {name}"
+    leaf_moves = {}
+    for net in sorted(changed - set(cloned)):
+        name, _, _ = gate_of(net)
+        master, pins = old.netlist.cells[name]
+        for input_pin, bits in sorted(pins.items()):
+            if input_pin not in library[master]["inputs"]:
+                continue
+            if (name, input_pin) in moves:
+                reference = leaf_reference(bits[0])
+                leaf_moves.setdefault(mapping[old.value(bits[0])], []).append(len(reconnections))
+            elif bits[0] in cloned:
+                reference = version(bits[0])
+            else:
+                continue
+            if reference is None:
+                note(f"no leaf substitution: the layout has no net for {name}/{input_pin} to move to")
+                return None
+            reconnections.append((name, input_pin, 0, bits[0], reference))
+
+    # Give a large group of moved inputs a buffer of its own, so that the
+    # leaf's nearest net does not take them all.
+    for signature, indices in sorted(leaf_moves.items(), key=lambda item: item[1]):
+        if len(indices) <= BRANCH_LOADS:
+            continue
+        output = f"{prefix}net_{len(new_cells) + 1}"
+        first = reconnections[indices[0]]
+        name = f"{prefix}cell_{len(new_cells) + 1}"
+        new_cells.append((name, BRANCH_BUFFER, {"A": ("layout", strongest(first[4][1])), "Y": ("new", output)}, first[0]))
+        CELL_NOTES[name] = f"a buffer for {len(indices)} moved inputs, measured from {first[0]}"
+        for index in indices:
+            name, pin, bit, net, _ = reconnections[index]
+            reconnections[index] = (name, pin, bit, net, ("new", output))
+        note(f"leaf substitution: {len(indices)} moved inputs take a new {BRANCH_BUFFER}")
+    for key in differing:
+        instance, net = old_sinks[key]
+        if net not in changed:
+            note(f"no leaf substitution: sink {key[0]}/{key[1]} differs, but its net does not change")
+            return None
+        if net in cloned:
+            reconnections.append((instance, key[1], key[2], net, version(net)))
+    note(f"leaf substitution: {len(reconnections)} pins move, {len(cloned)} shared gates cloned")
+    return new_cells, reconnections
+
+
+def patched_netlist(frozen, new_cells, reconnections, removed):
+    """The layout's netlist with a patch applied, for simulation."""
+    def net_of(reference):
+        kind, net = reference
+        return net[0] if kind == "nearest" else net
+
+    patched = Netlist.__new__(Netlist)
+    patched.inputs, patched.outputs, patched.buses = frozen.inputs, frozen.outputs, frozen.buses
+    patched.aliases = frozen.aliases
+    patched.cells = dict(frozen.cells)
+    for instance, pin, index, old_net, reference in reconnections:
+        master, pins = patched.cells[instance]
+        pins = dict(pins)
+        bits = list(pins[pin])
+        bits[len(bits) - 1 - index] = net_of(reference)
+        pins[pin] = bits
+        patched.cells[instance] = (master, pins)
+    for name, master, connections, *_ in new_cells:
+        patched.cells[name] = (master, {pin: [net_of(reference)] for pin, reference in connections.items()})
+    for name in removed:
+        del patched.cells[name]
+    return patched
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="netlist of the layout to patch")
@@ -375,6 +676,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--drop-last-move", action="store_true",
+                        help="leave the last pin move out, to see the check of the patched netlist fail")
     arguments = parser.parse_args()
 
     library = liberty_cells(arguments.liberty)
@@ -489,7 +792,7 @@ def main():
         if complement is not None and copy_cost > 1:
             output = fresh("net")
             new_nets[output] = net
-            new_cells.append((fresh("cell"), "INVx1_ASAP7_75t_R", {"A": ("layout", complement), "Y": ("new", output)}))
+            new_cells.append((fresh("cell"), "INVx1_ASAP7_75t_R", {"A": ("layout", complement), "Y": ("new", output)}, None))
             realized[net] = ("new", output)
             return realized[net]
         if not inputs:
@@ -504,7 +807,7 @@ def main():
         output = fresh("net")
         new_nets[output] = net
         connections[pin] = ("new", output)
-        new_cells.append((fresh("cell"), master, connections))
+        new_cells.append((fresh("cell"), master, connections, None))
         realized[net] = ("new", output)
         return realized[net]
 
@@ -521,18 +824,29 @@ def main():
 
     reconnections = []
     for key in differing:
+        if key[0] == "port":
+            fail(f"output port {key[1]} differs; the patch covers registers and macros only")
+
+    # Where each changed sink only takes one register output in place of
+    # another, move the pins of the old cone to the new register's nets, and
+    # copy no gates.
+    substituted = substitute(old, new, differing, old_sinks, new_sinks, by_signature, cone, library, arguments.prefix)
+    if substituted:
+        new_cells.extend(substituted[0])
+        reconnections.extend(substituted[1])
+    for key in differing:
+        if substituted:
+            break
         owner, pin, index = key
         old_instance, old_net = old_sinks[key]
         new_instance, new_net = new_sinks[key]
-        if owner == "port":
-            fail(f"output port {pin} differs; the patch covers registers and macros only")
         net = realize(new_net, cone(old, old_net))
         reconnections.append((old_instance, pin, index, old_net, net))
         note(f"sink {old_instance}/{pin} differs: {old_net} in the layout, {new_net} in the changed netlist")
 
     # sweep the layout's gates left without a load
     load_count = {net: len(loads) for net, loads in old.loads.items()}
-    for _, _, connections in new_cells:
+    for _, _, connections, _ in new_cells:
         for pin, (kind, net) in connections.items():
             if kind == "layout":
                 load_count[net] = load_count.get(net, 0) + 1
@@ -563,14 +877,34 @@ def main():
                 load_count[bits[0]] -= 1
                 pending.append(bits[0])
 
+    # simulate the patched layout netlist against the changed one
+    if arguments.drop_last_move:
+        note(f"leaving out the move of {reconnections[-1][0]}/{reconnections[-1][1]}")
+        reconnections = reconnections[:-1]
+    patched = Simulation(patched_netlist(frozen, new_cells, reconnections, removed), library, held, arguments.seed)
+    patched_sinks = sinks(patched.netlist, library)
+    mismatches = [key for key, (instance, net) in sorted(new_sinks.items())
+                  if not skipped(key) and (key not in patched_sinks or patched.value(patched_sinks[key][1]) != new.value(net))]
+    for key in mismatches[:20]:
+        note(f"patched sink {key[0]}/{key[1]}[{key[2]}] differs from the changed netlist")
+    if mismatches:
+        fail(f"the patched layout netlist differs from the changed netlist at {len(mismatches)} sinks")
+    note(f"the patched layout netlist equals the changed netlist at all {len(new_sinks)} sinks in simulation")
+
     # nets whose pins change, and so are routed again
     rerouted = set()
-    for _, _, connections in new_cells:
+    for _, _, connections, _ in new_cells:
         for kind, net in connections.values():
-            rerouted.add(net)
+            if kind == "nearest":
+                rerouted.update(net)
+            else:
+                rerouted.add(net)
     for _, _, _, old_net, (kind, net) in reconnections:
         rerouted.add(old_net)
-        rerouted.add(net)
+        if kind == "nearest":
+            rerouted.update(net)
+        else:
+            rerouted.add(net)
     for name in removed:
         for bits in frozen.cells[name][1].values():
             rerouted.update(bits)
@@ -581,6 +915,8 @@ def main():
         kind, net = kind_net
         if kind == "new":
             return f"{{new {net}}}"
+        if kind == "nearest":
+            return "{nearest {" + " ".join(reference(("layout", candidate)) for candidate in net) + "}}"
         if net in frozen.inputs:
             return f"{{port {{{net}}}}}"
         name, pin, index = old.driver[net]
@@ -591,9 +927,10 @@ def main():
     with open(arguments.tcl, "w") as handle:
         handle.write(f"# Written by scripts/eco_patch.py from {arguments.frozen} and {arguments.synth}\n")
         handle.write("set eco_new_cells {\n")
-        for name, master, connections in new_cells:
+        for name, master, connections, near in new_cells:
             pins = " ".join(f"{pin} {reference(net)}" for pin, net in sorted(connections.items()))
-            handle.write(f"  {{{name} {master} {{{pins}}}}}\n")
+            place = f" {{{near}}}" if near else ""
+            handle.write(f"  {{{name} {master} {{{pins}}}{place}}}\n")
         handle.write("}\n")
         handle.write("set eco_reconnect {\n")
         for instance, pin, index, old_net, net in reconnections:
@@ -610,6 +947,7 @@ def main():
     allowance = NEIGHBOUR_NETS * (len(new_cells) + len(removed))
     lines = [
         f"changed sinks      {len(differing)}",
+        f"pins reconnected   {len(reconnections)}",
         f"cells added        {len(new_cells)}",
         f"cells removed      {len(removed)}",
         f"nets on changed pins {len(rerouted)}",
@@ -617,8 +955,11 @@ def main():
     ]
     for key in differing:
         lines.append(f"changed sink       {key[0]}/{key[1]}")
-    for name, master, connections in new_cells:
-        lines.append(f"added              {name} {master}")
+    for instance, pin, index, old_net, (kind, net) in reconnections:
+        choices = " or ".join(net) if kind == "nearest" else net
+        lines.append(f"reconnected        {instance}/{pin} from {old_net} to {choices}")
+    for name, master, connections, near in new_cells:
+        lines.append(f"added              {name} {master}" + (f", {CELL_NOTES[name]}" if name in CELL_NOTES else ""))
     for name in removed:
         lines.append(f"removed            {name} {frozen.cells[name][0]}")
     with open(arguments.report, "w") as handle:
