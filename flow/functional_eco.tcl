@@ -38,8 +38,12 @@ proc report_scenes {label} {
     puts [format "eco: %s %-10s setup %9.2f ps hold %8.2f ps" $label $scene \
       [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
+  set ::limit_misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  puts "eco: $label slew, capacitance and fanout misses: $::limit_misses"
 }
 report_scenes before
+set misses_before $limit_misses
 
 # record each cell's place and master
 set before {}
@@ -55,12 +59,30 @@ source $::env(ECO_PATCH)
 puts "eco: patch of [llength $eco_new_cells] new cells, [llength $eco_reconnect] reconnected pins,\
   [llength $eco_removed_cells] removed cells"
 
-# Resolve a net of the patch: a driver pin or port of the database, or a
-# net that the patch adds.
+# Resolve a net of the patch: a driver pin or port of the database, a net
+# that the patch adds, or the nearest to a cell of several equal nets.
 set new_nets {}
-proc patch_net {reference} {
+proc patch_net {reference {near NULL}} {
   lassign $reference kind name pin
   switch $kind {
+    nearest {
+      if {$near eq "NULL"} {
+        error "eco: a choice of nets without a cell to measure from"
+      }
+      set near_box [$near getBBox]
+      set best ""
+      foreach choice $name {
+        lassign $choice choice_kind cell_name
+        set driver [dict get $::cells $cell_name]
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xMin] - [$near_box xMin]) + abs([$box yMin] - [$near_box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $choice
+          set best_distance $distance
+        }
+      }
+      return [patch_net $best]
+    }
     new {
       if {![dict exists $::new_nets $name]} {
         dict set ::new_nets $name [odb::dbNet_create $::block $name]
@@ -90,31 +112,43 @@ proc patch_net {reference} {
 
 # add the new cells
 set added {}
+set originals {}
 foreach entry $eco_new_cells {
-  lassign $entry name master_name connections
+  lassign $entry name master_name connections original
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
+  set near NULL
+  if {$original ne ""} {
+    set near [dict get $cells $original]
+    dict set originals $name $original
+  }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin reference} $connections {
-    [$inst findITerm $pin] connect [patch_net $reference]
+    [$inst findITerm $pin] connect [patch_net $reference $near]
   }
   lappend added $inst
 }
 
-# move the changed register inputs to their new nets
+# move the changed inputs to their new nets
 set old_nets {}
+set reconnected {}
+set moved_to {}
 foreach entry $eco_reconnect {
   lassign $entry name pin reference
   if {![dict exists $cells $name]} {
-    error "eco: no register $name"
+    error "eco: no cell $name"
   }
-  set iterm [[dict get $cells $name] findITerm $pin]
+  set inst [dict get $cells $name]
+  set iterm [$inst findITerm $pin]
   lappend old_nets [$iterm getNet]
+  set net [patch_net $reference $inst]
   $iterm disconnect
-  $iterm connect [patch_net $reference]
-  puts "eco: $name/$pin moved from [[lindex $old_nets end] getName] to [[$iterm getNet] getName]"
+  $iterm connect $net
+  lappend reconnected $inst
+  lappend moved_to $net
+  puts "eco: $name/$pin moved from [[lindex $old_nets end] getName] to [$net getName]"
 }
 
 # remove the gates left without a load
@@ -151,6 +185,9 @@ foreach net $old_nets {
 dict for {name net} $new_nets {
   dict set touched $name $net
 }
+foreach net $moved_to {
+  dict set touched [$net getName] $net
+}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -160,14 +197,19 @@ foreach inst $added {
   }
 }
 
-# Start each new cell at the middle of the cells that it connects to.
+# Start each new cell at the middle of the cells that it connects to. A
+# clone or a buffer of moved inputs starts among the cells that it drives.
 foreach inst $added {
   set x 0
   set y 0
   set count 0
+  set among_loads [dict exists $originals [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {$among_loads && [$iterm isInputSignal]} {
       continue
     }
     foreach other [$net getITerms] {
@@ -236,7 +278,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
 # fill and supplies
-filler_placement -prefix eco11_fill_ $::env(FILL_CELLS)
+filler_placement -prefix $::env(ECO_FILL_PREFIX) $::env(FILL_CELLS)
 global_connect
 check_placement
 
@@ -265,26 +307,33 @@ if {$moved > 0} {
   error "eco: $moved cells of the start moved"
 }
 
-# Time the patched cells on the extracted wires. A path through them must
-# keep the hold ECO's margin and positive setup slack, or the stage stops for
-# repair.
+# Time the new and reconnected cells on the extracted wires. A path through
+# them must keep the hold ECO's margin and positive setup slack, or the stage
+# stops for repair.
 extract_routed after
 report_scenes after
-set pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]] -filter "direction == output"]
+foreach before $misses_before after $limit_misses kind {slew capacitance fanout} {
+  if {$after > $before} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    error "eco: the patch adds [expr {$after - $before}] $kind misses"
+  }
+}
+set patched [lsort -unique [lmap inst [concat $added $reconnected] {$inst getName}]]
+set pins [get_pins -of_objects [get_cells $patched] -filter "direction == output"]
 foreach scene $scenes {
   foreach {kind delay margin} [list setup max 0 hold min $::env(ECO_HOLD_MARGIN)] {
     set path [lindex [find_timing_paths -through $pins -path_delay $delay -scene $scene] 0]
     if {$path eq ""} {
-      puts [format "eco: through the new cells %-10s %s no path" $scene $kind]
+      puts [format "eco: through the patched cells %-10s %s no path" $scene $kind]
       continue
     }
     set slack [get_property $path slack]
-    puts [format "eco: through the new cells %-10s %s %9.2f ps" $scene $kind $slack]
+    puts [format "eco: through the patched cells %-10s %s %9.2f ps" $scene $kind $slack]
     if {$slack < $margin} {
-      error "eco: a $kind path through the new cells misses the $margin ps margin in $scene"
+      error "eco: a $kind path through the patched cells misses the $margin ps margin in $scene"
     }
   }
 }
-puts "eco: paths through the new cells meet the margins, so no repair is run"
+puts "eco: paths through the patched cells meet the margins, so no repair is run"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
