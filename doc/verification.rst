@@ -102,7 +102,8 @@ The model applies the window rules of the specification as they now stand:
 * The ingress drop counter belongs to the ``mac_clk`` domain. A core reset
   keeps it and a mac reset clears it. A frame whose first beat comes more than
   20 ns after a core reset is asserted, and before it is released, is dropped
-  whole and counted.
+  whole and counted. Release 1.2 changes this rule (see *Core registers after
+  a core reset*).
 * A head packet sent against its flow's ADVANCE is either taken first and
   counted late by that ADVANCE, or found below the window after the ADVANCE
   has counted the head lost. The bench reads the lost count to learn which.
@@ -272,7 +273,8 @@ Runs
      - each reset alone in mid-traffic, mac resets in each beat of a packet,
        an access in the first cycle after each reset ends, all four resets
        together, all at 64 ns. A core reset of about 280 ns then takes 73
-       one-beat frames, which ``INGRESS_DROPS`` must count exactly. During a
+       one-beat frames, which ``INGRESS_DROPS`` must count exactly (in release
+       1.2 they are not counted, and it must read 0). During a
        cpri reset of about 600 ns, 12 data packets 41 ns apart arrive with
        leads of 300 to 1,400 ns, and the histogram and ``STATUS`` are read
        before the reset ends. A core read of ``STATUS`` in the first cycle
@@ -286,8 +288,11 @@ Runs
        basic frame with b mod 16 = 0 spans a ``tod_sync`` 40 cycles later and
        ends at it. In release 1.1 the run ends with 16 core resets, each
        100 ns into a basic frame, one in each phase of b mod 16, with
-       ``EGRESS_MISSED`` read after each
-     - R6, egress seek after a core reset, finding T1
+       ``EGRESS_MISSED`` read after each. In release 1.2 one of them falls in
+       frame 255, and the run then misses a period, overflows the ingress
+       FIFO and reads every core register after a core reset
+     - R6, egress seek after a core reset, finding T1, core registers after a
+       core reset
    * - ``+test=ahb +seed=8``
      - register defaults and read-back, a pipelined sequence of 21 transfers
        with IDLE, back-to-back and ERROR transfers, a core reset 1, 5, 9 and
@@ -366,12 +371,11 @@ What the bench does not check
   word of a period that the core spends in reset, or that may be its first
   after one, must be zero. Around a cpri reset and a moved ``tod_sync`` the
   periods are not compared at all.
-* Whether a core reset clears ``EGRESS_MISSED``. The register table gives it
-  the reset value 0 and the model clears the count at a core reset, but the
-  count is kept in ``egress_port``, which only the cpri reset clears, so the
-  design keeps it (finding T2). After each core reset of the frame sweep the
-  bench takes either the count kept or the count cleared. In the sweep both
-  are 0, since nothing is missed before it.
+* ``EGRESS_MISSED`` after a core reset that ends 16 to 41 ns after a
+  period start. The egress read side may then leave its own reset before or
+  after that period's seek, so the model allows either count, and a read
+  checks a range. The release 1.2 steps of ``reset_phase`` keep their resets
+  out of that window.
 * Counters of the links that a cpri reset or a moved ``tod_sync`` may cut
   during playout are checked as ranges, and ``EGRESS_MISSED`` is not compared
   after a cpri reset.
@@ -1065,4 +1069,116 @@ These are runs of the sign-off bench check (Verilator 5.046) on copies of the
 sources. The longer ``reset_phase`` run simulates 136 us in about 1.5 s,
 against 66 us and 0.7 s before, and the twelve runs take about 10 s together.
 No reset of the sweep falls in frame 255, so the wrap of the frame number
-from 255 to 0 right after a reset is not covered.
+from 255 to 0 right after a reset is not covered. Release 1.2 covers it.
+
+Core registers after a core reset
+---------------------------------
+
+The register table gives every core register the reset value 0. Up to
+release 1.1 two of them were kept outside the core: ``EGRESS_MISSED`` in the
+cpri domain (finding T2) and ``INGRESS_DROPS`` in the mac domain, so a core
+reset left both counts standing. Release 1.2 clears each with the FIFO-side
+reset of its own domain, which a core reset asserts as well, and holds it at
+0 while that reset is asserted. A frame dropped while the ingress FIFO's write
+side is in reset is therefore no longer counted.
+
+The test patch (``eco/1.2/core_register_reset_test.patch``) changes
+``reset_phase``, the model and the audit. The frame sweep now takes b mod 16
+from 1 upwards, in frames 17, 34 and so on, and the reset with b mod 16 = 15
+waits for frame 255, so that the frame number wraps to 0 in the first period
+after it. ``EGRESS_MISSED`` must then equal the model's one value. After the
+sweep the run goes through these steps:
+
+#. A core reset from 58 ns before a period start to 6 ns after it. The core
+   never takes that period, and the egress read side leaves its own reset
+   about 20 ns after the release, before the period's seek, so
+   ``EGRESS_MISSED`` must read 1.
+#. A burst of 192 data packets back to back, each 3 to 15 places into its
+   flow's window. The parser takes 16 to 18 core cycles a data packet against
+   15.5 ns on the bus, so the ingress FIFO fills and drops packets whole. The
+   east checker sees each frame played or missing, which gives the model the
+   exact ``INGRESS_DROPS``. Four packets with header faults follow, for
+   ``DROPS``. Of the 106 core registers, 48 are then non-zero in the model.
+#. A core reset of 64 ns, 100 ns into a period. ``EGRESS_MISSED`` is read in
+   the first transfer that the core accepts after it and ``INGRESS_DROPS`` in
+   the second, and both must be 0. The reset ends before the next period
+   event with traffic held, so nothing can change either count before these
+   reads. The other core registers follow, each compared with the model at a
+   phase of the period where no update can be in flight, and then both counts
+   again.
+#. Traffic resumes and a second burst must give exactly the model's count
+   since the reset. A mac reset alone follows, with ``INGRESS_DROPS`` read
+   during it (0), and then a second core reset across a period start, after
+   which ``EGRESS_MISSED`` must read 1 again.
+
+The audit at the end of a run also reads ``EGRESS_MISSED`` during its cpri
+reset and expects 0. The model clears both counts at a core reset, and
+``EGRESS_MISSED`` at a cpri reset too. It counts no frame that starts while a
+core reset is asserted. A period that starts during a core reset is counted missed when the
+read side surely leaves reset before the period's seek at cycle 9 (D - 3),
+not counted when it surely leaves after cycle 14, and taken as either in
+between. Each of these reads has one expected value, and a model range fails
+the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - result
+   * - release 1.2
+     - release 1.1
+     - ``reset_phase`` fails with 7 failures. The first two are
+       ``BENCH FAIL at 146442.000 ns: EGRESS_MISSED is 1 in the first
+       transfer after the core reset, expected 0`` and
+       ``BENCH FAIL at 146442.000 ns: INGRESS_DROPS is 8 in the second
+       transfer after the core reset, expected 0``. ``resets`` fails with
+       ``BENCH FAIL at 21522.000 ns: register 0x01b8 is 73, model expects 0 to
+       0``, the frames taken during a core reset. The other ten runs pass.
+   * - release 1.2
+     - release 1.2
+     - all twelve runs pass, with 8 packets of each burst dropped
+   * - release 1.1
+     - release 1.2
+     - ``resets`` fails with ``BENCH FAIL at 21522.000 ns: register 0x01b8 is
+       0, model expects 73 to 85``, because that bench counts the frames
+       taken during a core reset. The other eleven runs pass.
+   * - release 1.0
+     - release 1.2
+     - ``resets`` fails as with the release 1.1 bench, and the other eleven
+       runs pass
+
+Each new check was seen to fail on a bad input, in the simulator used by the
+sign-off bench on copies that were not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the release 1.0 RTL
+     - ``EGRESS_MISSED is 1 after the core reset 100 ns into frame 255
+       (b mod 16 = 15), expected 0`` at 127,762 ns, finding T1 at the wrap
+   * - both counts and their core copies never cleared
+     - besides the sweep and the reads after each reset, ``INGRESS_DROPS is
+       16, model expects 0`` during the mac reset at 163,494 ns and
+       ``EGRESS_MISSED is 3, model expects 0`` during the audit's cpri reset at
+       169,230 ns
+   * - bursts of 64 packets
+     - ``no packet of the burst was dropped at the ingress FIFO`` at
+       143,386 ns
+   * - the first reset across a period start released 50 ns after it
+     - ``no period was counted missed after a core reset across a period
+       start`` at 136,354 ns, with the read agreeing with the model's 0
+
+These are runs of the sign-off bench check (Verilator 5.046). ``reset_phase``
+now simulates 172 us in about 1.8 s, against 136 us and 1.5 s in release 1.1,
+and the twelve runs take about 8.3 s together. The run ends 28 us before its
+200 us watchdog. ``make lanes`` on the release 1.2 sources passes all 24 runs
+at 4 and 8 lanes, with 9 and 8 packets of each burst dropped.
+
+The bursts depend on the parser's rate. A parser that took 15 core cycles or
+fewer a data packet would keep up with the bus and drop nothing, and the run
+would then fail on its own check rather than pass untested. The reads during a
+cpri or a mac reset still pass when only the count, or only its core copy, is
+cleared.
