@@ -198,7 +198,22 @@ ECO, and T2 is open.
        it, while the register table gives the reset value 0 and the model
        clears the count.
      - low
-     - Open: clear the count with the egress FIFO's read-side reset, or state
-       in the specification that only a cpri reset clears it.
-     - Found by reading the RTL while the T1 test was written. No bench run
-       covers it, and the frame sweep takes either value.
+     - Fixed in release 1.2 by an ECO (``eco/1.2/core_register_reset.patch``):
+       the count clears with the egress FIFO's read-side reset, which a core
+       reset asserts as well as a cpri reset, so no new crossing is needed.
+     - ``reset_phase`` of the release 1.2 bench, which reads every core
+       register in the first transfer after a core reset. It fails on the 1.1
+       RTL and passes on the 1.2 RTL (run 16), see *Core registers after a
+       core reset* in *Pegmatite-RoE verification plan*.
+   * - T3
+     - ``INGRESS_DROPS`` is counted in ``ingress_mac``, which only the mac
+       reset clears, so frames dropped before a core reset, and the frames
+       that the MAC drops while the ingress FIFO is held in that reset, still
+       show after it. The register table gives the reset value 0.
+     - low
+     - Fixed in release 1.2 by the same ECO: the count clears with the
+       ingress FIFO's write-side reset, which a core reset asserts as well as
+       a mac reset, and counts nothing while it is asserted.
+     - The same ``reset_phase`` check (run 16). Found by reading every
+       register of the register table against the RTL. No other register
+       is held outside the domain that the table names.

@@ -1,21 +1,45 @@
-Pegmatite-RoE release 1.1 ECO
+Pegmatite-RoE functional ECOs
 =============================
 
-Release 1.1 is the routed layout of release 1.0 with one functional ECO. The
-read side of the egress FIFO now leaves reset open and waiting at the next
-period's first word, as at the end of a period that was found and read whole.
-In release 1.0 it left reset closed on tag 0, so that after a core reset a
-first period with b mod 16 = 0 was dropped as it arrived and counted in
-``EGRESS_MISSED`` although its first word had come in time (finding T1 of
-*Pegmatite-RoE design review*). The east words were the same either way, since
-that period is filler, and only the count was wrong.
+Releases 1.1 and 1.2 are functional ECOs. Each one is the routed layout of the
+release before it with a scripted change, so release 1.2 is the 1.0 layout
+with the ECOs of 1.1 and 1.2 applied in turn. The 1.0 design stays as it was.
+Its RTL, testbench, constraints and flow scripts are unchanged, so ``make
+final`` still builds the 1.0 database. The RTL and test changes of a release
+are patches in ``eco/1.1/`` and ``eco/1.2/``, which are applied, in that
+order, to copies of ``rtl/`` and ``tb/``.
 
-The 1.0 design stays as it was. Its RTL, testbench, constraints and flow
-scripts are unchanged, so ``make final`` still builds the 1.0 database, and
-the ECO is made on a copy of that database by a scripted stage.
+.. list-table::
+   :header-rows: 1
 
-What changes
-------------
+   * - release
+     - change
+     - layout change
+     - sign-off configuration
+     - run
+   * - 1.1
+     - the read side of the egress FIFO leaves reset open (finding T1)
+     - 2 cells added, 1 removed, 13 nets routed again
+     - ``signoff/roe_analyzer_eco.toml``
+     - 14
+   * - 1.2
+     - a core reset clears ``EGRESS_MISSED`` and ``INGRESS_DROPS``
+       (findings T2 and T3)
+     - 2 cells added, none removed, 34 gate inputs moved, 18 nets routed
+       again
+     - ``signoff/roe_analyzer_eco_1_2.toml``
+     - 16
+
+Release 1.1
+-----------
+
+The read side of the egress FIFO now leaves reset open and waiting at the
+next period's first word, as at the end of a period that was found and read
+whole. In release 1.0 it left reset closed on tag 0, so that after a core
+reset a first period with b mod 16 = 0 was dropped as it arrived and counted
+in ``EGRESS_MISSED`` although its first word had come in time (finding T1 of
+*Pegmatite-RoE design review*). The east words were the same either way,
+since that period is filler, and only the count was wrong.
 
 .. list-table::
    :header-rows: 1
@@ -32,21 +56,101 @@ What changes
        b mod 16 at the end of ``reset_phase`` (``eco/1.1/egress_reset_test.patch``)
    * - layout
      - the release 1.0 database
-     - two cells added and one removed in the cone of ``open``, 13 nets
-       routed again
+     - an AOI21 and an AO21 added and the AO32 that drove ``open`` removed,
+       13 nets routed again
    * - sign-off
      - ``signoff/roe_analyzer.toml``
      - ``signoff/roe_analyzer_eco.toml``, with a ``[frozen]`` table against
        the 1.0 layout
 
-The figures of the change and its timing are those of run 14.
+Release 1.2
+-----------
 
-Building the ECO
-----------------
+The register table of *Pegmatite-RoE interface* lists every core register
+with the reset value 0, and a core reset clears the core logic, so a core
+reset is how you start a new measurement. Every register of the table was
+read against the RTL for the domain that holds it and the resets that clear
+it. All but two are held in the core and cleared by the core reset:
 
-``make signoff`` builds and signs off both releases. The ECO's own targets
-are listed below in the order that they run. Each one reruns only when the
-content of its inputs changed, as the flow's stages do.
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - held in
+     - cleared in release 1.1 by
+     - cleared in release 1.2 by
+   * - ``STATUS``
+     - ``reorder_manager`` and ``timebase``, core
+     - core and cpri resets
+     - core and cpri resets
+   * - ``WINDOW_COUNT``, ``PROTOCOL_ERRORS``
+     - ``reorder_manager``, core
+     - core reset
+     - core reset
+   * - ``ACCEPTED``, ``DROPS``
+     - ``ingress_parser``, core
+     - core reset
+     - core reset
+   * - ``LINK_COUNT``
+     - ``playout``, core
+     - core reset
+     - core reset
+   * - ``HISTOGRAM``
+     - ``timing_checker``, core
+     - core reset
+     - core reset
+   * - ``INGRESS_DROPS``
+     - ``ingress_mac``, ``mac_clk``
+     - mac reset only (finding T3)
+     - core and mac resets
+   * - ``EGRESS_MISSED``
+     - ``egress_port``, ``cpri_clk``
+     - cpri reset only (finding T2)
+     - core and cpri resets
+   * - ``CONTROL_WORD``, ``POWER_BIN``
+     - SRAMs, core
+     - none, undefined after a reset
+     - none, undefined after a reset
+
+Both counts now clear with the reset of their domain's FIFO side, which is
+already synchronized into that domain and follows a core reset as well as the
+domain's own reset. No new crossing is needed. A frame dropped or a period
+missed while that reset is asserted is not counted, and a read of either
+register during a core reset gets ERROR, as for every core register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - RTL
+     - the drop count clears with ``mac_reset_n``, the missed count with
+       ``cpri_reset_n``
+     - with ``mac_ingress_reset_n`` and ``cpri_egress_reset_n``
+       (``eco/1.2/core_register_reset.patch``)
+   * - testbench
+     - the twelve runs of release 1.1
+     - the same twelve runs, with the core registers read after a core reset
+       and a core reset in frame 255 in ``reset_phase``
+       (``eco/1.2/core_register_reset_test.patch``)
+   * - layout
+     - the release 1.1 database
+     - 34 gate inputs moved from the old reset nets to the new ones, a clone
+       of one shared gate and one buffer added, 18 nets routed again
+   * - sign-off
+     - ``signoff/roe_analyzer_eco.toml``
+     - ``signoff/roe_analyzer_eco_1_2.toml``, with a ``[frozen]`` table
+       against the 1.1 layout
+
+Building an ECO
+---------------
+
+``make signoff`` builds and signs off every release. The ECO targets below
+build the release that ``ECO_RELEASE`` names, 1.2 by default, and build the
+release before it first where they need its layout. Add ``ECO_RELEASE=1.1``
+to reach release 1.1. Each target reruns only when the content of its inputs
+changed, as the flow's stages do.
 
 .. list-table::
    :header-rows: 1
@@ -54,95 +158,132 @@ content of its inputs changed, as the flow's stages do.
    * - target
      - result
    * - ``make eco-sources``
-     - ``build/eco/src``: copies of ``rtl/`` and ``tb/`` with every patch of
-       ``eco/`` applied, and ``build/eco/design.json``, which names them
+     - ``build/eco_1_2/src`` (``build/eco/src`` for 1.1): copies of ``rtl/``
+       and ``tb/`` with the patches of every release up to this one, and a
+       ``design.json`` that names them
    * - ``make eco-synth``
-     - ``build/eco/synth.v``: the patched RTL through the same synthesis
-       script as release 1.0
+     - ``synth.v``: the patched RTL through the same synthesis script as
+       release 1.0
    * - ``make eco-patch``
-     - ``build/eco/patch.tcl`` and ``patch.txt``: the cells to add and remove
-       in the 1.0 layout, with the patch's own estimate of its size
+     - ``patch.tcl`` and ``patch.txt``: the changes to the layout of the
+       release before, with the patch's own estimate of its size
    * - ``make eco-patch-bad-input``
-     - the same comparison of the 1.0 layout with the 1.0 synthesized netlist,
-       which must find nothing to patch and fail
+     - the comparison of the layout before with its own synthesized netlist,
+       which must find nothing to patch, and a patch with its last pin move
+       left out, which the simulation of the patched netlist must refuse
    * - ``make eco-layout``
-     - ``build/eco/final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+     - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
    * - ``make eco-equivalence``
      - proofs of the resynthesized netlist and of the ECO layout's netlist
        against the patched RTL
    * - ``make eco-equivalence-bad-input``
-     - the same proof of the 1.0 layout's netlist against the patched RTL,
-       which must be refused
+     - the same proof of the netlist of the layout before against the
+       patched RTL, which must be refused
    * - ``make eco-bench-crossed``
-     - the release 1.1 bench on the 1.0 RTL, which must fail in
-       ``reset_phase`` on ``EGRESS_MISSED`` alone, and the 1.0 bench on the
-       1.1 RTL, which must pass
+     - the release's bench on the RTL before it, which must fail on the
+       release's own checks alone, and the bench before it on the release's
+       RTL
    * - ``make signoff-eco``
-     - the whole sign-off of the ECO layout
-   * - ``make signoff-1.0``
-     - the whole sign-off of the 1.0 layout
+     - the whole sign-off of the release's layout
+   * - ``make signoff-1.0``, ``signoff-1.1``, ``signoff-1.2``
+     - the whole sign-off of one release
 
 The hand-off views, the own checks and the layout picture are made from the
-ECO layout.
+release 1.2 layout.
 
 Finding the patch
 -----------------
 
 No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it by
-comparing the 1.0 layout's netlist with the resynthesized one. Synthesis keeps
-every register's name, so each register, macro and output port of one
-netlist has its pair in the other. The script simulates both netlists over
-4,096 random patterns at the same register values, port values and macro
-outputs. Part of the patterns are biased towards 0 and towards 1, so that wide
-AND and OR trees also take both values. Scan inputs are held at 0.
+comparing the netlist of the layout before with the resynthesized one.
+Synthesis keeps every register's name, so each register, macro and output
+port of one netlist has its pair in the other. The script simulates both
+netlists over 4,096 random patterns at the same register values, port values
+and macro outputs. Part of the patterns are biased towards 0 and towards 1,
+so that wide AND and OR trees also take both values. Scan inputs are held at
+0. A register input whose value differs between the two netlists marks a
+changed register.
 
-A register input whose value differs between the two netlists marks a changed
-register. For each one the script copies the cone of the resynthesized
-netlist back from the register, and stops at every net for which the 1.0
-layout already has a net with the same values. Nearly constant nets are never
-matched, because random patterns cannot tell them from other rare functions.
-The gates of the 1.0 layout that are left without a load are then removed.
-The simulation only proposes the patch: the sign-off ``equiv`` and ``rtl``
-checks and the equivalence checker prove the result.
+Where a changed register's old cone reads exactly one register output that
+its new cone does not, the script moves gate inputs instead of copying gates.
+It pairs the output that is no longer read with one that the new cone reads,
+and checks the pairing on every changed register. Each gate input of the old
+cones that reads the old output, or its complement, directly or through
+buffers, then moves to a net of the new one. A gate that unchanged registers
+read too is cloned, and only the changed registers take the clone. Where a
+chain of buffers of the old output feeds only moved inputs, the input of the
+chain moves instead. More than 8 inputs moved to one output get a buffer of
+their own, driven from the net of that output whose driver allows the largest
+load, since that net can be far away.
+
+Otherwise the script copies the cone of the resynthesized netlist back from
+the register, and stops at every net for which the layout already has a net
+with the same values. Nearly constant nets are never matched, because random
+patterns cannot tell them from other rare functions. The gates of the layout
+that are left without a load are then removed.
+
+Either way, the patched netlist is simulated once more against the
+resynthesized one at every register, macro and output, and the script fails
+if any differs. The simulation only proposes the patch: the sign-off
+``equiv`` and ``rtl`` checks and the equivalence checker prove the result.
 
 For release 1.1 the script finds one changed register input
 (``u_egress_fifo.open``), adds an AOI21 and an AO21 that drive it from nets
 that the layout already has, and removes the AO32 that drove it before.
 
+For release 1.2 it finds 64 changed register inputs, the 16-bit count and
+Gray code of each counter. The egress count's gates read ``cpri_reset_n``
+through nets that other logic of ``egress_port`` reads too, so 32 of their
+inputs move to nets of ``cpri_egress_reset_n``: 24 of them through a new
+BUFx4f, and 8 directly. On the ingress side one inverter chain of
+``mac_reset_n`` fed only the count, so its first input moves to a net of
+``mac_ingress_reset_n``, and one OA332 that the frame state reads as well is
+cloned. Copying the cones instead would have added 118 cells and removed 113.
+
 The layout stage
 ----------------
 
-``flow/functional_eco.tcl`` runs on a copy of the routed 1.0 database:
+``flow/functional_eco.tcl`` runs on a copy of the routed database of the
+release before:
 
-#. It extracts the routed wires and times both modes at both corners.
-#. It adds the new cells, moves the register input to its new net, removes
-   the unloaded gates and the nets left without pins.
-#. It places each new cell at the middle of the cells that it connects to,
-   clears the fill within 1 um of it, and legalizes with every other cell
-   locked.
-#. It routes the touched nets again with incremental global routing and
-   detailed routing, and places fill with names of its own.
+#. It extracts the routed wires, times both modes at both corners and counts
+   the slew, capacitance and fanout misses.
+#. It adds the new cells and moves each changed input to its new net, taking
+   the nearest of equal nets, then removes the unloaded gates and the nets
+   left without pins.
+#. It places each new cell at the middle of the cells that it connects to
+   (a clone or a buffer among the cells that it drives), clears the fill
+   within 1 um of it, and legalizes with every other cell locked.
+#. It routes every net that gained or lost a pin again with incremental
+   global routing and detailed routing, and places fill with names of its
+   own.
 #. It checks that no cell of the start moved or changed size, extracts the
-   wires again, and times every scene and every path through the new cells.
+   wires again, and times every scene and every path through the new and
+   the reconnected cells.
 
-The stage stops with an error when a path through the new cells misses the
-hold ECO's 8 ps margin or has negative setup slack, since the patch would then
-need repair or the hold ECO. This patch needed neither (run 14), so neither
-ran. The final report and the GDS then come from
-the flow's own finishing steps, run as a variant of the flow.
+The stage stops with an error when a path through the patched cells misses
+the hold ECO's 8 ps margin or has negative setup slack, since the patch would
+then need repair or the hold ECO, and when the patch adds a slew, capacitance
+or fanout miss. Neither patch needed repair or the hold ECO (runs 14 and 16),
+so neither ran. The final report and the GDS then come from the flow's own
+finishing steps, run as a variant of the flow.
 
 Its sign-off
 ------------
 
-``signoff/roe_analyzer_eco.toml`` includes the same locked limits and the same
+Each release's configuration includes the same locked limits and the same
 modes, macros, crossings and exceptions as the 1.0 configuration, through
 ``signoff/roe_analyzer_common.toml``. Its ``[frozen]`` table compares the ECO
-layout with the 1.0 layout and keeps the ports, the pin shapes and their
-order, the outline, the place of every cell and the clock tree. The AO32
-that the patch removes is its one exception.
+layout with the layout of the release before, and keeps the ports, the pin
+shapes and their order, the outline, the place of every cell and the clock
+tree. In release 1.1 the AO32 that the patch removes is the one exception.
+Release 1.2 removes and moves no cell, so it needs none.
 
-Its goals on the size of the change come from the patch's estimate, written
-before the sign-off run: at most 2 cells added, 1 removed, none resized, and
-16 nets routed again. The estimate counts the 10 nets on the pins of the
-three cells, and two nets of neighbours for each of them, since the router can
-move neighbouring wires to clear spacing.
+The goals on the size of the change come from the patch's estimate, written
+before the sign-off run: the cells added, removed and resized, and the nets
+on changed pins with two nets of neighbours for each cell placed or removed,
+since the router can move neighbouring wires to clear spacing. For release
+1.1 that is at most 2 cells added, 1 removed, none resized and 16 nets, and
+for release 1.2 at most 2 added, none removed or resized and 27 nets. The 1.2
+estimate counts every net that a moved input may take, 23 in all, since the
+stage picks the nearest of them.

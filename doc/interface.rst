@@ -184,6 +184,55 @@ All counters are 32 bits and wrap, except where the table gives fewer bits. A
 fab register written while ``fab_rst_n`` is released takes effect in the core
 within 2 core cycles.
 
+Resets and registers
+--------------------
+
+Each register is cleared by the resets in the table below. After a core reset,
+every core register reads 0 in the first transfer that the core accepts, and
+stays 0 until the first event that it counts or shows. ``CONTROL_WORD`` and
+``POWER_BIN`` are the exception, since their contents are undefined after any
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - cleared by
+     - a read during that reset returns
+   * - ``ID``
+     - none, it is a constant
+     - the constant
+   * - ``DATA_SUBTYPE``, ``CONTROL_SUBTYPE``, ``TOLERANCE``, ``HIST_SHIFT``,
+       ``FLOW_TABLE``
+     - ``fab_rst_n``, to the value in the reset column
+     - nothing, since the slave takes no transfer in a fab reset
+   * - ``STATUS``
+     - ``core_rst_n``, ``cpri_rst_n``
+     - ERROR in a core reset, 0 in a cpri reset
+   * - ``WINDOW_COUNT``, ``ACCEPTED``, ``DROPS``, ``PROTOCOL_ERRORS``,
+       ``LINK_COUNT``, ``HISTOGRAM``
+     - ``core_rst_n``
+     - ERROR
+   * - ``INGRESS_DROPS``
+     - ``core_rst_n``, ``mac_rst_n``
+     - ERROR in a core reset, 0 in a mac reset
+   * - ``EGRESS_MISSED``
+     - ``core_rst_n``, ``cpri_rst_n``
+     - ERROR in a core reset, 0 in a cpri reset
+   * - ``CONTROL_WORD``, ``POWER_BIN``
+     - none, the contents are undefined after any reset
+     - ERROR in a core reset
+
+``INGRESS_DROPS`` is counted in the ``mac_clk`` domain and ``EGRESS_MISSED`` in
+the ``cpri_clk`` domain. Each count clears with the reset of its FIFO side in
+that domain, which a core reset asserts as well as the domain's own reset, and
+which is released 4 cycles of the domain's clock after the reset input rises.
+A frame dropped, or a period missed, while that reset is asserted is not
+counted, and the next one after it reads 1. The core's copy of each count is
+held at 0 whenever the counting side is cleared, so a read never returns a
+partly cleared count. Releases 1.0 and 1.1 kept both counts through a core
+reset. Release 1.2 corrects this by an ECO.
+
 Requests that meet
 ------------------
 

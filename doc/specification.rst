@@ -299,9 +299,12 @@ is found by its seek if its first word has arrived, whatever its b mod 16. A
 period is counted in ``EGRESS_MISSED`` only when its first word has not arrived
 at cycle D, after a reset as at any other time. (Release 1.0 left reset closed
 on tag 0 and counted a first period with b mod 16 = 0 although its first word
-had arrived. Release 1.1 corrects this by an ECO.) ``cpri_valid`` is high in every cycle from the first period
-start after the ``cpri_clk`` domain leaves reset and a ``tod_sync`` has been
-seen.
+had arrived. Release 1.1 corrects this by an ECO.) The count clears with the
+read side's reset, so with a core or a cpri reset, and a period missed while
+that reset is asserted is not counted. (Releases 1.0 and 1.1 cleared it with
+the cpri reset alone. Release 1.2 corrects this by an ECO.) ``cpri_valid`` is
+high in every cycle from the first period start after the ``cpri_clk`` domain
+leaves reset and a ``tod_sync`` has been seen.
 
 D is the sum, each at its worst case, of the period event's transfer into the
 core, link 0's ADVANCE round trip and release decision, the 7-cycle playout
@@ -367,16 +370,19 @@ inactive.
    * - reset
      - what a reset of this domain alone does
    * - ``mac_rst_n``
-     - clears the west capture and the ingress FIFO on both sides; the parser
-       drops the packet it was reading and sends CANCEL for it if accepted
+     - clears the west capture, the ingress FIFO on both sides and
+       ``INGRESS_DROPS``; the parser drops the packet it was reading and sends
+       CANCEL for it if accepted
    * - ``core_rst_n``
-     - clears the core logic, unlocks every flow, clears the control-word
-       valid bits and both FIFOs on both sides; AHB transfers to core
-       addresses get ERROR during it; the east bus sends zero periods
+     - clears the core logic and every core register, unlocks every flow,
+       clears the control-word valid bits and both FIFOs on both sides, with
+       ``INGRESS_DROPS`` and ``EGRESS_MISSED``, which are counted there; AHB
+       transfers to core addresses get ERROR during it; the east bus sends
+       zero periods
    * - ``cpri_rst_n``
-     - clears the timebase, the egress port and the egress FIFO on both sides;
-       ``cpri_valid`` is low; the core ignores period events and unlocks every
-       flow
+     - clears the timebase, the egress port, the egress FIFO on both sides,
+       ``EGRESS_MISSED`` and ``STATUS``; ``cpri_valid`` is low; the core
+       ignores period events and unlocks every flow
    * - ``fab_rst_n``
      - clears the AHB slave and the configuration registers to their defaults
 
@@ -628,7 +634,9 @@ Ingress
   write still in the capture register. A cut at 16 beats marks the 16th beat
   last and error, and a last beat with ``mac_tkeep`` all zero counts as one
   byte. After a mac reset the first valid beat starts a frame. The drop
-  counter resets only with the mac reset. The FIFO's read data holds until the
+  counter clears with the FIFO's write-side reset, that is with a mac or a core
+  reset, and counts no frame dropped while that reset is asserted. The FIFO's
+  read data holds until the
   next read. The parser reads one entry every three cycles and takes 16 to 18
   core cycles a data packet. Header causes are checked in the order of
   ``DROPS`` (k = 0 to 3); at the end an error flag wins over a length fault.
