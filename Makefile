@@ -55,6 +55,7 @@ floorplan-check: $(BUILD)/flow/place.def
 floorplan-check-bad-input: $(BUILD)/flow/place.def
 	bash scripts/floorplan_bad_input.sh
 
+include flow/releases.mk
 include flow/flow.mk
 include flow/eco.mk
 include tools/scan_sim.mk

@@ -1,40 +1,11 @@
 # roe_analyzer functional ECOs
 
-# Each release after 1.0 is a functional ECO on the routed database of the
-# release before it. Its sources are the frozen RTL and bench with the
-# patches of every release up to it applied to a copy. ECO_RELEASE picks the
-# release that these rules build and sign off; the default is the shipped one.
-ECO_RELEASE ?= 1.2
-
-ifeq ($(ECO_RELEASE),1.1)
-ECO_DIR := build/eco
-ECO_STEM := eco
-ECO_VARIANT := eco
-ECO_PATCH_RELEASES := 1.1
-ECO_BASE_RELEASE := 1.0
-ECO_BASE_DIR := $(FLOW_DIR)
-ECO_PREFIX := eco11_
-ECO_SIGNOFF_CONFIG := signoff/roe_analyzer_eco.toml
-else ifeq ($(ECO_RELEASE),1.2)
-ECO_DIR := build/eco_1_2
-ECO_STEM := eco_1_2
-ECO_VARIANT := eco_1_2
-ECO_PATCH_RELEASES := 1.1 1.2
-ECO_BASE_RELEASE := 1.1
-ECO_BASE_DIR := build/eco
-ECO_PREFIX := eco12_
-ECO_SIGNOFF_CONFIG := signoff/roe_analyzer_eco_1_2.toml
-else
-$(error ECO_RELEASE $(ECO_RELEASE) is not a release of this design, use 1.1 or 1.2)
-endif
-
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_PATCHES := $(foreach release,$(ECO_PATCH_RELEASES),$(sort $(wildcard eco/$(release)/*.patch)))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv))
 ECO_RESULTS := $(FLOW_DIR)/orfs/results/asap7/roe_analyzer/$(ECO_VARIANT)
-ECO_SIGNOFF_DIR := build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 ECO_BASE_NAME := $(subst .,_,$(ECO_BASE_RELEASE))_final
 
 # the shipped layout and its sign-off
@@ -116,29 +87,53 @@ signoff-eco: eco-layout
 signoff-eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/$(ECO_STEM)_function
 
-# Cross the releases: the 1.1 bench on the 1.0 RTL must fail in reset_phase
-# on EGRESS_MISSED, and the 1.0 bench must pass on the 1.1 RTL.
-ECO_CROSSED := build/signoff/eco_crossed
+# Cross the releases. The release's bench on the RTL of the release before
+# must fail, with every failing run on a line that the release's own checks
+# give and the first of them among them. The bench of the release before is
+# then run on the release's RTL, where it must pass, or fail only on the
+# lines given, where the release changed what a run expects.
+ifeq ($(ECO_RELEASE),1.1)
+ECO_BASE_SOURCE := .
+ECO_CROSSED_REQUIRED := test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1
+ECO_CROSSED_ALLOWED := $(ECO_CROSSED_REQUIRED)
+ECO_CROSSED_BEFORE := pass
+else
+ECO_BASE_SOURCE := build/eco/src
+ECO_CROSSED_REQUIRED := test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1 in the first transfer after the core reset, expected 0
+ECO_CROSSED_ALLOWED := test=reset_phase,seed=7: BENCH FAIL|test=resets,seed=6: BENCH FAIL.*register 0x01b8 is 73, model expects 0 to 0
+ECO_CROSSED_BEFORE := test=resets,seed=6: BENCH FAIL.*register 0x01b8 is 0, model expects 73 to 85
+endif
+ECO_CROSSED := build/signoff/$(ECO_STEM)_crossed
 
 eco-bench-crossed: eco-sources
 	@mkdir -p $(ECO_CROSSED)
-	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched tb \
-	  --output $(ECO_DIR)/design_bench_on_1.0.json
-	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched rtl \
-	  --output $(ECO_DIR)/design_1.0_bench.json
-	@if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_bench_on_1.0.json \
-	    --out $(ECO_CROSSED)/bench_on_1.0 > $(ECO_CROSSED)/bench_on_1.0.log 2>&1; then \
-	  echo "eco-bench-crossed: FAIL, the 1.1 bench passed on the 1.0 RTL"; exit 1; fi
-	@grep "fail run/" $(ECO_CROSSED)/bench_on_1.0.log | cut -c1-200
-	@if grep "fail run/" $(ECO_CROSSED)/bench_on_1.0.log | grep -v "test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1" | grep -q .; then \
-	  echo "eco-bench-crossed: FAIL, a run other than the EGRESS_MISSED case failed on the 1.0 RTL"; exit 1; fi
-	@grep -q "test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1" $(ECO_CROSSED)/bench_on_1.0.log || \
-	  { echo "eco-bench-crossed: FAIL, reset_phase did not fail on EGRESS_MISSED"; exit 1; }
-	@echo "eco-bench-crossed: the 1.1 bench fails on the 1.0 RTL in reset_phase alone, on EGRESS_MISSED"
-	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_1.0_bench.json \
-	  --out $(ECO_CROSSED)/1.0_bench > $(ECO_CROSSED)/1.0_bench.log 2>&1 || \
-	  { tail -20 $(ECO_CROSSED)/1.0_bench.log; echo "eco-bench-crossed: FAIL, the 1.0 bench failed on the 1.1 RTL"; exit 1; }
-	@grep "^PASS  bench" $(ECO_CROSSED)/1.0_bench.log
-	@echo "eco-bench-crossed: PASS, the 1.0 bench passes on the 1.1 RTL"
+	@if [ "$(ECO_BASE_SOURCE)" != "." ]; then $(MAKE) --no-print-directory ECO_RELEASE=$(ECO_BASE_RELEASE) eco-sources; fi
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched tb --base $(ECO_BASE_SOURCE) \
+	  --output $(ECO_DIR)/design_bench_on_$(ECO_BASE_RELEASE).json
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched rtl --base $(ECO_BASE_SOURCE) \
+	  --output $(ECO_DIR)/design_$(ECO_BASE_RELEASE)_bench.json
+	@if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_bench_on_$(ECO_BASE_RELEASE).json \
+	    --out $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE) > $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log 2>&1; then \
+	  echo "eco-bench-crossed: FAIL, the $(ECO_RELEASE) bench passed on the $(ECO_BASE_RELEASE) RTL"; exit 1; fi
+	@grep "fail run/" $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log | cut -c1-200
+	@if grep "fail run/" $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log | grep -v -E "$(ECO_CROSSED_ALLOWED)" | grep -q .; then \
+	  echo "eco-bench-crossed: FAIL, a run failed on the $(ECO_BASE_RELEASE) RTL on a line that the $(ECO_RELEASE) checks do not give"; exit 1; fi
+	@grep -q -E "$(ECO_CROSSED_REQUIRED)" $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log || \
+	  { echo "eco-bench-crossed: FAIL, the expected failure is missing on the $(ECO_BASE_RELEASE) RTL"; exit 1; }
+	@echo "eco-bench-crossed: the $(ECO_RELEASE) bench fails on the $(ECO_BASE_RELEASE) RTL on its own checks alone"
+	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_$(ECO_BASE_RELEASE)_bench.json \
+	  --out $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench > $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log 2>&1; status=$$?; \
+	grep "fail run/" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log | cut -c1-200; \
+	if [ "$(ECO_CROSSED_BEFORE)" = "pass" ]; then \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log; \
+	    echo "eco-bench-crossed: FAIL, the $(ECO_BASE_RELEASE) bench failed on the $(ECO_RELEASE) RTL"; exit 1; fi; \
+	  grep "^PASS  bench" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log; \
+	  echo "eco-bench-crossed: PASS, the $(ECO_BASE_RELEASE) bench passes on the $(ECO_RELEASE) RTL"; \
+	else \
+	  if grep "fail run/" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log | grep -v -E "$(ECO_CROSSED_BEFORE)" | grep -q . || \
+	     ! grep -q -E "$(ECO_CROSSED_BEFORE)" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log; then \
+	    echo "eco-bench-crossed: FAIL, the $(ECO_BASE_RELEASE) bench did not fail on the $(ECO_RELEASE) RTL as stated"; exit 1; fi; \
+	  echo "eco-bench-crossed: PASS, the $(ECO_BASE_RELEASE) bench fails on the $(ECO_RELEASE) RTL only where $(ECO_RELEASE) changed what it expects"; \
+	fi
 
 include tools/eco.mk
