@@ -8,11 +8,11 @@ and its supply on M9 straps. You time each copy by its Liberty views, or flat
 from its netlist and parasitics, and ``make views`` writes both, with the
 constraints of each mode and corner.
 
-The views are those of release 1.1, the release 1.0 layout with the ECO that
-*Pegmatite-RoE release 1.1 ECO* describes. Its ports, pin shapes, outline and
-clock tree, and the place of every cell but the three that the ECO added or
-removed, are those of release 1.0, so a floorplan made for 1.0 takes 1.1
-unchanged.
+The views are those of release 1.2, the release 1.0 layout with the two ECOs
+that *Pegmatite-RoE functional ECOs* describes. Its ports, pin shapes, outline
+and clock tree, and the place of every cell but the five that the ECOs added
+or removed, are those of release 1.0, so a floorplan made for 1.0 or 1.1
+takes 1.2 unchanged.
 
 .. include:: integration_figures.rst
    :start-after: .. part: source

@@ -794,7 +794,8 @@ control draw on the 1.0 RTL proves mutant 97 (``ingress_parser.sv`` line 254,
 ``entry_index <= 4'd3`` stuck at 0) equivalent and replaces it. On the
 patched RTL that proof stops undecided, so the mutant counts as a survivor.
 The 1.0 bench on the patched RTL gives the same 19 of 20, so the new test
-does not cause it.
+does not cause it. The release 1.2 sources give the same 26 of 30 and 19 of
+20, with the same five survivors (run 16).
 
 Formal check of the seek bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -158,3 +158,12 @@ of the core.
      - 0
      - 0
      - as run 14
+   * - `16 <16_eco_signoff.rst>`_
+     - release 1.2 ECO on the 1.1 layout, its sign-off SIGNOFF PASS
+     - +158.3 / +352.5 / +409.0
+     - +5,933
+     - +29.8 / +19.1 / +10.7
+     - +29.8 / +19.1 / +10.7
+     - 0
+     - 0
+     - 32,228 (56.5%)
