@@ -25,7 +25,7 @@ order, to copies of ``rtl/`` and ``tb/``.
    * - 1.2
      - a core reset clears ``EGRESS_MISSED`` and ``INGRESS_DROPS``
        (findings T2 and T3)
-     - 2 cells added, none removed, 34 gate inputs moved, 18 nets routed
+     - 2 cells added, none removed, 34 gate inputs moved, 19 nets routed
        again
      - ``signoff/roe_analyzer_eco_1_2.toml``
      - 16
@@ -137,7 +137,7 @@ register during a core reset gets ERROR, as for every core register.
    * - layout
      - the release 1.1 database
      - 34 gate inputs moved from the old reset nets to the new ones, a clone
-       of one shared gate and one buffer added, 18 nets routed again
+       of one shared gate and one buffer added, 19 nets routed again
    * - sign-off
      - ``signoff/roe_analyzer_eco.toml``
      - ``signoff/roe_analyzer_eco_1_2.toml``, with a ``[frozen]`` table

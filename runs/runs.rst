@@ -167,3 +167,13 @@ of the core.
      - 0
      - 0
      - 32,228 (56.5%)
+   * - `17 <17_release.rst>`_
+     - release 1.2 from a clean checkout, the three sign-offs and the release
+       run SIGNOFF PASS
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - 0
+     - 0
+     - as run 16
