@@ -21,6 +21,7 @@ help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every stage to GDS and the whole sign-off"
 	@echo "make views         the hand-off views under build/views"
+	@echo "make release-1.2   rebuild and sign off release 1.2 from its release commit (outside CI)"
 
 # lint
 lint:
@@ -57,7 +58,9 @@ floorplan-check-bad-input: $(BUILD)/flow/place.def
 
 include flow/releases.mk
 include flow/flow.mk
+ifneq ($(ECO_RELEASE),)
 include flow/eco.mk
+endif
 include tools/scan_sim.mk
 include tools/sim.mk
 include tools/lanes.mk

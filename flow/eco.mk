@@ -14,7 +14,7 @@ OWN_NETLIST := $(ECO_DIR)/final.v
 OWN_SIGNOFF_DIR := $(ECO_SIGNOFF_DIR)
 SCAN_LAYOUT := $(ECO_DIR)/final.odb
 
-.PHONY: eco-sources eco-synth eco-patch eco-patch-bad-input eco-layout eco-lanes signoff-eco signoff-eco-function eco-bench-crossed
+.PHONY: eco-sources eco-synth eco-patch eco-patch-bad-input eco-layout eco-lanes signoff-eco signoff-eco-function
 eco-sources: $(ECO_DESIGN)
 eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_DIR)/patch.tcl
@@ -86,54 +86,5 @@ signoff-eco: eco-layout
 # checks of the patched sources alone
 signoff-eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/$(ECO_STEM)_function
-
-# Cross the releases. The release's bench on the RTL of the release before
-# must fail, with every failing run on a line that the release's own checks
-# give and the first of them among them. The bench of the release before is
-# then run on the release's RTL, where it must pass, or fail only on the
-# lines given, where the release changed what a run expects.
-ifeq ($(ECO_RELEASE),1.1)
-ECO_BASE_SOURCE := .
-ECO_CROSSED_REQUIRED := test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1
-ECO_CROSSED_ALLOWED := $(ECO_CROSSED_REQUIRED)
-ECO_CROSSED_BEFORE := pass
-else
-ECO_BASE_SOURCE := build/eco/src
-ECO_CROSSED_REQUIRED := test=reset_phase,seed=7: BENCH FAIL.*EGRESS_MISSED is 1 in the first transfer after the core reset, expected 0
-ECO_CROSSED_ALLOWED := test=reset_phase,seed=7: BENCH FAIL|test=resets,seed=6: BENCH FAIL.*register 0x01b8 is 73, model expects 0 to 0
-ECO_CROSSED_BEFORE := test=resets,seed=6: BENCH FAIL.*register 0x01b8 is 0, model expects 73 to 85
-endif
-ECO_CROSSED := build/signoff/$(ECO_STEM)_crossed
-
-eco-bench-crossed: eco-sources
-	@mkdir -p $(ECO_CROSSED)
-	@if [ "$(ECO_BASE_SOURCE)" != "." ]; then $(MAKE) --no-print-directory ECO_RELEASE=$(ECO_BASE_RELEASE) eco-sources; fi
-	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched tb --base $(ECO_BASE_SOURCE) \
-	  --output $(ECO_DIR)/design_bench_on_$(ECO_BASE_RELEASE).json
-	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --patched rtl --base $(ECO_BASE_SOURCE) \
-	  --output $(ECO_DIR)/design_$(ECO_BASE_RELEASE)_bench.json
-	@if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_bench_on_$(ECO_BASE_RELEASE).json \
-	    --out $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE) > $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log 2>&1; then \
-	  echo "eco-bench-crossed: FAIL, the $(ECO_RELEASE) bench passed on the $(ECO_BASE_RELEASE) RTL"; exit 1; fi
-	@grep "fail run/" $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log | cut -c1-200
-	@if grep "fail run/" $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log | grep -v -E "$(ECO_CROSSED_ALLOWED)" | grep -q .; then \
-	  echo "eco-bench-crossed: FAIL, a run failed on the $(ECO_BASE_RELEASE) RTL on a line that the $(ECO_RELEASE) checks do not give"; exit 1; fi
-	@grep -q -E "$(ECO_CROSSED_REQUIRED)" $(ECO_CROSSED)/bench_on_$(ECO_BASE_RELEASE).log || \
-	  { echo "eco-bench-crossed: FAIL, the expected failure is missing on the $(ECO_BASE_RELEASE) RTL"; exit 1; }
-	@echo "eco-bench-crossed: the $(ECO_RELEASE) bench fails on the $(ECO_BASE_RELEASE) RTL on its own checks alone"
-	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only bench -D design_file=$(ECO_DIR)/design_$(ECO_BASE_RELEASE)_bench.json \
-	  --out $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench > $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log 2>&1; status=$$?; \
-	grep "fail run/" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log | cut -c1-200; \
-	if [ "$(ECO_CROSSED_BEFORE)" = "pass" ]; then \
-	  if [ $$status -ne 0 ]; then tail -20 $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log; \
-	    echo "eco-bench-crossed: FAIL, the $(ECO_BASE_RELEASE) bench failed on the $(ECO_RELEASE) RTL"; exit 1; fi; \
-	  grep "^PASS  bench" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log; \
-	  echo "eco-bench-crossed: PASS, the $(ECO_BASE_RELEASE) bench passes on the $(ECO_RELEASE) RTL"; \
-	else \
-	  if grep "fail run/" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log | grep -v -E "$(ECO_CROSSED_BEFORE)" | grep -q . || \
-	     ! grep -q -E "$(ECO_CROSSED_BEFORE)" $(ECO_CROSSED)/$(ECO_BASE_RELEASE)_bench.log; then \
-	    echo "eco-bench-crossed: FAIL, the $(ECO_BASE_RELEASE) bench did not fail on the $(ECO_RELEASE) RTL as stated"; exit 1; fi; \
-	  echo "eco-bench-crossed: PASS, the $(ECO_BASE_RELEASE) bench fails on the $(ECO_RELEASE) RTL only where $(ECO_RELEASE) changed what it expects"; \
-	fi
 
 include tools/eco.mk

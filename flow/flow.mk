@@ -72,21 +72,10 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$(abspath $@) FLOW_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(FLOW_LOGS)/picture_final_$(FLOW_RUN).log 2>&1
 
-# Sign-off of releases 1.0 and 1.1 and of the shipped 1.2 layout runs after
-# every stage, and the project's own checks on the 1.2 layout after them.
-# They never run side by side, since a whole sign-off takes most of the
-# memory.
+# The project's own checks run after the sign-off, never beside it, since a
+# whole sign-off takes most of the memory.
 .NOTPARALLEL: signoff
-signoff: signoff-run signoff-1.1 signoff-eco own-checks
-
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
-signoff-1.0: signoff-run
-
-signoff-1.1:
-	$(MAKE) --no-print-directory ECO_RELEASE=1.1 signoff-eco
-
-signoff-1.2:
-	$(MAKE) --no-print-directory ECO_RELEASE=1.2 signoff-eco
+signoff: signoff-run own-checks
 
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out build/signoff/roe_analyzer
@@ -101,8 +90,8 @@ signoff-timing: final
 VIEWS_DIR := build/views
 VIEWS_TIMING := build/views_timing
 VIEWS_LOGS := $(VIEWS_TIMING)/logs
-VIEWS_LAYOUT := $(ECO_DIR)
-VIEWS_SIGNOFF := $(ECO_SIGNOFF_DIR)
+VIEWS_LAYOUT := $(FLOW_DIR)
+VIEWS_SIGNOFF := build/signoff/roe_analyzer
 SIGNOFF_PARASITICS := $(VIEWS_SIGNOFF)/parasitics
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow fast typical

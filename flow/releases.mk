@@ -1,31 +1,25 @@
 # roe_analyzer releases
 
-# Each release after 1.0 is a functional ECO on the routed database of the
-# release before it. Its sources are the frozen RTL and bench with the
-# patches of every release up to it applied to a copy. ECO_RELEASE picks the
-# release that these rules build and sign off; the default is the shipped one.
-ECO_RELEASE ?= 1.2
+# Release 2.0 is built by the flow from rtl/ and tb/, which hold the 1.1 and
+# 1.2 changes. A later release that is a functional ECO on the 2.0 layout
+# gets a block here, with its patches in eco/RELEASE/, and ECO_RELEASE picks
+# it for the ECO rules. None is defined yet, so those rules are left out.
+ECO_RELEASE ?=
 
-ifeq ($(ECO_RELEASE),1.1)
-ECO_DIR := build/eco
-ECO_STEM := eco
-ECO_VARIANT := eco
-ECO_PATCH_RELEASES := 1.1
-ECO_BASE_RELEASE := 1.0
-ECO_BASE_DIR := build/flow
-ECO_PREFIX := eco11_
-ECO_SIGNOFF_CONFIG := signoff/roe_analyzer_eco.toml
-else ifeq ($(ECO_RELEASE),1.2)
-ECO_DIR := build/eco_1_2
-ECO_STEM := eco_1_2
-ECO_VARIANT := eco_1_2
-ECO_PATCH_RELEASES := 1.1 1.2
-ECO_BASE_RELEASE := 1.1
-ECO_BASE_DIR := build/eco
-ECO_PREFIX := eco12_
-ECO_SIGNOFF_CONFIG := signoff/roe_analyzer_eco_1_2.toml
-else
-$(error ECO_RELEASE $(ECO_RELEASE) is not a release of this design, use 1.1 or 1.2)
+ifneq ($(ECO_RELEASE),)
+$(error ECO_RELEASE $(ECO_RELEASE) is not a release of this design, and no ECO release is defined yet)
 endif
 
-ECO_SIGNOFF_DIR := build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
+# Release 1.2 from its release commit
+# The tree of that commit is unpacked under build/ with a build folder of its
+# own, and its make signoff rebuilds 1.0 and applies the 1.1 and 1.2 ECOs.
+RELEASE_1_2_COMMIT := f572c90
+RELEASE_1_2_DIR := build/release_1_2
+RELEASE_1_2_TARGET ?= signoff
+
+.PHONY: release-1.2
+release-1.2:
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)
+	$(MAKE) -C $(RELEASE_1_2_DIR) --no-print-directory $(RELEASE_1_2_TARGET)

@@ -258,12 +258,15 @@ module egress_fifo (
   assign found_pointer[6] = (found_index >= search_start) ? read_pointer_after[6] : !read_pointer_after[6];
 
   // move the read pointer
+  // The read side leaves reset open, as at the end of a period that was found
+  // and read whole, so that reads stop at the next first word and leave it for
+  // its seek. The east port goes on reading through a core reset.
   logic taken;
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
-      open <= 1'b0;
+      open <= 1'b1;
       after_seek <= 1'b0;
       closed_tag <= '0;
       seek_done <= 1'b0;

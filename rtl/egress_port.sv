@@ -4,6 +4,7 @@ module egress_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         count_rst_n,
 
   input  logic         period_begin,
   input  logic [7:0]   frame,
@@ -90,13 +91,16 @@ module egress_port
   end
 
   // count missed periods in Gray code
+  // The count clears with the egress FIFO's read side, whose reset follows a
+  // core reset as well as the cpri reset, so that EGRESS_MISSED reads 0 after
+  // either, like every other core register.
   logic [15:0] missed_count;
   logic [15:0] missed_next;
 
   assign missed_next = missed_count + 16'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!count_rst_n) begin
       missed_count <= '0;
       missed_gray <= '0;
     end

@@ -106,13 +106,16 @@ module ingress_mac (
   end
 
   // count frames dropped whole
+  // The count clears with the ingress FIFO's write side, whose reset follows a
+  // core reset as well as the mac reset, so that INGRESS_DROPS reads 0 after
+  // either. Frames dropped while that reset is asserted are not counted.
   logic [15:0] drop_count;
   logic [15:0] drop_next;
 
   assign drop_next = drop_count + 16'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fifo_rst_n) begin
       drop_count <= '0;
       drop_gray <= '0;
     end

@@ -472,6 +472,7 @@ module roe_analyzer #(
   egress_port u_egress_port (
     .clk                (cpri_clk_root),
     .rst_n              (cpri_reset_n),
+    .count_rst_n        (cpri_egress_reset_n),
     .period_begin       (cpri_period_begin),
     .frame              (cpri_frame),
     .running            (cpri_running),

@@ -25,7 +25,6 @@ step() {
 }
 
 step signoff-function make signoff-function
-step signoff-eco-function make signoff-eco-function
 step lanes make lanes
 step flow make place
 step signoff-placed make signoff-placed

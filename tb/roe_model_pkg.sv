@@ -18,6 +18,18 @@ package roe_model_pkg;
   localparam real EVENT_DELAY_MAX = 30.0;
   localparam real RESET_RELEASE_DELAY = 12.0;
 
+  // ACCEPT of a packet that waits behind a full ingress FIFO
+  localparam real BURST_ACCEPT_DELAY_MAX = 400.0;
+
+  // Missed periods in cpri_clk cycles of 4.069 ns. A period's miss is taken as
+  // counted between its seek at cycle 9 (D - 3) and cycle 14, and the egress
+  // read side's own reset ends 4 to 5 cycles after a reset input rises.
+  localparam real CPRI_CYCLE = 4.069;
+  localparam int MISS_CYCLE_FIRST = 9;
+  localparam int MISS_CYCLE_LAST = 14;
+  localparam int FIFO_RELEASE_FIRST = 4;
+  localparam int FIFO_RELEASE_LAST = 5;
+
   localparam int LOCK_OUT_OF_WINDOW = 4167;
   localparam int HYPERFRAME_CYCLES = 16384;
 
@@ -211,6 +223,9 @@ package roe_model_pkg;
     longint unsigned histogram_total_low;
     longint unsigned histogram_total_high;
 
+    // starts of periods that began while the core was in reset
+    realtime missed_in_reset[$];
+
     // flows whose ACCEPT may be sent twice after a RETRY
     bit [7:0] retry_flows;
 
@@ -350,22 +365,33 @@ package roe_model_pkg;
       power_known = 0;
     endfunction
 
-    // The ingress drop counter lives in the mac domain, so a core reset keeps it.
+    // A core reset clears every core register, INGRESS_DROPS and EGRESS_MISSED included.
     function void core_reset(realtime now);
-      longint unsigned drops_low;
-      longint unsigned drops_high;
       playing_record = null;
       core_in_reset = 1;
       core_reset_time = now;
       if (power_history_known.exists(hyperframe_index)) power_history_known[hyperframe_index] = 0;
-      expected_range(INGRESS_DROPS_ADDRESS, drops_low, drops_high);
       reset_core_state();
-      count(INGRESS_DROPS_ADDRESS, int'(drops_low), int'(drops_high) + 2);
+      missed_in_reset.delete();
     endfunction
 
     function void core_release(realtime now);
       core_in_reset = 0;
       core_release_time = now;
+      foreach (missed_in_reset[i]) count_missed_in_reset(missed_in_reset[i], now);
+      missed_in_reset.delete();
+    endfunction
+
+    // A period that starts while the core is in reset never gets its first
+    // word. Its seek counts it only if the egress read side has left its own
+    // reset by then, and that reset ends 4 to 5 cpri_clk cycles after the release.
+    function void count_missed_in_reset(realtime start, realtime release_time);
+      realtime free_early;
+      realtime free_late;
+      free_early = release_time + real'(FIFO_RELEASE_FIRST) * CPRI_CYCLE;
+      free_late = release_time + real'(FIFO_RELEASE_LAST) * CPRI_CYCLE + 0.2;
+      if (free_late < start + real'(MISS_CYCLE_FIRST) * CPRI_CYCLE) count(EGRESS_MISSED_ADDRESS, 1, 1);
+      else if (free_early < start + real'(MISS_CYCLE_LAST) * CPRI_CYCLE) count(EGRESS_MISSED_ADDRESS, 0, 1);
     endfunction
 
     function void unlock_all();
@@ -398,9 +424,13 @@ package roe_model_pkg;
       playing_record = null;
     endfunction
 
+    // A cpri reset clears EGRESS_MISSED as well.
     function void cpri_reset(realtime now);
       cut_playout(now);
       cpri_in_reset = 1;
+      count_low[EGRESS_MISSED_ADDRESS] = 0;
+      count_high[EGRESS_MISSED_ADDRESS] = 0;
+      missed_in_reset.delete();
       have_sync = 0;
       have_start = 0;
       have_previous = 0;
@@ -671,14 +701,15 @@ package roe_model_pkg;
     endfunction
 
     // histogram sample for an ACCEPT that may land anywhere in [start + min, start + max]
-    function void histogram_sample(roe_packet packet, realtime start, bit certain);
+    function void histogram_sample(roe_packet packet, realtime start, bit certain,
+                                   real delay_max = ACCEPT_DELAY_MAX);
       int low_bin;
       int high_bin;
       int shift_low;
       int shift_high;
       int lead_low;
       int lead_high;
-      lead_low = int'(packet.presentation - tod_at(start + ACCEPT_DELAY_MAX));
+      lead_low = int'(packet.presentation - tod_at(start + delay_max));
       lead_high = int'(packet.presentation - tod_at(start + ACCEPT_DELAY_MIN)) + int'(EVENT_DELAY_MAX);
       shift_low = hist_shift;
       shift_high = hist_shift;
@@ -714,7 +745,7 @@ package roe_model_pkg;
 
     // ACCEPT at the first beat of a packet
     // maybe_kind: 0 definite, 1 taken or out of window, 2 taken or lost whole, 3 lost whole,
-    // 4 head packet against its ADVANCE
+    // 4 head packet against its ADVANCE, 5 taken or dropped whole by a full ingress FIFO
     function accept_result_e packet_start(roe_packet packet, realtime now, int maybe_kind);
       int cause;
       int flow;
@@ -731,12 +762,9 @@ package roe_model_pkg;
       cause = header_drop_cause(packet);
       packet.start_time = now;
 
-      // Once the reset has reached the ingress FIFO, a frame that starts is dropped whole.
-      if (core_in_reset) begin
-        if (!mac_in_reset && now > core_reset_time + 20.0) count(INGRESS_DROPS_ADDRESS, 1, 1);
-        else count(INGRESS_DROPS_ADDRESS, 0, 1);
-        return REFUSED;
-      end
+      // A frame that starts while the ingress FIFO's write side is in reset is
+      // dropped whole and not counted.
+      if (core_in_reset) return REFUSED;
 
       // The head packet of a locked flow sent against that flow's ADVANCE. Taken
       // first, it is counted late there; taken after, the ADVANCE has counted the
@@ -760,7 +788,10 @@ package roe_model_pkg;
       w = window[flow];
       sequence_low = packet.sequence_number[15:0];
       decision = decide(w, sequence_low, packet.presentation, last_start);
-      histogram_sample(packet, now, maybe_kind != 2);
+
+      // A burst packet waits behind the FIFO's backlog, or never reaches the parser.
+      if (maybe_kind == 5) histogram_sample(packet, now, 0, BURST_ACCEPT_DELAY_MAX);
+      else histogram_sample(packet, now, maybe_kind != 2);
 
       if (maybe_kind == 2 && decision.result != ACCEPTED) begin
         // a rejected packet that may also have been lost whole
@@ -791,6 +822,7 @@ package roe_model_pkg;
           fail($sformatf("%s: ambiguous packet on an occupied slot", packet.describe()));
         maybe_count(outcome, 1, accepted_address(flow));
         if (maybe_kind == 1) maybe_count(outcome, 0, window_count_address(flow, COUNT_OUT_OF_WINDOW));
+        if (maybe_kind == 5) maybe_count(outcome, 0, INGRESS_DROPS_ADDRESS);
         if (maybe_kind == 1) begin
           w.reject_run = 0;
         end
@@ -853,9 +885,9 @@ package roe_model_pkg;
       bit definite;
       packet.end_time = now;
       if (core_in_reset) return;
+      // A frame lost whole to a reset of the FIFO's write side is not counted in INGRESS_DROPS.
       if (maybe_kind == 3) begin
         for (int k = 0; k < 5; k++) count(drops_address(k), 0, 1);
-        count(INGRESS_DROPS_ADDRESS, 0, 1);
         return;
       end
       definite = maybe_kind != 2;
@@ -867,7 +899,6 @@ package roe_model_pkg;
       end
       if (!definite) begin
         for (int k = 0; k < 5; k++) if (k != cause) count(drops_address(k), 0, 1);
-        count(INGRESS_DROPS_ADDRESS, 0, 1);
       end
       flow = lookup_flow(packet.flow_id);
 
@@ -991,7 +1022,7 @@ package roe_model_pkg;
         record.dont_care = 1;
         record.zero_words = 1;
         record.links[0].kind = FRAME_ZERO;
-        count(EGRESS_MISSED_ADDRESS, 0, 1);
+        missed_in_reset.push_back(now);
         for (int n = 0; n < 8; n++) record.links[n].kind = FRAME_ZERO;
         return record;
       end
