@@ -10,6 +10,10 @@ ifneq ($(ECO_RELEASE),)
 $(error ECO_RELEASE $(ECO_RELEASE) is not a release of this design, and no ECO release is defined yet)
 endif
 
+# The release 1.2 RTL, folded into rtl/, that release 2.0 must equal
+RTL_1_2_COMMIT := d3be17a
+RTL_FILES_1_2 := $(shell git show $(RTL_1_2_COMMIT):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+
 # Release 1.2 from its release commit
 # The tree of that commit is unpacked under build/ with a build folder of its
 # own, and its make signoff rebuilds 1.0 and applies the 1.1 and 1.2 ECOs.

@@ -187,6 +187,44 @@ $(VIEWS_DIR)/roe_analyzer_%.lib $(VIEWS_TIMING)/%.model.txt &: $(VIEWS_SESSION_I
 	@grep "LPN-0006" $(VIEWS_LOGS)/$*.model.log | sed 's/^/views: $* /' || true
 	mv $(VIEWS_DIR)/roe_analyzer_$*.lib.new $(VIEWS_DIR)/roe_analyzer_$*.lib
 
+# equivalence of the synthesized netlist with the release 1.2 RTL
+# Each clock gate stands for a load enable, so a gate whose enable misses a
+# condition under which its group changed in release 1.2 shows as a
+# difference at that group's registers.
+EQ_BEFORE_DIR = $(FLOW_DIR)/eqcheck_1_2
+EQ_BEFORE_RTL = $(EQ_BEFORE_DIR)/rtl_1_2
+
+.PHONY: eqcheck-1.2
+eqcheck-1.2: $(EQ_BEFORE_DIR)/pass
+
+$(EQ_BEFORE_DIR)/pass: $(FLOW_DIR)/synth.v flow/releases.mk
+	@mkdir -p $(FLOW_LOGS)
+	rm -rf $(EQ_BEFORE_DIR) && mkdir -p $(EQ_BEFORE_DIR)/in $(EQ_BEFORE_RTL)
+	git archive --format=tar $(RTL_1_2_COMMIT) rtl | tar -x -C $(EQ_BEFORE_RTL)
+	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQ_BEFORE_DIR)/in/findings.txt -o $(EQ_BEFORE_DIR)/in/ref.v \
+	  $(addprefix $(EQ_BEFORE_RTL)/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/eqcheck_1_2_ref_$(FLOW_RUN).log 2>&1
+	cp $(FLOW_DIR)/synth.v $(EQ_BEFORE_DIR)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'roe_analyzer'" \
+	  "verilog_design2_top: 'roe_analyzer'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS) $(EQ_MACRO_LIBS))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock_gates: as_enables" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS))]" \
+	  "report_json: report.json" \
+	  "budget_wall_s: 3600" > $(EQ_BEFORE_DIR)/job.yaml
+	cd $(EQ_BEFORE_DIR) && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log 2>&1; \
+	  status=$$?; grep "Verdict" $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log; exit $$status
+	touch $@
+
 # both proofs, as CI calls them
 .PHONY: equivalence
 equivalence: eqcheck eqcheck-placed
