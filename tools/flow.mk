@@ -190,39 +190,69 @@ $(VIEWS_DIR)/roe_analyzer_%.lib $(VIEWS_TIMING)/%.model.txt &: $(VIEWS_SESSION_I
 # equivalence of the synthesized netlist with the release 1.2 RTL
 # Each clock gate stands for a load enable, so a gate whose enable misses a
 # condition under which its group changed in release 1.2 shows as a
-# difference at that group's registers.
+# difference. Macros are compared at their pins, so the netlist's macro
+# clock gates are bypassed in a copy, and each macro wrapper is proved apart,
+# with the macro's model, against its 1.2 text.
 EQ_BEFORE_DIR = $(FLOW_DIR)/eqcheck_1_2
 EQ_BEFORE_RTL = $(EQ_BEFORE_DIR)/rtl_1_2
-
-.PHONY: eqcheck-1.2
-eqcheck-1.2: $(EQ_BEFORE_DIR)/pass
-
-$(EQ_BEFORE_DIR)/pass: $(FLOW_DIR)/synth.v flow/releases.mk
-	@mkdir -p $(FLOW_LOGS)
-	rm -rf $(EQ_BEFORE_DIR) && mkdir -p $(EQ_BEFORE_DIR)/in $(EQ_BEFORE_RTL)
-	git archive --format=tar $(RTL_1_2_COMMIT) rtl | tar -x -C $(EQ_BEFORE_RTL)
-	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
-	  --findings $(EQ_BEFORE_DIR)/in/findings.txt -o $(EQ_BEFORE_DIR)/in/ref.v \
-	  $(addprefix $(EQ_BEFORE_RTL)/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/eqcheck_1_2_ref_$(FLOW_RUN).log 2>&1
-	cp $(FLOW_DIR)/synth.v $(EQ_BEFORE_DIR)/in/net.v
-	printf '%s\n' \
+EQ_WRAPPERS = sram_256x256:fakeram7_256x256 sram_256x128:fakeram_256x128 sram_256x64:fakeram_256x64 \
+  sram_regfile_64x64:fakeregfile_64x64 sram_regfile_64x64:fakeregfile_64x64:GATE_READ=0
+EQ_MACRO_GATES = 30
+EQ_WRAPPER_FILES = $(foreach wrapper,$(EQ_WRAPPERS),rtl/$(word 1,$(subst :, ,$(wrapper))).sv)
+eq_job = printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'roe_analyzer'" \
-	  "verilog_design2_top: 'roe_analyzer'" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS) $(EQ_MACRO_LIBS))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "control_rule: off" \
 	  "clock_gates: as_enables" \
-	  "constants: {scan_en: 0, scan_mode: 0}" \
-	  "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS))]" \
+	  "constants: {$(2)}" \
+	  "clock: [$(3)]" \
 	  "report_json: report.json" \
-	  "budget_wall_s: 3600" > $(EQ_BEFORE_DIR)/job.yaml
-	cd $(EQ_BEFORE_DIR) && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log 2>&1; \
+	  "budget_wall_s: 3600" > $(4)/job.yaml
+
+.PHONY: eqcheck-1.2 eqcheck-1.2-wrappers
+eqcheck-1.2: $(EQ_BEFORE_DIR)/pass
+
+$(EQ_BEFORE_DIR)/pass: $(FLOW_DIR)/synth.v flow/releases.mk scripts/bypass_macro_gates.py $(EQ_BEFORE_DIR)/wrappers.pass
+	@mkdir -p $(FLOW_LOGS)
+	rm -rf $(EQ_BEFORE_DIR)/design && mkdir -p $(EQ_BEFORE_DIR)/design/in
+	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQ_BEFORE_DIR)/design/in/findings.txt -o $(EQ_BEFORE_DIR)/design/in/ref.v \
+	  $(addprefix $(EQ_BEFORE_RTL)/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/eqcheck_1_2_ref_$(FLOW_RUN).log 2>&1
+	python3 scripts/bypass_macro_gates.py --netlist $(FLOW_DIR)/synth.v --expect $(EQ_MACRO_GATES) \
+	  --output $(EQ_BEFORE_DIR)/design/in/net.v > $(FLOW_LOGS)/eqcheck_1_2_bypass_$(FLOW_RUN).log
+	$(call eq_job,roe_analyzer,scan_en: 0$(comma) scan_mode: 0,$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS)),$(EQ_BEFORE_DIR)/design)
+	cd $(EQ_BEFORE_DIR)/design && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log 2>&1; \
 	  status=$$?; grep "Verdict" $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log; exit $$status
+	touch $@
+
+# each macro wrapper with its model, against the 1.2 wrapper given a test enable
+eqcheck-1.2-wrappers: $(EQ_BEFORE_DIR)/wrappers.pass
+
+$(EQ_BEFORE_DIR)/wrappers.pass: $(EQ_WRAPPER_FILES) rtl/clock_gate.sv flow/releases.mk
+	@mkdir -p $(FLOW_LOGS)
+	rm -rf $(EQ_BEFORE_RTL) && mkdir -p $(EQ_BEFORE_RTL)
+	git archive --format=tar $(RTL_1_2_COMMIT) rtl | tar -x -C $(EQ_BEFORE_RTL)
+	@for wrapper in $(EQ_WRAPPERS); do \
+	  module=$${wrapper%%:*}; rest=$${wrapper#*:}; macro=$${rest%%:*}; setting=$${rest#$$macro}; setting=$${setting#:}; \
+	  dir=$(EQ_BEFORE_DIR)/$$module$${setting:+_$${setting}}; rm -rf $$dir; mkdir -p $$dir/in; \
+	  sed 's/^module \([a-z0-9_]*\) (/module \1 (\n  input  logic test_enable,/' $(EQ_BEFORE_RTL)/rtl/$$module.sv > $$dir/golden.sv; \
+	  $(GATESYN) ref --top $$module $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $$dir/in/ref.v \
+	    $$dir/golden.sv models/macros/$$macro.sv > $$dir/ref.log 2>&1 || { tail -5 $$dir/ref.log; exit 1; }; \
+	  $(GATESYN) --top $$module --mem-max-bits 65536 $${setting:+-G $$setting} $(foreach lib,$(EQ_LIBS),--lib $(lib)) --same-polarity -o $$dir/in/net.v \
+	    rtl/clock_gate.sv rtl/$$module.sv models/macros/$$macro.sv > $$dir/synth.log 2>&1 || { tail -5 $$dir/synth.log; exit 1; }; \
+	  clocks=$$(grep -o "input  logic *[a-z_]*clk\b" rtl/$$module.sv | awk '{print $$NF}' | paste -sd, | sed 's/,/, /g'); \
+	  $(call eq_job,$$module,test_enable: 0,$$clocks,$$dir); \
+	  (cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
+	  echo "eqcheck-1.2-wrappers: $$module $$setting: $$(grep -o 'Verdict: [A-Z-]*' $$dir/eqcheck.log)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 	touch $@
 
 # both proofs, as CI calls them
