@@ -604,6 +604,52 @@ joined to the register tree after tree synthesis on an early tap, so that the
 SRAMs are clocked at least 22 ps ahead of the registers that drive them at the
 fast corner, for hold margin at their 50 ps hold pins.
 
+Clock gating
+------------
+
+Release 1.2 clocked every macro pin on every edge and gated only the ingress
+FIFO sideband and output register, so most of its 121.1 mW at the workload
+(run 16) was clock energy. The kit's views charge 1.345 pJ on each edge of a
+macro clock pin, enabled or not, and a register's clock pin costs it almost
+all of its internal power while it holds. Every clock gate is a
+``clock_gate`` (the kit's ICG) with SE on ``scan_en``, so every gate is open
+in ``shift``.
+
+Each macro clock pin has its own gate, enabled by the very signal that drives
+the macro's own enable pin (``ce_in``, ``wen_in`` or ``ren_in``). The gate and
+the macro sample the same value at the same edge, so the macro is clocked in
+exactly the cycles in which it was enabled before. An enable taken one stage
+earlier, such as a FIFO's not-empty flag, would close the gate in the cycle of
+the last read. Only the egress read side, which reads in every ``cpri_clk``
+cycle while the east bus runs, keeps a free clock.
+
+A register group is a set of registers that share one load condition. A group
+of at least 8 bits that holds in most cycles of the workload is clocked
+through one gate. Its enable is the OR of every condition under which any of
+its registers changes in release 1.2, including clears and loads caused by
+another domain's reset as its own domain sees it (the window table's unlock
+after a ``cpri_clk`` reset) and by a time-of-day step, and it is forced on
+while its own domain's synchronized reset is asserted, because the kit's scan
+flops have no asynchronous clear. Each enable is computed in its gate's own
+domain. A register keeps its own release 1.2 code under the gated clock, and
+its hold multiplexer goes only where its load condition is exactly the
+gate's enable.
+
+The plan below was made before the RTL changed, from the workload run of the
+release 1.2 sign-off (run 16). A register group is gated where its duty is at
+most 50%, it has at least 8 bits and the estimate saves at least 20 uW, which
+is above the estimate's error for one group and ten times the gate's own
+cost. The estimate does not count the clock network below the gates, which
+switches less too, and so it errs high. Its stated error is a quarter of the
+register saving. Every figure that rests on the SRAM views is an estimate.
+
+.. include:: clock_gating_estimate.rst
+
+The power goals of the sign-off configuration are set from this estimate.
+The block must draw at most 96.9 mW at the workload (20% below release 1.2)
+and its registers and clock network together at most 25.4 mW (15% below
+29.9 mW). Where the estimate with its error is lower, that is the goal.
+
 Scan
 ----
 

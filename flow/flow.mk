@@ -162,6 +162,16 @@ views-bad-input: $(VIEWS_DIR)/roe_analyzer_func_fast.sdc $(VIEWS_TIMING)/func_fa
 	exit $$status
 
 # floorplan picture of the shipped layout for the README
+# clock gating estimate from the workload run of the release 1.2 sign-off,
+# which make release-1.2 leaves in its own build folder
+GATING_SIGNOFF ?= $(RELEASE_1_2_DIR)/build/signoff/roe_analyzer_eco_1_2
+GATING_RUN ?= run 16
+.PHONY: gating-estimate
+gating-estimate: scripts/gating_estimate.py doc/clock_gating_plan.txt
+	@mkdir -p build
+	python3 scripts/gating_estimate.py --signoff $(GATING_SIGNOFF) --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --run "$(GATING_RUN)" --plan doc/clock_gating_plan.txt --output doc/clock_gating_estimate.rst --summary build/gating_estimate.json
+
 .PHONY: layout-picture
 layout-picture: $(VIEWS_LAYOUT)/final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(VIEWS_LAYOUT)/final.def --output doc/layout.png

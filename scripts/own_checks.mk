@@ -34,22 +34,30 @@ OWN_RC_SCRIPT ?= $(or $(wildcard flow/parasitics.tcl),$(OWN_PLATFORM)/setRC.tcl)
 OWN_MACRO_MODELS := $(wildcard models/macros/*.sv)
 OWN_CELL_MODELS := $(OWN_PLATFORM)/verilog/stdcell
 
-.PHONY: own-checks own-clocks own-hold own-vt own-reset-sim own-checks-bad-inputs
+.PHONY: own-checks own-clocks own-hold own-vt own-reset-sim own-power own-checks-bad-inputs
 
 # run every check, then list the verdicts
 own-checks:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/*.result
 	@status=0; \
-	for check in own-vt own-hold own-clocks own-reset-sim; do \
+	for check in own-vt own-hold own-clocks own-reset-sim own-power; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
-	for check in vt hold clocks reset_sim; do \
+	for check in vt hold clocks reset_sim power; do \
 	  cat $(OWN_DIR)/$$check.result 2>/dev/null || echo "$$check: FAIL, the check left no result"; \
 	done > $(OWN_DIR)/summary.txt; \
 	echo "own-checks:"; cat $(OWN_DIR)/summary.txt; \
 	if [ $$status -ne 0 ] || grep -q FAIL $(OWN_DIR)/summary.txt; then echo "own-checks: FAIL"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# power by part against the goals of the sign-off configuration
+own-power:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/power_breakdown.py --report $(OWN_SIGNOFF_DIR)/report.json --config $(SIGNOFF_CONFIG) \
+	  > $(OWN_DIR)/power.log 2>&1; status=$$?; \
+	  cat $(OWN_DIR)/power.log; grep "^power_breakdown: \(PASS\|FAIL\)" $(OWN_DIR)/power.log | tail -1 > $(OWN_DIR)/power.result; \
+	  exit $$status
 
 # SLVT share
 own-vt:
@@ -122,13 +130,18 @@ $(OWN_BAD)/hold_timing.csv: $(OWN_DIR)/hold_timing_shift_fast.csv
 	@mkdir -p $(OWN_BAD)
 	head -n 2000 $< > $@
 
+$(OWN_BAD)/report.json: $(OWN_SIGNOFF_DIR)/report.json
+	@mkdir -p $(OWN_BAD)
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['figures']['clock_power_mw']; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $< $@
+
 $(OWN_BAD)/netlist.v: $(OWN_NETLIST)
 	@mkdir -p $(OWN_BAD)
 	sed 's/\.\([A-Za-z0-9]*\)(cpri_valid)/.\1(cpri_valid_cut)/' $< > $@
 	grep -q cpri_valid_cut $@
 
 own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/hold_timing.csv $(OWN_BAD)/netlist.v \
-  $(OWN_DIR)/asap7_cells.v
+  $(OWN_DIR)/asap7_cells.v $(OWN_BAD)/report.json
 	@status=0; \
 	echo "bad input: every RVT cell turned SLVT"; \
 	if python3 scripts/check_vt.py --def $(OWN_BAD)/vt.def --lef $(OWN_CELL_LEFS) $(OWN_MACRO_LEFS) \
@@ -148,6 +161,10 @@ own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/hold_tim
 	  echo "hold timing bad input: FAIL, it passed"; status=1; \
 	else tail -2 $(OWN_BAD)/hold_timing.log && grep -q "^hold-buffers: FAIL" $(OWN_BAD)/hold_timing.log \
 	  && echo "hold timing bad input: PASS, it failed" || status=1; fi; \
+	echo "bad input: the clock network figure taken off the sign-off report"; \
+	if python3 scripts/power_breakdown.py --report $(OWN_BAD)/report.json --config $(SIGNOFF_CONFIG) > $(OWN_BAD)/power.log 2>&1; then \
+	  echo "power bad input: FAIL, it passed"; status=1; \
+	else grep "^power_breakdown: FAIL" $(OWN_BAD)/power.log && echo "power bad input: PASS, it failed" || status=1; fi; \
 	$(own_bad_clocks); \
 	$(own_bad_reset_sim); \
 	if [ $$status -ne 0 ]; then echo "own-checks-bad-inputs: FAIL"; exit 1; fi; \

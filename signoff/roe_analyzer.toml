@@ -11,3 +11,13 @@ layout = "build/flow/final.def"
 synth = "build/flow/synth.v"
 def = "$layout"
 gds = "build/flow/final.gds"
+
+# power at the workload, from the clock gating estimate of the specification
+[[goal]]
+figure = "power_mw"
+max = 54.7
+
+[[goal]]
+figure = "registers_clock_power_mw"
+value = "sequential_power_mw + clock_power_mw"
+max = 18.6
