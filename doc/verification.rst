@@ -1183,3 +1183,73 @@ fewer a data packet would keep up with the bus and drop nothing, and the run
 would then fail on its own check rather than pass untested. The reads during a
 cpri or a mac reset still pass when only the count, or only its core copy, is
 cleared.
+Release 2.0 against release 1.2
+-------------------------------
+
+Release 2.0 adds clock gates and must otherwise equal the release 1.2 RTL
+(commit ``d3be17a``) at every register and output in ``func``. Two checks
+outside the locked testbench cover this.
+
+``make lockstep`` runs the twelve bench runs of ``design.json`` with the
+current RTL as ``dut``. A checker bound into ``roe_analyzer`` drives a copy of
+the release 1.2 RTL, taken from git with its modules and package renamed with
+the suffix ``_1_2``, from the same pins. The register list is generated: Yosys
+reads each design with ``read_slang``, and every flop and every array, with
+its hierarchical name, must have a partner of the same shape in the other
+design, or the target stops before any run. Kit cells are read as ports only,
+so a clock gate's latch is not a register. The checker compares every
+register, every array and every output 20 ps after each edge of every clock.
+Arrays up to 8,192 bits are compared whole. The SRAM macros are compared at
+the word that each design's write port addresses. The first difference stops
+the run with a line such as::
+
+    LOCKSTEP FAIL at 5103.020 ns: roe_analyzer_tb.dut.u_reorder_manager.window_locked differs, design 8, release 1.2 0
+
+A run passes when it has no difference, the bench ends with ``BENCH PASS`` and
+the checker reports its count of checks. On the release 1.2 RTL itself all
+twelve runs pass in 34 s with 4 threads (489 registers of 17,255 flop bits, 51
+arrays and 8 outputs). ``make lockstep-bad-input`` applies
+``tests/cases/lockstep_window_unlock.patch``, in which the unlock of the window
+table skips flow 3, and passes only when the lock-step run fails and every
+failing run names ``u_reorder_manager.window_locked``. All twelve runs stop
+there, the first at 5,103 ns in ``lock``.
+
+``make p1-test`` runs ``tests/p1/p1_cpri_reset_tb.sv`` (about 8 us simulated,
+under a second). One packet a flow locks all eight flows, and the flows then
+go idle. ``cpri_rst_n`` alone is asserted for 104 ns and released, and one
+packet a flow follows, with a sequence number 0x1000 beyond the old one, so
+that an ACCEPT against the old base would be out of window. The test checks
+these at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - expected
+   * - during the cpri reset
+     - ``STATUS`` reads 0
+   * - after the release, before any packet
+     - ``STATUS`` reads 0x100, and no packet is counted lost in two periods
+   * - one period after the packets
+     - ``STATUS`` reads 0x1FF
+   * - after the frames are played
+     - for each flow ``ACCEPTED`` and frames played rise by 1, out of window,
+       late and duplicate by 0, lost by at least 3 (the lead of the LOCK),
+       and the packet's frame is seen once on the east bus after its
+       presentation time, by at most a period, ``TOLERANCE`` and 14 plus
+       8n ``cpri_clk`` cycles for link n
+
+``make p1-test-bad-input`` applies ``tests/cases/p1_cpri_reset_unlock.patch``,
+in which the core-side cpri reset no longer unlocks the window table, and
+passes only when the test fails with ``was not taken as a LOCK``. Another
+broken copy can be given with ``P1_BROKEN_PATCH`` and, if its message differs,
+``P1_BROKEN_MESSAGE``. On the broken copy all eight flows fail that way, after
+``STATUS reads 0x0ff during the cpri reset`` and the packets counted lost while
+idle.
+
+Known limits: the macros are compared only at the addressed word, so a write
+that lands on another address in one design shows only when that word is
+written or read. A variable that is partly combinational, such as the first
+level of a power-lane adder tree, is compared whole. Values are printed in
+decimal. The lock-step runs use the four-state simulator; they were not run in
+Verilator.
