@@ -93,6 +93,7 @@ module control_word_store
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_256x128 u_bank (
       .clk          (clk),
+      .test_enable  (test_enable),
       .enable       (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),
@@ -152,9 +153,12 @@ module control_word_store
     end
   end
 
-  // valid bits and tags
+  // Valid bits and tags. Each link's slice is written under its own gated
+  // clock, so the lint check for one register on several clocks is off here.
+  /* verilator lint_off MULTIDRIVEN */
   logic [ENTRIES-1:0]      entry_valid;
   logic [ENTRIES-1:0][1:0] entry_tag;
+  /* verilator lint_on MULTIDRIVEN */
 
   // A hit clears its valid bit one cycle after the lookup, to keep the
   // lookup and the clear out of one cycle. A read of the same entry in that
@@ -195,32 +199,57 @@ module control_word_store
     end
   end
 
-  // Clears override a commit of the same cycle. A write that meets a commit
-  // belongs to a later packet, so its entry must stay invalid.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end
-    else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (commit_index[e % 64] && (request_commit_link == 3'(e / 64))) begin
-          entry_valid[e] <= 1'b1;
+  // update the entries of each link through two gates
+  for (genvar link = 0; link < 8; link++) begin : g_link
+    logic entry_valid_clk;
+    logic entry_tag_clk;
+    logic link_commit;
+
+    assign link_commit = request_commit && request_commit_link == 3'(link);
+
+    clock_gate u_entry_valid_gate (
+      .clk         (clk),
+      .enable      (!rst_n || link_commit
+                    || (clear_pending && clear_entry[8:6] == 3'(link))
+                    || (request_write && request_write_entry[8:6] == 3'(link))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_valid_clk)
+    );
+
+    // Clears override a commit of the same cycle. A write that meets a commit
+    // belongs to a later packet, so its entry must stay invalid.
+    always_ff @(posedge entry_valid_clk) begin
+      if (!rst_n) begin
+        entry_valid[64*link +: 64] <= '0;
+      end
+      else begin
+        for (int i = 0; i < 64; i++) begin
+          if (commit_index[i] && (request_commit_link == 3'(link))) begin
+            entry_valid[64*link+i] <= 1'b1;
+          end
+          if (clear_pending && clear_entry == 9'(64*link+i)) begin
+            entry_valid[64*link+i] <= 1'b0;
+          end
+          if (request_write && request_write_entry == 9'(64*link+i)) begin
+            entry_valid[64*link+i] <= 1'b0;
+          end
         end
       end
-      if (clear_pending) begin
-        entry_valid[clear_entry] <= 1'b0;
-      end
-      if (request_write) begin
-        entry_valid[request_write_entry] <= 1'b0;
-      end
     end
-  end
 
-  // tag each entry with its own frame / 64, one more where the run wraps
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (commit_index[e % 64] && (request_commit_link == 3'(e / 64))) begin
-        entry_tag[e] <= request_commit_frame[7:6] + 2'(commit_wrap[e % 64]);
+    clock_gate u_entry_tag_gate (
+      .clk         (clk),
+      .enable      (!rst_n || link_commit),
+      .test_enable (test_enable),
+      .gated_clk   (entry_tag_clk)
+    );
+
+    // tag each entry with its own frame / 64, one more where the run wraps
+    always_ff @(posedge entry_tag_clk) begin
+      for (int i = 0; i < 64; i++) begin
+        if (commit_index[i] && (request_commit_link == 3'(link))) begin
+          entry_tag[64*link+i] <= request_commit_frame[7:6] + 2'(commit_wrap[i]);
+        end
       end
     end
   end

@@ -2,6 +2,7 @@
 module core_register_read (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // requests from the fab side
   input  logic               fab_phase,
@@ -86,27 +87,74 @@ module core_register_read (
   end
 
   // select a word in three stages
+  // Every stage loads in each cycle but its word seldom changes, so each
+  // gate opens only when the word arriving differs from the word held.
+  // The lint sees each array as one signal with several clocks, so its
+  // warning is turned off.
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] group_word [4][4];
   logic [31:0] page_word [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0] counter_value;
 
-  always_ff @(posedge clk) begin
-    for (int page = 0; page < 4; page++) begin
-      for (int group = 0; group < 4; group++) begin
-        group_word[page][group] <= counter_word[page][{group[1:0], address[4:2]}];
+  for (genvar page = 0; page < 4; page++) begin : g_page
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      logic [31:0] group_word_next;
+      logic        group_word_clk;
+
+      assign group_word_next = counter_word[page][{2'(group), address[4:2]}];
+
+      clock_gate u_group_word_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (group_word_next != group_word[page][group])),
+        .test_enable (test_enable),
+        .gated_clk   (group_word_clk)
+      );
+
+      always_ff @(posedge group_word_clk) begin
+        group_word[page][group] <= group_word_next;
       end
-      page_word[page] <= group_word[page][address[6:5]];
+    end
+
+    logic [31:0] page_word_next;
+    logic        page_word_clk;
+
+    assign page_word_next = group_word[page][address[6:5]];
+
+    clock_gate u_page_word_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (page_word_next != page_word[page])),
+      .test_enable (test_enable),
+      .gated_clk   (page_word_clk)
+    );
+
+    always_ff @(posedge page_word_clk) begin
+      page_word[page] <= page_word_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [31:0] counter_value_next;
+  logic        counter_value_clk;
+
+  always_comb begin
     case (address[9:7])
-      3'd2: counter_value <= page_word[0];
-      3'd3: counter_value <= page_word[1];
-      3'd4: counter_value <= page_word[2];
-      3'd6: counter_value <= page_word[3];
-      default: counter_value <= {23'd0, timebase_running, flow_locked};
+      3'd2: counter_value_next = page_word[0];
+      3'd3: counter_value_next = page_word[1];
+      3'd4: counter_value_next = page_word[2];
+      3'd6: counter_value_next = page_word[3];
+      default: counter_value_next = {23'd0, timebase_running, flow_locked};
     endcase
+  end
+
+  clock_gate u_counter_value_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (counter_value_next != counter_value)),
+    .test_enable (test_enable),
+    .gated_clk   (counter_value_clk)
+  );
+
+  always_ff @(posedge counter_value_clk) begin
+    counter_value <= counter_value_next;
   end
 
   // serve one request at a time
@@ -180,7 +228,16 @@ module core_register_read (
   end
 
   // capture the store word
-  always_ff @(posedge clk) begin
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (control_read && control_done) || (bin_read && bin_done)),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (control_read && control_done) begin
       store_value <= control_data[32*address[3:2] +: 32];
     end
@@ -202,7 +259,16 @@ module core_register_read (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (launch && state == READ_READY)),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (launch && state == READ_READY) begin
       response_data <= store_kind ? store_value : counter_value;
     end

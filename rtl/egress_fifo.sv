@@ -138,14 +138,30 @@ module egress_fifo (
     .q     (missed_synced)
   );
 
-  always_ff @(posedge write_clk) begin
+  logic [15:0] missed_binary;
+  logic        missed_clk;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      missed_binary[i] = ^(missed_synced >> i);
+    end
+  end
+
+  // The count has no load strobe on this side, so clock it only when its
+  // synchronized value differs from the register.
+  clock_gate u_missed_gate (
+    .clk         (write_clk),
+    .enable      (!write_rst_n || (missed_binary != missed)),
+    .test_enable (test_enable),
+    .gated_clk   (missed_clk)
+  );
+
+  always_ff @(posedge missed_clk) begin
     if (!write_rst_n) begin
       missed <= '0;
     end
     else begin
-      for (int i = 0; i < 16; i++) begin
-        missed[i] <= ^(missed_synced >> i);
-      end
+      missed <= missed_binary;
     end
   end
 
@@ -312,11 +328,15 @@ module egress_fifo (
     end
   end
 
-  // storage macros
+  // Storage macros. The read side reads in every cpri_clk cycle while the
+  // east bus runs, so its clock is left ungated.
   logic [255:0] bank_read_data;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    sram_regfile_64x64 u_bank (
+    sram_regfile_64x64 #(
+      .GATE_READ (1'b0)
+    ) u_bank (
+      .test_enable   (test_enable),
       .write_clk     (write_clk),
       .write_enable  (bank_write),
       .write_address (bank_write_address),

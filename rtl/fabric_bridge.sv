@@ -4,6 +4,7 @@ module fabric_bridge (
   input  logic               fab_rst_n,
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               test_enable,
 
   // AHB-Lite slave
   input  logic               ahb_hsel,
@@ -150,6 +151,7 @@ module fabric_bridge (
   fabric_registers u_registers (
     .clk             (fab_clk),
     .rst_n           (fab_rst_n),
+    .test_enable     (test_enable),
     .write_strobe    (write_strobe),
     .write_data      (write_data),
     .read_word       (transfer_address[5:2]),
@@ -247,6 +249,7 @@ module fabric_bridge (
   core_register_read u_core_read (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_enable       (test_enable),
     .fab_phase         (fab_phase),
     .request           (core_request),
     .request_address   (transfer_address),

@@ -2,6 +2,7 @@
 module fabric_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [11:0] write_strobe,
   input  logic [31:0] write_data,
   input  logic [3:0]  read_word,
@@ -37,7 +38,17 @@ module fabric_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the registers only for a write
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       data_subtype <= DEFAULT_DATA_SUBTYPE;
       control_subtype <= DEFAULT_CONTROL_SUBTYPE;

@@ -75,6 +75,7 @@ module ingress_fifo (
 
   for (genvar i = 0; i < 8; i++) begin : g_macro
     sram_regfile_64x64 u_regfile (
+      .test_enable   (test_enable),
       .write_clk     (write_clk),
       .write_enable  (write),
       .write_address (write_pointer[5:0]),
@@ -197,7 +198,17 @@ module ingress_fifo (
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  // clock the count only when the synchronized value moves
+  logic drops_clk;
+
+  clock_gate u_drops_gate (
+    .clk         (read_clk),
+    .enable      (!read_rst_n || (drop_binary != drops)),
+    .test_enable (test_enable),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
     if (!read_rst_n) begin
       drops <= '0;
     end

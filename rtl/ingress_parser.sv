@@ -3,6 +3,7 @@ module ingress_parser (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              fifo_rst_n,
+  input  logic              test_enable,
   input  logic [7:0]        data_subtype,
   input  logic [7:0]        control_subtype,
   input  logic [7:0]        flow_enable,
@@ -401,15 +402,32 @@ module ingress_parser (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_pending <= 1'b0;
-      out_second <= 1'b0;
       payload_write <= 1'b0;
       control_write <= 1'b0;
-      payload_write_beat <= '0;
     end
     else begin
       out_pending <= out_pending_next;
       payload_write <= out_pending_next && !is_control && accepted_next;
       control_write <= out_pending_next && is_control;
+    end
+  end
+
+  // gate the out register
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (!rst_n || take_any || out_shift),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_second <= 1'b0;
+      payload_write_beat <= '0;
+    end
+    else begin
       if (take_any) begin
         out_second <= is_control && item_low && item_high;
         payload_write_beat <= item_beat;
@@ -420,7 +438,7 @@ module ingress_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (take_any) begin
       out_data[255:128] <= item_data[255:128];
       out_data[127:0] <= (is_control && !item_low) ? item_data[255:128] : item_data[127:0];
@@ -449,7 +467,16 @@ module ingress_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!rst_n || save_any),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (save_any) begin
       skid_data <= save_a ? item_a : (save_b ? item_b : item_tail);
       skid_beat <= save_a ? beat_a : beat_b;
@@ -502,7 +529,17 @@ module ingress_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the carried slot bytes
+  logic carry_clk;
+
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (!rst_n || arriving),
+    .test_enable (test_enable),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
     if (arriving) begin
       carry <= read_data[511:336];
     end
@@ -646,22 +683,45 @@ module ingress_parser (
   end
 
   // header fields of the packet
-  always_ff @(posedge clk) begin
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (!rst_n || decode),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (!rst_n) begin
       op_flow <= '0;
-      payload_write_slot <= '0;
-      control_write_frame <= '0;
       words <= '0;
       end_index <= '0;
       end_bytes <= '0;
     end
     else begin
+      op_flow <= head_flow;
+      words <= head_words;
+      end_index <= head_end[9:6];
+      end_bytes <= head_end[5:0];
+    end
+  end
+
+  always_ff @(posedge header_clk) begin
+    if (decode) begin
+      sequence_number <= head_sequence;
+      presentation_time <= head_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_write_slot <= '0;
+      control_write_frame <= '0;
+    end
+    else begin
       if (decode) begin
-        op_flow <= head_flow;
         control_write_frame <= head_sequence[7:0];
-        words <= head_words;
-        end_index <= head_end[9:6];
-        end_bytes <= head_end[5:0];
       end
       else if (control_write && control_write_ready) begin
         control_write_frame <= control_write_frame + 8'd1;
@@ -669,13 +729,6 @@ module ingress_parser (
       if (result_accepted) begin
         payload_write_slot <= op_result_slot;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decode) begin
-      sequence_number <= head_sequence;
-      presentation_time <= head_time;
     end
   end
 
@@ -694,7 +747,11 @@ module ingress_parser (
   // packet counters, one shared incrementer
   localparam int COUNTERS = FLOWS + 6;
 
+  // Each counter is written under its own gated clock. The lint sees the
+  // array as one signal with several clocks, so its warning is turned off.
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] counter [COUNTERS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0] counter_selected;
 
   always_comb begin
@@ -706,12 +763,22 @@ module ingress_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  // gate each counter on its own
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clk;
+
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (count_valid && (count_index == 4'(i)))),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         counter[i] <= '0;
       end
-      else if (count_valid && (count_index == 4'(i))) begin
+      else begin
         counter[i] <= counter_selected + 32'd1;
       end
     end

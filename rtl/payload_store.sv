@@ -74,6 +74,7 @@ module payload_store
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_256x256 u_bank (
       .clk          (clk),
+      .test_enable  (test_enable),
       .enable       (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),

@@ -6,6 +6,7 @@ module playout
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // period events
   input  logic               period_valid,
@@ -159,10 +160,14 @@ module playout
   logic [127:0] control_word;
 
   // output buffer, entry 0 drives the egress FIFO and the lanes
+  // Entries and link counters are written under one gated clock each, so
+  // these arrays have several driving blocks.
   logic [DEPTH-1:0] entry_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [255:0] entry_data [DEPTH];
   logic [2:0]  entry_link [DEPTH];
   logic [2:0]  entry_beat [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH:0] shift_valid;
   logic [DEPTH-1:0] push_at;
   logic        fire;
@@ -173,9 +178,11 @@ module playout
   logic        count_played;
   logic        miss_event;
   logic [2:0]  miss_link;
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] played [8];
   logic [31:0] fillers [8];
   logic [31:0] misses [8];
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0] frame_count;
   logic [31:0] frame_count_next;
   logic [31:0] miss_count_next;
@@ -259,9 +266,19 @@ module playout
   assign control_read_frame = frame_number;
 
   // keep the word, or zeros on a miss
-  always_ff @(posedge clk) begin
+  logic control_word_clk;
+
+  clock_gate u_control_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n || control_read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (control_word_clk)
+  );
+
+  always_ff @(posedge control_word_clk) begin
     if (control_read_valid) begin
       control_word <= control_read_hit ? control_read_data : '0;
+      miss_link <= control_link;
     end
   end
 
@@ -508,23 +525,44 @@ module playout
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      if (push_at[i]) begin
-        entry_data[i] <= merged;
-        entry_link[i] <= line_link[LINE_STAGES-1];
-        entry_beat[i] <= line_beat[LINE_STAGES-1];
-      end
-      else if (fire) begin
-        entry_data[i] <= entry_data[i+1];
-        entry_link[i] <= entry_link[i+1];
-        entry_beat[i] <= entry_beat[i+1];
+  // gate each entry on its push or shift
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (!rst_n || entry_load),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i < DEPTH - 1) begin : g_shift
+      assign entry_load = push_at[i] || fire;
+
+      always_ff @(posedge entry_clk) begin
+        if (push_at[i]) begin
+          entry_data[i] <= merged;
+          entry_link[i] <= line_link[LINE_STAGES-1];
+          entry_beat[i] <= line_beat[LINE_STAGES-1];
+        end
+        else if (fire) begin
+          entry_data[i] <= entry_data[i+1];
+          entry_link[i] <= entry_link[i+1];
+          entry_beat[i] <= entry_beat[i+1];
+        end
       end
     end
-    if (push_at[DEPTH-1]) begin
-      entry_data[DEPTH-1] <= merged;
-      entry_link[DEPTH-1] <= line_link[LINE_STAGES-1];
-      entry_beat[DEPTH-1] <= line_beat[LINE_STAGES-1];
+    else begin : g_last
+      assign entry_load = push_at[i];
+
+      always_ff @(posedge entry_clk) begin
+        if (push_at[i]) begin
+          entry_data[i] <= merged;
+          entry_link[i] <= line_link[LINE_STAGES-1];
+          entry_beat[i] <= line_beat[LINE_STAGES-1];
+        end
+      end
     end
   end
 
@@ -558,32 +596,63 @@ module playout
       count_link <= decision_link;
       count_played <= decision_pick_released;
     end
-    if (control_read_valid) begin
-      miss_link <= control_link;
-    end
   end
 
   assign frame_count = count_played ? played[count_link] : fillers[count_link];
   assign frame_count_next = frame_count + 32'd1;
   assign miss_count_next = misses[miss_link] + 32'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 8; n++) begin
+  // gate each link's counters on their own events
+  for (genvar n = 0; n < 8; n++) begin : g_link
+    logic played_clk;
+    logic fillers_clk;
+    logic misses_clk;
+
+    clock_gate u_played_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (count_event && count_played && (count_link == 3'(n)))),
+      .test_enable (test_enable),
+      .gated_clk   (played_clk)
+    );
+
+    clock_gate u_fillers_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (count_event && !count_played && (count_link == 3'(n)))),
+      .test_enable (test_enable),
+      .gated_clk   (fillers_clk)
+    );
+
+    clock_gate u_misses_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (miss_event && (miss_link == 3'(n)))),
+      .test_enable (test_enable),
+      .gated_clk   (misses_clk)
+    );
+
+    always_ff @(posedge played_clk) begin
+      if (!rst_n) begin
         played[n] <= '0;
-        fillers[n] <= '0;
-        misses[n] <= '0;
+      end
+      else begin
+        played[n] <= frame_count_next;
       end
     end
-    else begin
-      if (count_event && count_played) begin
-        played[count_link] <= frame_count_next;
+
+    always_ff @(posedge fillers_clk) begin
+      if (!rst_n) begin
+        fillers[n] <= '0;
       end
-      if (count_event && !count_played) begin
-        fillers[count_link] <= frame_count_next;
+      else begin
+        fillers[n] <= frame_count_next;
       end
-      if (miss_event) begin
-        misses[miss_link] <= miss_count_next;
+    end
+
+    always_ff @(posedge misses_clk) begin
+      if (!rst_n) begin
+        misses[n] <= '0;
+      end
+      else begin
+        misses[n] <= miss_count_next;
       end
     end
   end

@@ -109,6 +109,7 @@ module power_bins (
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_256x64 u_bank (
       .clk          (clk),
+      .test_enable  (test_enable),
       .enable       (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),
@@ -170,6 +171,19 @@ module power_bins (
     register_bank_stage[0] <= register_bank;
     register_bank_stage[1] <= register_bank_stage[0];
     register_bank_stage[2] <= register_bank_stage[1];
+  end
+
+  // hold the result until the next read
+  logic register_data_clk;
+
+  clock_gate u_register_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n || register_stage[2]),
+    .test_enable (test_enable),
+    .gated_clk   (register_data_clk)
+  );
+
+  always_ff @(posedge register_data_clk) begin
     if (register_stage[2]) begin
       register_data <= bank_read[register_bank_stage[2]];
     end

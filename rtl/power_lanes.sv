@@ -4,6 +4,7 @@ module power_lanes #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // IQ beats from playout
   input  logic         lane_valid,
@@ -156,7 +157,25 @@ module power_lanes #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate each slot on its own loads
+  logic current_clk;
+  logic next_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (!rst_n || restart || frees || (accept && !current_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (!rst_n || accept),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (restart || (accept && (frees ? !next_valid : !current_valid))) begin
       current_data <= lane_data;
       current_tag <= lane_tag;
@@ -167,7 +186,7 @@ module power_lanes #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge next_clk) begin
     if (accept) begin
       next_data <= lane_data;
       next_tag <= lane_tag;
@@ -338,7 +357,16 @@ module power_lanes #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic update_clk;
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (sum_valid && sum_complete)),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (sum_valid && sum_complete) begin
       update_carrier <= sum_control[10:5];
       update_index <= sum_control[4:1];

@@ -4,6 +4,7 @@ module reorder_manager
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic [4:0]              tolerance,
   input  logic                    period_valid,
   input  logic [31:0]             period_start,
@@ -58,12 +59,15 @@ module reorder_manager
   localparam int KIND_DUPLICATE = 2;
   localparam int KIND_BEYOND = 3;
 
-  // window table
+  // Window table. Each flow's slice is written under its own gated clock, so
+  // the lint check for one register on several clocks is off here.
+  /* verilator lint_off MULTIDRIVEN */
   logic [FLOWS-1:0][15:0]            window_base;
   logic [FLOWS-1:0]                  window_locked;
   logic [FLOWS-1:0][3:0]             window_rejects;
   logic [FLOWS-1:0][SLOTS-1:0][1:0]  window_state;
   logic [FLOWS-1:0][SLOTS-1:0][15:0] window_time;
+  /* verilator lint_on MULTIDRIVEN */
 
   // give playout priority
   logic take_play;
@@ -130,6 +134,22 @@ module reorder_manager
       s1_flow <= op_flow;
       s1_flow_select <= FLOWS'(1) << op_flow;
       s1_seq <= op_seq;
+    end
+  end
+
+  // gate the fields that only the parser loads
+  logic s1_op_clk;
+
+  clock_gate u_s1_op_gate (
+    .clk         (clk),
+    .enable      (!rst_n || take_op),
+    .test_enable (test_enable),
+    .gated_clk   (s1_op_clk)
+  );
+
+  // take_op never meets take_play, because op_ready excludes play_valid
+  always_ff @(posedge s1_op_clk) begin
+    if (take_op) begin
       s1_time <= op_time[15:0];
       s1_offset <= op_offset;
       s1_running <= running;
@@ -313,7 +333,17 @@ module reorder_manager
 
   assign s2_valid = s2_accept | s2_commit | s2_cancel | s2_advance | s2_release;
 
-  always_ff @(posedge clk) begin
+  // gate the stage 2 fields
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (!rst_n || s1_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     if (s1_valid) begin
       s2_flow <= s1_flow;
       s2_seq <= s1_seq;
@@ -551,32 +581,49 @@ module reorder_manager
     end
   end
 
-  // write the table
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_base <= '0;
-      window_locked <= '0;
-      window_rejects <= '0;
-      window_state <= '0;
-    end
-    else begin
-      for (int f = 0; f < FLOWS; f++) begin
-        if (s2_valid && s2_flow == 3'(f)) begin
-          window_base[f] <= next_base;
-          window_locked[f] <= next_locked;
-          window_rejects[f] <= next_rejects;
-          window_state[f] <= next_state;
-        end
-        else if (unlock_all) begin
-          window_locked[f] <= 1'b0;
-        end
+  // write the table, through two gates a flow
+  for (genvar f = 0; f < FLOWS; f++) begin : g_window
+    logic window_clk;
+    logic window_time_clk;
+
+    // Open the entry gate on unlock_all as well, because a cpri reset or a
+    // time-of-day step must unlock a flow that has no operation in flight.
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (s2_valid && s2_flow == 3'(f)) || unlock_all),
+      .test_enable (test_enable),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (!rst_n) begin
+        window_base[f] <= '0;
+        window_locked[f] <= 1'b0;
+        window_rejects[f] <= '0;
+        window_state[f] <= '0;
+      end
+      else if (s2_valid && s2_flow == 3'(f)) begin
+        window_base[f] <= next_base;
+        window_locked[f] <= next_locked;
+        window_rejects[f] <= next_rejects;
+        window_state[f] <= next_state;
+      end
+      else if (unlock_all) begin
+        window_locked[f] <= 1'b0;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (s2_accept && accept_taken) begin
-      window_time[s2_flow][slot] <= s2_time;
+    clock_gate u_window_time_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (s2_accept && accept_taken && s2_flow == 3'(f))),
+      .test_enable (test_enable),
+      .gated_clk   (window_time_clk)
+    );
+
+    always_ff @(posedge window_time_clk) begin
+      if (s2_accept && accept_taken && s2_flow == 3'(f)) begin
+        window_time[f][slot] <= s2_time;
+      end
     end
   end
 
@@ -643,24 +690,51 @@ module reorder_manager
     count_flow <= s2_flow;
   end
 
+  // each counter is written under its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [FLOWS*4-1:0][31:0] counter;
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
+  // Each counter gate opens only to clear or to count, so the counters need
+  // no hold path.
+  for (genvar f = 0; f < FLOWS; f++) begin : g_flow_counter
+    for (genvar k = 0; k < 4; k++) begin : g_kind
+      logic counter_clk;
+
+      clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (count_kind[k] && count_flow == 3'(f))),
+        .test_enable (test_enable),
+        .gated_clk   (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
+        if (!rst_n) begin
+          counter[4*f+k] <= '0;
+        end
+        else begin
+          counter[4*f+k] <= counter[4*f+k] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // count protocol errors
+  logic protocol_errors_clk;
+
+  clock_gate u_protocol_errors_gate (
+    .clk         (clk),
+    .enable      (!rst_n || count_error),
+    .test_enable (test_enable),
+    .gated_clk   (protocol_errors_clk)
+  );
+
+  always_ff @(posedge protocol_errors_clk) begin
     if (!rst_n) begin
-      counter <= '0;
       protocol_errors <= '0;
     end
     else begin
-      for (int f = 0; f < FLOWS; f++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (count_kind[k] && count_flow == 3'(f)) begin
-            counter[4*f+k] <= counter[4*f+k] + 32'd1;
-          end
-        end
-      end
-      if (count_error) begin
-        protocol_errors <= protocol_errors + 32'd1;
-      end
+      protocol_errors <= protocol_errors + 32'd1;
     end
   end
 

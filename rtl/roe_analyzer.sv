@@ -194,6 +194,7 @@ module roe_analyzer #(
     .clk                 (core_clk_root),
     .rst_n               (core_reset_n),
     .fifo_rst_n          (core_ingress_reset_n),
+    .test_enable         (scan_en),
     .data_subtype        (data_subtype),
     .control_subtype     (control_subtype),
     .flow_enable         (flow_enable),
@@ -263,6 +264,7 @@ module roe_analyzer #(
   reorder_manager u_reorder_manager (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .test_enable       (scan_en),
     .tolerance         (tolerance),
     .period_valid      (period_valid),
     .period_start      (period_start),
@@ -388,6 +390,7 @@ module roe_analyzer #(
   ) u_playout (
     .clk                 (core_clk_root),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .period_valid        (period_valid),
     .period_first        (period_first),
     .period_start        (period_start),
@@ -496,6 +499,7 @@ module roe_analyzer #(
     .core_clk           (core_clk_root),
     .core_rst_n         (core_reset_n),
     .core_cpri_rst_n    (core_cpri_reset_n),
+    .test_enable        (scan_en),
     .tod_value          (tod_value),
     .tod_sync           (tod_sync),
     .cpri_period_begin  (cpri_period_begin),
@@ -517,6 +521,7 @@ module roe_analyzer #(
   timing_checker u_timing_checker (
     .clk             (core_clk_root),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .histogram_shift (histogram_shift),
     .now             (core_now),
     .lead_valid      (lead_valid),
@@ -536,6 +541,7 @@ module roe_analyzer #(
   ) u_power_lanes (
     .clk                (core_clk_root),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .lane_valid         (lane_valid),
     .lane_ready         (lane_ready),
     .lane_data          (lane_data),
@@ -572,6 +578,7 @@ module roe_analyzer #(
     .fab_rst_n              (fab_reset_n),
     .core_clk               (core_clk_root),
     .core_rst_n             (core_reset_n),
+    .test_enable            (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),
     .ahb_htrans             (ahb_htrans),

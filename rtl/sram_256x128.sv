@@ -1,6 +1,7 @@
 // 256x128 SRAM
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -8,8 +9,18 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  // clock the macro only in the cycles it is enabled
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -1,5 +1,8 @@
 // 64x64 two-clock register file
-module sram_regfile_64x64 (
+module sram_regfile_64x64 #(
+  parameter bit GATE_READ = 1'b1
+) (
+  input  logic        test_enable,
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
@@ -10,13 +13,35 @@ module sram_regfile_64x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_write_clk;
+  logic macro_read_clk;
+
+  // clock each side only in the cycles it is enabled
+  clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_write_clk)
+  );
+
+  if (GATE_READ) begin : g_read_gate
+    clock_gate u_read_gate (
+      .clk         (read_clk),
+      .enable      (read_enable),
+      .test_enable (test_enable),
+      .gated_clk   (macro_read_clk)
+    );
+  end else begin : g_read_free
+    assign macro_read_clk = read_clk;
+  end
+
   fakeregfile_64x64 u_macro (
-    .wclk      (write_clk),
+    .wclk      (macro_write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (read_clk),
+    .rclk      (macro_read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

@@ -5,6 +5,7 @@ module timebase (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_cpri_rst_n,
+  input  logic        test_enable,
 
   input  logic [63:0] tod_value,
   input  logic        tod_sync,
@@ -179,10 +180,6 @@ module timebase (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       period_valid <= 1'b0;
-      period_first <= 1'b0;
-      period_start <= '0;
-      period_frame <= '0;
-      period_hyperframe <= '0;
       now <= '0;
       seen <= 1'b0;
       running <= 1'b0;
@@ -197,10 +194,6 @@ module timebase (
     end
     else if (period_event) begin
       period_valid <= 1'b1;
-      period_first <= captured.step || !seen;
-      period_start <= captured.time_low;
-      period_frame <= captured.frame;
-      period_hyperframe <= captured.hyperframe;
       now <= captured.time_low;
       seen <= 1'b1;
       running <= 1'b1;
@@ -210,6 +203,33 @@ module timebase (
       period_valid <= 1'b0;
       now <= now + 32'd1;
       unlock_all <= 1'b0;
+    end
+  end
+
+  // gate the period fields
+  // The fields hold through a cpri reset as the core sees it, so the enable
+  // needs no term for that reset.
+  logic period_clk;
+
+  clock_gate u_period_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || period_event),
+    .test_enable (test_enable),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk) begin
+    if (!core_rst_n) begin
+      period_first <= 1'b0;
+      period_start <= '0;
+      period_frame <= '0;
+      period_hyperframe <= '0;
+    end
+    else begin
+      period_first <= captured.step || !seen;
+      period_start <= captured.time_low;
+      period_frame <= captured.frame;
+      period_hyperframe <= captured.hyperframe;
     end
   end
 

@@ -2,11 +2,15 @@
 module timing_checker (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [3:0]       histogram_shift,
   input  logic [31:0]      now,
   input  logic             lead_valid,
   input  logic [31:0]      lead_time,
+  // every bin is written under its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   output logic [32*32-1:0] histogram
+  /* verilator lint_on MULTIDRIVEN */
 );
 
   // take the lead
@@ -52,8 +56,17 @@ module timing_checker (
 
   // pick the bin
   logic [31:0] hit;
+  logic        hit_clk;
 
-  always_ff @(posedge clk) begin
+  // open while a bin is picked or the last pick clears
+  clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || scale_stage_valid || (hit != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     if (!rst_n) begin
       hit <= '0;
     end
@@ -66,16 +79,23 @@ module timing_checker (
     end
   end
 
-  // count
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      histogram <= '0;
-    end
-    else begin
-      for (int i = 0; i < 32; i++) begin
-        if (hit[i]) begin
-          histogram[32*i +: 32] <= histogram[32*i +: 32] + 32'd1;
-        end
+  // count, one gate a bin
+  for (genvar i = 0; i < 32; i++) begin : g_bin
+    logic histogram_clk;
+
+    clock_gate u_histogram_gate (
+      .clk         (clk),
+      .enable      (!rst_n || hit[i]),
+      .test_enable (test_enable),
+      .gated_clk   (histogram_clk)
+    );
+
+    always_ff @(posedge histogram_clk) begin
+      if (!rst_n) begin
+        histogram[32*i +: 32] <= '0;
+      end
+      else begin
+        histogram[32*i +: 32] <= histogram[32*i +: 32] + 32'd1;
       end
     end
   end
