@@ -11,9 +11,10 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Follow a tree down from its root net through buffers, returning each net
-# that carries the clock upright, with its driving pin
-proc tree_nets {root} {
+# Follow a tree down from its root net through buffers, and through clock
+# gates where asked, returning each net that carries the clock upright, with
+# its driving pin. Taps never come from below a gate.
+proc tree_nets {root {through_gates 0}} {
   set found {}
   set queue [list $root 0]
   while {[llength $queue]} {
@@ -27,7 +28,12 @@ proc tree_nets {root} {
         continue
       }
       set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      if {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next $inverted
+        }
+      } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
         set output [[$iterm getInst] findITerm Y]
         set next [$output getNet]
         if {$next ne "NULL"} {
@@ -51,6 +57,7 @@ set lead_window 20.0
 set tap_reach 40.0
 set tap_buffer BUFx8_ASAP7_75t_SL
 set tap_delay 12.0
+
 
 # Early arrival at the fast corner of a clock's registers, the second
 # percentile, so that a few stray pins do not set it
@@ -195,35 +202,127 @@ proc nearest_load {net x y} {
   return $best
 }
 
+# Hang the macro gates on early taps by groups of nearby gates, each group
+# on one buffer beside its tap. A tap for each gate loaded the trunk and
+# made the core tree 25 ps later, and a branch of repeaters from the root
+# reached the far macros no earlier than the tree. The gate takes 18 ps into
+# its pin at the fast corner (its Liberty), and the wire from the group
+# buffer about 10 ps more. The lead check below times the pins themselves.
+set group_buffer BUFx12f_ASAP7_75t_SL
+set group_width 40.0
+set group_height 60.0
+set gate_delay 30.0
+set gated_pins {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst mterm root macro pin_name
+  if {$inst ne $macro} {
+    dict lappend gated_pins [$root getName] $entry
+  }
+}
+proc place_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [$inst getLocation]
+  return [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+
+# Split entries into runs along one coordinate, each no longer than a span
+proc split_runs {entries index span} {
+  set sorted [lsort -real -index 0 [lmap entry $entries {list [lindex [place_of [lindex $entry 0]] $index] $entry}]]
+  set runs {}
+  set run {}
+  set start ""
+  foreach item $sorted {
+    lassign $item place entry
+    if {$start ne "" && $place - $start > $span} {
+      lappend runs $run
+      set run {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $place
+    }
+    lappend run $entry
+  }
+  lappend runs $run
+  return $runs
+}
+
 set candidates_of {}
 set taps {}
+dict for {root_name entries} $gated_pins {
+  set root [$block findNet $root_name]
+  set clock [dict get $::root_buffers_by_net $root_name]
+  dict set candidates_of $root_name [tap_candidates $root]
+  set groups {}
+  foreach column [split_runs $entries 0 $group_width] {
+    lappend groups {*}[split_runs $column 1 $group_height]
+  }
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set driving ""
+    set loads {}
+    foreach entry $group {
+      lassign $entry inst mterm root macro pin_name
+      lassign [place_of $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set arrival [driving_arrival $macro $clock]
+      if {$driving eq "" || $arrival < $driving} {
+        set driving $arrival
+      }
+      lappend loads "[$inst getName]/[$mterm getName]"
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set latest [expr {$driving - $sram_lead - $tap_delay - $gate_delay}]
+    set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - $lead_window}] $tap_reach $x $y]
+    foreach entry $group {
+      lassign $entry inst mterm
+      [$inst findITerm [$mterm getName]] connect $tap
+    }
+    set buffer [insert_buffer -buffer_cell $group_buffer -load_pins [get_pins $loads] -location [nearest_load $tap $x $y] \
+      -buffer_name sram_gate_tap -net_name sram_gate_clock]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    foreach entry $group {
+      lassign $entry inst mterm root macro pin_name
+      dict set taps $pin_name [list $clock [driving_arrival $macro $clock] $input $root_name $x $y]
+    }
+  }
+  puts "cts: [llength $entries] macro gates of $clock on [llength $groups] early taps"
+}
+
 foreach entry $::sram_clock_pins {
-  lassign $entry inst mterm root
+  lassign $entry inst mterm root macro pin_name
+  if {$inst ne $macro} {
+    continue
+  }
   set root_name [$root getName]
   set clock [dict get $::root_buffers_by_net $root_name]
   if {![dict exists $candidates_of $root_name]} {
     dict set candidates_of $root_name [tap_candidates $root]
   }
-  set pin_name "[$inst getName]/[$mterm getName]"
-  set driving [driving_arrival $inst $clock]
+  set tapped_pin "[$inst getName]/[$mterm getName]"
+  set driving [driving_arrival $macro $clock]
   set iterm [$inst findITerm [$mterm getName]]
-  set pin_box [$iterm getBBox]
+  set pin_box [[$macro findITerm [lindex [split $pin_name /] end]] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set latest [expr {$driving - $sram_lead - $tap_delay}]
   set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - $lead_window}] $tap_reach $x $y]
   set tap_place [nearest_load $tap $x $y]
   $iterm connect $tap
-  set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $pin_name] -location $tap_place \
+  set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $tapped_pin] -location $tap_place \
     -buffer_name sram_clock_tap -net_name sram_clock]
   set input [[$block findInst [get_full_name $buffer]] findITerm A]
   dict set taps $pin_name [list $clock $driving $input $root_name $x $y]
 }
 estimate_parasitics -placement
 
-# Move a tap to an earlier net where the estimate leaves less than the lead
+# Move a tap to an earlier net where the estimate leaves less than the
+# lead, looking further afield in each round
 set lead_floor [expr {$sram_lead - 8.0}]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set moved 0
   dict for {pin_name tap} $taps {
     lassign $tap clock driving input root_name x y
@@ -234,8 +333,8 @@ for {set round 0} {$round < 3} {incr round} {
     set old [$input getNet]
     set old_arrival [get_property [get_pins -of_objects [get_nets [$old getName]] -filter "direction==output"] arrival_min_rise]
     set latest [expr {$old_arrival - ($sram_lead - $lead)}]
-    set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - 2.0 * $lead_window}] \
-      [expr {1.5 * $tap_reach}] $x $y 0]
+    set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - (2.0 + $round) * $lead_window}] \
+      [expr {(1.5 + $round) * $tap_reach}] $x $y [expr {$round >= 3}]]
     if {$tap eq "" || $tap eq $old} {
       continue
     }
@@ -333,7 +432,7 @@ estimate_parasitics -placement
 # skew for setup slack, and insertion with it.
 set tree_cells {}
 foreach clock {core_clk fab_clk mac_clk cpri_clk} {
-  foreach pair [tree_nets [tree_root $clock]] {
+  foreach pair [tree_nets [tree_root $clock] 1] {
     lappend tree_cells [get_cells -of_objects [lindex $pair 1]]
   }
 }

@@ -1,9 +1,31 @@
 # clock tree preparation
 
 # Take the SRAM clock pins off their clock nets, so that each tree is built
-# for its registers alone. cts_finish.tcl hangs them on early taps, which the
-# tree builder would not give them.
+# for its registers alone. Where a macro clock gate drives the pin, its clock
+# input is taken off instead, and the gate stays on the pin. cts_finish.tcl
+# hangs them on early taps, which the tree builder would not give them.
+# A macro clock gate is swapped for a strong one and stands beside its
+# macro pin, so that its delay into the pin, which the early tap must cover,
+# stays small. ICGx5p33DC_ASAP7_75t_SL takes 18 ps into the 25 fF pin at the
+# fast corner, where the ICGx2_ASAP7_75t_L of the RTL takes 39 ps.
+set ::macro_gate_master [[ord::get_db] findMaster ICGx5p33DC_ASAP7_75t_SL]
+proc place_macro_gate {gate macro pin} {
+  $gate swapMaster $::macro_gate_master
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [$pin getBBox]
+  set macro_box [$macro getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $width - 3 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + 3 * $dbu}]
+  }
+  $gate setLocation $x $y
+}
+
 set ::sram_clock_pins {}
+set gated 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -12,16 +34,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![get_property [get_property $pin liberty_port] is_clock]} {
       continue
     }
+    set macro_pin "[$inst getName]/[get_property $pin lib_pin_name]"
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       continue
     }
-    lappend ::sram_clock_pins [list $inst [$iterm getMTerm] $net]
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne ""} {
+      incr gated
+      place_macro_gate $gate $inst $iterm
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+    }
+    lappend ::sram_clock_pins [list [$iterm getInst] [$iterm getMTerm] $net $inst $macro_pin]
     $iterm disconnect
   }
 }
-puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off their trees"
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off their trees, $gated of them behind gates"
 
 # Root net of a clock's tree: the output of the clock_mux cell that its port
 # feeds, behind the port buffer if there is one
