@@ -639,9 +639,14 @@ The plan below was made before the RTL changed, from the workload run of the
 release 1.2 sign-off (run 16). A register group is gated where its duty is at
 most 50%, it has at least 8 bits and the estimate saves at least 20 uW, which
 is above the estimate's error for one group and ten times the gate's own
-cost. The estimate does not count the clock network below the gates, which
-switches less too, and so it errs high. Its stated error is a quarter of the
-register saving. Every figure that rests on the SRAM views is an estimate.
+cost. The decisions are those of the gated RTL, read from its synthesized
+netlist. A small register that shares its load condition with a gated group
+is gated with it. A candidate that stayed free has its reason in the table,
+most often that it loads a macro output, which the equivalence check with
+release 1.2 takes as free in every cycle, or that it loads in every cycle.
+The estimate does not count the clock network below the gates, which switches
+less too, and so it errs high. Its stated error is a quarter of the register
+saving. Every figure that rests on the SRAM views is an estimate.
 
 .. include:: clock_gating_estimate.rst
 

@@ -167,10 +167,11 @@ views-bad-input: $(VIEWS_DIR)/roe_analyzer_func_fast.sdc $(VIEWS_TIMING)/func_fa
 GATING_SIGNOFF ?= $(RELEASE_1_2_DIR)/build/signoff/roe_analyzer_eco_1_2
 GATING_RUN ?= run 16
 .PHONY: gating-estimate
-gating-estimate: scripts/gating_estimate.py doc/clock_gating_plan.txt
+gating-estimate: scripts/gating_estimate.py doc/clock_gating_plan.txt $(FLOW_DIR)/synth.v
 	@mkdir -p build
 	python3 scripts/gating_estimate.py --signoff $(GATING_SIGNOFF) --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	  --run "$(GATING_RUN)" --plan doc/clock_gating_plan.txt --output doc/clock_gating_estimate.rst --summary build/gating_estimate.json
+	  --run "$(GATING_RUN)" --plan doc/clock_gating_plan.txt --netlist $(FLOW_DIR)/synth.v \
+	  --output doc/clock_gating_estimate.rst --summary build/gating_estimate.json
 
 .PHONY: layout-picture
 layout-picture: $(VIEWS_LAYOUT)/final.def scripts/layout_picture.py

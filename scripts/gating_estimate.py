@@ -18,6 +18,7 @@ parser.add_argument("--signoff", required=True, help="sign-off run folder of the
 parser.add_argument("--run", required=True, help="the run that made that sign-off, as the documents name it")
 parser.add_argument("--liberty-dir", required=True, help="folder of the macro Liberty views")
 parser.add_argument("--plan", required=True, help="decisions that the rule below does not give, with their reasons")
+parser.add_argument("--netlist", help="synthesized netlist of the gated RTL, whose gates give the decisions")
 parser.add_argument("--output", required=True, help="reStructuredText tables")
 parser.add_argument("--summary", required=True, help="estimate figures as JSON")
 arguments = parser.parse_args()
@@ -142,6 +143,25 @@ for row in instances:
     cycles = clock_pin[0] / 2.0
     entry["toggles"][base] = max(entry["toggles"].get(base, 0.0), output[0] / cycles if cycles else 0.0)
 
+# registers behind a clock gate in the gated netlist, by group
+gated_bits = collections.Counter()
+if arguments.netlist:
+    text = open(arguments.netlist).read()
+    cells = re.findall(r"^\s*(\w+)\s+\\?(\S+)\s+\((.*?)\);", text, re.M | re.S)
+    gated_nets = {re.search(r"\.GCLK\(([^()]*)\)", pins).group(1) for cell, name, pins in cells if cell.startswith("ICG")}
+    for cell, name, pins in cells:
+        if not cell.startswith(("DFF", "SDF")):
+            continue
+        clock = re.search(r"\.CLK\(([^()]*)\)", pins)
+        if clock is None:
+            fail(f"no clock pin on {name} in {arguments.netlist}")
+        if clock.group(1) in gated_nets:
+            base = re.sub(r"\[\d+\]$", "", name.split("$")[0])
+            gated_bits[re.sub(r"\[\d+\]", "[*]", base)] += 1
+    if not gated_nets:
+        fail(f"no clock gate in {arguments.netlist}")
+    print(f"gating_estimate: {len(gated_nets)} gates and {sum(gated_bits.values())} gated register bits in {arguments.netlist}")
+
 register_rows = []
 for group, entry in registers.items():
     unit = group.split(".")[0]
@@ -164,6 +184,15 @@ for group, entry in registers.items():
         decision, reason = "keep", f"saves under {MIN_SAVING_UW:.0f} uW"
     else:
         decision, reason = "gate", "holds in most cycles"
+    # the gated netlist has the last word
+    if arguments.netlist:
+        built = gated_bits.get(group, 0) >= entry["bits"] / 2
+        if built and decision != "gate":
+            if clock is None:
+                continue
+            decision, reason = "gate", f"shares a gate with its load condition ({reason})"
+        elif not built and decision == "gate":
+            decision, reason = "keep", plan.get(group, ("keep", "not gated in the RTL"))[1]
     register_rows.append(dict(name=group, unit=unit, clock=clock or f"gated, {megahertz:.0f} MHz", bits=entry["bits"],
                               duty=duty, power=entry["power"], saving=saving if decision == "gate" else 0.0,
                               cost=cost if decision == "gate" else 0.0, decision=decision, reason=reason))

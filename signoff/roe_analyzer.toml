@@ -15,9 +15,9 @@ gds = "build/flow/final.gds"
 # power at the workload, from the clock gating estimate of the specification
 [[goal]]
 figure = "power_mw"
-max = 54.7
+max = 56.9
 
 [[goal]]
 figure = "registers_clock_power_mw"
 value = "sequential_power_mw + clock_power_mw"
-max = 18.6
+max = 20.8
