@@ -23,6 +23,7 @@ help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every stage to GDS and the whole sign-off"
 	@echo "make views         the hand-off views under build/views"
+	@echo "make broken-copies the clock gating checks on their broken copies"
 	@echo "make release-1.2   rebuild and sign off release 1.2 from its release commit (outside CI)"
 
 # lint
@@ -71,6 +72,18 @@ include tools/p1_test.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
 include formal/formal.mk
+
+# Broken copies of the clock gating, each failing the checks that cover it:
+# a window gate without the cpri reset term (P1), and the ingress read gates
+# on a not-empty flag computed ahead of the read (P2). The macro gate placed as
+# a balanced sink (P3) is a bad input of the own checks.
+.PHONY: broken-copies
+broken-copies:
+	$(MAKE) --no-print-directory p1-test-bad-input P1_BROKEN_PATCH=tests/cases/p1_gate_without_cpri_reset.patch
+	$(MAKE) --no-print-directory lockstep-bad-input LOCKSTEP_BAD_PATCH=tests/cases/p1_gate_without_cpri_reset.patch \
+	  LOCKSTEP_BAD_REGISTER=roe_analyzer_tb.dut.u_reorder_manager.window_locked
+	$(MAKE) --no-print-directory lockstep-bad-input LOCKSTEP_BAD_PATCH=tests/cases/p2_registered_read_enable.patch \
+	  LOCKSTEP_BAD_REGISTER='roe_analyzer_tb.dut.u_ingress_fifo.g_macro\[0\].u_regfile.u_macro.rdata_out'
 
 # the scan shift simulation runs with the own checks on the final netlist
 own-checks: scan-sim

@@ -5,6 +5,7 @@ set corner $::env(CLOCK_CORNER)
 set report_path $::env(CLOCK_REPORT)
 set skew_limit 80.0
 set insertion_limit 350.0
+set macro_lead_limit 22.0
 set functional_clocks {core_clk fab_clk mac_clk cpri_clk}
 
 proc fail {message} {
@@ -220,6 +221,95 @@ foreach leaf $leaves {
   }
 }
 
+# Clock gate of a register clock net, found by walking up through buffers
+array set gate_of_net {}
+proc gate_of {net} {
+  global gate_of_net
+  set visited {}
+  set gate ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set name [get_full_name $net]
+    if {[info exists gate_of_net($name)]} {
+      set gate $gate_of_net($name)
+      break
+    }
+    lappend visited $name
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set gate [get_full_name $cell]
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    if {$net eq ""} {
+      break
+    }
+  }
+  foreach name $visited {
+    set gate_of_net($name) $gate
+  }
+  return $gate
+}
+
+# Earliest arrival of each register behind a gate or free, by domain
+array set group_pins {}
+foreach leaf $leaves {
+  lassign $leaf pin kind
+  if {$kind ne "register"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set arrival [get_property $pin arrival_min_rise]
+  if {$net eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    set gate [gate_of $net]
+    lappend group_pins([get_name $clock],[expr {$gate eq "" ? "free" : $gate}]) $arrival
+  }
+}
+
+# Lead of each macro clock pin over the registers that drive its inputs, at
+# the earliest edges, as macro hold sees it
+set macro_leads {}
+foreach inst $macros {
+  set inputs {}
+  set clock_pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[get_property $pin is_clock]} {
+      lappend clock_pins $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  foreach clock_pin $clock_pins {
+    set pin_arrival [get_property $clock_pin arrival_min_rise]
+    set pin_clocks [lmap item [get_property $clock_pin clocks] {get_name $item}]
+    set earliest_driver ""
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+      if {![get_property $start is_register_clock]} {
+        continue
+      }
+      if {[llength $pin_clocks] && [lindex $pin_clocks 0] ni [lmap item [get_property $start clocks] {get_name $item}]} {
+        continue
+      }
+      set arrival [get_property $start arrival_min_rise]
+      if {$earliest_driver eq "" || $arrival < $earliest_driver} {
+        set earliest_driver $arrival
+      }
+    }
+    set gated [expr {[gate_of [get_nets -of_objects $clock_pin]] ne ""}]
+    lappend macro_leads [list [get_full_name $clock_pin] [lindex $pin_clocks 0] $gated $earliest_driver $pin_arrival]
+  }
+}
+
 # write the report
 set report [open $report_path w]
 proc say {line} {
@@ -267,6 +357,50 @@ foreach key [lsort [array names insertion]] {
   say [format "%-10s %-10s %s %9.1f %7s  %s" $domain $tree $spread $delay $verdict $pin]
   lappend figures "insertion $mode $corner $tree [format %.1f $delay] $verdict"
 }
+# macro leads, judged at the fast corner in functional mode
+set lead_judged [expr {$mode eq "func" && $corner eq "fast"}]
+say ""
+say [format "%-58s %-9s %-6s %10s %8s %7s %7s" "macro clock pin" clock gated registers pin lead verdict]
+foreach item [lsort -index 0 $macro_leads] {
+  lassign $item name clock gated driver arrival
+  if {$driver eq ""} {
+    say [format "%-58s %-9s %-6s %10s %8.1f %7s %7s" $name $clock [expr {$gated ? "yes" : "no"}] - $arrival - FAIL]
+    incr failures
+    continue
+  }
+  set lead [expr {$driver - $arrival}]
+  set verdict [expr {!$lead_judged ? "-" : ($lead >= $macro_lead_limit ? "PASS" : "FAIL")}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  say [format "%-58s %-9s %-6s %10.1f %8.1f %7.1f %7s" $name $clock [expr {$gated ? "yes" : "no"}] $driver $arrival $lead $verdict]
+  lappend figures "macro_lead $mode $corner $name [format %.1f $lead] $verdict"
+}
+
+# gated groups against the free registers of their domain
+say ""
+say [format "%-10s %-64s %9s %9s %9s %9s" domain "group (clock gate)" registers earliest latest "vs free"]
+foreach key [lsort [array names group_pins]] {
+  lassign [split $key ,] domain gate
+  set arrivals [lsort -real $group_pins($key)]
+  set mean 0.0
+  foreach arrival $arrivals {
+    set mean [expr {$mean + $arrival}]
+  }
+  set mean [expr {$mean / [llength $arrivals]}]
+  set group_mean($key) $mean
+}
+foreach key [lsort [array names group_pins]] {
+  lassign [split $key ,] domain gate
+  set arrivals [lsort -real $group_pins($key)]
+  set offset [expr {[info exists group_mean($domain,free)] ? [format %+9.1f [expr {$group_mean($key) - $group_mean($domain,free)}]] : "-"}]
+  say [format "%-10s %-64s %9d %9.1f %9.1f %9s" $domain $gate [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $offset]
+  if {$gate ne "free"} {
+    lappend figures "gated_group $mode $corner $domain $gate $offset"
+  }
+}
+say "gated groups: earliest arrivals, mean offset from the free registers of the domain"
+
 if {[llength $unclocked] > 0} {
   incr failures
   say ""
@@ -281,7 +415,7 @@ if {$parasitics eq "estimate"} {
 } else {
   set verdict [expr {$failures ? "FAIL" : "PASS"}]
 }
-say "limits: skew $skew_limit ps at registers, insertion $insertion_limit ps a tree"
+say "limits: skew $skew_limit ps at registers, insertion $insertion_limit ps a tree, macro lead $macro_lead_limit ps at the fast corner in func"
 puts $report "verdict $mode $corner $verdict"
 close $report
 puts "check_clocks: $mode $corner $verdict"

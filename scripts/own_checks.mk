@@ -98,12 +98,17 @@ awk '$$1 == "figure" && $$2 == "skew" { \
      $$1 == "figure" && $$2 == "insertion" { \
        if ($$6 + 0 >= insertion) { insertion = $$6; insertion_at = $$5 " tree, " $$3 ", " $$4 } \
        if ($$7 != "PASS") failed = 1 } \
+     $$1 == "figure" && $$2 == "macro_lead" && $$3 == "func" && $$4 == "fast" { \
+       leads++; if (lead == "" || $$6 + 0 < lead) { lead = $$6; lead_at = $$5 } \
+       if ($$7 != "PASS") failed = 1 } \
+     $$1 == "figure" && $$2 == "gated_group" { \
+       if (offset == "" || $$7 + 0 > offset) { offset = $$7; offset_at = $$6 ", " $$3 ", " $$4 } } \
      $$1 == "verdict" { sessions++; verdicts = verdicts " " $$4; if ($$4 == "FAIL") failed = 1 } \
      END { \
        verdict = failed ? "FAIL" : (verdicts ~ /ESTIMATE/ ? "ESTIMATE" : "PASS"); \
-       if (sessions != 4) verdict = "FAIL"; \
-       printf "clocks: %s, %d of 4 mode and corner runs, worst register skew %s ps (%s), with macros %s ps (%s), longest insertion %s ps (%s)\n", \
-         verdict, sessions, skew, skew_at, macro, macro_at, insertion, insertion_at }' \
+       if (sessions != 4 || leads == 0) verdict = "FAIL"; \
+       printf "clocks: %s, %d of 4 mode and corner runs, worst register skew %s ps (%s), with macros %s ps (%s), longest insertion %s ps (%s), smallest macro lead %s ps of %d (%s, func, fast), latest gated group %s ps after the free registers (%s)\n", \
+         verdict, sessions, skew, skew_at, macro, macro_at, insertion, insertion_at, lead, leads, lead_at, offset, offset_at }' \
   $(foreach session,func_slow func_fast shift_slow shift_fast,$(OWN_DIR)/clocks_$(session).txt) > $(OWN_DIR)/clocks.result
 endef
 
@@ -166,6 +171,7 @@ own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/hold_tim
 	  echo "power bad input: FAIL, it passed"; status=1; \
 	else grep "^power_breakdown: FAIL" $(OWN_BAD)/power.log && echo "power bad input: PASS, it failed" || status=1; fi; \
 	$(own_bad_clocks); \
+	$(own_bad_macro_lead); \
 	$(own_bad_reset_sim); \
 	if [ $$status -ne 0 ]; then echo "own-checks-bad-inputs: FAIL"; exit 1; fi; \
 	echo "own-checks-bad-inputs: PASS, every check failed on its bad input"
