@@ -68,6 +68,26 @@ if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_LAYOUT=$(OWN_BAD_CLOCK_LAYOUT) CLOCK_
 else grep "^check_clocks: .*FAIL" $(OWN_BAD)/clocks.log && echo "clocks bad input: PASS, it failed" || status=1; fi
 endef
 
+# Macro gates moved onto leaf nets, as balanced sinks, must fail the macro
+# lead in functional mode at the fast corner.
+OWN_SINK_DATABASE ?= $(FLOW_DIR)/final.odb
+define own_bad_macro_lead
+echo "bad input: every macro gate moved onto a leaf net of its tree"; \
+SINK_LAYOUT=$(OWN_SINK_DATABASE) SINK_LIBS="$(OWN_LIBS_fast)" SINK_SDC=constraints/roe_analyzer_func.sdc \
+  SINK_OUTPUT=$(OWN_BAD)/macro_sink.odb $(OWN_LAYPNR) -no_init -threads $(OWN_THREADS) -exit scripts/macro_gate_sink.tcl \
+  > $(OWN_BAD)/macro_sink.log 2>&1 || { tail -3 $(OWN_BAD)/macro_sink.log; status=1; }; \
+grep "^macro_gate_sink: " $(OWN_BAD)/macro_sink.log; \
+if CLOCK_MODE=func CLOCK_CORNER=fast CLOCK_LAYOUT=$(OWN_BAD)/macro_sink.odb CLOCK_LEFS="$(OWN_LEFS)" \
+     CLOCK_LIBS="$(OWN_LIBS_fast)" CLOCK_SDC=constraints/roe_analyzer_func.sdc \
+     CLOCK_REPORT=$(OWN_BAD)/macro_sink_clocks.txt CLOCK_PARASITICS=estimate CLOCK_RC_SCRIPT=$(OWN_RC_SCRIPT) PLATFORM_DIR=$(OWN_PLATFORM) \
+     $(OWN_CLOCK_SESSION) > $(OWN_BAD)/macro_sink_clocks.log 2>&1; then \
+  echo "macro lead bad input: FAIL, it passed"; status=1; \
+else \
+  failed=$$(grep -c "^figure macro_lead func fast .* FAIL$$" $(OWN_BAD)/macro_sink_clocks.txt); \
+  if [ "$$failed" -gt 0 ]; then echo "macro lead bad input: PASS, $$failed macro pins under the lead"; else status=1; fi; \
+fi
+endef
+
 # A netlist with cpri_valid cut from its driver must fail the reset simulation.
 define own_bad_reset_sim
 echo "bad input: the netlist with cpri_valid undriven"; \
