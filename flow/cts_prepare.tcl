@@ -58,6 +58,77 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off their trees, $gated of them behind gates"
 
+# Split each register gate that drives more registers than a leaf cluster
+# into copies on the same clock and enable, each beside a strip of its group.
+# Behind one gate a large group got two levels of buffers of its own, which
+# the tree then added to the insertion of every other register.
+set gate_cluster 32
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set copies 0
+foreach gate [[ord::get_db_block] getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  if {[llength $loads] <= $gate_cluster || [llength $loads] != [llength [$output getITerms]] - 1} {
+    continue
+  }
+
+  # strips across the group, upright, each sorted bottom to top
+  set count [expr {int(ceil([llength $loads] / double($gate_cluster)))}]
+  set strips [expr {int(ceil(sqrt($count)))}]
+  set per_strip [expr {int(ceil([llength $loads] / double($strips)))}]
+  set by_x [lsort -integer -index 0 $loads]
+  set chunks {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set column [lsort -integer -index 1 [lrange $by_x [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start $gate_cluster} {
+      lappend chunks [lrange $column $start [expr {$start + $gate_cluster - 1}]]
+    }
+  }
+
+  # the gate keeps the first chunk, each copy takes one more
+  set index 0
+  foreach chunk $chunks {
+    set sum_x 0
+    set sum_y 0
+    foreach load $chunk {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set x [expr {$sum_x / [llength $chunk]}]
+    set y [expr {$sum_y / [llength $chunk]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name "[$gate getName]_copy$index"
+      set copy [odb::dbInst_create [ord::get_db_block] $master $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create [ord::get_db_block] "${name}_clock"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach load $chunk {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+puts "cts: $copies copies of register gates, at most $gate_cluster registers behind each"
+
 # Root net of a clock's tree: the output of the clock_mux cell that its port
 # feeds, behind the port buffer if there is one
 proc tree_root {clock} {
