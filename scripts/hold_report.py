@@ -25,6 +25,7 @@ CAUSES = [
     "macro pins",
     "core-to-fabric paths",
     "scan shift",
+    "gated groups",
     "input ports",
     "output ports",
     "crossings between trees in shift",
@@ -33,7 +34,7 @@ CAUSES = [
     "register to register in one tree",
     "other",
 ]
-ALWAYS_SHOWN = CAUSES[:3]
+ALWAYS_SHOWN = CAUSES[:4]
 
 RULES = {
     "macro pins":
@@ -51,6 +52,10 @@ RULES = {
         "and inverters only, or when its path starts or ends at a scan port. Each SI is wired straight to the "
         "output of its chain neighbour, often on another leaf, so the clock-to-output alone has to cover the "
         "hold time, the uncertainty and the skew.",
+    "gated groups":
+        "A cell counts here when a register behind a clock gate lies behind it, or ahead of it, through buffers "
+        "and inverters only, scan links into and out of such a register included. A gated group whose clock "
+        "arrives later than the free registers of its domain turns each short path into it into a hold repair.",
     "input ports":
         "A cell counts here when its path starts at an input port other than a scan port. The port budgets "
         "launch every input 0 ps after the mean clock arrival, taken early at a reference register, while the "
@@ -209,6 +214,22 @@ class Netlist:
     def is_register(self, instance):
         master = self.instances[instance]
         return "CLK" in self.masters[master]["pins"] and not self.is_clock_gate(instance)
+
+    def is_gated(self, instance):
+        """A register whose clock comes through a clock gate, through buffers
+        and inverters only."""
+        net = self.pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            owner, pin = self.drivers.get(net, (None, None))
+            if owner is None or owner == "PIN":
+                return False
+            if self.is_clock_gate(owner):
+                return True
+            inputs = self.inputs(owner)
+            if len(inputs) != 1 or self.is_register(owner) or self.is_macro(owner):
+                return False
+            net = inputs[0][1]
+        return False
 
     def inputs(self, instance):
         pins = self.master(instance)["pins"]
@@ -377,6 +398,11 @@ def classify(netlist, sinks, source):
         return "macro pins", macro_pin_kind(owner, pin)
     if origin[0] not in (None, "PIN") and netlist.is_macro(origin[0]):
         return "macro pins", macro_pin_kind(origin[0], origin[1])
+
+    # registers behind clock gates, at either end
+    gated = [owner for owner, pin in direct if owner != "PIN" and netlist.is_register(owner) and netlist.is_gated(owner)]
+    if gated or (origin[0] not in (None, "PIN") and netlist.is_register(origin[0]) and netlist.is_gated(origin[0])):
+        return "gated groups", "scan link" if any(pin == "SI" for _, pin in direct) else "data path"
 
     # scan chains, enables and ports
     from_scan_port = origin[0] == "PIN" and SCAN_PORTS.match(origin[1])
