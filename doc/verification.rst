@@ -797,6 +797,92 @@ The 1.0 bench on the patched RTL gives the same 19 of 20, so the new test
 does not cause it. The release 1.2 sources give the same 26 of 30 and 19 of
 20, with the same five survivors (run 16).
 
+Mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function run of release 2.0 draws its mutants from the gated RTL and
+catches 26 of 30 over all modules and 19 of 20 in control logic, against the
+26 and 14 needed. Five mutants survive. Each of them is reproduced as a patch
+of ``rtl/`` in ``tests/cases/``, and the lock-step run against the release 1.2
+RTL (see *Release 2.0 against release 1.2*) was tried on each patched copy.
+``make p1-test`` passes on all five copies, so it catches none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - patch
+     - check that catches it
+   * - 5 (all): ``!rst_n`` stuck at 0 in the enable of page 0's word gate in
+       ``core_register_read.sv``
+     - ``mutant_5_page_gate_reset.patch``, drops the term for page 0 only,
+       which is the mutant exactly
+     - none, equivalent at every register (see below)
+   * - 10 (all): bit 2 of the constant inverted in ``6'(i) < search_stop``
+       of the egress seek, entry 6 only
+     - ``mutant_10_seek_bound.patch``, compares 2 in place of 6 for entry 6,
+       which is the mutant exactly
+     - none, as in release 1.2 (see below)
+   * - 12 (all): ``core_rst_n`` stuck at 1 in the reset branch of
+       ``period_first`` in ``timebase.sv``
+     - ``mutant_12_period_first_reset.patch``, loads ``period_first`` in the
+       reset branch with the value of the other branch, which is the same
+       logic in a different text
+     - ``make lockstep``, all twelve runs stop at ``u_timebase.period_first``,
+       the first at 130 ns in ``workload``
+   * - 26 (all): address bit 1 inverted in the write of ``entry_link`` that
+       shifts entry 2 into entry 1 in ``playout.sv``
+     - ``mutant_26_entry_link_shift.patch``, skips that write for entry 1.
+       The mutant writes address 3, which the three-entry array does not
+       have, so the write is lost in both
+     - ``make lockstep``, all twelve runs stop at ``u_playout.entry_link``,
+       the first at 234 ns in ``workload``
+   * - 99 (control): ``entry_index <= 4'd3`` stuck at 0 for
+       ``fresh_b_high`` in ``ingress_parser.sv``
+     - ``mutant_99_fresh_b_high.patch``, the same change in the text
+     - ``make lockstep``, all twelve runs stop at ``u_ingress_parser.b_high``,
+       the first at 1,065 ns in ``workload``
+
+The three caught mutants change registers but no output that the bench sees,
+which is why only the lock-step run finds them. Mutant 12 leaves
+``period_first`` at 1 from the core reset to the first period event, and
+playout reads it only with ``period_valid``, when both designs load the same
+value. Mutant 99 clears ``b_high`` and ``skid_high`` for a data continuation
+entry. For data, ``b_low`` is set whenever ``b_high`` is, and the high flags
+are read only for control words, so the written beats are the same. Mutant 26 keeps entry 1's link when entry 2 shifts down. At 3
+lanes entry 2 is never written in the bench, so its first difference is an
+unknown link copied in release 1.2 against the held link 0. In two states the
+entries would differ as soon as entry 1 holds a link other than entry 2's
+initial value, but that was argued and not run.
+
+Mutant 5 is equivalent to the design. The page words of the core register
+read have no reset, and their gate opens during reset or when the next word
+differs from the held one. Without the reset term the gate is closed only in
+cycles in which the register would load the value it already holds, so every
+register has the same value in every cycle. The reset term is there for the
+rule that every gate is open during its reset. With the mutant, the
+lock-step run passes all twelve runs (36 s). No formal proof was run, and no
+assertion can catch a mutant that changes no register.
+
+Mutant 10 is the seek bound mutant of the release 1.2 draw (see the table
+above), and release 2.0 leaves the search logic of the egress FIFO as it was.
+With the mutant, the lock-step run passes all twelve runs (32 s), so no seek
+in the bench reaches the changed bound. ``make formal`` was not run on the
+2.0 RTL, because its model does not elaborate there. The model has no
+``clock_gate`` and its regfile stub has no ``GATE_READ`` parameter or
+``test_enable`` port.
+
+``make mutant-survivors`` applies each patch to a copy of ``rtl/``. For
+mutants 12, 26 and 99 it runs ``make lockstep-bad-input`` with the patch and
+the register of the table, and for mutants 5 and 10 it only checks that the
+patch still applies and lists them as not caught. It passes only when each of
+the three lock-step runs stops at its register in every failing run, and took
+20 s with 4 threads, because every run stops at its first difference. Given
+mutant 10 with ``u_egress_fifo.before_stop`` and mutant 12 with
+``u_ingress_parser.b_high`` in ``MUTANT_LOCKSTEP_CASES``, it failed on both,
+the first because the lock-step run passed and the second because the runs
+stopped at another register.
+
 Formal check of the seek bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
