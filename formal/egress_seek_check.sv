@@ -245,7 +245,10 @@ module egress_seek_check #(
 endmodule
 
 // data macro of the FIFO, whose words the check does not follow
-module sram_regfile_64x64 (
+module sram_regfile_64x64 #(
+  parameter bit GATE_READ = 1'b1
+) (
+  input  wire        test_enable,
   input  wire        write_clk,
   input  wire        write_enable,
   input  wire [5:0]  write_address,
