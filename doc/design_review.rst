@@ -184,7 +184,7 @@ ECO, and T2 is open.
        although its first word came in time. The east words are the same,
        since that period is filler.
      - low
-     - Fixed in release 1.1 by an ECO (``eco/1.1/egress_reset_open.patch``): the
+     - Fixed in release 1.1 by an ECO, folded into the RTL since: the
        read side leaves reset open and waiting at the next first word, as at
        the end of a period that was found and read whole.
      - ``reset_phase`` of the release 1.1 bench, 16 core resets, one in each
@@ -198,8 +198,8 @@ ECO, and T2 is open.
        it, while the register table gives the reset value 0 and the model
        clears the count.
      - low
-     - Fixed in release 1.2 by an ECO (``eco/1.2/core_register_reset.patch``):
-       the count clears with the egress FIFO's read-side reset, which a core
+     - Fixed in release 1.2 by an ECO, folded into the RTL since: the
+       count clears with the egress FIFO's read-side reset, which a core
        reset asserts as well as a cpri reset, so no new crossing is needed.
      - ``reset_phase`` of the release 1.2 bench, which reads every core
        register in the first transfer after a core reset. It fails on the 1.1
@@ -217,3 +217,73 @@ ECO, and T2 is open.
      - The same ``reset_phase`` check (run 16). Found by reading every
        register of the register table against the RTL. No other register
        is held outside the domain that the table names.
+
+Release 2.0 adds clock gates to the release 1.2 function, and its plan was
+reviewed against the requirements and the kit's Liberty views before the RTL
+changed. The rows below are its findings. Each covering check was seen to
+fail on a deliberately broken copy before it passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Flow 3 is locked with base 1,000 when ``cpri_rst_n`` is asserted
+       alone and no flow 3 packet arrives. A window gate that opens only on
+       the accept pipeline's write or the core reset keeps the flow locked,
+       so its next packet is taken as an ACCEPT against the old base instead
+       of a LOCK. A time-of-day step has the same gap.
+     - high
+     - Each gate's enable is the OR of every condition under which a
+       register of its group changes in release 1.2, the window table's
+       unlock (``unlock_all``, from the core's copy of the cpri reset and
+       the time-of-day step) included, forced on during the domain's reset.
+     - ``make eqcheck-1.2`` and ``make lockstep`` (release 2.0 against 1.2),
+       and ``make p1-test``, a cpri reset alone with idle flows followed by
+       one packet a flow. With ``unlock_all`` taken off the window gate
+       (``make broken-copies``) the test fails with 8 flows not taken as a
+       LOCK and the lock-step run stops at ``window_locked`` in all twelve
+       runs.
+   * - P2
+     - The ingress FIFO holds one entry. At the edge where the read is
+       issued, a not-empty flag computed ahead of the read falls, so a gate
+       on it closes and the register files miss the read, and the parser
+       takes the entry before again. At the workload the FIFO runs empty
+       after almost every entry.
+     - high
+     - Each macro gate's enable is the signal that drives the macro's own
+       enable pin (``ce_in``, ``wen_in``, ``ren_in``), inside the macro
+       wrapper.
+     - The locked testbench, ``make eqcheck-1.2`` (each wrapper proved
+       against its 1.2 text with the macro's model), ``make lockstep`` and
+       the sign-off gate-level simulation. With the read gates on the
+       not-empty flag (``make broken-copies``) the lock-step run stops at the
+       ingress register file's read data in all twelve runs.
+   * - P3
+     - An ``ICGx2`` into a 25 fF macro pin takes about 88 ps at SS and 43 ps
+       at FF, and a macro gate balanced with the registers loses the 22 ps
+       lead at the 50 ps macro hold pins on about 2,600 switching inputs.
+     - high
+     - Macro gates stand beside their pins, are swapped for
+       ``ICGx5p33DC`` (18 ps into the pin at FF) and hang on early taps
+       after tree synthesis, by groups of nearby gates, with a lead target
+       that covers the gate and the wire to it.
+     - The clock check of the own checks, which reports each macro clock
+       pin's lead over the registers that drive its inputs at FF and fails
+       under 22 ps, and the hold report by cause. With every macro gate moved
+       onto a leaf net as a balanced sink, the clock check fails.
+   * - P4
+     - The plan balanced gated and ungated registers, and also said that
+       paths into a gated group see a later capture clock. A group 40 ps
+       late at FF turns every scan link into it into a hold repair.
+     - low
+     - The balanced statement stands. The arrival of each gated group
+       against the free registers of its domain is measured on the layout,
+       and hold buffers at gated groups are a cause of their own.
+     - The clock check (gated groups against the free registers) and the
+       hold report by cause.

@@ -604,6 +604,15 @@ joined to the register tree after tree synthesis on an early tap, so that the
 SRAMs are clocked at least 22 ps ahead of the registers that drive them at the
 fast corner, for hold margin at their 50 ps hold pins.
 
+A macro clock gate stands beside its macro pin and is the tree's own strong
+gate (``ICGx5p33DC``, 18 ps into the pin at the fast corner). Nearby macro
+gates share one buffer on an early tap, chosen so that the pin, behind the
+gate and the wire to it, leads the registers that drive the macro. The
+register gates are sinks of the tree. A gate with more than 32 registers is
+copied onto the same clock and enable before tree synthesis, each copy beside
+a strip of its group, so that every gate drives one leaf cluster. The tree
+balances the gated groups against the free registers of each domain.
+
 Clock gating
 ------------
 

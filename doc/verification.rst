@@ -1291,6 +1291,11 @@ the run with a line such as::
 
     LOCKSTEP FAIL at 5103.020 ns: roe_analyzer_tb.dut.u_reorder_manager.window_locked differs, design 8, release 1.2 0
 
+Comparison starts once every reset input has been released after the first
+reset. Before that the reset synchronizers hold x, and a gate forced open by
+a reset that is still x can load a register that release 1.2 leaves x, which
+is no difference in function. Every later reset is compared in full.
+
 A run passes when it has no difference, the bench ends with ``BENCH PASS`` and
 the checker reports its count of checks. On the release 1.2 RTL itself all
 twelve runs pass in 34 s with 4 threads (489 registers of 17,255 flop bits, 51
@@ -1339,3 +1344,53 @@ written or read. A variable that is partly combinational, such as the first
 level of a power-lane adder tree, is compared whole. Values are printed in
 decimal. The lock-step runs use the four-state simulator; they were not run in
 Verilator.
+
+On the release 2.0 RTL (commit ``d46a22b``) all twelve lock-step runs pass in
+31 to 37 s, and ``make p1-test`` passes.
+
+Equivalence with release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eqcheck-1.2`` proves the synthesized 2.0 netlist equal to the release
+1.2 RTL, with every clock gate read as the load enable of its flops, from
+any power-up state of the netlist that the golden can match, and with
+``scan_en`` and ``scan_mode`` held at 0. A gate whose enable misses a
+condition under which its group changed in release 1.2 shows as a
+difference. The macros are compared at their pins, where a gated macro clock
+cannot match the free one, so the proof reads a netlist copy whose 30 macro
+gates are bypassed, and each macro wrapper is proved apart: the wrapper with
+its gate and the macro's own model against its 1.2 text given an unused test
+enable, the register file once with the read side gated and once with it
+free. Together with the sign-off equivalence of the netlist with the 2.0 RTL,
+this gives the 2.0 RTL equal to the 1.2 RTL at every output and macro pin.
+The proof pairs registers by behaviour, not by name, so register-by-register
+equality rests on the lock-step run. On the 2.0 RTL it ends ``EQUIVALENT``,
+the five wrapper proofs in about 4 minutes and the design in 20 s.
+
+The bad inputs of the gating are applied by ``make broken-copies``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - finding
+     - what fails
+   * - the window gate without ``unlock_all``
+       (``tests/cases/p1_gate_without_cpri_reset.patch``)
+     - P1
+     - ``make p1-test``: 8 flows not taken as a LOCK. ``make lockstep``: all
+       twelve runs stop at ``u_reorder_manager.window_locked``.
+   * - the ingress read gates on the not-empty flag computed ahead of the
+       read (``tests/cases/p2_registered_read_enable.patch``)
+     - P2
+     - ``make lockstep``: all twelve runs stop at the ingress register
+       file's read data, the first at 967 ns.
+
+``make eqcheck-1.2`` was seen to fail on the broken copies of the gating,
+each a missing enable term: ``NOT-EQUIVALENT`` with ``unlock_all`` taken off
+a window gate (in 14 minutes) and with the reset term taken off a histogram
+bin's gate, and no answer (exit 2, which fails) in 27 minutes with the reset
+term taken off the timebase period gate. These runs are not part of a make
+target, since they take so long. A first P2 copy that gated on the
+registered not-empty flag passed the lock-step run, because that flag is high
+in every cycle in which a read is issued, so it closes the gate on no read.
