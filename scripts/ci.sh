@@ -26,10 +26,15 @@ step() {
 
 step signoff-function make signoff-function
 step lanes make lanes
+step lockstep make lockstep
+step p1-test make p1-test
+step broken-copies make broken-copies
+step mutant-survivors make mutant-survivors
 step flow make place
 step signoff-placed make signoff-placed
 step signoff-early make signoff-early
 step equivalence make equivalence
+step equivalence-1.2 make eqcheck-1.2
 step floorplan-check make floorplan-check
 step floorplan-check-bad-input make floorplan-check-bad-input
 

@@ -6,6 +6,8 @@ set -euo pipefail
 packages=()
 command -v python3 >/dev/null || packages+=(python3)
 command -v make >/dev/null || packages+=(make)
+command -v patch >/dev/null || packages+=(patch)
+command -v git >/dev/null || packages+=(git)
 if [ "${#packages[@]}" -gt 0 ]; then
   echo "install: apt-get install ${packages[*]}"
   apt-get update -qq
