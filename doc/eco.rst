@@ -1,13 +1,20 @@
 Pegmatite-RoE functional ECOs
 =============================
 
-Releases 1.1 and 1.2 are functional ECOs. Each one is the routed layout of the
-release before it with a scripted change, so release 1.2 is the 1.0 layout
-with the ECOs of 1.1 and 1.2 applied in turn. The 1.0 design stays as it was.
-Its RTL, testbench, constraints and flow scripts are unchanged, so ``make
-final`` still builds the 1.0 database. The RTL and test changes of a release
-are patches in ``eco/1.1/`` and ``eco/1.2/``, which are applied, in that
-order, to copies of ``rtl/`` and ``tb/``.
+Releases 1.1 and 1.2 were functional ECOs. Each one was the routed layout of
+the release before it with a scripted change, so release 1.2 is the 1.0
+layout with the ECOs of 1.1 and 1.2 applied in turn. Release 2.0 is laid out
+anew, and its ``rtl/`` and ``tb/`` hold both changes, so the patches, the ECO
+configurations and the targets below are those of the release 1.2 commit
+``f572c90``, which ``make release-1.2`` unpacks under ``build/release_1_2`` and
+signs off there. This page describes them as they were. The ECO stage and
+the patch finder stay in this tree for a later ECO on the 2.0 layout, and
+their make rules are read only when ``ECO_RELEASE`` names such a release.
+
+When they were built, the 1.0 design stayed as it was, so ``make final``
+built the 1.0 database, and the RTL and test changes of a release were
+patches in ``eco/1.1/`` and ``eco/1.2/``, applied in that order to copies of
+``rtl/`` and ``tb/``.
 
 .. list-table::
    :header-rows: 1

@@ -610,17 +610,19 @@ def main():
     cells = sum(figures[key] for key in ("internal_power_mw", "switching_power_mw", "leakage_power_mw"))
     if not macro_mw or abs(figures["power_mw"] - cells - added) > 0.05:
         fail(f"the power parts do not add up with {added:.1f} mW of macro power from {args.limits}")
-    rows = [["internal, cells and SRAM views", f"{figures['internal_power_mw']:.1f}"],
-            ["switching", f"{figures['switching_power_mw']:.1f}"],
-            ["leakage", f"{figures['leakage_power_mw']:.1f}"],
-            ["SRAM power at the specification's figure for each macro", f"{added:.1f}"],
-            ["total", f"{figures['power_mw']:.1f}"],
-            ["of the total: clock network", f"{figures['clock_power_mw']:.1f}"],
-            ["of the total: registers", f"{figures['sequential_power_mw']:.1f}"],
-            ["of the total: logic", f"{figures['combinational_power_mw']:.1f}"],
-            ["of the total: SRAM macros (estimate)", f"{figures['macro_power_mw']:.1f}"],
-            ["four copies", f"{4 * figures['power_mw']:.1f}"]]
-    text += part("power", list_table(rows, ["part", "power (mW)"]) +
+    parts = [("internal, cells and SRAM views", figures['internal_power_mw']),
+             ("switching", figures['switching_power_mw']),
+             ("leakage", figures['leakage_power_mw']),
+             ("SRAM power at the specification's figure for each macro", added),
+             ("total", figures['power_mw']),
+             ("of the total: clock network", figures['clock_power_mw']),
+             ("of the total: registers", figures['sequential_power_mw']),
+             ("of the total: registers and clock network",
+              figures['sequential_power_mw'] + figures['clock_power_mw']),
+             ("of the total: logic", figures['combinational_power_mw']),
+             ("of the total: SRAM macros (estimate)", figures['macro_power_mw'])]
+    rows = [[name, f"{value:.1f}", f"{4 * value:.1f}"] for name, value in parts]
+    text += part("power", list_table(rows, ["part", "one copy (mW)", "four copies (mW)"]) +
                  ["", f"Sign-off ran the workload for {figures['workload_ns']:,.0f} ns at {supply:.2f} V."])
 
     with open(args.output, "w") as stream:
