@@ -92,8 +92,8 @@ module core_register_read (
   // The lint sees each array as one signal with several clocks, so its
   // warning is turned off.
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] group_word [4][4];
-  logic [31:0] page_word [4];
+  logic [3:0][3:0][31:0] group_word;
+  logic [3:0][31:0] page_word;
   /* verilator lint_on MULTIDRIVEN */
   logic [31:0] counter_value;
 

@@ -750,7 +750,7 @@ module ingress_parser (
   // Each counter is written under its own gated clock. The lint sees the
   // array as one signal with several clocks, so its warning is turned off.
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
   /* verilator lint_on MULTIDRIVEN */
   logic [31:0] counter_selected;
 

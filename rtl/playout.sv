@@ -164,9 +164,9 @@ module playout
   // these arrays have several driving blocks.
   logic [DEPTH-1:0] entry_valid;
   /* verilator lint_off MULTIDRIVEN */
-  logic [255:0] entry_data [DEPTH];
-  logic [2:0]  entry_link [DEPTH];
-  logic [2:0]  entry_beat [DEPTH];
+  logic [DEPTH-1:0][255:0] entry_data;
+  logic [DEPTH-1:0][2:0] entry_link;
+  logic [DEPTH-1:0][2:0] entry_beat;
   /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH:0] shift_valid;
   logic [DEPTH-1:0] push_at;
@@ -179,9 +179,9 @@ module playout
   logic        miss_event;
   logic [2:0]  miss_link;
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] played [8];
-  logic [31:0] fillers [8];
-  logic [31:0] misses [8];
+  logic [7:0][31:0] played;
+  logic [7:0][31:0] fillers;
+  logic [7:0][31:0] misses;
   /* verilator lint_on MULTIDRIVEN */
   logic [31:0] frame_count;
   logic [31:0] frame_count_next;

@@ -137,6 +137,18 @@ def cell_stubs(cells, work):
     return stubs
 
 
+# declared element width of an unpacked array, from its source text
+def element_width(name, files):
+    pattern = re.compile(rf"logic\s*\[\s*(\d+)\s*:\s*0\s*\]\s*{re.escape(name)}\s*\[")
+    for path in files:
+        if path.suffix != ".sv":
+            continue
+        match = pattern.search(path.read_text())
+        if match:
+            return int(match.group(1)) + 1
+    return None
+
+
 # checker bound into the design under test
 def generate(arguments):
     work = pathlib.Path(arguments.work)
@@ -150,6 +162,26 @@ def generate(arguments):
     design = read_design(arguments.top, design_files, cells, work, "design")
     print(f"lockstep: reading the reference ({len(reference_files)} files)")
     reference = read_design(reference_top, reference_files, cells, work, "reference")
+
+    # An array of one design may be a packed vector of the same bits in the
+    # other, where gated clocks write its elements. Such a pair is compared
+    # as a bit stream, the unpacked side's elements reversed into the packed
+    # order, in steps of its declared element width.
+    sliced = {}
+    for ours_side, theirs_side, unpacked_files in ((design, reference, design_files),
+                                                   (reference, design, reference_files)):
+        for name, array in list(ours_side[1].items()):
+            if name in theirs_side[1] or name not in theirs_side[0]:
+                continue
+            register = theirs_side[0][name]
+            if register["width"] != array["width"] * array["size"] or len(register["bits"]) != register["width"]:
+                continue
+            element = element_width(name.split(".")[-1], unpacked_files)
+            if element is None or array["width"] % element:
+                continue
+            sliced[name] = {"element": element, "unpacked": "reference" if ours_side is reference else "design"}
+            del ours_side[1][name]
+            del theirs_side[0][name]
 
     # every register and array needs a partner of the same shape
     problems = []
@@ -186,9 +218,10 @@ def generate(arguments):
     (work / "registers.txt").write_text(
         "".join(f"register {name} {len(r['bits'])} of {r['width']} bits\n" for name, r in sorted(registers.items())) +
         "".join(f"array {name} {a['size']}x{a['width']}\n" for name, a in sorted(arrays.items())) +
+        "".join(f"packed {name}, elements of {p['element']} bits\n" for name, p in sorted(sliced.items())) +
         "".join(f"output {name}\n" for name in outputs))
-    print(f"lockstep: {len(registers)} registers ({bits} flop bits), {len(arrays)} arrays and "
-          f"{len(outputs)} outputs paired, list in {work / 'registers.txt'}")
+    print(f"lockstep: {len(registers)} registers ({bits} flop bits), {len(arrays)} arrays, "
+          f"{len(sliced)} arrays packed in one design and {len(outputs)} outputs paired, list in {work / 'registers.txt'}")
 
     dut = arguments.dut_path
     lines = [
@@ -236,6 +269,12 @@ def generate(arguments):
         theirs = f"reference.{name}"
         lines.append(f"    if ({ours} !== {theirs})")
         lines.append(f"      report(\"{dut}.{name}\", $sformatf(\"%p\", {ours}), $sformatf(\"%p\", {theirs}));")
+    for name, pair in sorted(sliced.items()):
+        unpacked, packed = (f"reference.{name}", f"{dut}.{name}") if pair["unpacked"] == "reference" \
+            else (f"{dut}.{name}", f"reference.{name}")
+        stream = f"{{<<{pair['element']}{{ {{>>{{{unpacked}}}}} }}}}"
+        lines.append(f"    if ({stream} !== {packed})")
+        lines.append(f"      report(\"{dut}.{name}\", $sformatf(\"'h%0h\", {dut}.{name}), $sformatf(\"%p\", reference.{name}));")
     for name, array in sorted(arrays.items()):
         ours = f"{dut}.{name}"
         theirs = f"reference.{name}"
