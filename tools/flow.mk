@@ -192,12 +192,15 @@ $(VIEWS_DIR)/roe_analyzer_%.lib $(VIEWS_TIMING)/%.model.txt &: $(VIEWS_SESSION_I
 # condition under which its group changed in release 1.2 shows as a
 # difference. Macros are compared at their pins, so the netlist's macro
 # clock gates are bypassed in a copy, and each macro wrapper is proved apart,
-# with the macro's model, against its 1.2 text.
+# with the macro's model, against its 1.2 text. The nine arrays that release
+# 2.0 declares packed are declared so in the 1.2 copy too, since with their
+# bits named otherwise the search found no relation between the registers.
 EQ_BEFORE_DIR = $(FLOW_DIR)/eqcheck_1_2
 EQ_BEFORE_RTL = $(EQ_BEFORE_DIR)/rtl_1_2
 EQ_WRAPPERS = sram_256x256:fakeram7_256x256 sram_256x128:fakeram_256x128 sram_256x64:fakeram_256x64 \
   sram_regfile_64x64:fakeregfile_64x64 sram_regfile_64x64:fakeregfile_64x64:GATE_READ=0
 EQ_MACRO_GATES = 30
+EQ_PACKED_ARRAYS = 9
 EQ_WRAPPER_FILES = $(foreach wrapper,$(EQ_WRAPPERS),rtl/$(word 1,$(subst :, ,$(wrapper))).sv)
 eq_job = printf '%s\n' \
 	  "input_paths:" \
@@ -219,12 +222,15 @@ eq_job = printf '%s\n' \
 .PHONY: eqcheck-1.2 eqcheck-1.2-wrappers
 eqcheck-1.2: $(EQ_BEFORE_DIR)/pass
 
-$(EQ_BEFORE_DIR)/pass: $(FLOW_DIR)/synth.v flow/releases.mk scripts/bypass_macro_gates.py $(EQ_BEFORE_DIR)/wrappers.pass
+$(EQ_BEFORE_DIR)/pass: $(FLOW_DIR)/synth.v flow/releases.mk scripts/bypass_macro_gates.py scripts/pack_arrays.py \
+  $(EQ_BEFORE_DIR)/wrappers.pass
 	@mkdir -p $(FLOW_LOGS)
-	rm -rf $(EQ_BEFORE_DIR)/design && mkdir -p $(EQ_BEFORE_DIR)/design/in
+	rm -rf $(EQ_BEFORE_DIR)/design $(EQ_BEFORE_DIR)/packed && mkdir -p $(EQ_BEFORE_DIR)/design/in $(EQ_BEFORE_DIR)/packed
+	cp -r $(EQ_BEFORE_RTL)/rtl $(EQ_BEFORE_DIR)/packed/
+	python3 scripts/pack_arrays.py --reference $(EQ_BEFORE_DIR)/packed/rtl --rtl rtl --expect $(EQ_PACKED_ARRAYS)
 	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
 	  --findings $(EQ_BEFORE_DIR)/design/in/findings.txt -o $(EQ_BEFORE_DIR)/design/in/ref.v \
-	  $(addprefix $(EQ_BEFORE_RTL)/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/eqcheck_1_2_ref_$(FLOW_RUN).log 2>&1
+	  $(addprefix $(EQ_BEFORE_DIR)/packed/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/eqcheck_1_2_ref_$(FLOW_RUN).log 2>&1
 	python3 scripts/bypass_macro_gates.py --netlist $(FLOW_DIR)/synth.v --expect $(EQ_MACRO_GATES) \
 	  --output $(EQ_BEFORE_DIR)/design/in/net.v > $(FLOW_LOGS)/eqcheck_1_2_bypass_$(FLOW_RUN).log
 	$(call eq_job,roe_analyzer,scan_en: 0$(comma) scan_mode: 0,$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS)),$(EQ_BEFORE_DIR)/design)
