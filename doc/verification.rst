@@ -800,9 +800,15 @@ does not cause it. The release 1.2 sources give the same 26 of 30 and 19 of
 Mutants of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The function run of release 2.0 draws its mutants from the gated RTL and
-catches 26 of 30 over all modules and 19 of 20 in control logic, against the
-26 and 14 needed. Five mutants survive. Each of them is reproduced as a patch
+The sign-off of release 2.0 (run 19) draws its mutants from the gated RTL,
+with the nine arrays packed, and catches 28 of 30 over all modules and 20 of
+20 in control logic, against the 26 and 14 needed. It proved mutants 5, 12,
+30 and 99 equivalent at the outputs and replaced them, and mutants 8 and 10
+survive. An earlier function run on the RTL before the arrays were packed
+(``make signoff-function``) could not prove equivalence, since its prover
+cannot model a memory of several write clocks. It caught 26 of 30 and 19 of
+20, with survivors 5, 10, 12, 26 and 99 (its mutant 26 is not in the later
+draw). The table gives both draws' survivors. Each of them is reproduced as a patch
 of ``rtl/`` in ``tests/cases/``, and the lock-step run against the release 1.2
 RTL (see *Release 2.0 against release 1.2*) was tried on each patched copy.
 ``make p1-test`` passes on all five copies, so it catches none of them.
@@ -823,6 +829,10 @@ RTL (see *Release 2.0 against release 1.2*) was tried on each patched copy.
      - ``mutant_10_seek_bound.patch``, compares 2 in place of 6 for entry 6,
        which is the mutant exactly
      - none, as in release 1.2 (see below)
+   * - 8 (all, run 19): the read of ``payload_read_flow`` takes
+       ``line_link[1]`` in place of ``line_link[0]`` in ``playout.sv``
+     - ``mutant_8_payload_read_flow.patch``, the same change in the text
+     - none: the lock-step run passes all twelve runs (35 s)
    * - 12 (all): ``core_rst_n`` stuck at 1 in the reset branch of
        ``period_first`` in ``timebase.sv``
      - ``mutant_12_period_first_reset.patch``, loads ``period_first`` in the
@@ -867,14 +877,18 @@ assertion can catch a mutant that changes no register.
 Mutant 10 is the seek bound mutant of the release 1.2 draw (see the table
 above), and release 2.0 leaves the search logic of the egress FIFO as it was.
 With the mutant, the lock-step run passes all twelve runs (32 s), so no seek
-in the bench reaches the changed bound. ``make formal`` was not run on the
-2.0 RTL, because its model does not elaborate there. The model has no
-``clock_gate`` and its regfile stub has no ``GATE_READ`` parameter or
-``test_enable`` port.
+in the bench reaches the changed bound. ``make formal`` now reads the clock gate
+and the register file's new ports, and passes on the 2.0 RTL, but its bound
+is on entry 6 and 35 and does not reach this mutant.
+
+Mutant 8 reads the payload with the link of the line stage before. With it
+the lock-step run passes all twelve runs, so at every payload read of the
+bench both stages hold the same link. No test that makes them differ was
+found, and the mutant is listed as not caught.
 
 ``make mutant-survivors`` applies each patch to a copy of ``rtl/``. For
 mutants 12, 26 and 99 it runs ``make lockstep-bad-input`` with the patch and
-the register of the table, and for mutants 5 and 10 it only checks that the
+the register of the table, and for mutants 5, 8 and 10 it only checks that the
 patch still applies and lists them as not caught. It passes only when each of
 the three lock-step runs stops at its register in every failing run, and took
 20 s with 4 threads, because every run stops at its first difference. Given
@@ -1361,11 +1375,19 @@ cannot match the free one, so the proof reads a netlist copy whose 30 macro
 gates are bypassed, and each macro wrapper is proved apart: the wrapper with
 its gate and the macro's own model against its 1.2 text given an unused test
 enable, the register file once with the read side gated and once with it
-free. Together with the sign-off equivalence of the netlist with the 2.0 RTL,
-this gives the 2.0 RTL equal to the 1.2 RTL at every output and macro pin.
+free. The nine arrays that release 2.0 declares packed, because their
+elements are written under several gated clocks, are declared packed in the
+1.2 copy too (``scripts/pack_arrays.py``, which checks that each element
+width and count is unchanged). With the 1.2 declarations as they were, the
+bits of those arrays had other names in the two designs and the proof ended
+``INCONCLUSIVE``, with 5,469 registers left without a partner. Together with
+the sign-off equivalence of the netlist with the 2.0 RTL, this gives the 2.0
+RTL equal to the 1.2 RTL, arrays read as declared in 2.0, at every output and
+macro pin. The lock-step run compares with the 1.2 RTL as it was, each packed
+array of 2.0 as a bit stream against the unpacked array of 1.2.
 The proof pairs registers by behaviour, not by name, so register-by-register
 equality rests on the lock-step run. On the 2.0 RTL it ends ``EQUIVALENT``,
-the five wrapper proofs in about 4 minutes and the design in 20 s.
+the five wrapper proofs in about 4 minutes and the design in 11 s.
 
 The bad inputs of the gating are applied by ``make broken-copies``:
 

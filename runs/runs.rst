@@ -177,3 +177,13 @@ of the core.
      - 0
      - 0
      - as run 16
+   * - `18 <18_clock_gating_trees.rst>`_
+     - release 2.0, clock tree trials on the gated RTL, then routed with the
+       own clock and hold checks
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
