@@ -187,3 +187,13 @@ of the core.
      - not run
      - not run
      - not judged
+   * - `19 <19_signoff.rst>`_
+     - release 2.0 layout to GDS, its sign-off SIGNOFF PASS, own checks fail
+       on eight macro leads
+     - +151.4 / +310.5 / +379.9
+     - +5,963
+     - +32.5 / +18.2 / +10.9
+     - +32.5 / +18.2 / +10.9
+     - 0
+     - 0
+     - 32,994 (57%)
