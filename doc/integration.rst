@@ -8,11 +8,13 @@ and its supply on M9 straps. You time each copy by its Liberty views, or flat
 from its netlist and parasitics, and ``make views`` writes both, with the
 constraints of each mode and corner.
 
-The views are those of release 1.2, the release 1.0 layout with the two ECOs
-that *Pegmatite-RoE functional ECOs* describes. Its ports, pin shapes, outline
-and clock tree, and the place of every cell but the five that the ECOs added
-or removed, are those of release 1.0, so a floorplan made for 1.0 or 1.1
-takes 1.2 unchanged.
+The views are those of release 2.0, the release 1.2 function with clock
+gates, laid out anew on the release 1.2 floorplan. Its ports, pin order,
+outline and power grid are those of release 1.2, so a floorplan made for
+1.2 takes 2.0 unchanged. The cells, the clock trees and the timing views are
+new, so the top is timed again with the 2.0 views. Each copy draws 50.1 mW at
+the workload against 121.1 mW in release 1.2, which lowers the supply current
+and the drop that the chip's grid sees.
 
 .. include:: integration_figures.rst
    :start-after: .. part: source
