@@ -925,7 +925,12 @@ missed state (finding T1), but not a second lap of the FIFO. The tasks read the
 490 s. Task ``entry35`` checks the same with entry 35's bound stuck at 1, a
 state that the bench reaches, and must fail: it gave a trace at step 33 in
 7 s, a seek right after a core reset that takes a stale mark at entry 35.
-``make formal`` passes only on both outcomes, and took 8 minutes 19 s. Task
+``make formal`` passes only on both outcomes, and took 8 minutes 19 s.
+On the release 2.0 RTL the tasks read the gated egress FIFO, with the clock
+gate's cell model and a register file stub that takes the new test enable and
+``GATE_READ``. Task ``bounded`` passed and task ``entry35`` gave its trace at
+step 33, so ``make formal`` passed there too, in about 7 minutes beside other
+runs. Task
 ``prove``, the unbounded proof with ``abc pdr``, did not decide in 5 minutes on
 this model (and in about 10 minutes on an earlier version of it), so entry 6 is
 checked for the bound only, and its mutant is recorded as surviving.
