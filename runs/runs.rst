@@ -197,3 +197,13 @@ of the core.
      - 0
      - 0
      - 32,994 (57%)
+   * - `20 <20_release.rst>`_
+     - release 2.0 from a clean checkout, the sign-off and the release run
+       SIGNOFF PASS, own checks fail on eight macro leads
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 0
+     - 0
+     - as run 19
