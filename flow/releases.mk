@@ -14,16 +14,25 @@ endif
 RTL_1_2_COMMIT := d3be17a
 RTL_FILES_1_2 := $(shell git show $(RTL_1_2_COMMIT):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
 
-# Release 1.2 from its release commit
-# The tree of that commit is unpacked under build/ with a build folder of its
-# own, and its make signoff rebuilds 1.0 and applies the 1.1 and 1.2 ECOs.
+# Earlier releases, each rebuilt from its own commit
+# The tree of the commit is unpacked under build/ with a build folder of its
+# own, and its make signoff rebuilds and signs off that release. Release 1.2
+# rebuilds 1.0 and applies the 1.1 and 1.2 ECOs. Release 2.0 rebuilds its
+# layout from rtl/, and its own clock check fails on eight macro leads, so
+# that make ends with an error.
 RELEASE_1_2_COMMIT := f572c90
 RELEASE_1_2_DIR := build/release_1_2
-RELEASE_1_2_TARGET ?= signoff
+RELEASE_2_0_COMMIT := edc01f9
+RELEASE_2_0_DIR := build/release_2_0
+RELEASE_TARGET ?= signoff
 
-.PHONY: release-1.2
-release-1.2:
-	rm -rf $(RELEASE_1_2_DIR)
-	mkdir -p $(RELEASE_1_2_DIR)
-	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)
-	$(MAKE) -C $(RELEASE_1_2_DIR) --no-print-directory $(RELEASE_1_2_TARGET)
+define release_rule
+.PHONY: release-$(1)
+release-$(1):
+	rm -rf $$(RELEASE_$(2)_DIR)
+	mkdir -p $$(RELEASE_$(2)_DIR)
+	git archive --format=tar $$(RELEASE_$(2)_COMMIT) | tar -x -C $$(RELEASE_$(2)_DIR)
+	$$(MAKE) -C $$(RELEASE_$(2)_DIR) --no-print-directory $$(RELEASE_TARGET)
+endef
+$(eval $(call release_rule,1.2,1_2))
+$(eval $(call release_rule,2.0,2_0))
