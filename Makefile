@@ -25,6 +25,7 @@ help:
 	@echo "make signoff       every stage to GDS and the whole sign-off"
 	@echo "make views         the hand-off views under build/views"
 	@echo "make broken-copies the clock gating checks on their broken copies"
+	@echo "make census        tap chains of the short macro leads, hold cells at gated leaves"
 	@echo "make release-1.2   rebuild and sign off release 1.2 from its release commit (outside CI)"
 
 # lint
@@ -72,6 +73,7 @@ include tools/lockstep.mk
 include tools/p1_test.mk
 include scripts/mutant_survivors.mk
 include scripts/own_checks.mk
+include tools/census.mk
 -include model/murphi/model.mk
 include formal/formal.mk
 
