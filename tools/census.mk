@@ -41,3 +41,19 @@ census-bad-input:
 	  echo "census bad input: FAIL, it passed"; exit 1; \
 	fi; \
 	grep "^clock_census: .*not in the layout" $(CENSUS_DIR)/bad/census.log && echo "census bad input: PASS, it failed"
+
+# stages of each tree to its latest free and gated register, both modes at
+# the slow corner
+TREE_STAGES_SPEF ?= $(OWN_SIGNOFF_DIR)/parasitics/SS.spef
+
+.PHONY: tree-stages
+tree-stages:
+	@mkdir -p $(CENSUS_DIR)
+	@for mode in func shift; do \
+	  STAGES_MODE=$$mode STAGES_CORNER=slow STAGES_REPORT=$(CENSUS_DIR)/tree_stages_$$mode.txt \
+	    STAGES_LAYOUT=$(CENSUS_LAYOUT) STAGES_SDC=constraints/roe_analyzer_$$mode.sdc STAGES_SPEF=$(TREE_STAGES_SPEF) \
+	    STAGES_RC_SCRIPT=$(OWN_RC_SCRIPT) PLATFORM_DIR=$(OWN_PLATFORM) STAGES_LIBS="$(OWN_LIBS_slow)" \
+	    $(OWN_LAYPNR) -no_init -threads $(CENSUS_THREADS) -exit scripts/tree_stages.tcl \
+	    > $(CENSUS_DIR)/tree_stages_$$mode.log 2>&1 || { tail -3 $(CENSUS_DIR)/tree_stages_$$mode.log; exit 1; }; \
+	  grep "^tree_stages: .*written" $(CENSUS_DIR)/tree_stages_$$mode.log; \
+	done
