@@ -207,3 +207,13 @@ of the core.
      - 0
      - 0
      - as run 19
+   * - `21 <21_causes.rst>`_
+     - causes read from the run 20 layout: tree stages, short macro leads,
+       hold cells on scan links between leaves; nothing changed
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
