@@ -405,6 +405,7 @@ foreach clock {fab_clk mac_clk cpri_clk} {
 # both modes behind the tree
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Put a buffer between every switching data port and the logic behind it,
 # where scan stitching left none
