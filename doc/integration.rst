@@ -277,15 +277,16 @@ effect.
 Scan
 ----
 
-The block has 16 scan chains, stitched by placement, each within one clock
-tree. The core tree has 12, the mac tree 2, and the cpri and fab trees one
-each. The kit's scan flop (SDFH) has only an inverted output, so every flop
-inverts the bit that it passes on. A chain with an odd number of flops
-(parity 1) gives back at ``scan_out`` the complement of what entered
-``scan_in`` as many cycles earlier, and along any chain the bits that the
-flops hold alternate in polarity. The flops of the reset synchronizers have
-an asynchronous clear, have no scan twin and are on no chain. The chain
-positions on the south edge are in um from the die's west edge.
+The block has 16 scan chains, stitched by placement and ordered by clock
+leaf after the clock tree, each within one clock tree. The core tree has 12,
+the mac tree 2, and the cpri and fab trees one each. The kit's scan flop
+(SDFH) has only an inverted output, so every flop inverts the bit that it
+passes on. A chain with an odd number of flops (parity 1) gives back at
+``scan_out`` the complement of what entered ``scan_in`` as many cycles
+earlier, and along any chain the bits that the flops hold alternate in
+polarity. The flops of the reset synchronizers have an asynchronous clear,
+have no scan twin and are on no chain. The chain positions on the south edge
+are in um from the die's west edge.
 
 .. include:: integration_figures.rst
    :start-after: .. part: scan

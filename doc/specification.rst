@@ -684,6 +684,21 @@ and its parity is its length mod 2. Each ``scan_out[i]`` is driven by an AND of
 ``reset_sync`` have an asynchronous clear, have no scan twin and stay out of
 the chains.
 
+Once the clock trees are built, every chain is ordered again by clock leaf,
+the net that clocks a register behind a gate copy or a free leaf buffer. The
+flops, ports and parity of each chain stay as stitched. The registers of one
+leaf stand together, and the leaves follow one another from the latest
+arrival at the fast corner to the earliest, in bands of 4 ps, by place within
+a band. A link inside one leaf keeps about 6 ps of hold slack above the
+repair margin at FF. A link into a later leaf, or into a leaf on a distant
+branch of the tree, where the 5% derate on the unshared clock path counts,
+loses that slack and is padded by hold repair. Within a band the next leaf is
+therefore the nearest one that the last can enter within the band width,
+and the nearest one where none can. A chain starts at the leaf of its first
+band nearest the south edge, which lengthens the wire from its ``scan_in``
+pin. The scan_out gate moves beside the new last flop, and the chain
+description is rewritten.
+
 Unit details
 ------------
 

@@ -217,3 +217,13 @@ of the core.
      - as run 20
      - as run 20
      - as run 20
+   * - `22 <22_scan_order.rst>`_
+     - clock tree stage, scan chains ordered by clock leaf, 4,140 hold cells
+       against 9,119
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
