@@ -17,7 +17,9 @@ help:
 	@echo "make lanes         run every testbench run at 4 and 8 power lanes"
 	@echo "make lockstep      run every testbench run with the release 1.2 RTL in lock-step beside the RTL"
 	@echo "make p1-test       cpri reset alone with idle flows, then one packet a flow must lock"
-	@echo "make mutant-survivors  the lock-step run on each surviving mutant of the draw"
+	@echo "make payload-link-test  playout reads across link boundaries, with a window that answers in one cycle"
+	@echo "make seek-stop-test    egress seeks that must pass over a stale first-word mark at entry 6"
+	@echo "make mutant-survivors  the unit test or lock-step run that catches each surviving mutant of the draw"
 	@echo "make synth|floorplan|place   run the flow to that stage"
 	@echo "make model         model-check the window protocol (outside CI)"
 	@echo "make formal        check the egress seek bound of entry 6 (outside CI)"
@@ -71,6 +73,7 @@ include tools/sim.mk
 include tools/lanes.mk
 include tools/lockstep.mk
 include tools/p1_test.mk
+include tools/unit_tests.mk
 include scripts/mutant_survivors.mk
 include scripts/own_checks.mk
 include tools/census.mk

@@ -28,6 +28,8 @@ step signoff-function make signoff-function
 step lanes make lanes
 step lockstep make lockstep
 step p1-test make p1-test
+step payload-link-test make payload-link-test
+step seek-stop-test make seek-stop-test
 step broken-copies make broken-copies
 step mutant-survivors make mutant-survivors
 step flow make place

@@ -6,12 +6,15 @@ MUTANT_LOCKSTEP_CASES ?= \
   tests/cases/mutant_26_entry_link_shift.patch:roe_analyzer_tb.dut.u_playout.entry_link \
   tests/cases/mutant_99_fresh_b_high.patch:roe_analyzer_tb.dut.u_ingress_parser.b_high
 
-# Caught by no own check: the lock-step run passes on each. Their patches
-# must still apply, so that the record stays true to rtl/.
+# patch and the unit test that must fail on it
+MUTANT_UNIT_CASES ?= \
+  tests/cases/mutant_8_payload_read_flow.patch:payload-link \
+  tests/cases/mutant_10_seek_bound.patch:seek-stop
+
+# Caught by no own check: the lock-step run passes on it. Its patch must
+# still apply, so that the record stays true to rtl/.
 MUTANT_UNCAUGHT ?= \
-  tests/cases/mutant_5_page_gate_reset.patch \
-  tests/cases/mutant_8_payload_read_flow.patch \
-  tests/cases/mutant_10_seek_bound.patch
+  tests/cases/mutant_5_page_gate_reset.patch
 
 MUTANT_DIR := build/mutant_survivors
 
@@ -35,6 +38,28 @@ mutant-survivors:
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	[ $$failed -eq 0 ]
+
+# run the unit test of each patch that one catches
+	@start=$$SECONDS; caught=0; failed=0; \
+	for entry in $(MUTANT_UNIT_CASES); do \
+	  patch=$${entry%%:*}; \
+	  test=$${entry#*:}; \
+	  name=$$(basename $$patch .patch); \
+	  log=$(MUTANT_DIR)/$$name.log; \
+	  begin=$$SECONDS; \
+	  echo "mutant-survivors: $$name, $$test-test expected to fail"; \
+	  if $(MAKE) --no-print-directory $$test-test-bad-input UNIT_BROKEN_PATCH=$$patch \
+	       UNIT_DIR=$(MUTANT_DIR)/unit > $$log 2>&1; then \
+	    caught=$$((caught + 1)); \
+	    echo "mutant-survivors: $$name: caught, $$(grep "bad input: PASS" $$log | sed 's/.*PASS, //') ($$((SECONDS - begin)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    reason=$$(grep -m 1 "bad input: FAIL" $$log || tail -n 1 $$log); \
+	    echo "mutant-survivors: $$name: FAIL, $${reason#*bad input: FAIL, } ($$((SECONDS - begin)) s)"; \
+	  fi; \
+	done; \
+	echo "mutant-survivors: $$caught caught by unit tests, $$failed failed in $$((SECONDS - start)) s"; \
 	[ $$failed -eq 0 ]
 
 # run the lock-step check on each caught patch
