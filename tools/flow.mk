@@ -219,6 +219,19 @@ eq_job = printf '%s\n' \
 	  "report_json: report.json" \
 	  "budget_wall_s: 3600" > $(4)/job.yaml
 
+# Pack the 1.2 copy in $(1)/packed, and write its reference, the netlist
+# with the macro gates bypassed and the job into $(1)/design. Logs are named
+# after $(2).
+define eq_1_2_design
+python3 scripts/pack_arrays.py --reference $(1)/packed/rtl --rtl rtl --expect $(EQ_PACKED_ARRAYS)
+$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
+  --findings $(1)/design/in/findings.txt -o $(1)/design/in/ref.v \
+  $(addprefix $(1)/packed/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/$(2)_ref_$(FLOW_RUN).log 2>&1
+python3 scripts/bypass_macro_gates.py --netlist $(FLOW_DIR)/synth.v --expect $(EQ_MACRO_GATES) \
+  --output $(1)/design/in/net.v > $(FLOW_LOGS)/$(2)_bypass_$(FLOW_RUN).log
+$(call eq_job,roe_analyzer,scan_en: 0$(comma) scan_mode: 0,$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS)),$(1)/design)
+endef
+
 .PHONY: eqcheck-1.2 eqcheck-1.2-wrappers
 eqcheck-1.2: $(EQ_BEFORE_DIR)/pass
 
@@ -227,13 +240,7 @@ $(EQ_BEFORE_DIR)/pass: $(FLOW_DIR)/synth.v flow/releases.mk scripts/bypass_macro
 	@mkdir -p $(FLOW_LOGS)
 	rm -rf $(EQ_BEFORE_DIR)/design $(EQ_BEFORE_DIR)/packed && mkdir -p $(EQ_BEFORE_DIR)/design/in $(EQ_BEFORE_DIR)/packed
 	cp -r $(EQ_BEFORE_RTL)/rtl $(EQ_BEFORE_DIR)/packed/
-	python3 scripts/pack_arrays.py --reference $(EQ_BEFORE_DIR)/packed/rtl --rtl rtl --expect $(EQ_PACKED_ARRAYS)
-	$(GATESYN) ref --top roe_analyzer -G POWER_LANES=$(POWER_LANES) $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
-	  --findings $(EQ_BEFORE_DIR)/design/in/findings.txt -o $(EQ_BEFORE_DIR)/design/in/ref.v \
-	  $(addprefix $(EQ_BEFORE_DIR)/packed/,$(RTL_FILES_1_2)) > $(FLOW_LOGS)/eqcheck_1_2_ref_$(FLOW_RUN).log 2>&1
-	python3 scripts/bypass_macro_gates.py --netlist $(FLOW_DIR)/synth.v --expect $(EQ_MACRO_GATES) \
-	  --output $(EQ_BEFORE_DIR)/design/in/net.v > $(FLOW_LOGS)/eqcheck_1_2_bypass_$(FLOW_RUN).log
-	$(call eq_job,roe_analyzer,scan_en: 0$(comma) scan_mode: 0,$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS)),$(EQ_BEFORE_DIR)/design)
+	$(call eq_1_2_design,$(EQ_BEFORE_DIR),eqcheck_1_2)
 	cd $(EQ_BEFORE_DIR)/design && eqcheck --config job.yaml > $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log 2>&1; \
 	  status=$$?; grep "Verdict" $(abspath $(FLOW_LOGS))/eqcheck_1_2_$(FLOW_RUN).log; exit $$status
 	touch $@
@@ -260,6 +267,40 @@ $(EQ_BEFORE_DIR)/wrappers.pass: $(EQ_WRAPPER_FILES) rtl/clock_gate.sv flow/relea
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 	touch $@
+
+# The same proof against a copy of the 1.2 RTL with one output bit changed
+# must end NOT-EQUIVALENT (exit 1) with a difference at that port.
+# EQUIVALENT, no answer, a refused input, a crash, the time limit or a
+# difference found elsewhere all fail the target. The wrappers are not
+# proved again here.
+EQ_BAD_DIR = $(FLOW_DIR)/eqcheck_1_2_bad_input
+EQ_BAD_PATCH ?= tests/cases/eqcheck_1_2_cpri_data_bit.patch
+EQ_BAD_PORT ?= cpri_data[0]
+EQ_BAD_WALL ?= 1800
+EQ_BAD_THREADS ?= 4
+
+.PHONY: eqcheck-1.2-bad-input
+eqcheck-1.2-bad-input: $(FLOW_DIR)/synth.v flow/releases.mk scripts/bypass_macro_gates.py scripts/pack_arrays.py
+	@mkdir -p $(FLOW_LOGS)
+	@echo "eqcheck-1.2 bad input: $(EQ_BAD_PATCH) on the release 1.2 RTL of $(RTL_1_2_COMMIT)"
+	rm -rf $(EQ_BAD_DIR) && mkdir -p $(EQ_BAD_DIR)/design/in $(EQ_BAD_DIR)/packed
+	git archive --format=tar $(RTL_1_2_COMMIT) rtl | tar -x -C $(EQ_BAD_DIR)/packed
+	patch -s -p1 -d $(EQ_BAD_DIR)/packed < $(EQ_BAD_PATCH)
+	$(call eq_1_2_design,$(EQ_BAD_DIR),eqcheck_1_2_bad_input)
+	sed -i 's/^budget_wall_s: .*/budget_wall_s: $(EQ_BAD_WALL)/' $(EQ_BAD_DIR)/design/job.yaml
+	echo "threads: $(EQ_BAD_THREADS)" >> $(EQ_BAD_DIR)/design/job.yaml
+	@log=$(abspath $(FLOW_LOGS))/eqcheck_1_2_bad_input_$(FLOW_RUN).log; start=$$SECONDS; \
+	cd $(EQ_BAD_DIR)/design && timeout --kill-after=30 $$(($(EQ_BAD_WALL) + 120)) eqcheck --config job.yaml > $$log 2>&1; \
+	status=$$?; time=$$((SECONDS - start)); \
+	verdict=$$(grep -o "Verdict: [A-Z-]*" $$log | tail -n 1); \
+	grep -E "Found difference|Verdict" $$log | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c 1-200; \
+	if [ $$status -ne 1 ] || [ "$$verdict" != "Verdict: NOT-EQUIVALENT" ]; then \
+	  echo "eqcheck-1.2 bad input: FAIL, exit $$status, $${verdict:-no verdict} after $$time s, log in $$log"; exit 1; \
+	fi; \
+	if ! grep -qF "Found difference for PO: $(EQ_BAD_PORT) " $$log; then \
+	  echo "eqcheck-1.2 bad input: FAIL, NOT-EQUIVALENT after $$time s, but no difference at $(EQ_BAD_PORT)"; exit 1; \
+	fi; \
+	echo "eqcheck-1.2 bad input: PASS, NOT-EQUIVALENT at $(EQ_BAD_PORT) in $$time s"
 
 # both proofs, as CI calls them
 .PHONY: equivalence
