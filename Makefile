@@ -23,6 +23,7 @@ help:
 	@echo "make synth|floorplan|place   run the flow to that stage"
 	@echo "make model         model-check the window protocol (outside CI)"
 	@echo "make formal        check the egress seek bound of entry 6 (outside CI)"
+	@echo "make eqcheck-1.2-bad-input  the release 1.2 equivalence on a broken 1.2 copy, which must differ"
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every stage to GDS and the whole sign-off"
 	@echo "make views         the hand-off views under build/views"
