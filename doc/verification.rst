@@ -751,7 +751,9 @@ Four mutants of the all-modules draw survive:
        6, which no run produces. ``make formal`` shows that none comes within
        60 core cycles of the end of a core reset, from any earlier FIFO
        contents and any phase between the clocks; the unbounded proof did not
-       finish (see *Formal check of the seek bound*).
+       finish (see *Formal check of the seek bound*). ``make
+       seek-stop-test`` makes such seeks on the FIFO alone (see *Unit test
+       of the egress seek*).
    * - the playout output buffer, whose shift from entry 2 into entry 1 loses
        its link number
      - That write happens only when all three entries are full with no read
@@ -812,6 +814,8 @@ draw). The table gives both draws' survivors. Each of them is reproduced as a pa
 of ``rtl/`` in ``tests/cases/``, and the lock-step run against the release 1.2
 RTL (see *Release 2.0 against release 1.2*) was tried on each patched copy.
 ``make p1-test`` passes on all five copies, so it catches none of them.
+Mutants 8 and 10 are now caught by unit tests of their own units, described
+below.
 
 .. list-table::
    :header-rows: 1
@@ -828,11 +832,13 @@ RTL (see *Release 2.0 against release 1.2*) was tried on each patched copy.
        of the egress seek, entry 6 only
      - ``mutant_10_seek_bound.patch``, compares 2 in place of 6 for entry 6,
        which is the mutant exactly
-     - none, as in release 1.2 (see below)
+     - ``make seek-stop-test``, 5 seeks find the stale mark at entry 6,
+       the first at 908.7 ns (the lock-step run passes, as in release 1.2)
    * - 8 (all, run 19): the read of ``payload_read_flow`` takes
        ``line_link[1]`` in place of ``line_link[0]`` in ``playout.sv``
      - ``mutant_8_payload_read_flow.patch``, the same change in the text
-     - none: the lock-step run passes all twelve runs (35 s)
+     - ``make payload-link-test``, 17 store reads of the wrong flow, the
+       first at 306.5 ns (the lock-step run passes all twelve runs, 35 s)
    * - 12 (all): ``core_rst_n`` stuck at 1 in the reset branch of
        ``period_first`` in ``timebase.sv``
      - ``mutant_12_period_first_reset.patch``, loads ``period_first`` in the
@@ -878,24 +884,176 @@ Mutant 10 is the seek bound mutant of the release 1.2 draw (see the table
 above), and release 2.0 leaves the search logic of the egress FIFO as it was.
 With the mutant, the lock-step run passes all twelve runs (32 s), so no seek
 in the bench reaches the changed bound. ``make formal`` now reads the clock gate
-and the register file's new ports, and passes on the 2.0 RTL, but its bound
-is on entry 6 and 35 and does not reach this mutant.
+and the register file's new ports, and passes on the 2.0 RTL, but it checks
+only that the assembled design never reaches the changed bound, and it does
+not fail on the mutant.
 
 Mutant 8 reads the payload with the link of the line stage before. With it
 the lock-step run passes all twelve runs, so at every payload read of the
-bench both stages hold the same link. No test that makes them differ was
-found, and the mutant is listed as not caught.
+bench both stages hold the same link. At the top-level ports no run can make
+them differ (see *Mutants at more lanes*), so only a test of playout alone
+reaches it.
+
+Unit test of playout reads
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make payload-link-test`` runs ``tests/payload_link/payload_link_tb.sv``,
+which holds ``playout`` at 4 lanes and stand-ins for everything around it.
+The window answers every ADVANCE with a planned result, and checks each
+RELEASE. The payload store returns a word made from its flow, slot and beat
+3 cycles after each read. The control-word store returns a word made from
+its link and frame 3 cycles after each read, with a miss on a few links.
+The egress FIFO is always ready, and the lanes take a beat in every cycle or
+at 120 bits a cycle. The test plays 10 periods of 260 cycles. The first is
+filler on every link. In the others each link is RELEASED, except a few that
+are LOST or STAY. The test checks these at the ports of playout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - expected
+   * - ADVANCE
+     - links 0 to 7 in order, over the bounds of the period that ended
+   * - control-word read
+     - links 0 to 7 in order, with the period's frame number
+   * - payload read
+     - flow, slot and beats 0 to 7 of each RELEASED link, in order
+   * - egress word
+     - 64 words a period, link by link, each equal to the planned word:
+       the control word in the low half of beat 0, the store's words for a
+       RELEASED link and zero IQ for filler, with the first-word mark on
+       link 0's beat 0 and the tag b mod 16
+   * - RELEASE
+     - the flow and slot of each RELEASED link, after its beats
+   * - link counters
+     - the planned played, filler and missed counts of every link
+
+The case of the mutant needs a link's beat 0 read right after the reader's
+last beat of the link before, so that the two line stages hold different
+links at the store read. Playout sends the next ADVANCE when beat 4 of the
+current link is written, and beat 7 is read by the next cycle at the latest.
+With the reorder manager's result 3 cycles after the handshake, the decision
+comes at least 3 cycles after that read, and the case needs it in the next
+cycle. The test's window therefore answers 1 cycle after the handshake,
+except in periods 5 and 6, where it answers in 3.
+A counter in the test, the only look inside playout, counts the store reads
+at which the two line stages hold different links. The test fails when that
+count is 0, so that it cannot pass without reaching the case. The last line
+is ``PAYLOAD LINK PASS`` or ``PAYLOAD LINK FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``rtl/``
+     - passes, 640 words, 17 store reads with the line stages on
+       different links (3 to 5 in each of periods 1 to 4, none in the
+       others), under a second
+   * - mutant 8 (``make payload-link-test-bad-input``)
+     - fails with 34 failures, 17 reads such as ``payload read of flow 1
+       slot 11 beat 0, expected flow 2 slot 11 beat 0`` at 306.5 ns, and
+       the 17 egress words that carry the wrong flow's beat 0
+
+In scratch runs of the same test with one result delay for all periods, the
+case came only with a delay of 1 cycle at 4 to 7 lanes (27 to 38 times).
+At 3 and 8 lanes, where the ADVANCE goes out at beat 5, and with delays of 2
+or 3 cycles at any lane count, it never came. The lanes paced at 120 bits a
+cycle never reached it at 4 lanes either. The block is built at 3 lanes with
+the reorder manager's 3 cycles, where the case cannot come, so the mutant
+changes no output of the built design. The test holds playout's reads at 4
+lanes for a window faster than the reorder manager.
+
+Unit test of the egress seek
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make seek-stop-test`` runs ``tests/seek_stop/seek_stop_tb.sv``, which
+drives ``egress_fifo`` alone, with the write side on a 1.0 ns clock and the
+read side on a 4.069 ns clock. The test keeps its own copy of every entry's
+word, first-word mark and tag, and of both pointers. Before each seek it
+waits 12 read cycles, so that the synchronized write pointer has reached
+the read side. A seek must then find the oldest word with the sought tag
+and a first-word mark between the read pointer and that write pointer, or
+nothing. After a seek that finds a word, the test reads and compares every
+word up to the next mark or the write pointer.
+
+The test first writes 40 words with marks at entries 0, 6 and 20 and finds
+and reads each period. Entry 6 keeps its mark with tag 5 while the pointers
+move on. Two sweeps follow, each with the seek stop at 2 to 7:
+
+#. After a reset of both sides (64 ns, as a core reset resets both), the
+   test writes that many unmarked words from entry 0 and seeks tag 5. The
+   seek must find nothing. A marked word with tag 5 is then written and
+   must be found and read.
+#. Across the wrap of the pointers, a seek for an absent tag moves the read
+   pointer to entry 60, the test writes unmarked words to the stop in the
+   next lap, and seeks tag 5 with the same expectations.
+
+With the stop at 3 to 6, entry 6 lies beyond the stop and still holds the
+stale mark, which is the mutant's case. A stop of 2 or 7 gives the same
+result with the mutant, which leaves those stops as controls. The test
+counts the seeks of this kind and fails when there are none. The last line
+is ``SEEK STOP PASS`` or ``SEEK STOP FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``rtl/``
+     - passes, 33 seeks, 52 words read back, 8 seeks that pass over the
+       stale mark (4 in each sweep), under a second
+   * - mutant 10 (``make seek-stop-test-bad-input``)
+     - fails with ``after a reset, stop 3: seek for tag 5 between entries 0
+       and 3 found a word, expected nothing (entry 6 holds a stale mark with
+       that tag)`` at 908.7 ns, the same at stops 4, 5 and 6 and across the
+       wrap at stop 3. The FIFO then no longer matches the test's copy, its
+       write side stops taking words, and the run ends at its 20 us
+       watchdog.
+
+The seeks of the test are not all seeks that the assembled design can make.
+After a core reset playout writes link 0's eight words at once, so the
+design never stops at entries 3 to 6 with a stale entry 6 beyond (see the
+release 1.2 table above). The test holds the contract of the FIFO for any
+order of writes and seeks.
+
+Running the mutant survivors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make mutant-survivors`` applies each patch to a copy of ``rtl/``. For
-mutants 12, 26 and 99 it runs ``make lockstep-bad-input`` with the patch and
-the register of the table, and for mutants 5, 8 and 10 it only checks that the
-patch still applies and lists them as not caught. It passes only when each of
-the three lock-step runs stops at its register in every failing run, and took
-20 s with 4 threads, because every run stops at its first difference. Given
-mutant 10 with ``u_egress_fifo.before_stop`` and mutant 12 with
-``u_ingress_parser.b_high`` in ``MUTANT_LOCKSTEP_CASES``, it failed on both,
-the first because the lock-step run passed and the second because the runs
-stopped at another register.
+mutants 8 and 10 it runs the bad input of the unit test in
+``MUTANT_UNIT_CASES``, which passes only when the test fails with its
+mutant's message (``payload read of flow`` and ``found a word, expected
+nothing``). For mutants 12, 26 and 99 it runs ``make lockstep-bad-input``
+with the patch and the register of the table. For mutant 5 it only checks
+that the patch still applies and lists it as not caught. It passes only when
+both unit tests fail as expected and each of the three lock-step runs stops
+at its register in every failing run. It took 25 s with 4 threads, 1 s of it
+for the unit tests, because every run stops at its first difference.
+
+Each of its checks was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - mutant 10 with ``u_egress_fifo.before_stop`` and mutant 12 with
+       ``u_ingress_parser.b_high`` in ``MUTANT_LOCKSTEP_CASES``
+     - fails on both, the first because the lock-step run passed and the
+       second because the runs stopped at another register
+   * - mutant 5 for ``payload-link`` and mutant 8 for ``seek-stop`` in
+       ``MUTANT_UNIT_CASES``
+     - fails on both, because each test passed on its copy
+   * - ``UNIT_BROKEN_MESSAGE`` that the test does not print
+     - the bad input fails, the test failed without that message
+   * - ``UNIT_SOURCES`` without ``rtl/``, ``UNIT_TIMEOUT=2`` with a
+       simulator that sleeps 20 s, a simulator that exits 1 with no output
+     - the test fails with ``no rtl/``, ``timed out after 2 s`` and
+       ``exit 1: no output``
+
+CI runs both unit tests on ``rtl/`` as steps of their own.
 
 Formal check of the seek bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -933,7 +1091,8 @@ step 33, so ``make formal`` passed there too, in about 7 minutes beside other
 runs. Task
 ``prove``, the unbounded proof with ``abc pdr``, did not decide in 5 minutes on
 this model (and in about 10 minutes on an earlier version of it), so entry 6 is
-checked for the bound only, and its mutant is recorded as surviving.
+checked for the bound only. Its mutant is caught by ``make seek-stop-test``
+(see *Unit test of the egress seek*).
 
 Lane counts
 -----------
@@ -1133,7 +1292,8 @@ cycles at 3 lanes, 3 at 4 and 4 at 8 in every run. Two reads in a row are
 common at 4 and 8 lanes, but never across into a released frame. Filler
 frames can follow with no gap, but they read nothing from the store. No
 stimulus at the ports can reach this mutant at any lane count from 3 to 8,
-so it is equivalent for this playout.
+so it is equivalent for this playout. A test of playout alone reaches it
+with a window that answers in one cycle (see *Unit test of playout reads*).
 
 Core resets in every phase of b mod 16
 --------------------------------------
@@ -1418,6 +1578,35 @@ each a missing enable term: ``NOT-EQUIVALENT`` with ``unlock_all`` taken off
 a window gate (in 14 minutes) and with the reset term taken off a histogram
 bin's gate, and no answer (exit 2, which fails) in 27 minutes with the reset
 term taken off the timebase period gate. These runs are not part of a make
-target, since they take so long. A first P2 copy that gated on the
+target, since they take so long.
+
+``make eqcheck-1.2-bad-input`` is the bad input that CI runs. It prepares the
+1.2 RTL and the netlist as ``make eqcheck-1.2`` does, but first applies
+``tests/cases/eqcheck_1_2_cpri_data_bit.patch`` to the 1.2 copy, which inverts
+bit 0 of every word that ``egress_port`` reads from the FIFO. It runs only the
+design proof, on 4 threads with a wall budget of 1,800 s, and passes only when
+the proof ends ``NOT-EQUIVALENT`` (exit 1) with a difference at
+``cpri_data[0]``. ``EQ_BAD_PATCH`` and ``EQ_BAD_PORT`` give another broken copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the patch (three runs)
+     - passes, ``Found difference for PO: cpri_data[0]`` and ``NOT-EQUIVALENT``
+       in 32 to 38 s, 33 to 39 s for the whole target
+   * - a patch that changes only a comment
+     - fails, the proof ends ``EQUIVALENT`` in 15 s
+   * - ``EQ_BAD_WALL=5``
+     - fails, the proof ends ``INCONCLUSIVE`` (exit 2) after 5 s
+   * - ``EQ_BAD_PORT=cpri_data[1]``
+     - fails, ``NOT-EQUIVALENT`` after 33 s but no difference at that port
+
+Besides the first difference, the report of the broken copy lists 19,714
+points that differ and 287 registers without a partner, among them 177 clock
+gates. The good input shows none of them, and they were not studied further. The same runs on the good input
+(``make eqcheck-1.2`` with the wrapper proofs already done) ended
+``EQUIVALENT`` in 13 and 14 s. A first P2 copy that gated on the
 registered not-empty flag passed the lock-step run, because that flag is high
 in every cycle in which a read is issued, so it closes the gate on no read.
