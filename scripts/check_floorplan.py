@@ -281,8 +281,8 @@ def check_layers(design, variables, pin_layers):
     record("layers", not problems, "; ".join(problems) if problems else "signals M2 to M7, supply mesh on M8 and M9 with M9 pins")
 
 
-def next_scan_flop(design, users, net, seen, depth=4):
-    # follow repair buffers to the next scan input
+def next_scan_flop(design, users, net, seen, depth=64):
+    # follow repair buffers and inverter pairs to the next scan input
     loads = design["nets"].get(net, [])
     for instance, pin in loads:
         if pin == "SI" and instance not in seen:
@@ -291,39 +291,70 @@ def next_scan_flop(design, users, net, seen, depth=4):
         return None
     for instance, pin in loads:
         master = design["components"].get(instance, (None,))[0] or ""
-        if pin == "A" and re.match(r"^(BUF|HB)", master) and "Y" in users.get(instance, {}):
+        if pin == "A" and re.match(r"^(BUF|HB|INV|CKINV)", master) and "Y" in users.get(instance, {}):
             found = next_scan_flop(design, users, users[instance]["Y"], seen, depth - 1)
             if found is not None:
                 return found
     return None
 
 
-def check_chains(design):
+def trace_chains(design):
     users = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             users.setdefault(instance, {})[pin] = net
-    stitched = 0
-    lengths = []
+    chains = []
     for index in range(SCAN_CHAINS):
         port = f"scan_in[{index}]"
         net = next((net for net, connections in design["nets"].items() if ("PIN", port) in connections), None)
-        length = 0
+        members = []
         seen = set()
         while net is not None:
             instance = next_scan_flop(design, users, net, seen)
             if instance is None:
                 break
             seen.add(instance)
-            length += 1
+            members.append(instance)
             net = users[instance].get("QN") or users[instance].get("Q")
-        if length:
-            stitched += 1
-            lengths.append(length)
-    detail = f"{stitched} of {SCAN_CHAINS} chains stitched"
+        chains.append(members)
+    return chains
+
+
+def check_chains(design):
+    lengths = [len(members) for members in trace_chains(design) if members]
+    detail = f"{len(lengths)} of {SCAN_CHAINS} chains stitched"
     if lengths:
         detail += f", {min(lengths)} to {max(lengths)} flops"
-    record("chains", stitched == SCAN_CHAINS, detail)
+    record("chains", len(lengths) == SCAN_CHAINS, detail)
+
+
+def read_chain_file(path):
+    chains = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("chain "):
+            chains.append([])
+        elif line.startswith("  ") and chains:
+            chains[-1].append(line.strip())
+    return chains
+
+
+def check_chain_order(design, chain_file):
+    # each chain of the layout, flop by flop, against the chain description
+    described = read_chain_file(chain_file)
+    traced = trace_chains(design)
+    if len(described) != SCAN_CHAINS:
+        record("chain order", False, f"{chain_file} describes {len(described)} chains, not {SCAN_CHAINS}")
+        return
+    matched = 0
+    for index, (members, expected) in enumerate(zip(traced, described)):
+        names = [name.replace("\\", "") for name in members]
+        if names == expected:
+            matched += 1
+            continue
+        first = next((position for position, pair in enumerate(zip(names, expected)) if pair[0] != pair[1]),
+                     min(len(names), len(expected)))
+        print(f"floorplan: chain {index} differs at flop {first}: layout has {len(names)} flops, the description {len(expected)}")
+    record("chain order", matched == SCAN_CHAINS, f"{matched} of {SCAN_CHAINS} chains in the order of {chain_file}")
 
 
 def pending_keys():
@@ -343,7 +374,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--chains-only", metavar="CHAIN_FILE",
+                        help="check only that the chains of the layout follow this description")
     arguments = parser.parse_args()
+
+    if arguments.chains_only:
+        print(f"floorplan: reading {arguments.def_path} for its chains")
+        check_chain_order(read_def(arguments.def_path), arguments.chains_only)
+        failed = sum(1 for _, passed, _ in results if not passed)
+        print(f"floorplan: {len(results) - failed} passed, {failed} failed")
+        return 1 if failed else 0
 
     print(f"floorplan: reading {arguments.def_path}")
     variables = read_make_variables(arguments.config)

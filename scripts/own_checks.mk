@@ -34,17 +34,17 @@ OWN_RC_SCRIPT ?= $(or $(wildcard flow/parasitics.tcl),$(OWN_PLATFORM)/setRC.tcl)
 OWN_MACRO_MODELS := $(wildcard models/macros/*.sv)
 OWN_CELL_MODELS := $(OWN_PLATFORM)/verilog/stdcell
 
-.PHONY: own-checks own-clocks own-hold own-vt own-reset-sim own-power own-checks-bad-inputs
+.PHONY: own-checks own-chains own-clocks own-hold own-vt own-reset-sim own-power own-checks-bad-inputs
 
 # run every check, then list the verdicts
 own-checks:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/*.result
 	@status=0; \
-	for check in own-vt own-hold own-clocks own-reset-sim own-power; do \
+	for check in own-vt own-chains own-hold own-clocks own-reset-sim own-power; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
-	for check in vt hold clocks reset_sim power; do \
+	for check in vt chains hold clocks reset_sim power; do \
 	  cat $(OWN_DIR)/$$check.result 2>/dev/null || echo "$$check: FAIL, the check left no result"; \
 	done > $(OWN_DIR)/summary.txt; \
 	echo "own-checks:"; cat $(OWN_DIR)/summary.txt; \
@@ -57,6 +57,20 @@ own-power:
 	python3 scripts/power_breakdown.py --report $(OWN_SIGNOFF_DIR)/report.json --config $(SIGNOFF_CONFIG) \
 	  > $(OWN_DIR)/power.log 2>&1; status=$$?; \
 	  cat $(OWN_DIR)/power.log; grep "^power_breakdown: \(PASS\|FAIL\)" $(OWN_DIR)/power.log | tail -1 > $(OWN_DIR)/power.result; \
+	  exit $$status
+
+# scan chains of the layout in the order of their description, which the
+# tree stage rewrites when it orders the chains by clock leaf
+OWN_CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
+OWN_CHAINS_CHECK = python3 scripts/check_floorplan.py --netlist $(FLOW_DIR)/synth.v --config flow/config.mk \
+  --platform $(OWN_PLATFORM)
+
+own-chains:
+	@mkdir -p $(OWN_DIR)
+	$(OWN_CHAINS_CHECK) --def $(OWN_LAYOUT) --chains-only $(OWN_CHAIN_FILE) > $(OWN_DIR)/chains.log 2>&1; status=$$?; \
+	  cat $(OWN_DIR)/chains.log; \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	  echo "chains: $$result, $$(grep -o '[0-9]* of 16 chains.*' $(OWN_DIR)/chains.log | tail -1)" > $(OWN_DIR)/chains.result; \
 	  exit $$status
 
 # SLVT share
@@ -170,6 +184,12 @@ own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/hold_tim
 	if python3 scripts/power_breakdown.py --report $(OWN_BAD)/report.json --config $(SIGNOFF_CONFIG) > $(OWN_BAD)/power.log 2>&1; then \
 	  echo "power bad input: FAIL, it passed"; status=1; \
 	else grep "^power_breakdown: FAIL" $(OWN_BAD)/power.log && echo "power bad input: PASS, it failed" || status=1; fi; \
+	echo "bad input: the chain description with the first two flops of chain 0 swapped"; \
+	awk '/^chain 0 / { chain = 1 } chain && /^  / && ++line == 1 { held = $$0; next } \
+	  chain && /^  / && line == 2 { print; print held; chain = 0; next } { print }' $(OWN_CHAIN_FILE) > $(OWN_BAD)/scan_chains.txt; \
+	if $(OWN_CHAINS_CHECK) --def $(OWN_LAYOUT) --chains-only $(OWN_BAD)/scan_chains.txt > $(OWN_BAD)/chains.log 2>&1; then \
+	  echo "chains bad input: FAIL, it passed"; status=1; \
+	else grep "chain 0 differs" $(OWN_BAD)/chains.log && echo "chains bad input: PASS, it failed" || status=1; fi; \
 	$(own_bad_clocks); \
 	$(own_bad_macro_lead); \
 	$(own_bad_reset_sim); \
