@@ -48,14 +48,17 @@ proc tree_nets {root {through_gates 0}} {
 # Hang each SRAM clock pin on a buffer of its own, fed from a tree net that
 # passes near the macro and arrives early enough that the pin leads the
 # registers driving the SRAM by the margin below at the fast corner. The
-# SRAM inputs then meet their 50 ps hold with little padding. The buffer
-# stands beside the net's nearest load and drives the wire to the pin, so
-# the tree sees one buffer input and no long stub. With the buffer beside
-# the pin, the stubs of ten taps on one net slowed its subtree by 20 ps.
+# SRAM inputs then meet their 50 ps hold with little padding. A buffer
+# stands beside its macro pin, since from beside the tree net the wire into
+# the pin, which carries the pin's load, cost up to 28 ps at the fast
+# corner. Only the four egress read pins hang on taps of their own, so few
+# stubs load a tree net. Taps are not moved to earlier nets afterwards: that
+# loaded the trunk and made the core tree 50 ps later.
 set sram_lead 35.0
+set free_lead 50.0
 set lead_window 20.0
 set tap_reach 40.0
-set tap_buffer BUFx8_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
 set tap_delay 12.0
 
 
@@ -308,9 +311,9 @@ foreach entry $::sram_clock_pins {
   set pin_box [[$macro findITerm [lindex [split $pin_name /] end]] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  set latest [expr {$driving - $sram_lead - $tap_delay}]
+  set latest [expr {$driving - $free_lead - $tap_delay}]
   set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - $lead_window}] $tap_reach $x $y]
-  set tap_place [nearest_load $tap $x $y]
+  set tap_place [list [expr {$x < ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2.0 / $dbu ? $x - 3.0 : $x + 1.0}] $y]
   $iterm connect $tap
   set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $tapped_pin] -location $tap_place \
     -buffer_name sram_clock_tap -net_name sram_clock]
@@ -319,37 +322,51 @@ foreach entry $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
-# Move a tap to an earlier net where the estimate leaves less than the
-# lead, looking further afield in each round
-set lead_floor [expr {$sram_lead - 8.0}]
-for {set round 0} {$round < 5} {incr round} {
-  set moved 0
-  dict for {pin_name tap} $taps {
-    lassign $tap clock driving input root_name x y
-    set lead [expr {$driving - [get_property [get_pins $pin_name] arrival_min_rise]}]
-    if {$lead >= $lead_floor} {
-      continue
-    }
-    set old [$input getNet]
-    set old_arrival [get_property [get_pins -of_objects [get_nets [$old getName]] -filter "direction==output"] arrival_min_rise]
-    set latest [expr {$old_arrival - ($sram_lead - $lead)}]
-    set tap [pick_tap [dict get $candidates_of $root_name] $latest [expr {$latest - (2.0 + $round) * $lead_window}] \
-      [expr {(1.5 + $round) * $tap_reach}] $x $y [expr {$round >= 3}]]
-    if {$tap eq "" || $tap eq $old} {
-      continue
-    }
-    lassign [nearest_load $tap $x $y] tap_x tap_y
-    $input disconnect
-    $input connect $tap
-    [$input getInst] setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
-    incr moved
-  }
-  estimate_parasitics -placement
-  puts "cts: round $round moved $moved SRAM taps earlier"
-  if {!$moved} {
-    break
+# Give the taps of each tree net a driver of their own on the input of the
+# net's tree buffer, amid the taps. Three group buffers and their
+# stubs on a BUFx8 of the core trunk took the slew there to 130 ps and made
+# every register below that net later. A stronger tree buffer in its place
+# made its branch later by its larger input.
+set tap_driver BUFx12f_ASAP7_75t_SL
+set tap_inputs {}
+dict for {pin_name tap} $taps {
+  set input [lindex $tap 2]
+  set net_name [[$input getNet] getName]
+  if {![dict exists $tap_inputs $net_name] || $input ni [dict get $tap_inputs $net_name]} {
+    dict lappend tap_inputs $net_name $input
   }
 }
+set cloned 0
+dict for {net_name inputs} $tap_inputs {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $tap_driver] "[$driver getName]_taps"]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block "[$driver getName]_taps"]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach input $inputs {
+    lassign [[$input getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $input disconnect
+    $input connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]
+  $copy setPlacementStatus PLACED
+  incr cloned
+}
+estimate_parasitics -placement
+puts "cts: $cloned tree nets gave their taps to a driver of their own"
 
 puts $report ""
 puts $report [format "%-52s %-9s %10s %10s %7s" "SRAM clock pin" clock "registers" "pin" lead]
