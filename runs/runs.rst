@@ -227,3 +227,13 @@ of the core.
      - not run
      - not run
      - not judged
+   * - `23 <23_tree_trials.rst>`_
+     - clock tree trials on the release 2.0 placement, tree stage and routed;
+       tap drivers amid the taps kept
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
