@@ -348,7 +348,7 @@ dict for {net_name inputs} $tap_inputs {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $tap_driver] "[$driver getName]_taps"]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $tap_driver] "[$driver getName]_tap_driver"]
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   set copy_net [odb::dbNet_create $block "[$driver getName]_taps"]
   [$copy findITerm Y] connect $copy_net
