@@ -272,7 +272,10 @@ fail on a deliberately broken copy before it passed on the design.
      - Macro gates stand beside their pins, are swapped for
        ``ICGx5p33DC`` (18 ps into the pin at FF) and hang on early taps
        after tree synthesis, by groups of nearby gates, with a lead target
-       that covers the gate and the wire to it.
+       that covers the gate and the wire to it. Since release 2.1 the taps
+       of a tree net hang on a driver of their own, the free egress read
+       taps stand beside their pins, and the routed ECO mends a pin that is
+       still short on the extracted wires.
      - The clock check of the own checks, which reports each macro clock
        pin's lead over the registers that drive its inputs at FF and fails
        under 22 ps, and the hold report by cause. With every macro gate moved
@@ -284,6 +287,13 @@ fail on a deliberately broken copy before it passed on the design.
      - low
      - The balanced statement stands. The arrival of each gated group
        against the free registers of its domain is measured on the layout,
-       and hold buffers at gated groups are a cause of their own.
-     - The clock check (gated groups against the free registers) and the
-       hold report by cause.
+       and hold buffers at gated groups are a cause of their own. In
+       release 2.0 the links between leaves held 9,149 hold cells, since
+       the chains were stitched before the gate copies and leaves were
+       known. Since release 2.1 each chain is ordered again by clock leaf
+       after the tree.
+     - The clock check (gated groups against the free registers), the hold
+       report by cause, the scan shift simulation and the chain check of
+       the own checks, which traces every chain of the final layout
+       against the rewritten description and fails with two flops
+       swapped.

@@ -607,11 +607,19 @@ fast corner, for hold margin at their 50 ps hold pins.
 A macro clock gate stands beside its macro pin and is the tree's own strong
 gate (``ICGx5p33DC``, 18 ps into the pin at the fast corner). Nearby macro
 gates share one buffer on an early tap, chosen so that the pin, behind the
-gate and the wire to it, leads the registers that drive the macro. The
-register gates are sinks of the tree. A gate with more than 32 registers is
-copied onto the same clock and enable before tree synthesis, each copy beside
-a strip of its group, so that every gate drives one leaf cluster. The tree
-balances the gated groups against the free registers of each domain.
+gate and the wire to it, leads the registers that drive the macro. The four
+free egress read pins each have a tap buffer beside the pin. The taps of a
+tree net do not load it: they hang on a driver of their own, a ``BUFx12f`` on
+the input of the net's tree buffer, placed amid the taps, so that the
+registers below the net keep the tree's own timing. After routing, a pin
+that leads by less than 24 ps on the extracted wires has its driving
+registers clocked one buffer later, where that keeps them under 335 ps at
+the slow corner, and its gate swapped for an ``ICGx8DC``.
+
+The register gates are sinks of the tree. A gate with more than 32 registers
+is copied onto the same clock and enable before tree synthesis, each copy
+beside a strip of its group, so that every gate drives one leaf cluster. The
+tree balances the gated groups against the free registers of each domain.
 
 Clock gating
 ------------
