@@ -29,7 +29,10 @@ help:
 	@echo "make views         the hand-off views under build/views"
 	@echo "make broken-copies the clock gating checks on their broken copies"
 	@echo "make census        tap chains of the short macro leads, hold cells at gated leaves"
+	@echo "make tree-stages   each stage of every clock tree to its latest registers, both modes at SS"
+	@echo "make own-checks    the project's own checks of the final layout, the chain order included"
 	@echo "make release-1.2   rebuild and sign off release 1.2 from its release commit (outside CI)"
+	@echo "make release-2.0   rebuild and sign off release 2.0 from its sign-off commit (outside CI)"
 
 # lint
 lint:
