@@ -451,8 +451,8 @@ foreach item [lsort -real -index 1 [lmap row $macro_rows {list $row [dict get $r
   }
 }
 say "$macro_total macro clock pins, [llength $short_rows] under the $lead_limit ps lead"
-if {![llength $short_rows]} {
-  fail "no macro clock pin is under the $lead_limit ps lead"
+if {![llength $macro_rows]} {
+  fail "no macro clock pin was timed"
 }
 
 # write the macro table
