@@ -237,3 +237,13 @@ of the core.
      - not judged
      - not judged
      - not judged
+   * - `24 <24_signoff.rst>`_
+     - release 2.1 layout to GDS, the sign-off recorded and the own checks
+       SIGNOFF PASS, own checks pass
+     - +141.6 / +347.4 / +402.9
+     - +5,967
+     - +25.8 / +15.6 / +8.7
+     - +25.8 / +15.6 / +8.7
+     - 0
+     - 0
+     - 32,335 (56%)
