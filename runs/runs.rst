@@ -247,3 +247,13 @@ of the core.
      - 0
      - 0
      - 32,335 (56%)
+   * - `25 <25_release.rst>`_
+     - release 2.1 from a clean checkout, the sign-off, the own checks and
+       the release run; SIGNOFF PASS, make signoff exits with success
+     - as run 24
+     - as run 24
+     - as run 24
+     - as run 24
+     - 0
+     - 0
+     - as run 24
