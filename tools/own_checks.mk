@@ -99,11 +99,12 @@ endef
 # hold paths through the hold cells, one session a mode and corner
 OWN_HOLD_SESSION = $(OWN_LAYPNR) -no_init -threads $(OWN_THREADS) -exit scripts/hold_timing.tcl
 
-$(OWN_DIR)/hold_timing_%.csv: $(OWN_LAYOUT) $(OWN_SPEF) scripts/hold_timing.tcl
+$(OWN_DIR)/hold_timing_%.csv: $(OWN_LAYOUT) $(OWN_SPEF) scripts/hold_timing.tcl tools/hold_session.tcl
 	@mkdir -p $(OWN_DIR)
 	@echo "own-hold: hold paths in $(subst _, at ,$*), parasitics from $(OWN_SPEF)"
 	@HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_LAYOUT=$(OWN_LAYOUT) \
 	  HOLD_LEFS="$(OWN_LEFS)" HOLD_LIBS="$(OWN_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  HOLD_SDC=constraints/roe_analyzer_$(word 1,$(subst _, ,$*)).sdc HOLD_SPEF=$(OWN_SPEF) HOLD_OUT=$@ \
+	  HOLD_SETTINGS=tools/hold_session.tcl \
 	  $(OWN_HOLD_SESSION) > $(OWN_DIR)/hold_timing_$*.log 2>&1 || { tail -5 $(OWN_DIR)/hold_timing_$*.log; exit 1; }
 	@grep "^hold_timing: " $(OWN_DIR)/hold_timing_$*.log | tail -1
