@@ -669,7 +669,10 @@ def write_document(path, summary):
         "A cell whose chain pads paths of two causes is counted once, under the earlier cause. Taking a "
         "cell's hold cells out of its path is an estimate, which leaves out the change of wire and load "
         "that removing them would bring. The macro views are typical only, so the figures of paths into and "
-        "out of the macros are estimates. Gates that the repair resized for hold are not counted.",
+        "out of the macros are estimates. Gates that the repair resized for hold are not counted. The "
+        "sessions time the inputs of a gate one at a time, as sign-off does. The repair's timer lets two "
+        "inputs that carry one signal switch together, which shortens some early paths, so part of the "
+        "cells that serve no session may have been placed for such a reading.",
         "",
     ]
     with open(path, "w") as stream:

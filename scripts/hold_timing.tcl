@@ -36,6 +36,15 @@ set ::clock_tree_built 1
 require_file $::env(HOLD_SDC)
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
+
+# time as sign-off does
+if {![info exists ::env(HOLD_SETTINGS)]} {
+  fail "no timer settings given (HOLD_SETTINGS)"
+}
+require_file $::env(HOLD_SETTINGS)
+source $::env(HOLD_SETTINGS)
+puts "hold_timing: timer settings from $::env(HOLD_SETTINGS)"
+
 require_file $::env(HOLD_SPEF)
 read_spef $::env(HOLD_SPEF)
 puts "hold_timing: parasitics from $::env(HOLD_SPEF)"
