@@ -176,6 +176,8 @@ sessions, which sort the hold cells by cause, read one path at -0.4 ps in
 ``func`` at FF (into ``u_power_lanes.g_lane[1].u_squarer.high_sum[1]``,
 through an ``FAx1`` whose fast table gives -7.3 ps), where the sign-off times
 the same path at +15.5 ps. The hold check is the sign-off's, and the
-difference was not traced. The views, the hold page, the integration figures
+difference was not traced here. Run 26 traced it: the table gives +8.6 ps,
+and the own session's timer took 15.8 ps off for two inputs switching
+together. The views, the hold page, the integration figures
 and the layout picture come from this layout in later steps of the same
 session.

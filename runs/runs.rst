@@ -257,3 +257,13 @@ of the core.
      - 0
      - 0
      - as run 24
+   * - `26 <26_hold_trace.rst>`_
+     - the hold difference between the own sessions and sign-off traced on
+       the release 2.1 layout; own hold sessions time inputs one at a time
+     - as run 24
+     - as run 24
+     - as run 24
+     - as run 24
+     - not run
+     - not run
+     - as run 24
