@@ -407,9 +407,10 @@ Note these limits when you use them:
   Output slack then reads lower than with the mode constraints, by the
   amounts below. Inputs are timed exactly as with the mode constraints.
 * Paths into and out of the SRAMs rest on the kit's typical-only SRAM views,
-  derated 10% in the constraints, so any timing through them is an estimate.
-  No port arc passes an SRAM, because every port is registered, so the port
-  checks of the timing views do not depend on them.
+  derated 10% in the constraints, so any timing through them is an estimate,
+  in sign-off and in flat timing from the netlist and SPEF alike. No port arc
+  passes an SRAM, because every port is registered, so the port checks of the
+  timing views and of the SDCs do not depend on them.
 * The views sessions time the block in the router's own timer. It may name
   another register near the mean than sign-off's timer does, so the early and
   late arrivals written into an SDC can differ slightly from those behind
