@@ -153,8 +153,10 @@ register during a core reset gets ERROR, as for every core register.
 Building an ECO
 ---------------
 
-``make signoff`` builds and signs off every release. The ECO targets below
-build the release that ``ECO_RELEASE`` names, 1.2 by default, and build the
+The targets below are described as they stand in the release 1.2 commit
+(``f572c90``), where ``make signoff`` builds and signs off every release up
+to 1.2. ``make release-1.2`` unpacks that commit and runs its ``make
+signoff``. The ECO targets build the release that ``ECO_RELEASE`` names, 1.2 by default, and build the
 release before it first where they need its layout. Add ``ECO_RELEASE=1.1``
 to reach release 1.1. Each target reruns only when the content of its inputs
 changed, as the flow's stages do.
@@ -195,8 +197,9 @@ changed, as the flow's stages do.
    * - ``make signoff-1.0``, ``signoff-1.1``, ``signoff-1.2``
      - the whole sign-off of one release
 
-The hand-off views, the own checks and the layout picture are made from the
-release 1.2 layout.
+In that commit the hand-off views, the own checks and the layout picture
+are made from the release 1.2 layout. From release 2.0 on they come from the
+release's own layout.
 
 Finding the patch
 -----------------

@@ -32,7 +32,11 @@ The release run of the sign-off::
    SIGNOFF PASS roe_analyzer: 29 passed; not applicable: frozen, antenna,
         rebuilt, levels, faults
 
-It took 32 minutes, and nothing was pending.
+It took 32 minutes, and nothing was pending. The mutants check of both
+sign-off runs, read from their reports::
+
+   93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
 Run 24 gives the figures of release 2.1 beside those of release 2.0. A clean
 clone ran ``make ci`` with an empty home folder beside the sign-off of run
