@@ -4,10 +4,13 @@ Run 26: hold difference between the own sessions and sign-off
 Run 24 left one path that the own hold sessions timed at -0.4 ps in ``func``
 at FF and the sign-off at +15.5 ps. This run traced it on the release 2.1
 layout (DEF sha256 ``bca4d06ad10e``, commit ``e6e2bad``) with the parasitics,
-layout and Liberty copies of the run 24 sign-off. Both timers read the
-committed ``func`` constraints and the same SPEF (the SS, TT and FF files of
-that sign-off are byte for byte the same, since ASAP7 has one set of RC
-rules). Each reported the path with ``report_checks -path_delay min -fields
+layout and Liberty copies of the run 24 sign-off. The sign-off's hold
+report lists only its worst paths, so the path was reported in a session of
+the timer that the sign-off runs (OpenROAD), on the sign-off's database,
+Liberty copies and SPEF, and in a session of the router's timer as the own
+hold sessions run it. Both read the committed ``func`` constraints and the
+same SPEF (the SS, TT and FF files of that sign-off are byte for byte the
+same, since ASAP7 has one set of RC rules). Each reported the path with ``report_checks -path_delay min -fields
 {slew cap input_pins fanout} -digits 4`` and the FAx1 arc with
 ``report_dcalc -min``. The layout was not changed.
 
@@ -24,7 +27,7 @@ The router's timer, as the own sessions ran it::
         1  1.1216  10.7225  -7.4684  190.4640 v _074402_/SN (FAx1_ASAP7_75t_SL)
                                      -0.4443   slack (VIOLATED)
 
-The sign-off's timer on the sign-off database::
+The sign-off's timer on the sign-off's database::
 
         2  2.7804  11.1432  29.3281  197.6637 ^ ...i_high_square[1]$_DFF_P_/QN (SDFHx4_ASAP7_75t_L)
                    11.1532   0.1647  197.8285 ^ _074402_/A (FAx1_ASAP7_75t_SL)
