@@ -24,7 +24,7 @@ Continuous integration
   it must fail
 
 From a clean clone with an empty home folder, ``make ci`` passed all 16
-steps in 14.2 minutes, beside the sign-off of run 24.
+steps in 14.3 minutes (run 26).
 
 Make targets
 ------------

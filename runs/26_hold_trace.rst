@@ -189,7 +189,9 @@ Results
    own-checks: PASS
 
 ``make own-checks-bad-inputs`` ended with "every check failed on its bad
-input". The hold page was written again from this run.
+input". The hold page was written again from this run. A clean clone of
+``d15dbd3`` ran ``make ci`` with an empty home folder: 16 of 16 steps passed
+in 14.3 minutes.
 
 .. list-table::
    :header-rows: 1
