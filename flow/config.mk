@@ -14,7 +14,8 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth.v
 export VERILOG_FILES = $(FLOW_BUILD)/synth.v
 export SDC_FILE = $(FLOW_BUILD)/roe_analyzer_func.sdc
 
-# Flops and clock buffers are LVT. RVT and SLVT are there for logic only.
+# Flops are LVT, the first Vt named. Clock buffers are SLVT, as the clock tree
+# settings below choose them, and RVT and SLVT also serve logic.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 

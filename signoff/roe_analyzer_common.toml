@@ -50,11 +50,17 @@ what = "unread_input"
 names = ["mac_tkeep[0]"]
 reason = "the byte count of a last beat is the position of its highest TKEEP bit, and a beat with no bit set counts as one byte, so bit 0 never changes the count"
 
-# only NONSEQ and SEQ start a transfer, and no register is wider than 9 bits
+# only NONSEQ and SEQ start a transfer
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata"]
-reason = "HTRANS bit 0 only tells IDLE from BUSY and NONSEQ from SEQ, which the slave treats alike; write data above the widest register is not stored"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 only tells IDLE from BUSY and NONSEQ from SEQ, which the slave treats alike"
+
+# the widest register holds write data bits 8 to 0
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data bits 31 to 9 lie above the widest register (FLOW_TABLE, bit 8 its enable) and are not stored"
 
 # clock-domain crossings
 [[crossing]]
