@@ -125,7 +125,8 @@ abandoned.
      - ``FLOW_TABLE[n]``
      - RW, fab
      - 0x100 + n
-     - bits 7 to 0: RoE flowID of flow n; bit 8: enable
+     - bits 7 to 0: RoE flowID of flow n; bit 8: enable; where several
+       enabled entries hold one flowID, the lowest n is taken
    * - 0x0100 + 16n + 4k
      - ``WINDOW_COUNT[n][k]``
      - RO, core

@@ -331,7 +331,11 @@ Timing checker
 At each ACCEPT of a data packet the core computes the lead e = pt - now in ns.
 Bin 0 counts e < 0; bin 31 counts e >= 30 x 2^``HIST_SHIFT``; otherwise the bin
 is floor(e / 2^``HIST_SHIFT``) + 1. ``HIST_SHIFT`` is a register (0 to 15,
-default 6, 64 ns bins). The 32 counters are 32 bits and wrap.
+default 6, 64 ns bins). The 32 counters are 32 bits and wrap. The lead is
+counted once for each data packet whose header passes, whatever the window
+answers, and not again when RETRY makes the parser send its ACCEPT again.
+Before the first period event after a core reset, ``now`` is not the time of
+day, so the bin of an ACCEPT then is free.
 
 Clocks, resets and modes
 ------------------------
@@ -498,7 +502,8 @@ of library delay for logic and wire.
    * - left as library delay
      - about 810, budgeted as 800
 
-RVT flops would leave about 775 ps, so flops and clock buffers are LVT. The
+RVT flops would leave about 775 ps, so flops are LVT. The clock trees are
+built of SLVT buffers. The
 SRAM clock-to-output is 218 ps in a typical-only view, derated 10%, so every
 macro output is registered before further logic and every macro input comes
 from a register. The reorder manager and playout stand about 105 um apart,
