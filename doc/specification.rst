@@ -263,6 +263,11 @@ ends that period: the link being read is finished with RELEASE and not
 written further, and the links not yet served are not advanced (they are
 tested at the next event).
 
+A cpri reset clears the egress FIFO's write side, and it ends the period that
+playout is writing in the same way. While the core sees that reset, playout
+starts no period and drops a period event taken in the reset's first cycle,
+so no word of a period from before the reset is written after it.
+
 Control words are held in a ring of 64 entries for each link, at index b mod
 64, each with a valid bit and the tag b / 64. The parser writes a control-word
 packet's words as they arrive, and each write clears its entry's valid bit.

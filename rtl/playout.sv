@@ -6,6 +6,7 @@ module playout
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               cpri_rst_n,
   input  logic               test_enable,
 
   // period events
@@ -85,6 +86,7 @@ module playout
   logic        start_pending;
   logic        stopping;
   logic        work;
+  logic        period_end;
   logic        period_begin;
   logic        period_stop;
   logic        halt;
@@ -188,8 +190,12 @@ module playout
   logic [31:0] miss_count_next;
 
   // period start and stop
-  assign period_begin = (period_valid || start_pending) && !work;
-  assign period_stop = period_valid && work;
+  // A cpri reset clears the egress FIFO's write side. It ends the period as
+  // an event does and holds off the next, because a period left waiting
+  // would be written into the empty FIFO once the reset is released.
+  assign period_end = period_valid || !cpri_rst_n;
+  assign period_begin = (period_valid || start_pending) && !work && cpri_rst_n;
+  assign period_stop = period_end && work;
   assign halt = stopping || period_stop;
 
   assign work = serve_more
@@ -219,7 +225,7 @@ module playout
       stopping <= 1'b0;
     end
     else begin
-      start_pending <= period_stop || (start_pending && work);
+      start_pending <= cpri_rst_n && (period_stop || (start_pending && work));
       stopping <= period_stop || (stopping && work);
     end
   end
@@ -284,7 +290,7 @@ module playout
 
   // window request register, ADVANCE ahead of RELEASE
   assign request_free = !play_valid || play_ready;
-  assign load_advance = (issue_advance || (advance_want && !period_valid)) && request_free;
+  assign load_advance = (issue_advance || (advance_want && !period_end)) && request_free;
   assign load_advance_flow = advance_want ? advance_link : issue_link;
   assign load_release = !load_advance && release_want && request_free;
 

@@ -390,6 +390,7 @@ module roe_analyzer #(
   ) u_playout (
     .clk                 (core_clk_root),
     .rst_n               (core_reset_n),
+    .cpri_rst_n          (core_cpri_reset_n),
     .test_enable         (scan_en),
     .period_valid        (period_valid),
     .period_first        (period_first),

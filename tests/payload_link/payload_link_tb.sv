@@ -55,6 +55,7 @@ module payload_link_tb;
 
   logic clk = 0;
   logic rst_n = 0;
+  logic cpri_rst_n = 1;
 
   logic               period_valid = 0;
   logic               period_first = 0;
@@ -108,6 +109,7 @@ module payload_link_tb;
   ) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .cpri_rst_n          (cpri_rst_n),
     .test_enable         (1'b0),
     .period_valid        (period_valid),
     .period_first        (period_first),
