@@ -141,7 +141,10 @@ Missing and late words
 
 The FIFO sideband marks link 0's first word of each period with b mod 16. A
 seek searches the words between the read pointer and the synchronized write
-pointer for the oldest word marked with its tag.
+pointer for the newest word marked with its tag. An older word with the same
+mark is one that no seek took, such as that of a period that a moved
+``tod_sync`` ended within 6 cycles of its start, so the newest word is the
+period's own whenever it has arrived.
 
 * When the word is found, older words are discarded and the reads deliver the
   period in order. A read never passes the next period's marked word, so a

@@ -285,7 +285,8 @@ Egress
 The egress FIFO holds 64 words with a sideband that marks the first word of
 each period with b mod 16. ``egress_port`` counts ``cpri_clk`` cycles from each
 basic-frame start (cycle 0). At cycle D of each period it looks for the
-period's first word among the words in the FIFO:
+period's first word among the words in the FIFO, and takes the newest word
+marked with the period's b mod 16:
 
 * found: words older than it are discarded at once, and the 64 words from it
   are sent in cycles D to D + 63 with ``cpri_valid``; the first carries
@@ -295,6 +296,15 @@ period's first word among the words in the FIFO:
 
 So a missed period start costs at most one period of output, and the FIFO
 never stays full.
+
+A period that a moved ``tod_sync`` ends within 6 cycles of its start gets no
+seek and no ``cpri_bf_strobe``. Its cycles carry zero words with
+``cpri_valid``, after the last word of the period before it. Its marked word
+stays in the FIFO until a later seek discards it, and the next period, which
+restarts at b = 0, carries the same mark when the cut period had
+b mod 16 = 0. Because the seek takes the newest marked word, that period is
+found by its own word, and the older one is discarded with the words before
+it.
 
 The read side of the egress FIFO leaves reset open and waiting at the next
 period's first word, as at the end of a period that was found and read whole.

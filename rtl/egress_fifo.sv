@@ -221,7 +221,7 @@ module egress_fifo (
   logic [ENTRIES-1:0] from_start;
   logic [ENTRIES-1:0] before_stop;
   logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] candidate_upper;
+  logic [ENTRIES-1:0] candidate_lower;
   logic               found;
   logic [5:0]         found_index;
   logic [6:0]         found_pointer;
@@ -248,21 +248,25 @@ module egress_fifo (
     end
   end
 
-  assign candidate_upper = candidate & from_start;
+  assign candidate_lower = candidate & before_stop;
   assign found = |candidate;
 
-  // take the oldest candidate, counting from the read pointer
+  // take the newest candidate, counting back from the write pointer
+  // A period cut before its seek leaves its marked word behind, and after a
+  // moved tod_sync the next period can carry the same tag. The newest word
+  // is the later period's, and the seek discards the older one with the
+  // words before it.
   always_comb begin
     found_index = '0;
-    if (|candidate_upper) begin
-      for (int i = ENTRIES - 1; i >= 0; i--) begin
-        if (candidate_upper[i]) begin
+    if (|candidate_lower) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (candidate_lower[i]) begin
           found_index = 6'(i);
         end
       end
     end
     else begin
-      for (int i = ENTRIES - 1; i >= 0; i--) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (candidate[i]) begin
           found_index = 6'(i);
         end

@@ -15,6 +15,7 @@ module seek_stop_tb;
   localparam logic [3:0] STALE_TAG = 4'd5;
   localparam int STALE_ENTRY = 6;
   localparam logic [3:0] ABSENT_TAG = 4'd9;
+  localparam logic [3:0] REPEATED_TAG = 4'd0;
 
   logic core_clk = 0;
   logic cpri_clk = 0;
@@ -146,12 +147,12 @@ module seek_stop_tb;
     // wait for the write pointer to reach the read side
     repeat (SETTLE_CYCLES) @(posedge cpri_clk);
 
-    // the oldest first word with the tag between the pointers
+    // the newest first word with the tag between the pointers
     expected = 0;
     stale_outside = entry_first[STALE_ENTRY] && entry_tag[STALE_ENTRY] == tag;
     for (pointer = read_pointer; pointer != write_pointer; pointer++) begin
       if (pointer[5:0] == 6'(STALE_ENTRY)) stale_outside = 0;
-      if (!expected && entry_first[pointer[5:0]] && entry_tag[pointer[5:0]] == tag) begin
+      if (entry_first[pointer[5:0]] && entry_tag[pointer[5:0]] == tag) begin
         expected = 1;
         expected_pointer = pointer;
       end
@@ -239,6 +240,19 @@ module seek_stop_tb;
       seek_for(STALE_TAG, label);
       write_word(1, STALE_TAG);
       seek_for(STALE_TAG, label);
+    end
+
+    // two marks with one tag, as a period cut before its seek leaves one
+    // behind the next period after a moved tod_sync
+    for (int gap = 2; gap <= 6; gap += 2) begin
+      string label;
+      label = $sformatf("two marks of tag %0d with %0d words between", REPEATED_TAG, gap);
+      seek_for(ABSENT_TAG, label);
+      write_word(1, REPEATED_TAG);
+      write_plain(gap);
+      write_word(1, REPEATED_TAG);
+      write_plain(3);
+      seek_for(REPEATED_TAG, label);
     end
 
     // the case must have been reached
