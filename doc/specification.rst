@@ -745,8 +745,11 @@ Ingress
   ``DROPS`` (k = 0 to 3); at the end an error flag wins over a length fault.
   Header bytes past the end of a runt frame read as zero. If both subType
   registers hold one value a packet is taken as data. ``ACCEPTED`` counts
-  packets that were committed, so every packet is counted once. A packet cut
-  by a FIFO reset counts as an error and gets CANCEL if it was accepted.
+  packets that were committed, so a packet cancelled after its ACCEPT is
+  counted under its cause alone. A packet that the window rejects and that
+  ends bad is counted under its cause, whatever the window counted for it. A
+  packet cut by a FIFO reset
+  counts as an error and gets CANCEL if it was accepted.
 
   ``mac_tkeep`` is read on the last beat of a frame only. On every other beat
   the parser takes all 64 bytes of ``mac_tdata``, kept or not, so a frame that

@@ -80,7 +80,6 @@ module ingress_parser (
   logic        cut;
   logic        accept_wait;
   logic        accepted;
-  logic        window_counted;
   logic        cause_valid;
   logic [2:0]  cause;
   logic [4:0]  words;
@@ -581,7 +580,6 @@ module ingress_parser (
       cut <= 1'b0;
       accept_wait <= 1'b0;
       accepted <= 1'b0;
-      window_counted <= 1'b0;
       cause_valid <= 1'b0;
       cause <= '0;
       op_valid <= 1'b0;
@@ -615,7 +613,6 @@ module ingress_parser (
         discard <= head_cause_valid;
         last_seen <= side_last;
         cut <= 1'b0;
-        window_counted <= 1'b0;
         cause_valid <= head_cause_valid;
         cause <= head_cause;
         if (decode_data) begin
@@ -653,7 +650,6 @@ module ingress_parser (
         end
         if (result_rejected) begin
           discard <= 1'b1;
-          window_counted <= 1'b1;
         end
       end
 
@@ -667,7 +663,9 @@ module ingress_parser (
         else begin
           phase <= PHASE_IDLE;
         end
-        count_valid <= !window_counted && (cause_valid || accepted || is_control);
+        // Count the cause whatever the window answered. A rejected packet
+        // without one is left to the window's counters.
+        count_valid <= cause_valid || accepted || is_control;
         control_commit <= is_control && !cause_valid;
         if (cause_valid) begin
           count_index <= {1'b1, cause};
