@@ -160,6 +160,8 @@ module playout
   // control word
   logic [2:0]  control_link;
   logic [127:0] control_word;
+  logic [CONTROL_READ_LATENCY-2:0] control_flight;
+  logic [2:0]  control_flight_link [CONTROL_READ_LATENCY];
 
   // output buffer, entry 0 drives the egress FIFO and the lanes
   // Entries and link counters are written under one gated clock each, so
@@ -271,6 +273,34 @@ module playout
   assign control_read_link = control_link;
   assign control_read_frame = frame_number;
 
+  // carry each read's link to its result
+  // A period cut can issue the next link before the last read returns, so
+  // the miss must not take the link from control_link.
+  logic control_flight_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_flight <= '0;
+    end
+    else begin
+      control_flight <= {control_flight[CONTROL_READ_LATENCY-3:0], control_read};
+    end
+  end
+
+  clock_gate u_control_flight_gate (
+    .clk         (clk),
+    .enable      (!rst_n || control_read || (control_flight != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (control_flight_clk)
+  );
+
+  always_ff @(posedge control_flight_clk) begin
+    control_flight_link[0] <= control_link;
+    for (int i = 1; i < CONTROL_READ_LATENCY; i++) begin
+      control_flight_link[i] <= control_flight_link[i-1];
+    end
+  end
+
   // keep the word, or zeros on a miss
   logic control_word_clk;
 
@@ -284,7 +314,7 @@ module playout
   always_ff @(posedge control_word_clk) begin
     if (control_read_valid) begin
       control_word <= control_read_hit ? control_read_data : '0;
-      miss_link <= control_link;
+      miss_link <= control_flight_link[CONTROL_READ_LATENCY-1];
     end
   end
 
