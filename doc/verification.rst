@@ -973,7 +973,7 @@ drives ``egress_fifo`` alone, with the write side on a 1.0 ns clock and the
 read side on a 4.069 ns clock. The test keeps its own copy of every entry's
 word, first-word mark and tag, and of both pointers. Before each seek it
 waits 12 read cycles, so that the synchronized write pointer has reached
-the read side. A seek must then find the oldest word with the sought tag
+the read side. A seek must then find the newest word with the sought tag
 and a first-word mark between the read pointer and that write pointer, or
 nothing. After a seek that finds a word, the test reads and compares every
 word up to the next mark or the write pointer.
@@ -990,9 +990,14 @@ move on. Two sweeps follow, each with the seek stop at 2 to 7:
    pointer to entry 60, the test writes unmarked words to the stop in the
    next lap, and seeks tag 5 with the same expectations.
 
+Three seeks then pass over two marks of tag 0 with 2, 4 and 6 unmarked words
+between them, as a period that a moved ``tod_sync`` cut before its seek
+leaves its mark ahead of the next period's. Each must find the second mark
+and read the words after it.
+
 With the stop at 3 to 6, entry 6 lies beyond the stop and still holds the
-stale mark, which is the mutant's case. A stop of 2 or 7 gives the same
-result with the mutant, which leaves those stops as controls. The test
+stale mark, which is the mutant's case. A stop of 7 gives the same result
+with the mutant, which leaves it as a control. The test
 counts the seeks of this kind and fails when there are none. The last line
 is ``SEEK STOP PASS`` or ``SEEK STOP FAIL``.
 
@@ -1002,15 +1007,20 @@ is ``SEEK STOP PASS`` or ``SEEK STOP FAIL``.
    * - run
      - result
    * - ``rtl/``
-     - passes, 33 seeks, 52 words read back, 8 seeks that pass over the
+     - passes, 39 seeks, 64 words read back, 8 seeks that pass over the
        stale mark (4 in each sweep), under a second
    * - mutant 10 (``make seek-stop-test-bad-input``)
      - fails with ``after a reset, stop 3: seek for tag 5 between entries 0
        and 3 found a word, expected nothing (entry 6 holds a stale mark with
        that tag)`` at 908.7 ns, the same at stops 4, 5 and 6 and across the
-       wrap at stop 3. The FIFO then no longer matches the test's copy, its
+       wrap at stop 3. At stops 2 to 5 the seek after the new mark takes the
+       stale entry 6 as the newest mark, so the words read do not match. The FIFO then no longer matches the test's copy, its
        write side stops taking words, and the run ends at its 20 us
        watchdog.
+   * - release 2.1 FIFO, which took the oldest mark
+     - fails with ``two marks of tag 0 with 2 words between: entry 11 read
+       as 5a0001ca, written as 5a0001cd`` at 4,029.6 ns, and the same with 4
+       and 6 words between (18 failures).
 
 The seeks of the test are not all seeks that the assembled design can make.
 After a core reset playout writes link 0's eight words at once, so the
