@@ -46,11 +46,13 @@ module reorder_manager
   localparam logic [1:0] VALID = 2'd2;
   localparam logic [1:0] DRAINING = 2'd3;
 
-  // LOCK thresholds, k periods of 260.42 ns rounded to whole ns; entry 16 is
-  // the first lead that is out of window
+  // LOCK thresholds, k periods of 260.42 ns rounded up to whole ns. S is a
+  // whole-ns time of day, so k periods after S can lie up to ceil(k P) ns
+  // later, and rounding up never places a packet in a later period than its
+  // ADVANCE would. Entry 16 is the first lead that is out of window.
   localparam logic [16:1][12:0] PERIOD_THRESHOLD = {
-    13'd4167, 13'd3906, 13'd3646, 13'd3385, 13'd3125, 13'd2865, 13'd2604, 13'd2344,
-    13'd2083, 13'd1823, 13'd1563, 13'd1302, 13'd1042, 13'd781, 13'd521, 13'd260
+    13'd4167, 13'd3907, 13'd3646, 13'd3386, 13'd3125, 13'd2865, 13'd2605, 13'd2344,
+    13'd2084, 13'd1823, 13'd1563, 13'd1303, 13'd1042, 13'd782, 13'd521, 13'd261
   };
 
   // counter kinds
@@ -64,6 +66,7 @@ module reorder_manager
   /* verilator lint_off MULTIDRIVEN */
   logic [FLOWS-1:0][15:0]            window_base;
   logic [FLOWS-1:0]                  window_locked;
+  logic [FLOWS-1:0]                  window_late_head;
   logic [FLOWS-1:0][3:0]             window_rejects;
   logic [FLOWS-1:0][SLOTS-1:0][1:0]  window_state;
   logic [FLOWS-1:0][SLOTS-1:0][15:0] window_time;
@@ -84,7 +87,7 @@ module reorder_manager
   logic [15:0] late_bound;
 
   assign op_offset = op_time - period_start;
-  assign stay_bound = play_end[15:0] + 16'(tolerance);
+  assign stay_bound = play_end[15:0] - 16'(tolerance);
   assign late_bound = play_start[15:0] - 16'(tolerance);
 
   // stage 1 operation register
@@ -170,6 +173,7 @@ module reorder_manager
   logic [15:0]            s2_time;
   logic [15:0]            s2_base;
   logic                   s2_locked;
+  logic                   s2_late_head;
   logic [3:0]             s2_rejects;
   logic [SLOTS-1:0][1:0]  s2_state;
   logic                   s2_window_late;
@@ -181,18 +185,21 @@ module reorder_manager
   logic                   s2_time_late;
   logic                   s2_running;
   logic                   s2_same_period;
+  logic                   s2_after_step;
 
   // stage 2 results used by stage 1
   logic                   lock_now;
   logic                   step_now;
   logic [15:0]            next_base;
   logic                   next_locked;
+  logic                   next_late_head;
   logic [3:0]             next_rejects;
   logic [SLOTS-1:0][1:0]  next_state;
 
   // read the flow entry
   logic [15:0]            base_read;
   logic                   locked_read;
+  logic                   late_head_read;
   logic [3:0]             rejects_read;
   logic [SLOTS-1:0][1:0]  state_read;
   logic [SLOTS-1:0][15:0] time_read;
@@ -202,6 +209,7 @@ module reorder_manager
   always_comb begin
     base_read = '0;
     locked_read = 1'b0;
+    late_head_read = 1'b0;
     rejects_read = '0;
     state_read = '0;
     time_read = '0;
@@ -209,6 +217,7 @@ module reorder_manager
       if (s1_flow_select[f]) begin
         base_read = base_read | window_base[f];
         locked_read = locked_read | window_locked[f];
+        late_head_read = late_head_read | window_late_head[f];
         rejects_read = rejects_read | window_rejects[f];
         state_read = state_read | window_state[f];
         time_read = time_read | window_time[f];
@@ -281,22 +290,23 @@ module reorder_manager
   assign head_stay = forward_step ? ~stay_step[15] : ~stay_plain[15];
   assign head_late = forward_step ? late_step[15] : late_plain[15];
 
-  // LOCK: lead = pt - S, steps q from lead - TOLERANCE
+  // LOCK: offset = pt - S, steps q from lead = offset + TOLERANCE. A negative
+  // offset that is not late gives a lead below the first threshold.
   logic        lock_late;
   logic        lock_beyond;
   logic [3:0]  lock_steps;
   logic [5:0]  lead_low;
   logic        lead_small;
-  logic [13:0] excess;
+  logic [13:0] lead;
   logic [16:1] reached;
 
   assign lead_low = {1'b0, s1_offset[4:0]} + {1'b0, tolerance};
   assign lead_small = s1_offset[31:13] == 19'd0;
-  assign excess = {1'b0, s1_offset[12:0]} - {9'd0, tolerance};
+  assign lead = {1'b0, s1_offset[12:0]} + {9'd0, tolerance};
 
   always_comb begin
     for (int k = 1; k <= 16; k++) begin
-      reached[k] = lead_small && !excess[13] && excess[12:0] >= PERIOD_THRESHOLD[k];
+      reached[k] = lead_small && lead >= 14'(PERIOD_THRESHOLD[k]);
     end
   end
 
@@ -312,6 +322,11 @@ module reorder_manager
       end
     end
   end
+
+  // A period event with unlock_all is a step of the time of day
+  logic step_event;
+
+  assign step_event = period_valid & unlock_all;
 
   // stage 2 register
   always_ff @(posedge clk) begin
@@ -357,15 +372,18 @@ module reorder_manager
       s2_time_late <= head_late;
       s2_running <= s1_running;
       s2_same_period <= ~period_valid;
+      s2_after_step <= step_event;
       if (forward_same) begin
         s2_base <= next_base;
         s2_locked <= next_locked;
+        s2_late_head <= next_late_head;
         s2_rejects <= next_rejects;
         s2_state <= next_state;
       end
       else begin
         s2_base <= base_read;
         s2_locked <= locked_read & ~unlock_all;
+        s2_late_head <= late_head_read & ~unlock_all;
         s2_rejects <= rejects_read;
         s2_state <= state_read;
       end
@@ -385,7 +403,15 @@ module reorder_manager
   assign slot_state = s2_state[slot];
   assign head_state = s2_state[head];
   assign in_window = ~s2_window_late & ~s2_window_beyond;
-  assign lock_now = s2_accept & ~s2_locked & s2_running & ~s2_lock_late & ~s2_lock_beyond;
+
+  // An ACCEPT that meets a step in stage 1 or 2 took its differences from the
+  // S before the step. That step's period event plays without ADVANCE, so a
+  // LOCK from it would leave the base one period low. It returns RETRY
+  // instead, and the parser sends it again against the new S.
+  logic step_stale;
+
+  assign step_stale = s2_after_step | step_event;
+  assign lock_now = s2_accept & ~s2_locked & s2_running & ~step_stale & ~s2_lock_late & ~s2_lock_beyond;
 
   // A period event acts at the start of its cycle, with the new period_start,
   // so it also clears both bits for the operation in stage 2. The differences
@@ -411,6 +437,9 @@ module reorder_manager
     if (!s2_locked) begin
       if (!s2_running) begin
         accept_result = RESULT_LATE;
+      end
+      else if (step_stale) begin
+        accept_result = RESULT_RETRY;
       end
       else if (s2_lock_late) begin
         accept_result = RESULT_LATE;
@@ -461,6 +490,8 @@ module reorder_manager
   logic       advance_late;
   logic       advance_lost;
   logic       advance_error;
+  logic       advance_head_late;
+  logic       advance_head_timely;
 
   always_comb begin
     advance_drain = 1'b0;
@@ -468,6 +499,8 @@ module reorder_manager
     advance_late = 1'b0;
     advance_lost = 1'b0;
     advance_error = 1'b0;
+    advance_head_late = 1'b0;
+    advance_head_timely = 1'b0;
     if (!s2_locked || fresh_now) begin
       advance_result = PLAY_UNLOCKED;
     end
@@ -476,15 +509,18 @@ module reorder_manager
         VALID: begin
           if (s2_stay) begin
             advance_result = PLAY_STAY;
+            advance_head_timely = 1'b1;
           end
           else if (s2_time_late) begin
             advance_result = PLAY_LATE;
             advance_clear = 1'b1;
             advance_late = 1'b1;
+            advance_head_late = 1'b1;
           end
           else begin
             advance_result = PLAY_RELEASED;
             advance_drain = 1'b1;
+            advance_head_timely = 1'b1;
           end
         end
         PENDING: begin
@@ -515,10 +551,15 @@ module reorder_manager
   logic [15:0] lock_base;
   logic        reject_count;
   logic        reject_unlock;
+  logic        late_unlock;
 
   assign lock_base = s2_seq - 16'(s2_lock_steps);
   assign reject_count = s2_accept & s2_locked & accept_rejected;
   assign reject_unlock = reject_count && s2_rejects == 4'd15;
+
+  // Two valid heads in a row from earlier periods show that the base is
+  // behind the sender. Unlock, so that the next ACCEPT aligns it again.
+  assign late_unlock = s2_advance & advance_head_late & s2_late_head;
 
   always_comb begin
     if (lock_now) begin
@@ -532,7 +573,18 @@ module reorder_manager
     end
   end
 
-  assign next_locked = (s2_locked | lock_now) & ~reject_unlock & ~unlock_all;
+  assign next_locked = (s2_locked | lock_now) & ~reject_unlock & ~late_unlock & ~unlock_all;
+
+  // set the late-head bit on a late valid head, clear it on a timely one
+  always_comb begin
+    next_late_head = s2_late_head;
+    if (s2_advance && advance_head_late) begin
+      next_late_head = 1'b1;
+    end
+    if ((s2_advance && advance_head_timely) || lock_now || !next_locked) begin
+      next_late_head = 1'b0;
+    end
+  end
 
   always_comb begin
     if (lock_now || (s2_accept && accept_taken)) begin
@@ -599,17 +651,20 @@ module reorder_manager
       if (!rst_n) begin
         window_base[f] <= '0;
         window_locked[f] <= 1'b0;
+        window_late_head[f] <= 1'b0;
         window_rejects[f] <= '0;
         window_state[f] <= '0;
       end
       else if (s2_valid && s2_flow == 3'(f)) begin
         window_base[f] <= next_base;
         window_locked[f] <= next_locked;
+        window_late_head[f] <= next_late_head;
         window_rejects[f] <= next_rejects;
         window_state[f] <= next_state;
       end
       else if (unlock_all) begin
         window_locked[f] <= 1'b0;
+        window_late_head[f] <= 1'b0;
       end
     end
 
@@ -754,7 +809,18 @@ module reorder_manager
   // stage 2 works on the entry that the table holds
   stage2_entry_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_valid |-> s2_base == window_base[s2_flow] && s2_state == window_state[s2_flow]
-                 && s2_rejects == window_rejects[s2_flow] && s2_locked == window_locked[s2_flow]);
+                 && s2_rejects == window_rejects[s2_flow] && s2_locked == window_locked[s2_flow]
+                 && s2_late_head == window_late_head[s2_flow]);
+
+  // an unlocked flow holds no late head
+  for (genvar f = 0; f < FLOWS; f++) begin : g_late_head_check
+    late_head_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !window_locked[f] |-> !window_late_head[f]);
+  end
+
+  // no LOCK from differences taken before a step
+  lock_step_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lock_now |-> !(period_valid && unlock_all) && !$past(period_valid && unlock_all));
 
   // one draining slot a flow at most
   for (genvar f = 0; f < FLOWS; f++) begin : g_draining_check
