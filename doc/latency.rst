@@ -2,10 +2,12 @@ East latency
 ============
 
 Every basic frame leaves the east edge a fixed number of ``cpri_clk`` cycles
-after the start of the period whose bounds contain its presentation time. The
-number does not depend on resets, on the phase between ``core_clk`` and
-``cpri_clk``, or on how quickly playout answers within its limit. This page
-derives that number, D, and gives the latency of each link slot.
+after B, the end of the period [A, B) that holds its presentation time. The
+period holds the presentation times from A - ``TOLERANCE`` up to, but not
+including, B - ``TOLERANCE``. The number does not depend on resets, on the
+phase between ``core_clk`` and ``cpri_clk``, or on how quickly playout answers
+within its limit. This page derives that number, D, and gives the latency of
+each link slot.
 
 Cycles are counted from the basic-frame start at the time-of-day pins. Cycle 0
 is the ``cpri_clk`` cycle in which ``tod_value`` carries S, the start time B of
@@ -130,11 +132,10 @@ D + 1 + 8n + j. The first word of each link leaves at these times after B:
      - 69
      - 280.8
 
-A frame is released in the period [A, B) only when its presentation time is
-below B + ``TOLERANCE``, and ``TOLERANCE`` is at most 31 ns. D x 4.069 ns =
-48.8 ns is larger, so no frame leaves the east edge before its presentation
-time. D cannot fall below 10 whatever playout's figure, so this holds for
-every value.
+A frame is released at the end of the period [A, B) only when its
+presentation time is below B - ``TOLERANCE``. It leaves the east edge D + 1 +
+8n cycles after B, so never before its presentation time, whatever the values
+of D and ``TOLERANCE``.
 
 Missing and late words
 ----------------------

@@ -143,9 +143,9 @@ basic-frame count, so a moved ``tod_sync`` starts a new period at once.
 The window and the accept pipeline
 ----------------------------------
 
-Each flow has a base sequence number (16 bits), a locked bit, a count of
-consecutive rejected packets, and 16 slots. Slot i holds the packet with
-sequence number s where s mod 16 = i. A slot is empty, pending (being
+Each flow has a base sequence number (16 bits), a locked bit, a late-head bit,
+a count of consecutive rejected packets, and 16 slots. Slot i holds the packet
+with sequence number s where s mod 16 = i. A slot is empty, pending (being
 written), valid or draining (being read by playout), and holds the low 16 bits
 of the presentation time of its packet. The payload of slot i of flow n is at
 ``(n, i)`` in the payload store.
@@ -157,6 +157,12 @@ the same flow. ADVANCE and RELEASE have priority at the entry over the
 parser's operations, and the parser waits. ``TOLERANCE`` is a register (ns,
 default 16). For an operation with sequence number s, d = s - base, taken
 modulo 2^16 and read as signed.
+
+Every presentation time belongs to exactly one period. The period [A, B)
+holds the presentation times pt with A - ``TOLERANCE`` <= pt < B - ``TOLERANCE``,
+that is, its bounds moved ``TOLERANCE`` earlier. A frame is released at the
+end of the period that holds its presentation time, whatever the base was
+when its packet arrived, and LOCK aligns the base to that period.
 
 ACCEPT (flow, s, pt), from the parser at a data packet's header.
   If the flow is not locked it is locked first (LOCK). Then: d > 15 is out of
@@ -170,14 +176,21 @@ ACCEPT (flow, s, pt), from the parser at a data packet's header.
 
 LOCK (part of ACCEPT for an unlocked flow).
   With S the start time of the current period (the last period event), let
-  x = pt - S - ``TOLERANCE`` and P = 260.42 ns. If pt - S < -``TOLERANCE`` the
-  packet is late and the flow stays unlocked. If x >= 16P it is out of window
-  and the flow stays unlocked. Otherwise q = the number of k in 1 to 15 with
-  x >= k P (thresholds rounded to whole ns: 260, 521, 781, 1042, 1302, 1563,
-  1823, 2083, 2344, 2604, 2865, 3125, 3385, 3646, 3906), base = s - q, every
-  slot that is pending or valid becomes empty, the flow is locked, and the
-  ACCEPT proceeds with d = q. The packet is then released at the first period
-  event whose ending period it falls in, as ADVANCE states.
+  x = pt - S + ``TOLERANCE`` and P = 260.42 ns. If x < 0 the packet is late
+  and the flow stays unlocked. If x >= 16P it is out of window and the flow
+  stays unlocked. Otherwise q = the number of k in 1 to 15 with x >= T_k,
+  base = s - q, every slot that is pending or valid becomes empty, the flow is
+  locked, and the ACCEPT proceeds with d = q. The thresholds T_k are k P
+  rounded up to whole ns (261, 521, 782, 1042, 1303, 1563, 1823, 2084, 2344,
+  2605, 2865, 3125, 3386, 3646 and 3907 ns), and 16P is taken as 4167 ns.
+
+  The time of day counts whole ns, so the start of the period k periods
+  after S lies T_k - 1 or T_k after S. LOCK therefore never places a packet
+  in a later period than the one that holds its presentation time. It places a packet one
+  period early only when pt + ``TOLERANCE`` falls exactly on a period start,
+  and the head's STAY then holds the base for that period. The base
+  that LOCK sets does not depend on the side of a period event on which the
+  ACCEPT falls.
 
   LOCK also marks the flow fresh. Every period event clears the mark. An
   ADVANCE of a fresh flow changes nothing and returns UNLOCKED, because a
@@ -188,8 +201,17 @@ LOCK (part of ACCEPT for an unlocked flow).
   the flow fresh only while the bit is set, so a LOCK whose differences were
   taken in the previous period is aligned correctly. A period event takes
   effect at the start of its cycle, together with the new S. LOCK's own late
-  result (pt - S below -``TOLERANCE``) is counted as a late packet. No LOCK is made before the first period event after a
-  reset (the result is LATE and nothing is counted), because S is not known.
+  result (x < 0) is counted as a late packet. No LOCK is made before the
+  first period event after a reset (the result is LATE and nothing is
+  counted), because S is not known.
+
+  An ACCEPT whose differences were taken before a step of the time of day,
+  and that finds its flow unlocked in stage 2 with or after the step's
+  period event, makes no LOCK. It returns RETRY, nothing is counted, the run
+  of rejects is unchanged, and the parser sends the ACCEPT again against the
+  new S. A LOCK from the old S would count on the ADVANCE of the step's
+  period event, which playout does not issue, and the base would stay one
+  period low.
 
 COMMIT (flow, s), from the parser after the last beat of an accepted packet is written.
   A pending slot whose sequence number is still in the window (0 <= d <= 15)
@@ -205,7 +227,7 @@ that has just ended: A and B are the start times of the previous and of the
 current period. For an unlocked flow nothing changes and the result is
 UNLOCKED. Otherwise the head slot (base mod 16) is tested:
 
-  * valid and pt >= B + ``TOLERANCE``: stays; the result is STAY and playout
+  * valid and pt >= B - ``TOLERANCE``: stays; the result is STAY and playout
     sends filler;
   * valid and pt < A - ``TOLERANCE``: counted late and emptied; result LATE;
   * valid otherwise: becomes draining; result RELEASED with the slot;
@@ -220,22 +242,29 @@ UNLOCKED. Otherwise the head slot (base mod 16) is tested:
   after the period and before it (possible only with a very large step)
   stays.
 
+  A valid head that is late sets the flow's late-head bit. If the bit was
+  already set, the flow is also unlocked, because two heads in a row from
+  earlier periods show that the base has fallen behind the sender, and the
+  next ACCEPT locks the flow again. A valid head that stays or is released
+  clears the bit.
+
   Except for STAY, the base then increments.
 
 RELEASE (flow, slot), from playout after the last beat of a released frame has been read.
   The draining slot becomes empty.
 
 A flow is unlocked by a reset of the core domain, by the core-side copy of the
-``cpri_clk`` domain reset, by a step of the time of day and by 16 rejected
-packets in a row. Unlocking clears the locked bit only. LOCK empties the
-pending and valid slots; draining slots are left to their RELEASE.
+``cpri_clk`` domain reset, by a step of the time of day, by 16 rejected
+packets in a row and by two late valid heads in a row. Unlocking clears the
+locked bit and the late-head bit only, and LOCK clears the late-head bit as
+well. LOCK empties the pending and valid slots; draining slots are left to
+their RELEASE.
 
-With the tolerance, a healthy sender whose presentation times round to a
-nanosecond other than the period bounds is released in the intended period.
-The east output of a frame lands D ``cpri_clk`` cycles plus its link slot
-after the period start B, and D x 4.069 ns is larger than the largest
-``TOLERANCE`` that is allowed (31 ns), so no frame leaves the east edge before
-its presentation time.
+A frame whose presentation time lies in [A - ``TOLERANCE``, B - ``TOLERANCE``)
+is released at the period event B, and its east output lands D ``cpri_clk``
+cycles plus its link slot after B. A presentation time up to ``TOLERANCE``
+before a period start therefore counts to that period, and no frame leaves
+the east edge before its presentation time.
 
 Playout
 -------
@@ -797,3 +826,13 @@ Window
   out-of-window results leave the run of rejects unchanged. A RELEASE on an
   unlocked flow still empties its draining slot. Results return three cycles
   after the handshake, and counters move one cycle later.
+
+  The late-head bit is changed only by an ADVANCE that finds a valid head,
+  by LOCK and by unlocking. LOST, the LATE of a pending head and UNLOCKED
+  leave it as it is, so a lost or pending head between two late valid heads
+  does not prevent the unlock. An ACCEPT takes its differences in its
+  handshake cycle, and meets a step when the step's period event comes in
+  either of the two cycles after it (stage 1 or stage 2). A step in stage 1
+  unlocks the flow before the ACCEPT reaches stage 2. An ACCEPT of a locked
+  flow whose stage 2 falls in the cycle of a step is taken against the old
+  base, and the flow is unlocked after it.
