@@ -42,6 +42,12 @@ word in every cycle. ``cpri_valid`` rises with the first ``cpri_bf_strobe``
 after the ``cpri_clk`` domain leaves reset and a ``tod_sync`` has been seen,
 and stays high until the next reset.
 
+A period that a moved ``tod_sync`` ends within 6 cycles of its start, before
+its seek in cycle D - 3, sends nothing of its own. No ``cpri_bf_strobe`` is
+sent for it, and the cycles between the previous period's last word and the
+next period's strobe carry zero words with ``cpri_valid`` high. The next seek
+discards its words.
+
 Derivation of D
 ---------------
 

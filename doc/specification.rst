@@ -202,8 +202,8 @@ LOCK (part of ACCEPT for an unlocked flow).
   taken in the previous period is aligned correctly. A period event takes
   effect at the start of its cycle, together with the new S. LOCK's own late
   result (x < 0) is counted as a late packet. No LOCK is made before the
-  first period event after a reset (the result is LATE and nothing is
-  counted), because S is not known.
+  first period event after a core reset or a cpri reset (the result is LATE
+  and nothing is counted), because S is not known.
 
   An ACCEPT whose differences were taken before a step of the time of day,
   and that finds its flow unlocked in stage 2 with or after the step's
@@ -430,7 +430,8 @@ inactive.
    * - ``cpri_rst_n``
      - clears the timebase, the egress port, the egress FIFO on both sides,
        ``EGRESS_MISSED`` and ``STATUS``; ``cpri_valid`` is low; the core
-       ignores period events and unlocks every flow
+       ignores period events, ends the period that playout is writing and
+       unlocks every flow
    * - ``fab_rst_n``
      - clears the AHB slave and the configuration registers to their defaults
 
@@ -771,11 +772,17 @@ Ingress
   read data holds until the
   next read. The parser reads one entry every three cycles and takes 16 to 18
   core cycles a data packet. Header causes are checked in the order of
-  ``DROPS`` (k = 0 to 3); at the end an error flag wins over a length fault.
+  ``DROPS`` (k = 0 to 3), and a header cause stands. A packet whose length
+  field disagrees with its subType is counted under length even when its last
+  beat carries the error flag. At the end the error flag wins only over a
+  disagreement between the length field and the bytes received. A data packet
+  whose first beat is also its last, and bad, is dropped at its header, with
+  no ACCEPT and no lead in the histogram.
   Header bytes past the end of a runt frame read as zero. If both subType
   registers hold one value a packet is taken as data. ``ACCEPTED`` counts
-  packets that were committed, so a packet cancelled after its ACCEPT is
-  counted under its cause alone. A packet that the window rejects and that
+  every packet that the parser commits, also one whose COMMIT falls below the
+  window after ADVANCE has counted it late. A packet cancelled after its ACCEPT
+  is counted under its cause alone. A packet that the window rejects and that
   ends bad is counted under its cause, whatever the window counted for it. A
   packet cut by a FIFO reset
   counts as an error and gets CANCEL if it was accepted.
