@@ -186,11 +186,11 @@ LOCK (part of ACCEPT for an unlocked flow).
 
   The time of day counts whole ns, so the start of the period k periods
   after S lies T_k - 1 or T_k after S. LOCK therefore never places a packet
-  in a later period than the one that holds its presentation time. It places a packet one
-  period early only when pt + ``TOLERANCE`` falls exactly on a period start,
-  and the head's STAY then holds the base for that period. The base
-  that LOCK sets does not depend on the side of a period event on which the
-  ACCEPT falls.
+  in a later period than the one that holds its presentation time. It
+  places a packet one period early only when pt + ``TOLERANCE`` falls
+  exactly on a period start, and the head's STAY then holds the base for
+  that period. The base that LOCK sets does not depend on the side of a
+  period event on which the ACCEPT falls.
 
   LOCK also marks the flow fresh. Every period event clears the mark. An
   ADVANCE of a fresh flow changes nothing and returns UNLOCKED, because a
@@ -242,7 +242,7 @@ UNLOCKED. Otherwise the head slot (base mod 16) is tested:
   after the period and before it (possible only with a very large step)
   stays.
 
-  A valid head that is late sets the flow's late-head bit. If the bit was
+  A valid head that is counted late sets the flow's late-head bit. If the bit was
   already set, the flow is also unlocked, because two heads in a row from
   earlier periods show that the base has fallen behind the sender, and the
   next ACCEPT locks the flow again. A valid head that stays or is released
