@@ -96,6 +96,7 @@ package packet_pkg;
     bit expect_drop = 0;
     bit send_in_reset = 0;
     bit race_advance = 0;
+    bit lock_across_step = 0;
     int verdict = 0;
     int lock_straddle = 0;
 

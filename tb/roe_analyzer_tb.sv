@@ -411,6 +411,10 @@ module roe_analyzer_tb;
         go = 1;
         mac_maybe_kind = 4;
       end
+      else if (candidate.lock_across_step) begin
+        go = 1;
+        mac_maybe_kind = 6;
+      end
       else if (mac_maybe_from >= 0 && finish + 40.0 > mac_maybe_from && start < mac_maybe_to) begin
         go = 1;
         mac_maybe_kind = 2;

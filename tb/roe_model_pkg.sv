@@ -46,10 +46,10 @@ package roe_model_pkg;
     return EVENT_DELAY_MAX + cycles + 10.0;
   endfunction
 
-  // rounded multiples of the basic-frame period
+  // multiples of the basic-frame period rounded up
   function automatic int lock_threshold(int k);
-    int table_values[16] = '{0, 260, 521, 781, 1042, 1302, 1563, 1823, 2083, 2344, 2604,
-                             2865, 3125, 3385, 3646, 3906};
+    int table_values[16] = '{0, 261, 521, 782, 1042, 1303, 1563, 1823, 2084, 2344, 2605,
+                             2865, 3125, 3386, 3646, 3907};
     return table_values[k];
   endfunction
 
@@ -111,6 +111,7 @@ package roe_model_pkg;
   class flow_window;
     bit locked;
     bit fresh;
+    bit late_head;
     bit [15:0] base;
     int reject_run;
     slot_state_e state[16];
@@ -122,6 +123,7 @@ package roe_model_pkg;
       other = new();
       other.locked = locked;
       other.fresh = fresh;
+      other.late_head = late_head;
       other.base = base;
       other.reject_run = reject_run;
       other.state = state;
@@ -135,6 +137,22 @@ package roe_model_pkg;
         state[i] = SLOT_EMPTY;
         packet[i] = null;
         outcome[i] = null;
+      end
+    endfunction
+
+    function void unlock();
+      locked = 0;
+      reject_run = 0;
+      late_head = 0;
+    endfunction
+
+    // A valid head from an earlier period sets the late-head bit, and a second one
+    // in a row unlocks the flow, so that its next ACCEPT locks it to the sender again.
+    function void follow_head(advance_result_e result);
+      if (result == RELEASED || result == STAY) late_head = 0;
+      else if (result == PLAY_LATE && state[base % 16] == SLOT_VALID) begin
+        if (late_head) unlock();
+        else late_head = 1;
       end
     endfunction
   endclass
@@ -231,6 +249,9 @@ package roe_model_pkg;
 
     // last head packet sent against its ADVANCE
     maybe_outcome race_outcome;
+
+    // last packet sent against a step's period event
+    roe_packet step_packet;
 
     // bench failure hook
     int errors;
@@ -348,10 +369,9 @@ package roe_model_pkg;
     // resets
     function void reset_core_state();
       for (int n = 0; n < 8; n++) begin
-        window[n].locked = 0;
+        window[n].unlock();
         window[n].fresh = 0;
         window[n].base = 0;
-        window[n].reject_run = 0;
         window[n].clear_slots();
         window_before[n] = window[n].copy();
         for (int i = 0; i < 64; i++) ring_valid[n][i] = 0;
@@ -395,10 +415,7 @@ package roe_model_pkg;
     endfunction
 
     function void unlock_all();
-      for (int n = 0; n < 8; n++) begin
-        window[n].locked = 0;
-        window[n].reject_run = 0;
-      end
+      for (int n = 0; n < 8; n++) window[n].unlock();
     endfunction
 
     // Links that may not have finished playout may be cut short, counted as filler
@@ -491,7 +508,7 @@ package roe_model_pkg;
           decision.result = LATE;
           return decision;
         end
-        x = lead - tolerance;
+        x = lead + tolerance;
         if (x >= LOCK_OUT_OF_WINDOW) begin
           decision.result = OUT_OF_WINDOW;
           return decision;
@@ -539,7 +556,7 @@ package roe_model_pkg;
         SLOT_PENDING: return PLAY_LATE;
         default: begin
           time_low = w.packet[head].presentation[15:0];
-          if ($signed(16'(time_low - 16'(period_b + 32'(tolerance)))) >= 0) return STAY;
+          if ($signed(16'(time_low - 16'(period_b - 32'(tolerance)))) >= 0) return STAY;
           if ($signed(16'(time_low - 16'(period_a - 32'(tolerance)))) < 0) return PLAY_LATE;
           return RELEASED;
         end
@@ -552,6 +569,7 @@ package roe_model_pkg;
       other = w.copy();
       other.fresh = 0;
       result = advance_result(other, period_a, period_b);
+      other.follow_head(result);
       if (result == UNLOCKED || result == STAY) return other;
       other.state[other.base % 16] = SLOT_EMPTY;
       other.packet[other.base % 16] = null;
@@ -745,7 +763,8 @@ package roe_model_pkg;
 
     // ACCEPT at the first beat of a packet
     // maybe_kind: 0 definite, 1 taken or out of window, 2 taken or lost whole, 3 lost whole,
-    // 4 head packet against its ADVANCE, 5 taken or dropped whole by a full ingress FIFO
+    // 4 head packet against its ADVANCE, 5 taken or dropped whole by a full ingress FIFO,
+    // 6 sent against a step's period event
     function accept_result_e packet_start(roe_packet packet, realtime now, int maybe_kind);
       int cause;
       int flow;
@@ -782,6 +801,18 @@ package roe_model_pkg;
         packet.verdict = LATE;
         return LATE;
       end
+      // The ACCEPT of a packet sent against a step's period event is settled by the
+      // bench once it has read how it ended.
+      if (maybe_kind == 6) begin
+        flow = lookup_flow(packet.flow_id);
+        packet.flow = flow;
+        histogram_sample(packet, now, 1);
+        count(accepted_address(flow), 0, 1);
+        step_packet = packet;
+        packet.verdict = REFUSED;
+        return REFUSED;
+      end
+
       if (cause >= 0 || packet.kind != DATA_PACKET || packet.subtype != data_subtype) return REFUSED;
       flow = lookup_flow(packet.flow_id);
       packet.flow = flow;
@@ -837,6 +868,7 @@ package roe_model_pkg;
         w.base = decision.new_base;
         w.locked = 1;
         w.fresh = 1;
+        w.late_head = 0;
         if (packet.lock_straddle != 0)
           count(window_count_address(flow, COUNT_LOST), packet.lock_straddle < 0 ? -1 : 0,
                 packet.lock_straddle > 0 ? 1 : 0);
@@ -869,13 +901,42 @@ package roe_model_pkg;
       endcase
       if ((decision.result == LATE || decision.result == OUT_OF_WINDOW) && w.locked) begin
         w.reject_run++;
-        if (w.reject_run >= 16) begin
-          w.locked = 0;
-          w.reject_run = 0;
-        end
+        if (w.reject_run >= 16) w.unlock();
       end
       packet.verdict = decision.result;
       return decision.result;
+    endfunction
+
+    // Taken before the step's period event, the packet enters the old window, which
+    // the step unlocks, and the next LOCK empties its slot. Taken after the event, or
+    // sent again after meeting it in the pipeline (RETRY), it locks the flow to the
+    // S after the step. Call once the packet has ended and no other ACCEPT of its
+    // flow has come.
+    function void settle_step_accept(bit locked, bit committed);
+      roe_packet packet;
+      flow_window w;
+      accept_decision_t decision;
+      packet = step_packet;
+      step_packet = null;
+      if (packet == null) return;
+      w = window[packet.flow];
+      if (committed) count(accepted_address(packet.flow), 1, 0);
+      else count(accepted_address(packet.flow), 0, -1);
+      if (!locked) return;
+      decision = decide(w, packet.sequence_number[15:0], packet.presentation, last_start);
+      if (!decision.locks || decision.result != ACCEPTED) begin
+        fail($sformatf("%s: locked its flow after a step, model result %s", packet.describe(), decision.result.name()));
+        return;
+      end
+      w.clear_slots();
+      w.base = decision.new_base;
+      w.locked = 1;
+      w.fresh = 1;
+      w.late_head = 0;
+      w.reject_run = 0;
+      w.state[decision.slot] = body_good(packet) ? SLOT_VALID : SLOT_EMPTY;
+      w.packet[decision.slot] = packet;
+      packet.verdict = ACCEPTED;
     endfunction
 
     // COMMIT, CANCEL, drop counting and control-word writes at the last beat
@@ -1088,6 +1149,9 @@ package roe_model_pkg;
           STAY: if (w.outcome[head] != null) fail($sformatf("flow %0d: ambiguous head stays", n));
           default: ;
         endcase
+        if (result == PLAY_LATE && w.state[head] == SLOT_VALID && w.outcome[head] != null)
+          fail($sformatf("flow %0d: ambiguous head is late", n));
+        w.follow_head(result);
         if (result != UNLOCKED && result != STAY) begin
           w.state[head] = SLOT_EMPTY;
           w.packet[head] = null;
