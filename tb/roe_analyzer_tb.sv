@@ -530,17 +530,17 @@ module roe_analyzer_tb;
     case (variant)
       0: return start;
       1: return start + 130;
-      2: return next - 1;
+      2: return next - tolerance - 1;
       3: return start - tolerance - 1;
       4: return next + tolerance;
       5: return start - 1;
-      6: return next;
+      6: return next - tolerance - 2;
       7: return start + 200;
       8: return start - tolerance;
-      9: return next + tolerance - 1;
-      10: return just_below(next + tolerance, 0);
+      9: return start - tolerance + 1;
+      10: return just_below(next - tolerance, 0);
       11: return just_below(start - tolerance, 0);
-      12: return just_below(next + tolerance, 1);
+      12: return just_below(next - tolerance, 1);
       13: return just_below(start - tolerance, 1);
       default: return start + 32'(source.range(pt_offset_low, pt_offset_high));
     endcase
@@ -1845,10 +1845,16 @@ module roe_analyzer_tb;
     end
 
     // Each block of 16 periods gives every slot of a flow one of the four cases,
-    // so that every slot meets both bounds with either level of bit 1.
+    // so that every slot meets both bounds with either level of bit 1. Two late
+    // heads in a row unlock a flow, so a head below A - TOLERANCE comes in every
+    // second period only, in the slots of one parity with bit 1 low and of the
+    // other parity with bit 1 high.
     note("presentation times one or two ns below each bound in every slot");
     for (int i = 0; i < 64; i++) begin
-      for (int n = 0; n < 8; n++) flow_variant[n] = 10 + (i / 16 + n) % 4;
+      for (int n = 0; n < 8; n++) begin
+        flow_variant[n] = 10 + (i / 16 + n) % 4;
+        if (flow_variant[n] % 2 == 1 && (i + flow_variant[n] / 2) % 2 == 1) flow_variant[n] = 1;
+      end
       wait_periods(1);
       if (i % 16 == 15) note($sformatf("bound sweep period %0d, %0d frames played", i + 1, frames_played));
     end
