@@ -542,6 +542,8 @@ module roe_analyzer_tb;
       11: return just_below(start - tolerance, 0);
       12: return just_below(next - tolerance, 1);
       13: return just_below(start - tolerance, 1);
+      14: return start - 3;
+      15: return 32'(tod_at_cycle(target + 3 * FRAME_CYCLES)) - 3;
       default: return start + 32'(source.range(pt_offset_low, pt_offset_high));
     endcase
   endfunction
@@ -722,6 +724,8 @@ module roe_analyzer_tb;
   longint frames_checked = 0;
   longint frames_played = 0;
   longint played_by_link[8];
+  // frames played whose words all matched
+  longint shown_by_link[8];
   bit match_packet[8];
   bit match_filler[8];
   realtime east_free_until = -1;
@@ -804,6 +808,7 @@ module roe_analyzer_tb;
                          east_current.dont_care, seen));
         expected = east_word(expect_link.control, expect_link.kind == FRAME_PACKET ? expect_link.packet : null, j);
         if ((seen & mask) != (expected & mask) && !east_current.dont_care) begin
+          match_packet[link] = 0;
           east_mismatches++;
           if (east_mismatches <= 8) begin
             string what;
@@ -861,6 +866,7 @@ module roe_analyzer_tb;
       if (expect_link.kind == FRAME_PACKET) begin
         frames_played++;
         played_by_link[link]++;
+        if (match_packet[link]) shown_by_link[link]++;
       end
       if (expect_link.kind == FRAME_EITHER) begin
         if (match_packet[link]) begin
@@ -869,6 +875,7 @@ module roe_analyzer_tb;
           model.resolve(expect_link.outcome, 1);
           frames_played++;
           played_by_link[link]++;
+          shown_by_link[link]++;
         end
         else if (match_filler[link]) model.resolve(expect_link.outcome, 0);
         else fail($sformatf("period %0d link %0d: neither %s nor filler", east_current.cycle, link,
@@ -1844,6 +1851,9 @@ module roe_analyzer_tb;
       if (i % 12 == 11) note($sformatf("period %0d, %0d frames played", i + 1, frames_played));
     end
 
+    note("presentation times three periods after their own on each link");
+    stay_on_each_link(15, 14, "a head three periods late");
+
     // Each block of 16 periods gives every slot of a flow one of the four cases,
     // so that every slot meets both bounds with either level of bit 1. Two late
     // heads in a row unlock a flow, so a head below A - TOLERANCE comes in every
@@ -1864,15 +1874,34 @@ module roe_analyzer_tb;
     race_across_advance(0);
     recover("the ADVANCE sweep");
 
-    // a head after its period stays, and the flow then lags by one period
     note("presentation times after the period on each link");
-    for (int i = 0; i < 10; i++) begin
-      for (int n = 0; n < 8; n++) flow_variant[n] = (n == i) ? 4 : 1;
+    stay_on_each_link(4, 1, "a head one period late");
+    audit(0);
+  endtask
+
+  // Give one head on each link in turn a presentation time after its own period.
+  // The head stays until its period, the flow falls behind its sender, and the
+  // second late head in a row unlocks it. The next ACCEPT locks the flow to its
+  // sender again, so every link must play every frame a few periods later.
+  task automatic stay_on_each_link(int late_variant, int sender_variant, string what);
+    longint shown[8];
+    string list;
+    for (int i = 0; i < 8; i++) begin
+      for (int n = 0; n < 8; n++) flow_variant[n] = (n == i) ? late_variant : sender_variant;
       wait_periods(1);
     end
-    for (int n = 0; n < 8; n++) flow_variant[n] = 1;
-    wait_periods(8);
-    audit(0);
+    for (int n = 0; n < 8; n++) flow_variant[n] = sender_variant;
+    wait_periods(2 * largest_lead() + 10);
+    for (int n = 0; n < 8; n++) shown[n] = shown_by_link[n];
+    wait_periods(4);
+    list = "";
+    for (int n = 0; n < 8; n++) begin
+      list = {list, $sformatf(" %0d", shown_by_link[n] - shown[n])};
+      if (shown_by_link[n] - shown[n] != 4)
+        fail($sformatf("link %0d played %0d of the last 4 frames after %s, expected 4", n,
+                       shown_by_link[n] - shown[n], what));
+    end
+    note($sformatf("frames played on links 0 to 7 in the last 4 periods after %s:%s", what, list));
   endtask
 
   // Send the head packet of locked flow n, due long before, with its first beat
