@@ -2048,7 +2048,8 @@ module roe_analyzer_tb;
 
   // Lock flow n with a packet whose first beat is offset ns from a basic-frame start,
   // due in that period. Returns 1 if the design locked before that period event.
-  task automatic lock_near_event(int n, realtime offset, output bit locked_early, output realtime actual);
+  task automatic lock_near_event(int n, realtime offset, output bit locked_early, output realtime actual,
+                                 input int presentation_offset = 100);
     roe_packet packet;
     longint target;
     int address;
@@ -2072,7 +2073,7 @@ module roe_analyzer_tb;
       end
     end
     packet = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n],
-                       32'(tod_at_cycle(target)) + 100);
+                       32'(tod_at_cycle(target)) + 32'(presentation_offset));
     flow_sequence[n] += 60;
     queue_packet(packet, cpri_edge_time(target) + offset - MAC_LOW - 0.01);
     while (last_start_cycle < target) @(period_tick);
@@ -2137,6 +2138,51 @@ module roe_analyzer_tb;
                      low_offset, high_offset));
     else note($sformatf("flow %0d: the period event falls between locks at %0.2f and %0.2f ns", n, low_offset,
                         high_offset));
+  endtask
+
+  // With TOLERANCE 31, lock flow n by a packet due 25 ns into its period, its first
+  // beat from 30 ns before the period start to 6 ns after it, and follow it with one
+  // packet a period, each sent 700 ns ahead where it can be. Every frame must leave
+  // in the period that holds pt + TOLERANCE on either side of the period event, which
+  // is where the model plays it, so each lock plays all its frames at one latency.
+  task automatic lock_latency_sweep(int n);
+    realtime offsets[7] = '{-30.0, -14.0, -8.0, -6.5, -5.0, 0.0, 6.0};
+    bit locked_early;
+    bit seen_before;
+    bit seen_after;
+    realtime actual;
+    write_register('h18, 31);
+    model.straddle_flows[n] = 1;
+    seen_before = 0;
+    seen_after = 0;
+    foreach (offsets[i]) begin
+      longint target;
+      longint shown;
+      bit [31:0] sequence_number;
+      lock_near_event(n, offsets[i], locked_early, actual, 25);
+      target = last_start_cycle;
+      sequence_number = flow_sequence[n] - 60;
+      shown = shown_by_link[n];
+      for (int k = 1; k <= 3; k++) begin
+        roe_packet packet;
+        longint cycle;
+        cycle = target + k * FRAME_CYCLES;
+        packet = make_data(source, n, flow_wire_id[n], model.data_subtype, sequence_number + k,
+                           32'(tod_at_cycle(cycle)) + 25);
+        queue_packet(packet, cpri_edge_time(cycle) + 25.0 - 700.0);
+      end
+      wait_periods(6);
+      note($sformatf("flow %0d locked by a packet %0.2f ns from the period start, %s the period event: %0d of 4 frames played",
+                     n, actual, locked_early ? "before" : "after", shown_by_link[n] - shown));
+      if (locked_early) seen_before = 1;
+      else seen_after = 1;
+      if (shown_by_link[n] - shown != 4)
+        fail($sformatf("flow %0d locked %0.2f ns from the period start at TOLERANCE 31: %0d of 4 frames played in their periods",
+                       n, actual, shown_by_link[n] - shown));
+    end
+    model.straddle_flows[n] = 0;
+    write_register('h18, 16);
+    if (!seen_before || !seen_after) fail($sformatf("flow %0d: TOLERANCE 31 locks did not fall on both sides of the period event", n));
   endtask
 
   task automatic test_lock();
@@ -2211,6 +2257,8 @@ module roe_analyzer_tb;
 
     note("flow 6 locks across the period event");
     lock_across_event(6);
+    note("flow 6 locks at TOLERANCE 31 on either side of the period event");
+    lock_latency_sweep(6);
     unlock_flow(6);
     unlock_flow(7);
     flow_active[6] = 1;
