@@ -2185,6 +2185,139 @@ module roe_analyzer_tb;
     if (!seen_before || !seen_after) fail($sformatf("flow %0d: TOLERANCE 31 locks did not fall on both sides of the period event", n));
   endtask
 
+  // packet of flow n for the period that starts at cycle target, due that many ns
+  // after the start, with a step of the time of day at step_cycle taken into account
+  function automatic roe_packet step_sender_packet(int n, longint target, int presentation_offset);
+    bit [31:0] presentation;
+    roe_packet packet;
+    presentation = 32'(tod_at_cycle(target)) + 32'(presentation_offset);
+    if (step_cycle >= 0 && target >= step_cycle) presentation += 32'(step_amount);
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n], presentation);
+    flow_sequence[n]++;
+    return packet;
+  endfunction
+
+  function automatic void check_step_frames(int n, longint played, int expected, string outcome);
+    note($sformatf("flow %0d played %0d of %0d frames in the 4 periods after the step", n, played, expected));
+    if (played != expected)
+      fail($sformatf("flow %0d: %0d of %0d frames played in their periods after the step with the packet %s", n, played,
+                     expected, outcome));
+  endfunction
+
+  task automatic wait_until(realtime when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  // Flow n plays one packet a period, sent two periods ahead and due 3 ns before its
+  // period start, or 100 ns after it for every other pair of steps. Every eighth
+  // period p is a step (S differences of 258 and 263 ns in turn), and the packet for
+  // p + 2 starts 9.6 to 6.5 ns before p, so that its ACCEPT comes before the step's
+  // period event, meets it in the pipeline or follows it. STATUS and ACCEPTED tell
+  // whether it locked the flow, was taken into the window before the step or was
+  // dropped. An ACCEPT that met the event and was sent again looks like one after
+  // it. From the next packet on, and from this one if it locked the flow, every
+  // frame must play in its period.
+  task automatic lock_across_step(int n);
+    localparam int ATTEMPTS = 12;
+    longint step_period;
+    longint shown;
+    int attempt;
+    int dropped;
+    int expected;
+    bit locked;
+    bit committed;
+    realtime offset;
+    realtime latest_before;
+    realtime earliest_after;
+    bit [31:0] accepted_before;
+    bit [31:0] accepted_now;
+    bit [31:0] status;
+    roe_packet step_packet;
+    string outcome;
+    int step_difference;
+    int presentation_offset;
+    unlock_flow(n);
+    presentation_offset = -3;
+    latest_before = -100.0;
+    earliest_after = 100.0;
+    step_period = last_start_cycle + 6 * FRAME_CYCLES;
+    attempt = 0;
+    dropped = 0;
+    expected = 0;
+    while (attempt < ATTEMPTS) begin
+      longint now_cycle;
+      @(period_tick);
+      now_cycle = last_start_cycle;
+      if (now_cycle != step_period)
+        queue_packet(step_sender_packet(n, now_cycle + 2 * FRAME_CYCLES, presentation_offset), last_start_time + 30.0);
+
+      // frames of the attempt before
+      if (now_cycle == step_period - FRAME_CYCLES && attempt > 0) begin
+        wait_until(last_start_time + 60.0);
+        check_step_frames(n, shown_by_link[n] - shown, expected, outcome);
+      end
+
+      // the step and the packet against its period event
+      if (now_cycle == step_period - FRAME_CYCLES) begin
+        realtime first_beat;
+        step_difference = (attempt % 2) ? 263 : 258;
+        step_cycle = step_period;
+        step_amount = step_difference - int'(32'(tod_at_cycle(step_period)) - 32'(tod_at_cycle(now_cycle)));
+        step_packet = step_sender_packet(n, step_period + 2 * FRAME_CYCLES, presentation_offset);
+        step_packet.lock_across_step = 1;
+        first_beat = mac_edge_after(cpri_edge_time(step_period) - 9.6);
+        queue_packet(step_packet, first_beat - MAC_LOW - 0.01);
+        wait_until(last_start_time + 170.0);
+        read_register(accepted_address(n), accepted_before);
+      end
+
+      // how the ACCEPT ended
+      if (now_cycle == step_period) begin
+        wait_until(last_start_time + 150.0);
+        read_register('h4, status);
+        read_register(accepted_address(n), accepted_now);
+        locked = status[n];
+        committed = accepted_now - accepted_before == 1;
+        offset = step_packet.start_time - cpri_edge_time(step_period);
+        if (locked) begin
+          outcome = "locked the flow";
+          if (offset < earliest_after) earliest_after = offset;
+        end
+        else if (committed) begin
+          outcome = "entered the window before the step";
+          if (offset > latest_before) latest_before = offset;
+        end
+        else begin
+          outcome = "was dropped at the step";
+          dropped++;
+        end
+        outcome = $sformatf("%0.2f ns from the period start %s", offset, outcome);
+        note($sformatf("flow %0d, S difference %0d ns, pt %0d ns into its period, packet %s", n, step_difference,
+                       presentation_offset, outcome));
+        if (accepted_now - accepted_before > 1 || (locked && !committed))
+          fail($sformatf("flow %0d: %0d packets committed after the step, and the flow %s", n,
+                         accepted_now - accepted_before, locked ? "locked" : "not locked"));
+        model.settle_step_accept(locked, committed);
+      end
+      if (now_cycle == step_period + 3 * FRAME_CYCLES) begin
+        wait_until(last_start_time + 60.0);
+        shown = shown_by_link[n];
+        expected = locked ? 4 : 3;
+        step_period += 8 * FRAME_CYCLES;
+        attempt++;
+        presentation_offset = ((attempt / 2) % 2 == 1) ? 100 : -3;
+      end
+    end
+    wait_periods(4);
+    wait_until(last_start_time + 60.0);
+    check_step_frames(n, shown_by_link[n] - shown, expected, outcome);
+    if (earliest_after - latest_before > 1.0)
+      fail($sformatf("flow %0d: packets not found within 1 ns either side of the step's period event (%0.2f, %0.2f ns)",
+                     n, latest_before, earliest_after));
+    else note($sformatf("flow %0d: the step's period event falls between packets at %0.2f and %0.2f ns, %0d dropped",
+                        n, latest_before, earliest_after, dropped));
+  endtask
+
   task automatic test_lock();
     bit [31:0] lost_before;
     bit [31:0] late_before;
@@ -2259,6 +2392,8 @@ module roe_analyzer_tb;
     lock_across_event(6);
     note("flow 6 locks at TOLERANCE 31 on either side of the period event");
     lock_latency_sweep(6);
+    note("flow 7 meets steps of the time of day with a packet at the step");
+    lock_across_step(7);
     unlock_flow(6);
     unlock_flow(7);
     flow_active[6] = 1;
