@@ -87,6 +87,21 @@ The model applies the window rules of the specification as they now stand:
   counted late.
 * LOCK marks the flow fresh, each period event clears the mark, and ADVANCE of
   a fresh flow returns UNLOCKED and plays filler.
+* A period [A, B) owns the presentation times from A - ``TOLERANCE`` up to
+  B - ``TOLERANCE``. ADVANCE keeps a valid head with a later presentation time
+  (STAY), and LOCK takes its step count from pt - S + ``TOLERANCE`` against
+  thresholds of whole periods rounded up to the nanosecond.
+* Each flow has a late-head bit. A valid head from an earlier period sets it,
+  and a second one in a row unlocks the flow. A released or staying head, LOCK
+  and every unlock clear it.
+* A packet sent against the period event of a step is settled by the bench,
+  which reads ``STATUS`` and ``ACCEPTED`` once the packet has ended. A flow
+  that is locked again was locked by this packet against the S after the step,
+  either because the ACCEPT came after the event or because it met the event
+  in the pipeline, got RETRY and was sent again. A packet that was committed
+  without a lock entered the old window before the step, and the next LOCK
+  empties its slot. A packet that was neither was dropped at the step with
+  nothing counted.
 * Before the first period event after a reset no LOCK is made, and the result
   is LATE with nothing counted.
 * A control-word packet writes its entries as it arrives and commits them only
@@ -249,15 +264,19 @@ Runs
      - presentation times at the start, middle and end of a period, before and
        after it, 1 ns off its bounds, at the tolerance edges and 200 ns in, on
        every link; packets that arrive in their own period, whole and with
-       their tail after the period. A sweep of 64 periods then puts a
-       presentation time 1 or 2 ns below B + ``TOLERANCE`` and below
-       A - ``TOLERANCE`` in every slot of every flow, with bit 1 both high and
-       low. With all traffic held, flow 0's head packet is sent against its
-       ADVANCE 16 times, bisected to the cycle and then just after it, where
-       the ACCEPT follows the ADVANCE through the pipeline. A head that stays
-       leaves its flow one period behind, so every later head of that flow is
-       late; the run ends on this case for each link.
-     - R2, R10, S2, S3
+       their tail after the period. Every link then gets one head due three
+       periods after its own period among heads due 3 ns before their period
+       start, and 4 periods about 20 periods later must carry a played frame
+       on every link. A sweep
+       of 64 periods puts a presentation time 1 or 2 ns below
+       B - ``TOLERANCE`` in every slot of every flow, with bit 1 both high and
+       low, and one below A - ``TOLERANCE`` in every second period, in the
+       slots of one parity with bit 1 low and of the other with it high. With all
+       traffic held, flow 0's head packet is sent against its ADVANCE 16
+       times, bisected to the cycle and then just after it, where the ACCEPT
+       follows the ADVANCE through the pipeline. The run ends with one head
+       due a period after its own on each link, checked in the same way.
+     - R2, R10, S2, S3, heads that stay and the late-head bit
    * - ``+test=lock +seed=5``
      - lock from random sequence numbers while the low 32 bits of the time of
        day wrap, steps of +7,777 and -3,001 ns, ``tod_sync`` moved 29 cycles
@@ -267,8 +286,19 @@ Runs
        periods after its own (lost goes up by 1, late stays), a flow 7 lock
        35 ns after the period start, due 5 ns into that period (played at the
        next period, nothing lost or late), and a flow 6 lock swept across the
-       period event in 14 steps down to 1 ns (played once, never late)
-     - R3, S1, findings 1, 2 and 3
+       period event in 14 steps down to 1 ns (played once, never late). With
+       traffic still held, flow 6 then locks 7 times at ``TOLERANCE`` 31 with
+       presentation times 25 ns into the period and the first beat from 30 ns
+       before the period start to 6 ns after it, and must play the locking
+       packet and the 3 after it. Flow 7 then plays one packet a period, due
+       3 ns before its period start, and 12 steps of the time of day (S
+       differences of 258 and 263 ns) each meet a packet whose first beat
+       comes 9.6 to 6.5 ns before the step's period start. ``STATUS`` and
+       ``ACCEPTED`` tell whether the packet locked the flow, and the flow must
+       play every frame from the next packet on. The step's period event must
+       fall between two such packets at most 1 ns apart.
+     - R3, S1, findings 1, 2 and 3, LOCK on either side of a period event and
+       across a step
    * - ``+test=resets +seed=6``
      - each reset alone in mid-traffic, mac resets in each beat of a packet,
        an access in the first cycle after each reset ends, all four resets
@@ -354,6 +384,11 @@ What the bench does not check
 * The exact cycle of the finding 3 hazard. The sweep brackets the period event
   between two send times at most 1.5 ns apart and fails if it cannot, but it
   cannot see in which cycle the ACCEPT entered stage 1.
+* Which of the ``lock`` run's packets against a step met the step's period
+  event in the pipeline. An ACCEPT that gets RETRY there and is sent again
+  looks at the ports like one after the event, so the run brackets the event
+  between packets that entered the old window and packets that locked the
+  flow, and relies on the packets just after it for the case.
 * A draining head at ADVANCE and the protocol-error count. Neither can be
   reached from the ports, and ``PROTOCOL_ERRORS`` must read 0.
 * Presentation times more than 32,767 ns from a period bound, where the
@@ -1620,3 +1655,92 @@ gates. The good input shows none of them, and they were not studied further. The
 ``EQUIVALENT`` in 13 and 14 s. A first P2 copy that gated on the
 registered not-empty flag passed the lock-step run, because that flag is high
 in every cycle in which a read is issued, so it closes the gate on no read.
+
+Window realignment
+------------------
+
+The window rules of *The window and the accept pipeline* give every
+presentation time one period, [A - ``TOLERANCE``, B - ``TOLERANCE``), take
+LOCK's step count from pt - S + ``TOLERANCE`` with thresholds rounded up,
+unlock a flow at its second late valid head in a row, and answer RETRY to an
+ACCEPT that meets a step in the pipeline. The reference model follows these
+rules, and three phases test them at the ports (see *Runs*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phase
+     - what must hold
+   * - ``timing``
+     - a head due three periods late on each link, among heads due 3 ns
+       before their period start, and at the end a head due one period late
+     - every link plays every frame of 4 periods about 20 periods later
+   * - ``lock``
+     - 7 locks of flow 6 at ``TOLERANCE`` 31, pt 25 ns into the period, first
+       beat from 30 ns before the period start to 6 ns after it
+     - each lock plays its 4 frames in the periods of pt + ``TOLERANCE``,
+       on either side of the period event
+   * - ``lock``
+     - 12 steps of 258 and 263 ns, each met by a packet of flow 7 that
+       starts 9.6 to 6.5 ns before the step's period start
+     - from the next packet on, and from this one where it locked the flow,
+       every frame plays in its period
+
+The bench counts a frame as played only when all its words matched the
+model's, so a phase fails on what the east bus carried. The two ``timing``
+phases replace the former last phase, which expected the flow to stay one
+period behind, and the bound cases of that run moved with the period: the
+end-of-period cases now lie 1 and 2 ns below B - ``TOLERANCE``, and the
+sweep's case below A - ``TOLERANCE`` comes in every second period only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - release 2.1
+     - ``timing`` fails first with ``BENCH FAIL at 12698.545 ns: period at
+       cycle 3107 (frame 48) link 0 word 0: expected filler``, the head due
+       three periods late played one period early, and every link plays 0
+       of the 4 frames after each late head. ``lock`` fails first with
+       ``BENCH FAIL at 78636.690 ns: period at cycle 19264 (frame 243) link 6
+       word 0: expected filler``, a lock before the period event one period
+       early, and 6 of the 7 locks play 0 or 1 of their 4 frames. Of the 12
+       steps, the two locking packets due 100 ns into their period play 0 of
+       4 frames, and the three packets due 3 ns before their period start
+       that entered the window before the step play 0 of 3. The other ten
+       runs pass.
+   * - the repaired window
+     - all twelve runs pass; the step's period event falls between packets
+       at -8.12 and -7.58 ns, and 5 of the 12 packets lock the flow
+   * - the repaired window without the RETRY at a step (a copy that was
+       not kept)
+     - ``lock`` fails on the steps alone: each of the 5 packets that lock the
+       flow plays 0 of its 4 frames, the first at 111,482 ns
+
+The runs of the sign-off bench took these times, three at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before (us)
+     - simulated after (us)
+     - run time before (s)
+     - run time after (s)
+   * - ``timing``, seed 4
+     - 60
+     - 73
+     - 1.7
+     - 1.5
+   * - ``lock``, seed 5
+     - 96
+     - 152
+     - 2.2
+     - 2.5
+   * - all twelve
+     -
+     -
+     - 19.1
+     - 16.2
