@@ -80,7 +80,7 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
    * - R9
      - The stage budget of 850 ps was 36 to 74 ps too large.
      - medium
-     - 800 ps of library delay a stage, with LVT flops and clock buffers.
+     - 800 ps of library delay a stage, with LVT flops.
      - Placed timing at the slow corner with scan flops, gates and OCV.
    * - R10
      - A packet still being written at its period was counted both lost and
@@ -107,16 +107,17 @@ Test names are the testbench runs of *Pegmatite-RoE verification plan*.
      - Presentation times that round 1 ns away from the period bounds made a
        healthy flow late in most periods without ever relocking.
      - high
-     - ``TOLERANCE`` (default 16 ns) widens the period bounds in ADVANCE and
-       LOCK.
+     - ``TOLERANCE`` (default 16 ns) moves both bounds of every period
+       earlier in ADVANCE and LOCK, so each presentation time belongs to
+       one period.
      - Run ``timing`` (times 1 ns off the bounds).
    * - S3
      - A frame was released up to a period before its presentation time, and
        an early arrival could be counted lost and then late.
      - high
-     - ADVANCE at each period start tests the period that has just ended. The
-       largest tolerance (31 ns) is below D x 4.069 ns, so no frame leaves
-       before its time.
+     - ADVANCE at each period start tests the period that has just ended and
+       releases only presentation times below its end less ``TOLERANCE``,
+       so no frame leaves before its time.
      - Run ``timing`` (frame due 200 ns into a period).
    * - S4
      - A packet found bad at its last beat stayed pending, and a good copy was
