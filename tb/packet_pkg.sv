@@ -74,6 +74,7 @@ package packet_pkg;
     bit [31:0] presentation;
     byte unsigned payload[];
     int truncate_bytes = 0;
+    int extra_bytes = 0;
     bit error_last = 0;
 
     // mac_tkeep of one beat before the last cut to its low bytes, which the
@@ -106,7 +107,7 @@ package packet_pkg;
     endfunction
 
     function int byte_count();
-      return 26 + payload.size() - truncate_bytes;
+      return 26 + payload.size() - truncate_bytes + extra_bytes;
     endfunction
 
     function int beat_count();
@@ -133,6 +134,7 @@ package packet_pkg;
         default: begin
           if (i < 6) return 8'h02 + i;
           if (i < 12) return 8'h40 + i;
+          if (i >= 26 + payload.size()) return 8'hA5;
           return payload[i - 26];
         end
       endcase

@@ -1722,6 +1722,94 @@ module roe_analyzer_tb;
   // ------------------------------------------------------------------
   // Tests
 
+  // A valid slot of flow n at least three places into its window, whose packet is not in doubt
+  function automatic int valid_slot_of(int n);
+    flow_window w;
+    w = model.window[n];
+    for (int d = 3; d < 16; d++) begin
+      int slot;
+      slot = (w.base + d) % 16;
+      if (w.state[slot] == SLOT_VALID && w.outcome[slot] == null && w.packet[slot] != null) return slot;
+    end
+    return -1;
+  endfunction
+
+  // Send data packets that the window rejects and that end bad: below the
+  // window, on a valid slot and beyond the window, once with mac_tuser on the
+  // last beat and once with a byte more than the length field gives. The
+  // parser must count each under its cause.
+  task automatic rejected_bad_packets();
+    bit [31:0] drops_before[2];
+    bit [31:0] drops_after[2];
+    roe_packet packets[$];
+    int intended[$];
+    note("bad packets that the window rejects: below the window, duplicate, out of window");
+    quiet_traffic(4);
+    wait_periods(1);
+    for (int k = 0; k < 2; k++) check_exact(drops_address(DROP_LENGTH + k), drops_before[k]);
+
+    for (int fault = 0; fault < 2; fault++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        roe_packet packet;
+        int n;
+        int slot;
+        n = (3 * fault + kind + 1) % 8;
+        if (!model.window[n].locked) fail($sformatf("flow %0d is not locked for the rejected packets", n));
+        case (kind)
+          0: begin
+            packet = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                               {flow_sequence[n][31:16], model.window[n].base - 16'd2},
+                               32'(tod_at_cycle(last_start_cycle + 3 * FRAME_CYCLES)) + 130);
+            intended.push_back(LATE);
+          end
+          1: begin
+            slot = -1;
+            for (int i = 0; i < 8 && slot < 0; i++) begin
+              slot = valid_slot_of((n + i) % 8);
+              if (slot >= 0) n = (n + i) % 8;
+            end
+            if (slot < 0) begin
+              fail("no valid slot to send a duplicate of");
+              continue;
+            end
+            packet = copy_packet(model.window[n].packet[slot]);
+            intended.push_back(DUPLICATE);
+          end
+          default: begin
+            packet = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                               {flow_sequence[n][31:16], model.window[n].base + 16'd24},
+                               32'(tod_at_cycle(last_start_cycle + 24 * FRAME_CYCLES)) + 130);
+            intended.push_back(OUT_OF_WINDOW);
+          end
+        endcase
+        if (fault == 0) packet.error_last = 1;
+        else packet.extra_bytes = 1;
+        queue_packet(packet, $realtime);
+        packets.push_back(packet);
+      end
+    end
+    while (mac_queue.size() > 0 || mac_current != null) @(negedge mac_clk);
+    wait_periods(1);
+
+    // each window result as intended, then the drop counts
+    foreach (packets[i])
+      if (packets[i].verdict != intended[i])
+        fail($sformatf("%s got window result %0d, intended %0d", packets[i].describe(), packets[i].verdict,
+                       intended[i]));
+    for (int k = 0; k < 2; k++) begin
+      string ending;
+      ending = (k == 0) ? "a byte too many" : "mac_tuser";
+      check_exact(drops_address(DROP_LENGTH + k), drops_after[k]);
+      if (drops_after[k] - drops_before[k] != 3)
+        fail($sformatf("DROPS[%0d] went up by %0d for 3 rejected packets that end with %s, expected 3",
+                       DROP_LENGTH + k, drops_after[k] - drops_before[k], ending));
+    end
+    note($sformatf("rejected bad packets: DROPS[3] up by %0d, DROPS[4] up by %0d", drops_after[0] - drops_before[0],
+                   drops_after[1] - drops_before[1]));
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+  endtask
+
   task automatic test_reorder();
     bit [31:0] value;
     roe_packet packet;
@@ -1771,6 +1859,7 @@ module roe_analyzer_tb;
     packet.error_last = 1;
     queue_packet(packet, $realtime);
     wait_periods(4);
+    rejected_bad_packets();
 
     // Cut mac_tkeep on the first or a middle beat. Every byte on the bus is
     // parsed, so a packet whose bytes are all there plays, and one whose
