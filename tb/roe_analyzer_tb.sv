@@ -648,6 +648,13 @@ module roe_analyzer_tb;
     queue_packet(packet, start_time + 30.0 + real'(source.below(100)));
   endfunction
 
+  // Control words of frames 0 to 3 on every link, for the periods after a tod_sync
+  function automatic void queue_first_control_words();
+    for (int n = 0; n < 8; n++)
+      queue_packet(make_control(source, n, flow_wire_id[n], model.control_subtype, source.next32() & 32'hFFFF_FF00, 4),
+                   $realtime);
+  endfunction
+
   always @(period_tick) begin
     longint cycle;
     realtime start_time;
@@ -1719,6 +1726,36 @@ module roe_analyzer_tb;
     note("cpri reset: tod_sync in the first cycle, then another 12 cycles later");
   endtask
 
+  // Assert a cpri reset offset ns after the cpri_clk edge that starts cycle 2
+  // of a period with b mod 16 = residue, the cycle in which cpri_period_begin
+  // is high. The core may just have taken that period event, and playout then
+  // starts to write the period. Playout must end it, so the first period
+  // after the reset plays filler with its control words and no period is
+  // counted missed.
+  task automatic cpri_reset_in_playout(int residue, realtime offset);
+    int frame;
+    int sync_delay;
+    while ((bench_frame + 2) % 16 != residue) @(period_tick);
+    drain_ingress();
+    queue_first_control_words();
+    while (mac_queue.size() > 0 || mac_current != null) @(negedge mac_clk);
+
+    // Cycle 2 starts one cpri_clk cycle after the edge that takes S.
+    while ((bench_frame + 1) % 16 != residue) @(period_tick);
+    wait_period_phase(CPRI_PERIOD + offset);
+    frame = bench_frame;
+    assert_cpri_reset();
+    #(MINIMUM_RESET + real'(source.below(100)));
+    sync_delay = source.range(10, 110);
+    release_cpri_reset(sync_delay);
+    note($sformatf("cpri reset %0.1f ns into cycle 2 of frame %0d, tod_sync %0d cycles after it", offset, frame,
+                   sync_delay));
+
+    // the first two periods after it, then the count
+    wait_periods(2);
+    check_missed($sformatf("a cpri reset %0.1f ns into cycle 2 of frame %0d", offset, frame));
+  endtask
+
   // ------------------------------------------------------------------
   // Tests
 
@@ -2576,6 +2613,10 @@ module roe_analyzer_tb;
     wait_periods(2);
     recover("a cpri reset with packets");
 
+    note("cpri resets 1 to 9 ns into cycle 2 of a period, in frames with b mod 16 of 7 and 0");
+    for (int i = 0; i < 10; i++) cpri_reset_in_playout(i % 2 == 0 ? 7 : 0, 1.0 + 8.0 * real'(i) / 9.0);
+    recover("cpri resets as playout starts a period");
+
     note("fab reset alone in mid-traffic, write in the first cycle after it");
     write_register('h18, 32'd12);
     write_register('h1C, 32'd3);
@@ -2672,6 +2713,19 @@ module roe_analyzer_tb;
       fail($sformatf("EGRESS_MISSED is %0d after the core reset %0.0f ns into frame %0d (b mod 16 = %0d), expected %0d",
                      value[15:0], offset, frame, frame % 16, low));
     else note($sformatf("EGRESS_MISSED is %0d after the core reset in frame %0d, expected %0d", value[15:0], frame, low));
+  endtask
+
+  // Compare EGRESS_MISSED with the model's one value where no seek can move it
+  task automatic check_missed(string after);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    wait_settled(EGRESS_MISSED_ADDRESS);
+    read_register(EGRESS_MISSED_ADDRESS, value);
+    if (!model_value(EGRESS_MISSED_ADDRESS, expected, mask)) return;
+    if ((value & mask) != expected)
+      fail($sformatf("EGRESS_MISSED is %0d after %s, expected %0d", value & mask, after, expected));
+    else note($sformatf("EGRESS_MISSED is %0d after %s", value & mask, after));
   endtask
 
   // Reset the core 100 ns into a basic frame of every b mod 16. The core surely
