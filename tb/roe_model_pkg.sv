@@ -177,6 +177,7 @@ package roe_model_pkg;
     bit first;
     bit dont_care;
     bit zero_words;
+    bit skipped;
     link_expect links[8];
 
     function new();
@@ -340,6 +341,7 @@ package roe_model_pkg;
     // a period whose playout a cpri reset may cut short
     link_expect counting_link;
     period_record playing_record;
+    period_record last_record;
 
     function void expected_range(int address, output longint unsigned low,
                                  output longint unsigned high);
@@ -444,6 +446,7 @@ package roe_model_pkg;
     // A cpri reset clears EGRESS_MISSED as well.
     function void cpri_reset(realtime now);
       cut_playout(now);
+      last_record = null;
       cpri_in_reset = 1;
       count_low[EGRESS_MISSED_ADDRESS] = 0;
       count_high[EGRESS_MISSED_ADDRESS] = 0;
@@ -1041,6 +1044,13 @@ package roe_model_pkg;
       record.start = start;
       if (cpri_in_reset) return null;
       if (!sync && !have_sync) return null;
+
+      // A period that a moved tod_sync ends within 6 cycles of its start gets no
+      // seek and no slots. The seek takes the newest word with its tag, so the
+      // next period is found by its own word even where both have b mod 16 = 0.
+      if (last_record != null)
+        if (cycle - last_record.cycle <= 6) last_record.skipped = 1;
+      last_record = record;
 
       // timebase and steps
       step = 0;
