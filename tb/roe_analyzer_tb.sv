@@ -348,6 +348,13 @@ module roe_analyzer_tb;
     end
   end
 
+  // Move the next tod_sync to this cycle and give the model the earlier period start
+  function automatic void request_sync(longint cycle);
+    requested_sync_cycle = cycle;
+    if (cycle < next_start_after(last_start_cycle))
+      model.expect_next(cpri_edge_time(cycle), 32'(tod_at_cycle(cycle)));
+  endfunction
+
   // cycles of the next basic-frame start, for tests that aim at a phase
   task automatic wait_period_phase(realtime offset);
     @(period_tick);
@@ -761,11 +768,13 @@ module roe_analyzer_tb;
     end
     while (east_queue.size() > 0 && east_queue[0].cycle + east_latency < cycle) begin
       record = east_queue.pop_front();
-      if ($realtime > east_free_until)
+      if ($realtime > east_free_until && !record.skipped)
         fail($sformatf("no bf strobe for the period that started at cycle %0d", record.cycle));
     end
     if (east_queue.size() > 0 && east_queue[0].cycle + east_latency == cycle) begin
       east_current = east_queue.pop_front();
+      if (east_current.skipped && $realtime > east_free_until)
+        fail($sformatf("bf strobe for the period at cycle %0d, which a tod_sync ended before its seek", east_current.cycle));
       east_index = 0;
       valid_low_reported = 0;
       if (cpri_hf_strobe) hyperframe_strobes++;
@@ -925,6 +934,11 @@ module roe_analyzer_tb;
         east_check_word(cycle);
         east_index++;
       end
+      else if (stream_started && east_queue.size() > 0 && cpri_data !== '0 && $realtime > east_free_until) begin
+        if (east_queue[0].skipped)
+          fail($sformatf("cycle %0d of the period at cycle %0d, which a tod_sync ended before its seek, is not zero",
+                         cycle, east_queue[0].cycle));
+      end
       if (stream_wanted && !stream_started && east_queue.size() > 0 &&
           cycle > east_queue[0].cycle + 63 && $realtime > east_free_until)
         fail("no east stream after the first basic-frame start");
@@ -936,6 +950,12 @@ module roe_analyzer_tb;
     if ($realtime + length > east_free_until) east_free_until = $realtime + length;
     if (east_current != null) east_current.dont_care = 1;
     foreach (east_queue[i]) if (east_queue[i].start_time < $realtime + length - 64.0 * CPRI_PERIOD) east_queue[i].dont_care = 1;
+  endfunction
+
+  // Leave the period that starts at this cycle unchecked
+  function automatic void east_ignore(longint cycle);
+    if (east_current != null && east_current.cycle == cycle) east_current.dont_care = 1;
+    foreach (east_queue[i]) if (east_queue[i].cycle == cycle) east_queue[i].dont_care = 1;
   endfunction
 
   // ------------------------------------------------------------------
@@ -2152,6 +2172,48 @@ module roe_analyzer_tb;
     control_hold_until = $realtime;
   endtask
 
+  // Move tod_sync 3 cycles into a period with b mod 16 = 0, which ends the
+  // period before its seek. The next period restarts at b = 0 with the same
+  // tag, and link 0 of the cut period plays a packet. The new period and the
+  // one after it must be filler with their control words, and no period is
+  // counted missed.
+  task automatic sync_after_tag_zero();
+    int frame;
+    while ((bench_frame + 2) % 16 != 0) @(period_tick);
+    frame = bench_frame + 2;
+    requested_sync_cycle = last_start_cycle + 2 * FRAME_CYCLES + 3;
+    hold_until_after(requested_sync_cycle);
+    queue_first_control_words();
+    while (requested_sync_cycle >= 0) @(period_tick);
+    note($sformatf("tod_sync 3 cycles into frame %0d", frame));
+    wait_periods(2);
+    check_missed($sformatf("a tod_sync 3 cycles into frame %0d", frame));
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+    recover("a tod_sync 3 cycles into a period");
+  endtask
+
+  // Move tod_sync first cycles into a period and again second cycles after
+  // that. The period between gets no seek, and the one after it has b = 0
+  // too. The period that the first tod_sync cuts is left unchecked.
+  task automatic sync_pair(int first, int second);
+    @(period_tick);
+    request_sync(last_start_cycle + FRAME_CYCLES + first);
+    hold_until_after(requested_sync_cycle + second);
+    queue_first_control_words();
+    @(period_tick);
+    east_ignore(last_start_cycle);
+    while (requested_sync_cycle >= 0) @(period_tick);
+    request_sync(last_start_cycle + second);
+    while (requested_sync_cycle >= 0) @(period_tick);
+    note($sformatf("tod_sync %0d cycles into a period, then %0d cycles later", first, second));
+    wait_periods(2);
+    check_missed($sformatf("tod_syncs %0d and %0d cycles apart", first, second));
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+    recover("two tod_syncs a few cycles apart");
+  endtask
+
   // Unlock flow n with 16 out-of-window packets in a row
   task automatic unlock_flow(int n);
     for (int i = 0; i < 16; i++) begin
@@ -2475,6 +2537,13 @@ module roe_analyzer_tb;
     hold_until_after(requested_sync_cycle);
     east_free(4.0 * BASIC_FRAME);
     recover("a moved tod_sync");
+
+    note("tod_syncs that end a period before its seek, with the next period on the same tag");
+    sync_after_tag_zero();
+    sync_pair(20, 3);
+    sync_pair(26, 6);
+    sync_pair(31, 4);
+    sync_pair(35, 5);
 
     note("16 out-of-window packets in a row unlock flow 5");
     flow_active[5] = 0;
