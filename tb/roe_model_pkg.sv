@@ -428,10 +428,13 @@ package roe_model_pkg;
           if (now < last_event_time + link_finish_latest(n)) begin
             link_expect expect_link;
             expect_link = playing_record.links[n];
+            // A link counts at most one frame and one control-word miss a period.
             foreach (expect_link.counted[i]) count(expect_link.counted[i], -1, 0);
+            if (!(link_count_address(n, LINK_FILLER) inside {expect_link.counted}))
+              count(link_count_address(n, LINK_FILLER), 0, 1);
+            if (!(link_count_address(n, LINK_CONTROL_MISS) inside {expect_link.counted}))
+              count(link_count_address(n, LINK_CONTROL_MISS), 0, 1);
             expect_link.counted.delete();
-            count(link_count_address(n, LINK_FILLER), 0, 1);
-            count(link_count_address(n, LINK_CONTROL_MISS), 0, 1);
             if (expect_link.control_entry >= 0) begin
               ring_valid[n][expect_link.control_entry] = 1;
               ring_maybe[n][expect_link.control_entry] = 1;
