@@ -3325,6 +3325,73 @@ module roe_analyzer_tb;
     audit(1);
   endtask
 
+  // The cycle from first on, within span, whose cpri_clk edge lies nearest to
+  // the given fraction of a core_clk period after a core_clk edge
+  function automatic longint cycle_at_core_phase(longint first, int span, real fraction);
+    longint best;
+    real best_error;
+    best = first;
+    best_error = 1.0;
+    for (longint cycle = first; cycle < first + span; cycle++) begin
+      real phase;
+      real error;
+      phase = (cpri_edge_time(cycle) - 10.0) / core_period;
+      error = phase - $floor(phase) - fraction;
+      if (error < 0.0) error = -error;
+      if (error > 0.5) error = 1.0 - error;
+      if (error < best_error) begin
+        best_error = error;
+        best = cycle;
+      end
+    end
+    return best;
+  endfunction
+
+  // With no packets and no control words every control-word read misses. A
+  // tod_sync starts a filler period, and a second one delay cycles later ends
+  // it while playout reads the control word of some link. The first tod_sync
+  // comes 21 or 36 cycles into a period, which shifts the filler period's
+  // start by the reads that playout then finishes, or after playout has
+  // finished at either of two phases against core_clk. Each miss must count
+  // on its own link, so no link counts more than one miss a period.
+  task automatic control_miss_sweep();
+    int cuts;
+    cuts = 0;
+    hold_traffic($realtime + 1.0e6);
+    wait_periods(2);
+    for (int delay = 7; delay <= 46; delay++) begin
+      for (int start = 0; start < 4; start++) begin
+        if (start < 2) request_sync(last_start_cycle + (start == 0 ? 21 : 36));
+        else request_sync(cycle_at_core_phase(last_start_cycle + 52, 12, start == 2 ? 0.25 : 0.75));
+        east_free(4.0 * BASIC_FRAME);
+        while (requested_sync_cycle >= 0) @(period_tick);
+        request_sync(last_start_cycle + delay);
+        while (requested_sync_cycle >= 0) @(period_tick);
+        cuts++;
+      end
+      if (delay % 10 == 6) note($sformatf("filler periods cut after 7 to %0d cycles", delay));
+    end
+    wait_periods(2);
+
+    // every link against the model, which allows at most one miss a period
+    for (int n = 0; n < 8; n++) begin
+      int address;
+      bit [31:0] value;
+      longint unsigned low;
+      longint unsigned high;
+      address = link_count_address(n, LINK_CONTROL_MISS);
+      wait_settled(address);
+      read_register(address, value);
+      model.expected_range(address, low, high);
+      if (value < low || value > high)
+        fail($sformatf("LINK_COUNT[%0d][2] is %0d after %0d cut filler periods, model expects %0d to %0d", n, value,
+                       cuts, low, high));
+    end
+    note($sformatf("control-word misses of %0d cut filler periods counted on their own links", cuts));
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+  endtask
+
   task automatic test_control();
     start_bench(MINIMUM_RESET);
     write_register('h1C, 9);
@@ -3342,6 +3409,8 @@ module roe_analyzer_tb;
       queue_packet(packet, $realtime + 40.0 * n);
     end
     wait_periods(20);
+    note("control-word misses of filler periods cut at every link");
+    control_miss_sweep();
 
     // Each early tod_sync starts a hyperframe and moves the power bin on by one.
     // It comes after playout has finished its period, so no period is cut.
