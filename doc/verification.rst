@@ -113,7 +113,13 @@ The model applies the window rules of the specification as they now stand:
 * A period event that comes while playout still writes the previous period (a
   moved ``tod_sync``), and a cpri reset, may cut the links not yet finished.
   Their counters become ranges, and their control-word entries may still be
-  valid afterwards.
+  valid afterwards. A link still counts at most one frame and one
+  control-word miss a period.
+* A period that a moved ``tod_sync`` ends within 6 cycles of its start has no
+  seek, no ``cpri_bf_strobe`` and no slots, and its cycles after the last
+  word of the period before it carry zero words. The seek takes the newest
+  word with its tag, so the next period is sent as its own even where both
+  have b mod 16 = 0.
 * The ingress drop counter belongs to the ``mac_clk`` domain. A core reset
   keeps it and a mac reset clears it. A frame whose first beat comes more than
   20 ns after a core reset is asserted, and before it is released, is dropped
@@ -250,9 +256,13 @@ Runs
        has a partial ``mac_tkeep`` (1 to 22 bytes kept), and six periods later
        every packet has one on its first or a middle beat; in one period four
        of them also carry zero in the lanes not kept, which drops them under
-       subType, and a good copy follows
+       subType, and a good copy follows. With traffic held, three data
+       packets that the window rejects (below the window, a duplicate of a
+       valid slot, beyond the window) end with ``mac_tuser``, and three more
+       carry one byte more than their length field gives. ``DROPS[4]`` and
+       ``DROPS[3]`` must each rise by 3.
      - S4, S5 (bad control-word packet), finding 1, parser drop counters,
-       the ``mac_tkeep`` rule
+       the ``mac_tkeep`` rule, drop causes of rejected packets
    * - ``+test=ahead +seed=3``
      - flows 0 and 1 send 15 periods ahead with the send time swept across
        the period, flow 2 sends 16 periods ahead; every IQ word is checked.
@@ -280,7 +290,12 @@ Runs
    * - ``+test=lock +seed=5``
      - lock from random sequence numbers while the low 32 bits of the time of
        day wrap, steps of +7,777 and -3,001 ns, ``tod_sync`` moved 29 cycles
-       into a period, 16 out-of-window packets in a row, and a cpri reset
+       into a period, then, after control words of frames 0 to 3 are
+       written, 3 cycles into a frame with b mod 16 = 0 whose link 0 plays a
+       packet, and four times 20 to 35 cycles into a period and again 3 to 6
+       cycles later. The periods from each new frame 0 on are compared with
+       the model (filler with their control words), and ``EGRESS_MISSED``
+       must stay 0. Then 16 out-of-window packets in a row, and a cpri reset
        alone in mid-traffic; output must return on every link. Three directed
        cases follow the model findings: a flow 3 packet held back and sent two
        periods after its own (lost goes up by 1, late stays), a flow 7 lock
@@ -307,9 +322,15 @@ Runs
        1.2 they are not counted, and it must read 0). During a
        cpri reset of about 600 ns, 12 data packets 41 ns apart arrive with
        leads of 300 to 1,400 ns, and the histogram and ``STATUS`` are read
-       before the reset ends. A core read of ``STATUS`` in the first cycle
-       that the slave takes after a fab reset must have 3 wait states.
-     - R6, resets of the specification
+       before the reset ends. Ten cpri resets then come 1 to 9 ns after the
+       edge that starts cycle 2 of a period, in frames with b mod 16 of 7 and
+       0, as the core takes the period event and playout starts the period.
+       Control words of frames 0 to 3 are written before each, the first two
+       periods after it are compared with the model (filler with their
+       control words), and ``EGRESS_MISSED`` must read 0. A core read of
+       ``STATUS`` in the first cycle that the slave takes after a fab reset
+       must have 3 wait states.
+     - R6, resets of the specification, playout's period at a cpri reset
    * - ``+test=reset_phase +seed=7``
      - core and cpri resets at 0, 23, 71, 133, 197 and 251 ns into a period.
        Between the two sweeps, with traffic held, a core reset, then
@@ -330,11 +351,18 @@ Runs
        first cycle after it
      - R5, R7
    * - ``+test=control +seed=9``
-     - 30% of control-word packets lost, short packets of 1 to 8 words. Eight
-       ``tod_sync`` pulses, each 56 cycles into a period after playout has
-       finished it, then move the power bins on to h = 8, and traffic fills
-       that hyperframe. The audit reads the bins of all nine hyperframes.
-     - S5, power-bin addressing
+     - 30% of control-word packets lost, short packets of 1 to 8 words. With
+       traffic held, 160 filler periods are started by a ``tod_sync`` and
+       ended by another 7 to 46 cycles later, the first 21 or 36 cycles into
+       a period or after playout has finished it, so that every control-word
+       read misses and some period events meet a read in flight.
+       ``LINK_COUNT[n][2]`` must then stay within the model, which allows at
+       most one miss a period on each link. Eight ``tod_sync`` pulses, each
+       56 cycles into a period after playout has finished it, then move the
+       power bins on to h = 8, and traffic fills that hyperframe. The audit
+       reads the bins of all nine hyperframes and of the earlier ones that
+       the model knows, up to 15 back.
+     - S5, power-bin addressing, control-word misses on their own link
    * - ``+test=latency +seed=10``, ``+seed=11``
      - core, cpri, mac, fab and combined resets at random phases and lengths;
        the latency figure must keep one value
@@ -404,16 +432,24 @@ What the bench does not check
   COMMIT may come before or after the ADVANCE.
 * Around a core reset the frames are not compared with the model, but every
   word of a period that the core spends in reset, or that may be its first
-  after one, must be zero. Around a cpri reset and a moved ``tod_sync`` the
-  periods are not compared at all.
+  after one, must be zero. The period that a cpri reset or a moved
+  ``tod_sync`` cuts after its seek is not compared, and the runs that move
+  ``tod_sync`` for other reasons leave the periods around it unchecked.
 * ``EGRESS_MISSED`` after a core reset that ends 16 to 41 ns after a
   period start. The egress read side may then leave its own reset before or
   after that period's seek, so the model allows either count, and a read
   checks a range. The release 1.2 steps of ``reset_phase`` keep their resets
   out of that window.
 * Counters of the links that a cpri reset or a moved ``tod_sync`` may cut
-  during playout are checked as ranges, and ``EGRESS_MISSED`` is not compared
-  after a cpri reset.
+  during playout are checked as ranges, so a control-word miss that is
+  counted on a later link is found only where it makes link 0 count more
+  than one miss a period. ``EGRESS_MISSED`` after a cpri reset is compared
+  only in the ``resets`` cases above, where ``tod_sync`` comes at least 10
+  cycles after the release.
+* A control-word miss counted on the wrong link at 3 lanes. The ``control``
+  sweep shows such a miss only where a period event ends a filler period
+  one core cycle after a link's control-word read, with no other read left
+  to finish. At 3 lanes none of its periods ends that way.
 * A transfer in the first cycle after a reset is expected to be ignored: the
   fab write does not take effect, ``tod_sync`` is not taken, the MAC packet is
   dropped whole. A core read in that cycle may get ERROR or OKAY with the reset
@@ -1493,6 +1529,120 @@ fewer a data packet would keep up with the bus and drop nothing, and the run
 would then fail on its own check rather than pass untested. The reads during a
 cpri or a mac reset still pass when only the count, or only its core copy, is
 cleared.
+
+Cpri resets, moved tod_syncs, drop causes and control-word misses
+------------------------------------------------------------------
+
+Four checks cover rules of playout, the egress seek and the counters that
+release 2.1 broke at the ports. Each is a step of an existing run, described
+under *Runs*:
+
+* ``resets``: a cpri reset as playout starts a period must end that period,
+  so the first period after the reset is filler with its control words and
+  ``EGRESS_MISSED`` stays 0.
+* ``lock``: a period that a moved ``tod_sync`` ends before its seek leaves its
+  mark in the egress FIFO, and the next period, on the same tag, must still
+  be sent as its own.
+* ``reorder``: a data packet that the window rejects and that ends bad is
+  counted in ``DROPS[4]`` or ``DROPS[3]``.
+* ``control``: a control-word miss counts on the link whose read it was.
+
+The checks were run in the sign-off bench check (Verilator 5.046) at 3 lanes
+and by ``make lanes`` at 4 and 8 lanes, on the release 2.1 RTL and on the RTL
+with the playout, seek and parser corrections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 2.1 RTL
+     - corrected RTL
+   * - ``resets``, seed 6
+     - fails at every lane count, first with ``period at cycle 9649 (frame
+       0) link 0 word 0: expected filler`` at 39,318 ns and ``EGRESS_MISSED
+       is 1 after a cpri reset 1.0 ns into cycle 2 of frame 23, expected
+       0``. Five of the ten resets fail.
+     - passes at 3, 4 and 8 lanes
+   * - ``lock``, seed 5
+     - fails at every lane count, first with ``period at cycle 5763 (frame
+       0) link 0 word 0: expected filler`` at 23,506 ns, where link 0 carries
+       the packet of the cut frame 32, then ``EGRESS_MISSED is 1 after a
+       tod_sync 3 cycles into frame 32, expected 0``. Two of the four pairs
+       of ``tod_sync`` also count a missed period.
+     - passes at 3, 4 and 8 lanes
+   * - ``reorder``, seeds 2 and 12
+     - fails at every lane count with ``DROPS[3] went up by 0 for 3 rejected
+       packets that end with a byte too many, expected 3`` at 12,670 ns, and
+       the same for ``DROPS[4]``
+     - passes at 3, 4 and 8 lanes
+   * - ``control``, seed 9
+     - fails at 8 lanes with ``LINK_COUNT[0][2] is 377 after 160 cut filler
+       periods, model expects 330 to 374`` at 67,830 ns, passes at 3 and 4
+       lanes
+     - passes at 3, 4 and 8 lanes
+
+The east checker's own checks of a period that a moved ``tod_sync`` ends
+within 6 cycles were seen to fail on bad inputs, in ``lock`` on the
+corrected RTL, in copies that were not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the model's rule applied to periods of 3 cycles only, so that it
+       expects a strobe for the periods that the pairs of ``tod_sync`` 4 to 6
+       cycles apart end
+     - ``no bf strobe for the period that started at cycle 8244`` at
+       33,625 ns
+   * - the first ``tod_sync`` 7, 8 or 9 cycles into frame 32, with the model
+       taking that period as one without a seek
+     - ``bf strobe for the period at cycle 5760, which a tod_sync ended before
+       its seek`` at 23,494 ns. A period that lasts 7 cycles or more gets its
+       seek and strobe, and one of 6 cycles gets neither.
+   * - the east output register keeping its last word where no word is read
+     - ``cycle 5772 of the period at cycle 5760, which a tod_sync ended before
+       its seek, is not zero`` at 23,494 ns, and the same for each cycle up to
+       the next strobe
+
+The steps lengthen three runs. Run times are the simulation alone in the
+sign-off bench check, three runs at a time, before on the release 2.1 sources
+and now on the corrected RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before (us)
+     - simulated now (us)
+     - run time before (s)
+     - run time now (s)
+   * - ``resets``, seed 6
+     - 55
+     - 93
+     - 1.58
+     - 2.82
+   * - ``lock``, seed 5
+     - 96
+     - 126
+     - 2.28
+     - 2.58
+   * - ``control``, seed 9
+     - 48
+     - 95
+     - 1.25
+     - 1.73
+   * - ``reorder``, seeds 2 and 12
+     - 28
+     - 29
+     - 0.72 and 0.76
+     - 0.75 and 0.83
+   * - all twelve runs
+     -
+     -
+     - 18.0
+     - 19.5
+
 Release 2.0 against release 1.2
 -------------------------------
 
