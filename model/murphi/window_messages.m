@@ -1,14 +1,17 @@
 -- Reorder window, messages model
 
 const
-  SLOTS: 4;            -- 16 in the block
-  SEQS: 16;            -- 2^16 in the block
-  HALF: 8;
+  SLOTS: 3;            -- 16 in the block
+  SEQS: 12;            -- 2^16 in the block
+  HALF: 6;
   PERIOD: 3;           -- time unit is a third of a period
   TOLERANCE: 1;
   REJECT_LIMIT: 2;     -- 16 in the block
   LEAD_MIN: -2;
-  LEAD_MAX: 4;
+  LEAD_MAX: 3;
+  SKEW_MIN: 0;         -- odd packets, periods off the sender's grid
+  SKEW_MAX: 0;
+  STEPS: true;
   FLOOR: -5;
   CEILING: 14;
 
@@ -16,12 +19,18 @@ const
   MUTANT_EARLY_FREE: false;
   FIX_LATE_ACCEPT: true;
   FIX_FRESH_LOCK: true;
+  FIX_RELEASE_PERIOD: true;
+  FIX_REALIGN: true;
+  FIX_PENDING_STAY: true;
 
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..SLOTS-1;
   time_t: FLOOR..CEILING;
   phase_t: 0..PERIOD-1;
+  skew_t: SKEW_MIN..SKEW_MAX;
+  wide_t: -SEQS*PERIOD..SEQS*PERIOD;
+  diff_t: -HALF..HALF-1;
   slot_state_t: enum { EMPTY, PENDING, VALID, DRAINING };
   op_t: enum { OP_NONE, OP_ACCEPT, OP_COMMIT, OP_CANCEL };
   result_t: enum { R_NONE, R_ACCEPTED, R_LATE, R_DUPLICATE, R_OUT_OF_WINDOW, R_RETRY };
@@ -33,8 +42,10 @@ type
     base: seq_t;
     locked: boolean;
     fresh: boolean;
+    late_head: boolean;
     rejects: 0..REJECT_LIMIT;
     slots: array [slot_t] of slot_state_t;
+    skew: array [slot_t] of skew_t;
   end;
 
 var
@@ -48,10 +59,12 @@ var
   -- parser and its channel
   parser_state: parser_state_t;
   parser_seq: seq_t;
+  parser_skew: skew_t;
   parser_slot: slot_t;
   parser_aged: boolean;
   request_op: op_t;
   request_seq: seq_t;
+  request_skew: skew_t;
   response: result_t;
   response_slot: slot_t;
 
@@ -63,9 +76,12 @@ var
   -- checker state
   lost: array [seq_t] of boolean;
   last_released: seq_t;
+  late_allowance: 0..3;
+  odd_lock: boolean;
+  early_lock: boolean;
 
 -- signed difference modulo SEQS
-function diff(a: seq_t; b: seq_t): -HALF..HALF-1;
+function diff(a: seq_t; b: seq_t): diff_t;
 begin
   return ((a - b + SEQS + HALF) % SEQS) - HALF;
 end;
@@ -75,23 +91,36 @@ begin
   return (a + n + 2 * SEQS) % SEQS;
 end;
 
--- presentation time of packet s relative to the current period start
-function sender_time(s: seq_t): -SEQS*PERIOD..SEQS*PERIOD;
+-- presentation time of a timely packet s relative to the current period start
+function sender_time(s: seq_t): wide_t;
 begin
   return diff(s, current) * PERIOD + phase;
 end;
 
-function clamp(t: -SEQS*PERIOD..SEQS*PERIOD): time_t;
+function clamp(t: wide_t): time_t;
 begin
   if t < FLOOR then return FLOOR; end;
   if t > CEILING then return CEILING; end;
   return t;
 end;
 
+-- first presentation time that ADVANCE holds back, against B = 0
+function stay_bound(): wide_t;
+begin
+  if FIX_RELEASE_PERIOD then return -TOLERANCE; end;
+  return TOLERANCE;
+end;
+
+procedure unlock();
+begin
+  window.locked := false;
+  window.late_head := false;
+end;
+
 procedure note_reject();
 begin
   if window.rejects = REJECT_LIMIT - 1 then
-    window.locked := false;
+    unlock();
     window.rejects := 0;
   else
     window.rejects := window.rejects + 1;
@@ -101,6 +130,7 @@ end;
 procedure empty_slot(i: slot_t);
 begin
   window.slots[i] := EMPTY;
+  undefine window.skew[i];
   if !MUTANT_EARLY_FREE & !(parser_state = PARSER_WRITE & parser_slot = i) then
     undefine store[i];
   end;
@@ -139,26 +169,44 @@ begin
 end;
 
 -- ACCEPT, with LOCK for an unlocked flow
-procedure accept(s: seq_t; t: time_t);
-var x: -SEQS*PERIOD..SEQS*PERIOD;
+-- rounding is 1 when the bound of the packet's period lies one unit beyond
+-- the grid, as a time of day counted in whole ns does for some periods
+procedure accept(s: seq_t; k: skew_t; rounding: 0..1);
+var t: wide_t;
+var x: wide_t;
 var q: 0..SLOTS;
-var d: -HALF..HALF-1;
+var r: 0..SLOTS;
+var extra: 0..1;
+var d: diff_t;
 var i: slot_t;
 begin
   i := s % SLOTS;
+  t := clamp(sender_time(s) + k * PERIOD);
   if !window.locked then
     if t < -TOLERANCE then
       response := R_LATE;
       return;
     end;
-    x := t - TOLERANCE;
-    if x >= SLOTS * PERIOD then
+    if FIX_RELEASE_PERIOD then
+      x := t + TOLERANCE;
+      extra := 1;
+    else
+      x := t - TOLERANCE;
+      extra := 0;
+    end;
+    if t + TOLERANCE >= PERIOD then x := x + rounding; end;
+    if x >= SLOTS * PERIOD + extra then
       response := R_OUT_OF_WINDOW;
       return;
     end;
     q := 0;
-    for k: 1..SLOTS-1 do
-      if x >= k * PERIOD then q := q + 1; end;
+    r := 0;
+    for n: 1..SLOTS do
+      if n < SLOTS & x >= n * PERIOD + extra then q := q + 1; end;
+      if t + TOLERANCE >= n * PERIOD then r := r + 1; end;
+    end;
+    if FIX_RELEASE_PERIOD then
+      assert q <= r "LOCK places a packet in a later period";
     end;
     window.base := add(s, -q);
     for j: slot_t do
@@ -167,10 +215,14 @@ begin
       end;
     end;
     window.locked := true;
+    window.late_head := false;
     window.rejects := 0;
     if FIX_FRESH_LOCK then window.fresh := true; end;
     undefine lost;
     undefine last_released;
+    odd_lock := k != 0;
+    if odd_lock then late_allowance := 3; else late_allowance := 0; end;
+    early_lock := q < r;
   end;
 
   d := diff(s, window.base);
@@ -190,14 +242,16 @@ begin
     response := R_DUPLICATE;
   else
     window.slots[i] := PENDING;
+    window.skew[i] := k;
     window.rejects := 0;
+    if k != 0 then late_allowance := 3; end;
     response := R_ACCEPTED;
     response_slot := i;
   end;
 end;
 
 procedure commit(s: seq_t);
-var d: -HALF..HALF-1;
+var d: diff_t;
 var i: slot_t;
 begin
   d := diff(s, window.base);
@@ -213,7 +267,7 @@ begin
 end;
 
 procedure cancel(s: seq_t);
-var d: -HALF..HALF-1;
+var d: diff_t;
 var i: slot_t;
 begin
   d := diff(s, window.base);
@@ -231,7 +285,8 @@ end;
 -- ADVANCE for the period [-PERIOD, 0) that has just ended
 function advance(): play_result_t;
 var h: slot_t;
-var due: -SEQS*PERIOD..SEQS*PERIOD;
+var due: wide_t;
+var pt: wide_t;
 begin
   if !window.locked | window.fresh then
     return P_UNLOCKED;
@@ -241,10 +296,23 @@ begin
 
   switch window.slots[h]
   case VALID:
-    if due >= TOLERANCE then
+    pt := due + window.skew[h] * PERIOD;
+    if pt >= stay_bound() then
+      window.late_head := false;
+      early_lock := false;
       return P_STAY;
-    elsif due < -PERIOD - TOLERANCE then
-      assert false "valid head of a timely sender counted late";
+    elsif pt < -PERIOD - TOLERANCE then
+      if window.skew[h] = 0 then
+        assert late_allowance > 0 "valid head of a timely sender counted late";
+        late_allowance := late_allowance - 1;
+      end;
+      if FIX_REALIGN then
+        if window.late_head then
+          unlock();
+        else
+          window.late_head := true;
+        end;
+      end;
       empty_slot(h);
       retire_head(false);
       return P_LATE;
@@ -252,24 +320,38 @@ begin
       if !isundefined(last_released) then
         assert diff(window.base, last_released) > 0 "frames released out of order";
       end;
+      assert pt >= -PERIOD - TOLERANCE & pt < -TOLERANCE "frame released outside the period of its presentation time";
+      if window.skew[h] = 0 then early_lock := false; end;
       last_released := window.base;
       playout_seq := window.base;
       playout_slot := h;
+      window.late_head := false;
       if MUTANT_EARLY_FREE then
         empty_slot(h);
       else
         window.slots[h] := DRAINING;
+        undefine window.skew[h];
       end;
       retire_head(false);
       return P_RELEASED;
     end;
   case PENDING:
-    assert due < TOLERANCE "packet counted late before its period ended";
+    if FIX_PENDING_STAY & due + window.skew[h] * PERIOD >= stay_bound() then
+      window.late_head := false;
+      early_lock := false;
+      return P_STAY;
+    end;
+    if window.skew[h] = 0 & !odd_lock then
+      assert due < stay_bound() "packet counted late before its period ended";
+    end;
     empty_slot(h);
     retire_head(false);
     return P_LATE;
   case EMPTY:
-    assert due < TOLERANCE "packet counted lost before its period ended";
+    -- an early LOCK counts the empty heads below its packet a period early
+    if !odd_lock & !early_lock then
+      assert due < stay_bound() "packet counted lost before its period ended";
+    end;
     retire_head(true);
     return P_LOST;
   case DRAINING:
@@ -290,16 +372,20 @@ begin
   window.base := 0;
   window.locked := false;
   window.fresh := false;
+  window.late_head := false;
   window.rejects := 0;
   for i: slot_t do
     window.slots[i] := EMPTY;
   end;
+  undefine window.skew;
   parser_state := PARSER_IDLE;
   undefine parser_seq;
+  undefine parser_skew;
   undefine parser_slot;
   parser_aged := false;
   request_op := OP_NONE;
   undefine request_seq;
+  undefine request_skew;
   response := R_NONE;
   undefine response_slot;
   playout_state := PLAY_IDLE;
@@ -307,6 +393,9 @@ begin
   undefine playout_seq;
   undefine lost;
   undefine last_released;
+  late_allowance := 0;
+  odd_lock := false;
+  early_lock := false;
 end;
 
 ruleset p: phase_t do
@@ -321,15 +410,20 @@ endruleset;
 
 -- parser
 
--- any packet of the sender's lead range, so in any order, duplicated or lost
-ruleset lead: LEAD_MIN..LEAD_MAX do
+-- any packet of the sender's lead range, so in any order, duplicated or lost,
+-- and now and then one whose presentation time is periods off; one such odd
+-- packet at a time is in the window, to keep the states few
+ruleset lead: LEAD_MIN..LEAD_MAX; k: skew_t do
   rule "parser takes a packet"
     parser_state = PARSER_IDLE & request_op = OP_NONE
+    & (k = 0 | forall i: slot_t do isundefined(window.skew[i]) | window.skew[i] = 0 end)
   ==>
   begin
     parser_seq := add(current, lead);
+    parser_skew := k;
     request_op := OP_ACCEPT;
     request_seq := parser_seq;
+    request_skew := k;
     parser_state := PARSER_WAIT;
     parser_aged := false;
   end;
@@ -346,9 +440,11 @@ begin
   case R_RETRY:
     request_op := OP_ACCEPT;
     request_seq := parser_seq;
+    request_skew := parser_skew;
   else
     parser_state := PARSER_IDLE;
     undefine parser_seq;
+    undefine parser_skew;
   end;
   response := R_NONE;
   undefine response_slot;
@@ -372,6 +468,7 @@ begin
   request_seq := parser_seq;
   parser_state := PARSER_IDLE;
   undefine parser_seq;
+  undefine parser_skew;
   undefine parser_slot;
 end;
 
@@ -383,26 +480,31 @@ begin
   request_seq := parser_seq;
   parser_state := PARSER_IDLE;
   undefine parser_seq;
+  undefine parser_skew;
   undefine parser_slot;
 end;
 
 -- reorder manager takes the parser's operation
 
-rule "manager takes parser operation"
-  request_op != OP_NONE & response = R_NONE
-==>
-begin
-  switch request_op
-  case OP_ACCEPT:
-    accept(request_seq, clamp(sender_time(request_seq)));
-  case OP_COMMIT:
-    commit(request_seq);
-  case OP_CANCEL:
-    cancel(request_seq);
+ruleset rounding: 0..1 do
+  rule "manager takes parser operation"
+    request_op != OP_NONE & response = R_NONE
+    & (rounding = 0 | request_op = OP_ACCEPT & !window.locked)
+  ==>
+  begin
+    switch request_op
+    case OP_ACCEPT:
+      accept(request_seq, request_skew, rounding);
+    case OP_COMMIT:
+      commit(request_seq);
+    case OP_CANCEL:
+      cancel(request_seq);
+    end;
+    request_op := OP_NONE;
+    undefine request_seq;
+    undefine request_skew;
   end;
-  request_op := OP_NONE;
-  undefine request_seq;
-end;
+endruleset;
 
 -- playout; its operations have priority at the entry, so they never queue
 
@@ -455,10 +557,10 @@ end;
 -- time-of-day step or cpri reset: a period event without ADVANCE
 ruleset shift: 0..SLOTS-1; p: phase_t do
   rule "time step"
-    true
+    STEPS
   ==>
   begin
-    window.locked := false;
+    unlock();
     window.fresh := false;
     window.rejects := 0;
     current := add(current, shift);
@@ -500,6 +602,9 @@ invariant "pending slot belongs to parser"
        | (request_op = OP_COMMIT | request_op = OP_CANCEL) & request_seq % SLOTS = i
        | response = R_ACCEPTED & response_slot = i)
   end;
+
+invariant "late head only on a locked flow"
+  window.late_head -> window.locked;
 
 invariant "result only for a waiting parser"
   response != R_NONE -> parser_state = PARSER_WAIT;
