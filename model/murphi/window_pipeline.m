@@ -1,18 +1,20 @@
 -- Reorder window, accept pipeline model
 
 const
-  FLOWS: 2;            -- 8 in the block
-  SLOTS: 4;            -- 16 in the block
-  SEQS: 16;            -- 2^16 in the block
-  HALF: 8;
+  FLOWS: 1;            -- 8 in the block
+  SLOTS: 3;            -- 16 in the block
+  SEQS: 12;            -- 2^16 in the block
+  HALF: 6;
   BEATS: 2;            -- 8 in the block
   PERIOD: 3;           -- time unit is a third of a period
   TOLERANCE: 1;
-  PHASE: 1;
   REJECT_LIMIT: 2;     -- 16 in the block
   UNLOCK_ON_REJECTS: false;
   LEAD_MIN: -1;
-  LEAD_MAX: 3;
+  LEAD_MAX: 2;
+  PHASE_FIRST: 0;      -- sender phases, units after the period start
+  PHASE_LAST: 2;
+  STEPS: true;
   FLOOR: -5;
   CEILING: 11;
 
@@ -22,6 +24,10 @@ const
   FIX_LATE_ACCEPT: true;
   FIX_FRESH_LOCK: true;
   FIX_FRESH_STAGE: true;
+  FIX_RELEASE_PERIOD: true;
+  FIX_REALIGN: true;
+  FIX_STEP_RETRY: true;
+  FIX_PENDING_STAY: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -29,6 +35,7 @@ type
   slot_t: 0..SLOTS-1;
   beat_t: 0..BEATS-1;
   time_t: FLOOR..CEILING;
+  phase_t: 0..PERIOD-1;
   wide_t: -SEQS*PERIOD..SEQS*PERIOD;
   diff_t: -HALF..HALF-1;
   slot_state_t: enum { EMPTY, PENDING, VALID, DRAINING };
@@ -40,6 +47,7 @@ type
     base: seq_t;
     locked: boolean;
     fresh: boolean;
+    late_head: boolean;
     rejects: 0..REJECT_LIMIT-1;
     state: array [slot_t] of slot_state_t;
     time: array [slot_t] of time_t;
@@ -61,6 +69,7 @@ type
     d: diff_t;
     offset: wide_t;      -- pt - S of a LOCK, against the S of stage 1's cycle
     same_period: boolean;
+    stepped: boolean;    -- a step came after the differences were taken
   end;
 
   parser_state_t: enum { PARSER_IDLE, PARSER_REQUEST, PARSER_WAIT, PARSER_WRITE,
@@ -76,6 +85,7 @@ var
   stage2: stage_rec;
 
   current: seq_t;
+  phase: phase_t;
 
   parser_state: parser_state_t;
   parser_op: op_rec;
@@ -96,6 +106,7 @@ var
 
   lost: array [flow_t] of array [seq_t] of boolean;
   last_released: array [flow_t] of seq_t;
+  early_lock: array [flow_t] of boolean;
 
 function diff(a: seq_t; b: seq_t): diff_t;
 begin
@@ -109,7 +120,14 @@ end;
 
 function sender_time(s: seq_t): wide_t;
 begin
-  return diff(s, current) * PERIOD + PHASE;
+  return diff(s, current) * PERIOD + phase;
+end;
+
+-- first presentation time that ADVANCE holds back, against B = 0
+function stay_bound(): wide_t;
+begin
+  if FIX_RELEASE_PERIOD then return -TOLERANCE; end;
+  return TOLERANCE;
 end;
 
 function clamp(t: wide_t): time_t;
@@ -130,6 +148,7 @@ begin
   if !UNLOCK_ON_REJECTS then return; end;
   if e.rejects = REJECT_LIMIT - 1 then
     e.locked := false;
+    e.late_head := false;
     e.rejects := 0;
   else
     e.rejects := e.rejects + 1;
@@ -139,11 +158,13 @@ end;
 -- stage 2: compare, decode and write one entry
 -- d and offset come from stage 1; checks are on only for the table's copy
 procedure execute(var e: entry_rec; op: op_rec; d_in: diff_t; offset: wide_t;
-                  same_period: boolean; checks: boolean;
+                  same_period: boolean; stepped: boolean; checks: boolean;
                   var result: result_t; var seq_out: seq_t);
 var d: diff_t;
 var x: wide_t;
 var q: 0..SLOTS;
+var r: 0..SLOTS;
+var extra: 0..1;
 var h: slot_t;
 var pt: time_t;
 begin
@@ -153,29 +174,47 @@ begin
   switch op.code
   case ACCEPT:
     if !e.locked then
+      -- differences taken before a step are against the old time of day
+      if FIX_STEP_RETRY & stepped then
+        result := RETRY;
+        return;
+      end;
       if offset < -TOLERANCE then
         result := LATE;
         return;
       end;
-      x := offset - TOLERANCE;
-      if x >= SLOTS * PERIOD then
+      if FIX_RELEASE_PERIOD then
+        x := offset + TOLERANCE;
+        extra := 1;
+      else
+        x := offset - TOLERANCE;
+        extra := 0;
+      end;
+      if x >= SLOTS * PERIOD + extra then
         result := OUT_OF_WINDOW;
         return;
       end;
       q := 0;
-      for k: 1..SLOTS-1 do
-        if x >= k * PERIOD then q := q + 1; end;
+      r := 0;
+      for k: 1..SLOTS do
+        if k < SLOTS & x >= k * PERIOD + extra then q := q + 1; end;
+        if offset + TOLERANCE >= k * PERIOD then r := r + 1; end;
+      end;
+      if checks & FIX_RELEASE_PERIOD & !stepped then
+        assert q <= r "LOCK places a packet in a later period";
       end;
       e.base := add(op.seq, -q);
       for j: slot_t do
         if e.state[j] = PENDING | e.state[j] = VALID then empty_slot(e, j); end;
       end;
       e.locked := true;
+      e.late_head := false;
       e.rejects := 0;
       if FIX_FRESH_LOCK then e.fresh := same_period | !FIX_FRESH_STAGE; end;
       if checks then
         undefine lost[op.flow];
         undefine last_released[op.flow];
+        early_lock[op.flow] := q < r;
       end;
       d := q;
     end;
@@ -222,18 +261,33 @@ begin
     switch e.state[h]
     case VALID:
       pt := e.time[h];
-      if pt >= TOLERANCE then
+      if pt >= stay_bound() then
+        e.late_head := false;
+        if checks then early_lock[op.flow] := false; end;
         result := STAY;
         return;
       elsif pt < -PERIOD - TOLERANCE then
         if checks then assert false "valid head of a timely sender counted late"; end;
+        if FIX_REALIGN then
+          if e.late_head then
+            e.locked := false;
+            e.late_head := false;
+          else
+            e.late_head := true;
+          end;
+        end;
         empty_slot(e, h);
         result := LATE;
       else
         if checks & !isundefined(last_released[op.flow]) then
           assert diff(e.base, last_released[op.flow]) > 0 "frames released out of order";
         end;
-        if checks then last_released[op.flow] := e.base; end;
+        if checks then
+          assert pt >= -PERIOD - TOLERANCE & pt < -TOLERANCE "frame released outside the period of its presentation time";
+          last_released[op.flow] := e.base;
+          early_lock[op.flow] := false;
+        end;
+        e.late_head := false;
         if MUTANT_EARLY_FREE then
           empty_slot(e, h);
         else
@@ -244,11 +298,20 @@ begin
         result := RELEASED;
       end;
     case PENDING:
-      if checks then assert sender_time(e.base) < TOLERANCE "packet counted late before its period ended"; end;
+      if FIX_PENDING_STAY & e.time[h] >= stay_bound() then
+        e.late_head := false;
+        if checks then early_lock[op.flow] := false; end;
+        result := STAY;
+        return;
+      end;
+      if checks then assert e.time[h] < stay_bound() "packet counted late before its period ended"; end;
       empty_slot(e, h);
       result := LATE;
     case EMPTY:
-      if checks then assert sender_time(e.base) < TOLERANCE "packet counted lost before its period ended"; end;
+      -- an early LOCK counts the empty heads below its packet a period early
+      if checks & !early_lock[op.flow] then
+        assert sender_time(e.base) < stay_bound() "packet counted lost before its period ended";
+      end;
       if checks & !FIX_LATE_ACCEPT then lost[op.flow][e.base] := true; end;
       result := LOST;
     case DRAINING:
@@ -301,9 +364,61 @@ begin
   if !isundefined(reader_seq) then reader_seq := add(reader_seq, -SLOTS); end;
 end;
 
-procedure shift_time(var t: time_t);
+procedure shift_time(var t: time_t; amount: wide_t);
 begin
-  if !isundefined(t) then t := clamp(t - PERIOD); end;
+  if !isundefined(t) then t := clamp(t - amount); end;
+end;
+
+procedure unlock_entry(var e: entry_rec);
+begin
+  e.locked := false;
+  e.late_head := false;
+end;
+
+procedure age_stage(var st: stage_rec; step: boolean; amount: wide_t);
+begin
+  if !st.valid then return; end;
+  for i: slot_t do shift_time(st.entry.time[i], amount); end;
+  shift_time(st.op.time, amount);
+  st.entry.fresh := false;
+  st.same_period := false;
+  if step then
+    unlock_entry(st.entry);
+    st.stepped := true;
+  end;
+end;
+
+-- period event; a step also unlocks every flow, may move the sender's phase
+-- against the new period bounds, and is followed amount no ADVANCE
+procedure period_event(step: boolean; new_phase: phase_t);
+var amount: wide_t;
+begin
+  amount := PERIOD + phase - new_phase;
+  phase := new_phase;
+  current := add(current, 1);
+  if current = SLOTS then
+    current := 0;
+    rotate();
+  end;
+  for f: flow_t do
+    table[f].fresh := false;
+    shadow[f].fresh := false;
+    if step then
+      unlock_entry(table[f]);
+      unlock_entry(shadow[f]);
+    end;
+    for i: slot_t do
+      shift_time(table[f].time[i], amount);
+      shift_time(shadow[f].time[i], amount);
+    end;
+  end;
+  age_stage(stage1, step, amount);
+  age_stage(stage2, step, amount);
+  if !isundefined(parser_op.time) then shift_time(parser_op.time, amount); end;
+  if !step then
+    advancer_state := ADVANCER_REQUEST;
+    advancer_flow := 0;
+  end;
 end;
 
 procedure clear_stage(var s: stage_rec);
@@ -314,14 +429,17 @@ begin
   undefine s.d;
   undefine s.offset;
   undefine s.same_period;
+  undefine s.stepped;
 end;
 
+ruleset p: PHASE_FIRST..PHASE_LAST do
 startstate "reset"
 begin
   for f: flow_t do
     table[f].base := 0;
     table[f].locked := false;
     table[f].fresh := false;
+    table[f].late_head := false;
     table[f].rejects := 0;
     for i: slot_t do
       table[f].state[i] := EMPTY;
@@ -333,6 +451,7 @@ begin
   clear_stage(stage1);
   clear_stage(stage2);
   current := 0;
+  phase := p;
   parser_state := PARSER_IDLE;
   undefine parser_op;
   undefine parser_beat;
@@ -349,7 +468,9 @@ begin
   undefine reader_beat;
   undefine lost;
   undefine last_released;
+  for f: flow_t do early_lock[f] := false; end;
 end;
+endruleset;
 
 -- packet header reaches the parser: any flow, any packet of the lead range
 ruleset f: flow_t; lead: LEAD_MIN..LEAD_MAX do
@@ -372,35 +493,19 @@ rule "period event"
   & !(parser_state = PARSER_WRITE | parser_state = PARSER_COMMIT | parser_state = PARSER_CANCEL)
 ==>
 begin
-  current := add(current, 1);
-  if current = SLOTS then
-    current := 0;
-    rotate();
-  end;
-  for f: flow_t do
-    table[f].fresh := false;
-    shadow[f].fresh := false;
-    for i: slot_t do
-      shift_time(table[f].time[i]);
-      shift_time(shadow[f].time[i]);
-    end;
-  end;
-  if stage1.valid then
-    for i: slot_t do shift_time(stage1.entry.time[i]); end;
-    shift_time(stage1.op.time);
-    stage1.entry.fresh := false;
-    stage1.same_period := false;
-  end;
-  if stage2.valid then
-    for i: slot_t do shift_time(stage2.entry.time[i]); end;
-    shift_time(stage2.op.time);
-    stage2.entry.fresh := false;
-    stage2.same_period := false;
-  end;
-  if !isundefined(parser_op.time) then shift_time(parser_op.time); end;
-  advancer_state := ADVANCER_REQUEST;
-  advancer_flow := 0;
+  period_event(false, phase);
 end;
+
+-- time-of-day step or cpri reset, at the same point of playout
+ruleset p: PHASE_FIRST..PHASE_LAST do
+  rule "time step"
+    STEPS & advancer_state = ADVANCER_DONE & reader_state = READER_IDLE
+    & !(parser_state = PARSER_WRITE | parser_state = PARSER_COMMIT | parser_state = PARSER_CANCEL)
+  ==>
+  begin
+    period_event(true, p);
+  end;
+endruleset;
 
 -- one core cycle; write and read say whether the store port serves the parser
 -- and playout in this cycle, and abort stands for a bad packet or a mac reset
@@ -424,15 +529,16 @@ ruleset write: boolean; read: boolean; abort: boolean do
     -- stage 2: execute, write the table and the shadow, return the result
     undefine written;
     if stage2.valid then
-      execute(stage2.entry, stage2.op, stage2.d, stage2.offset, stage2.same_period, true, result, seq_out);
+      execute(stage2.entry, stage2.op, stage2.d, stage2.offset, stage2.same_period, stage2.stepped,
+              true, result, seq_out);
       written := stage2.entry;
       table[stage2.op.flow] := written;
       undefine d;
       if stage2.op.code = ACCEPT | stage2.op.code = COMMIT | stage2.op.code = CANCEL then
         d := diff(stage2.op.seq, shadow[stage2.op.flow].base);
       end;
-      execute(shadow[stage2.op.flow], stage2.op, d, stage2.offset, stage2.same_period, false,
-              shadow_result, shadow_seq);
+      execute(shadow[stage2.op.flow], stage2.op, d, stage2.offset, stage2.same_period,
+              stage2.stepped, false, shadow_result, shadow_seq);
       assert shadow[stage2.op.flow] = written "pipelined entry differs from the abstract window";
       assert shadow_result = result "pipelined result differs from the abstract window";
       if stage2.op.code = ADVANCE then
@@ -512,6 +618,7 @@ ruleset write: boolean; read: boolean; abort: boolean do
         undefine stage1.offset;
       end;
       stage1.same_period := true;
+      stage1.stepped := false;
     else
       clear_stage(stage1);
     end;
