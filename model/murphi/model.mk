@@ -5,6 +5,8 @@ MODEL_BUILD := build/model
 MODEL_RUN := sh $(MODEL_SOURCE)/run_model.sh
 MODEL_MESSAGES := $(MODEL_SOURCE)/window_messages.m
 MODEL_PIPELINE := $(MODEL_SOURCE)/window_pipeline.m
+MODEL_ODD := SKEW_MIN=-1 SKEW_MAX=1 STEPS=false
+MODEL_FLOWS := FLOWS=2 PHASE_FIRST=1 PHASE_LAST=1 STEPS=false
 
 .PHONY: model model-tools
 
@@ -16,7 +18,9 @@ model: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@# models as the rules stand
 	$(MODEL_RUN) messages $(MODEL_MESSAGES) $(MODEL_BUILD) pass
+	$(MODEL_RUN) messages_odd $(MODEL_MESSAGES) $(MODEL_BUILD) pass "" $(MODEL_ODD)
 	$(MODEL_RUN) pipeline $(MODEL_PIPELINE) $(MODEL_BUILD) pass
+	$(MODEL_RUN) pipeline_flows $(MODEL_PIPELINE) $(MODEL_BUILD) pass "" $(MODEL_FLOWS)
 	@# head freed at ADVANCE: both models must fail
 	$(MODEL_RUN) messages_early_free $(MODEL_MESSAGES) $(MODEL_BUILD) fail \
 	  "parser writes a slot that playout is reading|read another packet" MUTANT_EARLY_FREE=true
@@ -31,4 +35,16 @@ model: model-tools
 	  "before its period ended" FIX_FRESH_LOCK=false
 	$(MODEL_RUN) pipeline_lock_across_event $(MODEL_PIPELINE) $(MODEL_BUILD) fail \
 	  "timely sender counted late|before its period ended" FIX_FRESH_STAGE=false
+	$(MODEL_RUN) messages_release_window $(MODEL_MESSAGES) $(MODEL_BUILD) fail \
+	  "outside the period of its presentation time" FIX_RELEASE_PERIOD=false
+	$(MODEL_RUN) pipeline_release_window $(MODEL_PIPELINE) $(MODEL_BUILD) fail \
+	  "outside the period of its presentation time" FIX_RELEASE_PERIOD=false
+	$(MODEL_RUN) messages_odd_no_realign $(MODEL_MESSAGES) $(MODEL_BUILD) fail \
+	  "timely sender counted late" $(MODEL_ODD) FIX_REALIGN=false
+	$(MODEL_RUN) pipeline_lock_across_step $(MODEL_PIPELINE) $(MODEL_BUILD) fail \
+	  "timely sender counted late|before its period ended" FIX_STEP_RETRY=false
+	$(MODEL_RUN) messages_early_lock_pending $(MODEL_MESSAGES) $(MODEL_BUILD) fail \
+	  "packet counted late before its period ended" FIX_PENDING_STAY=false
+	$(MODEL_RUN) pipeline_early_lock_pending $(MODEL_PIPELINE) $(MODEL_BUILD) fail \
+	  "packet counted late before its period ended" FIX_PENDING_STAY=false
 	@echo "model: all runs as expected"

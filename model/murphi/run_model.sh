@@ -23,7 +23,7 @@ for setting in "$@"; do
   constant=${setting%%=*}
   value=${setting#*=}
   grep -q "^  $constant: " "$copy" || { echo "model: $name: no constant $constant in $source"; exit 1; }
-  sed -i "s/^  $constant: [a-z0-9]*;/  $constant: $value;/" "$copy"
+  sed -i "s/^  $constant: [a-z0-9-]*;/  $constant: $value;/" "$copy"
 done
 
 # generate and compile the verifier
