@@ -2,11 +2,11 @@ Reorder window models
 =====================
 
 The window rules of the reorder manager and its two-stage accept pipeline are
-checked with two Murphi models before the RTL is written. The messages model
-treats every window operation as one atomic step and lets the parser, playout,
-the sender and time interleave in every order. The pipeline model runs the same
-rules cycle by cycle through the two stages, with the window table, forwarding,
-entry priority and the store's beat reads and writes. Both models are in
+checked with two Murphi models. The messages model treats every window
+operation as one atomic step and lets the parser, playout, the sender and time
+interleave in every order. The pipeline model runs the same rules cycle by
+cycle through the two stages, with the window table, forwarding, entry
+priority and the store's beat reads and writes. Both models are in
 ``model/murphi/`` and run with ``make model``.
 
 Running the models
@@ -16,26 +16,34 @@ Running the models
 checkout) needs the Debian package ``rumur`` and a C compiler. It installs
 nothing and stops at once if ``rumur`` is missing. Each run turns a copy of a
 model into a C verifier, compiles it with ``cc -O2 -mcx16`` and checks it with
-4 threads and a limit of 300 s. Copies, verifiers and logs are written to
+``MODEL_THREADS`` threads (4 unless set) and a limit of 300 s
+(``MODEL_SECONDS``). Copies, verifiers and logs are written to
 ``build/model/``, and each log ends with the counterexample trace of a failing
 run. The target ends non-zero when a run that must pass finds an error, when a
 run that must fail passes or fails on another error, or when a run does not
 finish.
 
-The models carry switches as constants. The recipe flips them in a copy of the
-model (``run_model.sh NAME SOURCE BUILD pass|fail MESSAGE CONSTANT=VALUE``).
+The models carry switches and sizes as constants. The recipe sets them in a
+copy of the model (``run_model.sh NAME SOURCE BUILD pass|fail MESSAGE
+CONSTANT=VALUE``).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - switch
+     - settings
      - must
    * - ``messages``
-     - none
+     - none: timely sender, steps
+     - pass
+   * - ``messages_odd``
+     - odd packets, no steps
      - pass
    * - ``pipeline``
-     - none
+     - none: one flow, every phase, steps
+     - pass
+   * - ``pipeline_flows``
+     - two flows, middle phase, no steps
      - pass
    * - ``messages_early_free``
      - ``MUTANT_EARLY_FREE``: ADVANCE empties a released head at once
@@ -55,11 +63,24 @@ model (``run_model.sh NAME SOURCE BUILD pass|fail MESSAGE CONSTANT=VALUE``).
    * - ``pipeline_lock_across_event``
      - ``FIX_FRESH_STAGE`` off (finding 3 undone)
      - fail, timely head counted late
+   * - ``messages_release_window``, ``pipeline_release_window``
+     - ``FIX_RELEASE_PERIOD`` off (finding 4 undone)
+     - fail, frame released outside its period
+   * - ``messages_odd_no_realign``
+     - odd packets, ``FIX_REALIGN`` off (finding 5 undone)
+     - fail, timely head counted late
+   * - ``pipeline_lock_across_step``
+     - ``FIX_STEP_RETRY`` off (finding 6 undone)
+     - fail, timely head counted late or counted before its period ended
+   * - ``messages_early_lock_pending``, ``pipeline_early_lock_pending``
+     - ``FIX_PENDING_STAY`` off (finding 7 undone)
+     - fail, packet counted late before its period ended
 
 Sizes
 -----
 
-The models are cut to the smallest size at which requests collide.
+The models are cut to the smallest size at which requests collide and at which
+the findings below still show.
 
 .. list-table::
    :header-rows: 1
@@ -71,15 +92,15 @@ The models are cut to the smallest size at which requests collide.
    * - flows
      - 8
      - 1
-     - 2
+     - 1 (``pipeline_flows``: 2)
    * - slots in the window
      - 16
-     - 4
-     - 4
+     - 3
+     - 3
    * - sequence numbers
      - 2^16
-     - modulo 16
-     - modulo 16
+     - modulo 12
+     - modulo 12
    * - period
      - 260.42 ns
      - 3 time units
@@ -98,39 +119,53 @@ The models are cut to the smallest size at which requests collide.
      - 2
    * - packet lead on its period
      - any
-     - -2 to 4 periods
-     - -1 to 3 periods
-   * - presentation time within its period
+     - -2 to 3 periods
+     - -1 to 2 periods
+   * - sender phase (presentation time after the start of its period)
      - any
-     - start, middle or end (1, 2 or 3 units after the start)
-     - middle
+     - 0, 1 or 2 units
+     - 0, 1 or 2 units (``pipeline_flows``: 1)
+   * - odd packets (presentation time off the sender's)
+     - any
+     - -1 or +1 period, one at a time (``messages_odd``)
+     - none
 
-With a window of 4 slots and 16 sequence numbers, a difference d reads as late
-from -8 to -1, in the window from 0 to 3, and out of window from 4 to 7, which
-keeps the proportions of the block. Every sequence number is renumbered by -4
-when the period count passes 4, because that keeps slots and differences and
-cuts the states by four. Slots and payload that no operation owns are
-undefined.
+With a window of 3 slots and 12 sequence numbers, a difference d reads as late
+from -6 to -1, in the window from 0 to 2, and out of window from 3 to 5, which
+keeps the proportions of the block. Every sequence number is renumbered by -3
+when the period count passes 3, because that keeps slots and differences and
+cuts the states by four. Slots, payload and presentation times that no
+operation owns are undefined.
+
+The three phases give every case of the period rule. With ``TOLERANCE`` at one
+unit, phase 0 lies within ``TOLERANCE`` after a period start, phase 1 in the
+middle, and phase 2 at ``TOLERANCE`` before the next start, so it belongs to
+the next period. LOCK's thresholds are k periods plus one unit, which stands
+for rounding k x 260.42 ns up. In the messages model the distance from S to a
+later period start can be the grid value or one unit more, as the whole
+nanoseconds of the time of day give (S differences of 260 and 261 ns).
 
 The messages model
 ------------------
 
 The sender is timely: the packet with sequence number n carries the
-presentation time of period n, at a fixed phase. Whenever the parser is idle it
+presentation time of period n plus the phase. Whenever the parser is idle it
 takes any sequence number within the lead range, so packets come in any order,
-duplicated and lost. The parser then waits for the result, writes the payload
-tag and sends COMMIT, or sends CANCEL at any point after ACCEPTED (bad packet or
-mac reset). RETRY makes it send the same ACCEPT again.
+duplicated and lost. In ``messages_odd`` it can also take an odd packet, whose
+presentation time is one period before or after the sender's, while no other
+odd packet is in the window. The parser then waits for the result, writes the
+payload tag and sends COMMIT, or sends CANCEL at any point after ACCEPTED (bad
+packet or mac reset). RETRY makes it send the same ACCEPT again.
 
 The period event is taken only once playout has served its link, because
 playout finishes within 171 of the 260 cycles. A period cut short is always a
 step of the time of day, so a step is modelled as a period event that unlocks
-the flow, sends no ADVANCE, ends an open read with RELEASE and moves the
-sender's numbers by 0 to 3 periods against the window. A cpri reset alone has
-the same effect. A core reset clears the window, the parser and playout.
-Playout's ADVANCE and RELEASE have priority at the pipeline's entry, so they
-take effect at once, while the parser's operations queue in a channel of one
-place.
+the flow, sends no ADVANCE, ends an open read with RELEASE, moves the sender's
+numbers by 0 to 2 periods against the window and gives it any phase. A cpri
+reset alone has the same effect. A core reset clears the window, the parser
+and playout. Playout's ADVANCE and RELEASE have priority at the pipeline's
+entry, so they take effect at once, while the parser's operations queue in a
+channel of one place.
 
 A message that its state does not expect stops the model:
 
@@ -159,29 +194,38 @@ The checks are:
    * - counting
      - No sequence number is counted lost by ADVANCE and late by a later
        ACCEPT.
+   * - release period
+     - A frame is released only by the ADVANCE of the period whose bounds,
+       moved ``TOLERANCE`` earlier, contain its presentation time. The
+       release period of a timely sender therefore does not depend on where
+       its locking ACCEPT fell.
+   * - LOCK
+     - LOCK never places its packet in a later period than the one above.
    * - alignment
-     - ADVANCE never counts a head lost or late while its presentation time is
-       at or after B + ``TOLERANCE``, and never finds a timely valid head late.
+     - A timely packet is never counted lost or late by ADVANCE before its
+       period has ended. A valid head of the timely sender is never counted
+       late, except for at most three after an odd packet.
    * - deadlock
      - No state is without a successor, and from every state the parser and
        playout can return to idle (two liveness properties).
 
 The presentation time of a slot is not stored in this model. ADVANCE takes it
-from the sender's time of the head's sequence number, which is exact because
-the sender is timely and a step unlocks the flow.
+from the sender's time of the head's sequence number and the slot's odd
+offset, which is exact because a step unlocks the flow and the next LOCK
+empties the window.
 
 The pipeline model
 ------------------
 
-The window table holds, for each flow, the base, the locked and fresh bits, the
-run of rejects, and the state and presentation time of every slot. One
-operation enters stage 1 in a cycle: a pending RELEASE first, then a pending
-ADVANCE, then the parser's operation, which otherwise waits. Stage 1 reads the
-flow's entry and computes d = s - base and, for an ACCEPT, pt - S. When stage 2
-holds an operation of the same flow, its written entry replaces the table read
-before d is computed. Stage 2 applies the window rule to the entry that it
-carries, writes it to the table and returns the result in that cycle, two
-cycles after entry.
+The window table holds, for each flow, the base, the locked, fresh and
+late-head bits, the run of rejects, and the state and presentation time of
+every slot. One operation enters stage 1 in a cycle: a pending RELEASE first,
+then a pending ADVANCE, then the parser's operation, which otherwise waits.
+Stage 1 reads the flow's entry and computes d = s - base and, for an ACCEPT,
+pt - S. When stage 2 holds an operation of the same flow, its written entry
+replaces the table read before d is computed. Stage 2 applies the window rule
+to the entry that it carries, writes it to the table and returns the result in
+that cycle, two cycles after entry.
 
 The parser writes beats 0 and 1 after ACCEPTED and sends COMMIT after the last
 beat. Playout issues the ADVANCE of flow 0 at the period event and the ADVANCE
@@ -191,24 +235,34 @@ enters after the last read. In every cycle the parser's write and playout's
 read can each stall, which covers every outcome of the store's bank
 arbitration, and the parser can abandon a packet.
 
+A step comes at the same point as a period event. It unlocks every flow in the
+table and in both stage registers, moves every stored presentation time by the
+period plus the change of phase (an S difference of 1 to 5 units), and is
+followed by no ADVANCE. An ACCEPT in either stage at the step keeps the pt - S
+that stage 1 took, and its stage bit records that a step came since.
+
 An abstract window of the messages model's rules is kept beside the table. It
 is updated when an operation leaves stage 2, and its entry and result must
 equal the pipelined ones. The abstract window takes pt - S as stage 1 latched
 it. The model also checks ownership at each beat write, data at each beat read,
-order, counting and alignment as the messages model does. Deadlock is checked
-in the messages model only, because a core cycle can always be taken here.
+order, counting, release period, LOCK and alignment as the messages model
+does, against the stored presentation times. Deadlock is checked in the
+messages model only, because a core cycle can always be taken here.
 
-The pipeline model leaves out unlocking after rejects, steps and resets, which
-the messages model covers, and phases other than the middle of the period.
-The period event does not fall while the parser writes a packet, since a
-packet's 8 beats take far less than a period.
+The pipeline model leaves out unlocking after rejects and core resets, which
+the messages model covers, odd packets, and a step while playout streams. The
+``pipeline`` run has one flow, and the ``pipeline_flows`` run, with two flows,
+has the middle phase only and no steps. The period event does not fall while
+the parser writes a packet, since a packet's 8 beats take far less than a
+period.
 
 What the models found
 ---------------------
 
 Each finding below was a counterexample against the rules as they were
 written. Its rule change is applied in both models and stays behind a switch,
-so ``make model`` shows the counterexample again each time.
+so ``make model`` shows the counterexample again each time. Findings 4 to 6
+are against the rules of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -253,20 +307,80 @@ so ``make model`` shows the counterexample again each time.
      - Send an unlocked flow's first packet so that its ACCEPT enters the
        pipeline in the cycle of the period event: the frame is played once,
        and no late is counted then or later.
+   * - 4. the release period depends on the side of the event on which LOCK
+       falls
+     - Phase 0: packet 1 has pt = 3, the start of period 1. Its ACCEPT comes
+       in period 0 and locks with pt - S - ``TOLERANCE`` = 2, so q = 0 and
+       base 1. The ADVANCE at the event of time 3 releases it, because the
+       window [A - ``TOLERANCE``, B + ``TOLERANCE``) of period 0 contains 3.
+       Had the ACCEPT come after that event, LOCK would have marked the flow
+       fresh and the frame would have left one period later. The pipeline
+       model gives the same trace with the ACCEPT in its stages.
+     - A presentation time belongs to the period [A, B) with A - ``TOLERANCE``
+       <= pt < B - ``TOLERANCE``. ADVANCE keeps a valid head with pt >= B -
+       ``TOLERANCE`` (STAY). LOCK takes x = pt - S + ``TOLERANCE`` against
+       thresholds of k periods rounded up to whole ns.
+     - Lock a flow with pt = period start + 25 ns at ``TOLERANCE`` 31, once
+       with the first packet before the period event and once after it: the
+       frames leave in the same period both times.
+   * - 5. the window stays behind the sender after an odd packet
+     - Phase 1: odd packet 11, whose pt is one period late, locks the flow
+       and is cancelled. The base is now a period behind the sender. The
+       timely packets 11, 0, 1 and 2 are accepted and committed, and four
+       ADVANCEs in a row find each of them late. Nothing unlocks the flow,
+       because late heads are no rejects.
+     - Each flow has a late-head bit. A valid head counted late sets it, and
+       unlocks the flow when it is set already. RELEASED, STAY, LOCK and every
+       unlock clear it. The next ACCEPT locks the flow again.
+     - Send one packet with pt three periods late in a steady flow: the flow
+       plays its timely packets again within a few periods.
+   * - 6. LOCK across a step
+     - Phase 1: ACCEPT of packet 0 takes pt - S = 1 in stage 1. A step (S
+       difference 4 units, phase 0 after it) comes, and stage 2 locks with the
+       old difference, base 0, not fresh. The step's event has no ADVANCE, so
+       at the next event the head's pt is -5 and ADVANCE counts the timely
+       packet late.
+     - An ACCEPT whose differences were taken before a step and that reaches
+       stage 2 after it makes no LOCK and returns RETRY. Nothing is counted
+       and the run of rejects is unchanged.
+     - Let a step come while a locked flow's ACCEPT is in the pipeline (first
+       beat 11 to 14 ns before the step's period event): the flow plays in
+       its periods from the next packet on.
+   * - 7. a LOCK one period early and a pending head
+     - Phase 2: packet 0 has pt = 2, so pt + ``TOLERANCE`` lies on the next
+       period start. The distance to that start is 3 units, below the
+       threshold of 4, so LOCK places the packet in the current period, base
+       0. The period event comes while the parser still writes the packet,
+       and ADVANCE counts the pending head late before its period.
+     - ADVANCE keeps a pending head with pt >= B - ``TOLERANCE`` (STAY), as it
+       keeps a valid one. Nothing is counted, and the base stays.
+     - Lock a flow with pt + ``TOLERANCE`` 0 to 1 ns past a period start as
+       the next period event will give it, and let the event come while the
+       packet is written: the frame is played in its period.
+
+A LOCK one period early also tests the heads below its packet one period
+early. An empty one among them is counted lost a period before its period ends,
+and if its packet then arrives in time it is rejected as late. The models
+accept this until the next STAY or release of a timely frame, because ADVANCE
+has no presentation time for an empty slot, and it needs a presentation time
+within 1 ns of a period bound.
+
+After an odd packet, up to three timely heads can be counted late, not two:
+the odd frame's own release between two late heads clears the late-head bit.
 
 Both early-free mutants fail as design review R1 predicts. In the messages
-model, packet 0 is released and its slot is emptied at once. ACCEPT of packet
-4 takes slot 0, and the parser writes it while playout is reading packet 0. In
+model, packet 1 is released and its slot is emptied at once. ACCEPT of packet
+4 takes slot 1, and the parser writes it while playout is reading packet 1. In
 the pipeline model the ACCEPT that enters right behind the ADVANCE takes the
 slot, and the parser's first beat write meets playout's read of the same slot.
-Without forwarding, the pipeline model fails within 3 cycles: an ADVANCE enters
-behind the ACCEPT that locks its flow, writes back the unlocked entry that it
-read, and the new pending slot is lost.
+Without forwarding, the pipeline model fails within a few cycles: an ADVANCE
+enters behind the ACCEPT that locks its flow, writes back the unlocked entry
+that it read, and the new pending slot is lost.
 
 The models found no fault in the rules of design review R1 (draining until
-RELEASE, RETRY on a draining slot), R2 (release against the period bounds with
-``TOLERANCE``), R3 (LOCK aligns the base) or R10 (a pending head counted late,
-a COMMIT below the window counts nothing), once the changes above are in.
+RELEASE, RETRY on a draining slot), R3 (LOCK aligns the base) or R10 (a pending
+head counted late, a COMMIT below the window counts nothing), once the changes
+above are in.
 
 Decisions taken in the models
 -----------------------------
@@ -289,11 +403,18 @@ follows.
 * The fresh bit of finding 2 sits outside the entry that a stage carries, or
   is cleared in both stage registers at the period event, so that a stage's
   write-back cannot restore it.
+* A step takes effect at the start of its cycle, like every period event. An
+  operation in stage 2 in that cycle sees the flow unlocked, and an ACCEPT
+  there returns RETRY.
+* The late-head unlock of finding 5 still empties the head, counts it late and
+  moves the base.
+* After a step the sender keeps its numbers and its presentation times, so
+  every stored presentation time moves by the S difference.
 
 Run figures
 -----------
 
-Figures of one ``make model`` run on 4 threads.
+Figures of one ``make model`` run with ``MODEL_THREADS=2``.
 
 .. list-table::
    :header-rows: 1
@@ -305,45 +426,85 @@ Figures of one ``make model`` run on 4 threads.
      - seconds
    * - ``messages``
      - pass
-     - 5,365,376
-     - 80,511,368
-     - 193
+     - 1,315,236
+     - 16,159,980
+     - 33
+   * - ``messages_odd``
+     - pass
+     - 8,262,330
+     - 30,753,558
+     - 79
    * - ``pipeline``
      - pass
-     - 54,283,920
-     - 115,853,792
-     - 208
+     - 18,643,068
+     - 54,492,132
+     - 158
+   * - ``pipeline_flows``
+     - pass
+     - 4,888,272
+     - 10,377,432
+     - 29
    * - ``messages_early_free``
      - fail as required
-     - 63,984
-     - 533,587
-     - 1
+     - 83,359
+     - 613,764
+     - 0
    * - ``pipeline_early_free``
      - fail as required
-     - 28,320
-     - 47,737
+     - 59,724
+     - 125,603
      - 0
    * - ``pipeline_no_forward``
      - fail as required
-     - 77
-     - 96
+     - 1,081
+     - 1,828
      - 0
    * - ``messages_late_accept_counted``
      - fail as required
-     - 8,893
-     - 70,663
+     - 14,115
+     - 104,500
      - 0
    * - ``messages_lock_before_advance``
      - fail as required
-     - 544
-     - 1,476
+     - 270
+     - 797
      - 0
    * - ``pipeline_lock_across_event``
      - fail as required
-     - 29,921
-     - 46,017
+     - 13,098
+     - 26,029
+     - 0
+   * - ``messages_release_window``
+     - fail as required
+     - 17,285
+     - 134,229
+     - 0
+   * - ``pipeline_release_window``
+     - fail as required
+     - 31,414
+     - 62,014
+     - 0
+   * - ``messages_odd_no_realign``
+     - fail as required
+     - 1,704,797
+     - 5,542,998
+     - 9
+   * - ``pipeline_lock_across_step``
+     - fail as required
+     - 28,109
+     - 55,828
+     - 0
+   * - ``messages_early_lock_pending``
+     - fail as required
+     - 2,013
+     - 10,572
+     - 0
+   * - ``pipeline_early_lock_pending``
+     - fail as required
+     - 3,283
+     - 5,786
      - 0
 
-The state counts of failing runs vary from run to run, because the four
-threads reach the first error in a different order. The whole target takes
-about 7 minutes.
+The state counts of failing runs vary from run to run, because the threads
+reach the first error in a different order. The whole target took about 6
+minutes.
