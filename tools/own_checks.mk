@@ -88,6 +88,28 @@ else \
 fi
 endef
 
+# SRAM pins moved onto the nets after their clock muxes must fail the skew
+# over every sink in functional mode at the slow corner, while the register
+# skew still passes.
+define own_bad_sram_skew
+echo "bad input: every SRAM clock pin moved onto the root of its tree"; \
+ROOT_LAYOUT=$(OWN_SINK_DATABASE) ROOT_OUTPUT=$(OWN_BAD)/sram_root.odb \
+  $(OWN_LAYPNR) -no_init -threads $(OWN_THREADS) -exit scripts/sram_root_tap.tcl \
+  > $(OWN_BAD)/sram_root.log 2>&1 || { tail -3 $(OWN_BAD)/sram_root.log; status=1; }; \
+grep "^sram_root_tap: " $(OWN_BAD)/sram_root.log; \
+if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_LAYOUT=$(OWN_BAD)/sram_root.odb CLOCK_LEFS="$(OWN_LEFS)" \
+     CLOCK_LIBS="$(OWN_LIBS_slow)" CLOCK_SDC=constraints/roe_analyzer_func.sdc \
+     CLOCK_REPORT=$(OWN_BAD)/sram_root_clocks.txt CLOCK_PARASITICS=estimate CLOCK_RC_SCRIPT=$(OWN_RC_SCRIPT) PLATFORM_DIR=$(OWN_PLATFORM) \
+     $(OWN_CLOCK_SESSION) > $(OWN_BAD)/sram_root_clocks.log 2>&1; then \
+  echo "sram skew bad input: FAIL, it passed"; status=1; \
+else \
+  failed=$$(awk '$$1 == "figure" && $$2 == "skew" && $$6 + 0 <= 80 && $$8 == "FAIL" { print $$5 " " $$6 " / " $$7 " ps" }' \
+    $(OWN_BAD)/sram_root_clocks.txt); \
+  if [ -n "$$failed" ]; then echo "sram skew bad input: PASS, register / all-sink skew $$failed" | tr '\n' ' '; echo; \
+  else status=1; fi; \
+fi
+endef
+
 # A netlist with cpri_valid cut from its driver must fail the reset simulation.
 define own_bad_reset_sim
 echo "bad input: the netlist with cpri_valid undriven"; \
