@@ -306,7 +306,8 @@ foreach inst $macros {
       }
     }
     set gated [expr {[gate_of [get_nets -of_objects $clock_pin]] ne ""}]
-    lappend macro_leads [list [get_full_name $clock_pin] [lindex $pin_clocks 0] $gated $earliest_driver $pin_arrival]
+    lappend macro_leads [list [get_full_name $clock_pin] [lindex $pin_clocks 0] $gated $earliest_driver $pin_arrival \
+      [get_property $clock_pin arrival_max_rise]]
   }
 }
 
@@ -320,22 +321,28 @@ set failures 0
 say "mode $mode, corner $corner, parasitics from $parasitics_note"
 say "arrivals are the latest rising edge at each clock pin, in ps, derates as the SDC sets them"
 say ""
-say [format "%-10s %9s %9s %9s %7s   %7s %12s %7s" domain registers earliest latest skew macros "with macros" verdict]
+
+# Judge the spread over every sink of a domain, the SRAM clock pins with the
+# registers, so that the planned SRAM lead counts inside the limit.
+say [format "%-10s %9s %9s %9s %9s   %6s %9s %9s %7s" domain registers earliest latest skew "SRAM" earliest "all sinks" verdict]
 set figures {}
-foreach key [lsort [array names count *,register]] {
-  if {[llength [split $key ,]] != 2} {
-    continue
-  }
+foreach key [lsort [array names count *,all]] {
   set domain [lindex [split $key ,] 0]
-  set skew [expr {$latest($key) - $earliest($key)}]
-  set all_skew [expr {$latest($domain,all) - $earliest($domain,all)}]
+  set all_skew [expr {$latest($key) - $earliest($key)}]
+  if {[info exists count($domain,register)]} {
+    set registers $count($domain,register)
+    set skew [expr {$latest($domain,register) - $earliest($domain,register)}]
+    set register_figures [format "%9d %9.1f %9.1f %9.1f" $registers $earliest($domain,register) $latest($domain,register) $skew]
+  } else {
+    set skew 0.0
+    set register_figures [format "%9d %9s %9s %9s" 0 - - -]
+  }
   set macros [expr {[info exists count($domain,macro)] ? $count($domain,macro) : 0}]
-  set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+  set verdict [expr {$all_skew <= $skew_limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  say [format "%-10s %9d %9.1f %9.1f %7.1f   %7d %12.1f %7s" $domain $count($key) \
-    $earliest($key) $latest($key) $skew $macros $all_skew $verdict]
+  say [format "%-10s %s   %6d %9.1f %9.1f %7s" $domain $register_figures $macros $earliest($key) $all_skew $verdict]
   lappend figures "skew $mode $corner $domain [format %.1f $skew] [format %.1f $all_skew] $verdict"
 }
 say ""
@@ -360,11 +367,12 @@ foreach key [lsort [array names insertion]] {
 # macro leads, judged at the fast corner in functional mode
 set lead_judged [expr {$mode eq "func" && $corner eq "fast"}]
 say ""
-say [format "%-58s %-9s %-6s %10s %8s %7s %7s" "macro clock pin" clock gated registers pin lead verdict]
+say [format "%-58s %-9s %-6s %10s %8s %7s %7s %8s %7s" "macro clock pin" clock gated registers pin lead verdict "pin late" "ahead"]
 foreach item [lsort -index 0 $macro_leads] {
-  lassign $item name clock gated driver arrival
+  lassign $item name clock gated driver arrival late
+  set ahead [expr {[info exists latest($clock,all)] ? [format %.1f [expr {$latest($clock,all) - $late}]] : "-"}]
   if {$driver eq ""} {
-    say [format "%-58s %-9s %-6s %10s %8.1f %7s %7s" $name $clock [expr {$gated ? "yes" : "no"}] - $arrival - FAIL]
+    say [format "%-58s %-9s %-6s %10s %8.1f %7s %7s %8.1f %7s" $name $clock [expr {$gated ? "yes" : "no"}] - $arrival - FAIL $late $ahead]
     incr failures
     continue
   }
@@ -373,9 +381,10 @@ foreach item [lsort -index 0 $macro_leads] {
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  say [format "%-58s %-9s %-6s %10.1f %8.1f %7.1f %7s" $name $clock [expr {$gated ? "yes" : "no"}] $driver $arrival $lead $verdict]
+  say [format "%-58s %-9s %-6s %10.1f %8.1f %7.1f %7s %8.1f %7s" $name $clock [expr {$gated ? "yes" : "no"}] $driver $arrival $lead $verdict $late $ahead]
   lappend figures "macro_lead $mode $corner $name [format %.1f $lead] $verdict"
 }
+say "macro pins: lead at the earliest edges over the registers driving the pin, and the latest edge ahead of the latest sink of its domain"
 
 # gated groups against the free registers of their domain
 say ""
@@ -415,7 +424,7 @@ if {$parasitics eq "estimate"} {
 } else {
   set verdict [expr {$failures ? "FAIL" : "PASS"}]
 }
-say "limits: skew $skew_limit ps at registers, insertion $insertion_limit ps a tree, macro lead $macro_lead_limit ps at the fast corner in func"
+say "limits: skew $skew_limit ps over every sink of a domain, SRAM clock pins included, insertion $insertion_limit ps a tree, macro lead $macro_lead_limit ps at the fast corner in func"
 puts $report "verdict $mode $corner $verdict"
 close $report
 puts "check_clocks: $mode $corner $verdict"

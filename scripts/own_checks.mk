@@ -103,7 +103,7 @@ hold-doc: $(OWN_HOLD_TIMING)
 	  > $(OWN_DIR)/hold_doc.log 2>&1; status=$$?; tail -3 $(OWN_DIR)/hold_doc.log; exit $$status
 
 # Fold the four clock reports into one line: the worst register skew, the
-# worst skew with macros, the longest insertion.
+# worst skew over every sink, the longest insertion.
 define own_clock_summary
 awk '$$1 == "figure" && $$2 == "skew" { \
        if ($$6 + 0 >= skew) { skew = $$6; skew_at = $$5 ", " $$3 ", " $$4 } \
@@ -121,7 +121,7 @@ awk '$$1 == "figure" && $$2 == "skew" { \
      END { \
        verdict = failed ? "FAIL" : (verdicts ~ /ESTIMATE/ ? "ESTIMATE" : "PASS"); \
        if (sessions != 4 || leads == 0) verdict = "FAIL"; \
-       printf "clocks: %s, %d of 4 mode and corner runs, worst register skew %s ps (%s), with macros %s ps (%s), longest insertion %s ps (%s), smallest macro lead %s ps of %d (%s, func, fast), latest gated group %s ps after the free registers (%s)\n", \
+       printf "clocks: %s, %d of 4 mode and corner runs, worst register skew %s ps (%s), over every sink %s ps (%s), longest insertion %s ps (%s), smallest macro lead %s ps of %d (%s, func, fast), latest gated group %s ps after the free registers (%s)\n", \
          verdict, sessions, skew, skew_at, macro, macro_at, insertion, insertion_at, lead, leads, lead_at, offset, offset_at }' \
   $(foreach session,func_slow func_fast shift_slow shift_fast,$(OWN_DIR)/clocks_$(session).txt) > $(OWN_DIR)/clocks.result
 endef
@@ -192,6 +192,7 @@ own-checks-bad-inputs: $(OWN_BAD)/vt.def $(OWN_BAD)/hold.def $(OWN_BAD)/hold_tim
 	else grep "chain 0 differs" $(OWN_BAD)/chains.log && echo "chains bad input: PASS, it failed" || status=1; fi; \
 	$(own_bad_clocks); \
 	$(own_bad_macro_lead); \
+	$(own_bad_sram_skew); \
 	$(own_bad_reset_sim); \
 	if [ $$status -ne 0 ]; then echo "own-checks-bad-inputs: FAIL"; exit 1; fi; \
 	echo "own-checks-bad-inputs: PASS, every check failed on its bad input"
