@@ -380,16 +380,23 @@ puts $report "arrivals in ps, earliest at the fast corner; registers: the earlie
 # Balance the smaller trees to the core tree after their muxes, with buffers
 # at the mux outputs. Paths between trees are then timed almost without skew
 # in shift, where one clock feeds every tree, and on the 1:4 core-fab paths.
-# The balance is taken at the fast corner, where those paths need hold, and
-# after the SRAM taps, whose load made the core tree 15 to 35 ps later.
+# The balance is taken after the SRAM taps, whose load made the core tree 15
+# to 35 ps later, and on the mean of the two corners. Balanced at the fast
+# corner alone, where those paths need hold, the cpri tree came out 15 ps
+# ahead of the core tree at the slow corner, and its SRAM read pins with it,
+# which in shift took them beyond the 80 ps skew to the latest core register.
 set tree_buffer BUFx4_ASAP7_75t_SL
+proc corner_mean {clock} {
+  return [expr {([mean_clock_arrival $clock fast] + [mean_clock_arrival $clock slow]) / 2.0}]
+}
 
-# Delay of one balance buffer at the fast corner, which sets the first step.
-# Taken as zero, a 3 ps gap got a buffer and left the mac tree 8.5 ps behind
-# the core tree, which every scan-mode input path then padded for.
-set tree_step 11.0
-set core_mean [mean_clock_arrival core_clk fast]
-puts $report [format "core_clk mean arrival %.1f ps at the fast corner before balancing" $core_mean]
+# Delay of one balance buffer, 11 ps at the fast corner and 18 ps at the
+# slow one, which sets the first step. Taken as zero, a 3 ps gap got a buffer
+# and left the mac tree 8.5 ps behind the core tree, which every scan-mode
+# input path then padded for.
+set tree_step 14.5
+set core_mean [corner_mean core_clk]
+puts $report [format "core_clk mean arrival %.1f ps over both corners before balancing" $core_mean]
 foreach clock {fab_clk mac_clk cpri_clk} {
   set root [tree_root $clock]
   foreach iterm [$root getITerms] {
@@ -399,7 +406,7 @@ foreach clock {fab_clk mac_clk cpri_clk} {
   }
   set location [[$driver getInst] getLocation]
   set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-  set mean [mean_clock_arrival $clock fast]
+  set mean [corner_mean $clock]
   set before $mean
   set step $tree_step
   set added 0
@@ -412,7 +419,7 @@ foreach clock {fab_clk mac_clk cpri_clk} {
       -buffer_name ${clock}_balance -net_name ${clock}_balanced
     incr added
     estimate_parasitics -placement
-    set now [mean_clock_arrival $clock fast]
+    set now [corner_mean $clock]
     set step [expr {$now - $mean}]
     set mean $now
   }
