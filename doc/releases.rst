@@ -153,6 +153,15 @@ Open items
 
 These items of release 2.1 stay open.
 
+* The skew over every sink of a domain, the SRAM clock pins included, is
+  130.8 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
+  80 ps; the registers alone spread 40.5 ps (run 27, own extraction). The
+  SRAM pins hang on early taps that lead their registers by 27 to 59 ps at
+  FF, about twice that at SS. The routed steps of run 27 bring the release
+  2.1 RTL to 84.4 ps on the sign-off extraction (87.4 ps on the own one),
+  with three pins still over: the ingress FIFO read pins 5 and 7 and control
+  word bank 1. Their driving registers sit too early in the core tree for
+  the lead they must keep.
 * The core tree misses the 300 ps insertion target of the clocking plan. It
   reaches 331.4 ps in ``shift`` and 316.1 ps in ``func`` at SS (runs 24 and
   25), 18.6 ps inside the 350 ps limit. The tree has nine stages from the

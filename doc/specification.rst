@@ -646,13 +646,44 @@ Clock trees
 
 The five clock pins stand together at the middle of the south edge, with the
 four ``clock_mux`` cells beside them, so that no mode adds a trunk ahead of a
-mux. Each tree is built from its mux output with M5 clock wires, a skew target
-under 80 ps and an insertion target of 300 ps, which leaves 50 ps to the
-350 ps limit in both modes. The fab tree is balanced to the core tree by delay
-after its mux, so the balance holds in both modes. The SRAM clock pins are
-joined to the register tree after tree synthesis on an early tap, so that the
-SRAMs are clocked at least 22 ps ahead of the registers that drive them at the
-fast corner, for hold margin at their 50 ps hold pins.
+mux. Each tree is built from its mux output with M5 clock wires and an
+insertion target of 300 ps, which leaves 50 ps to the 350 ps limit in both
+modes. The fab, mac and cpri trees are balanced to the core tree by delay
+after their muxes, so the balance holds in both modes. The balance is taken
+on the mean arrival of the two corners, because the smaller trees carry more
+wire and come out early at the slow corner when balanced at the fast one.
+The SRAM clock pins are joined to the register tree after tree synthesis on
+an early tap, so that the SRAMs are clocked at least 22 ps ahead of the
+registers that drive them at the fast corner in ``func``, for hold margin at
+their 50 ps hold pins.
+
+Skew is the spread of the latest clock edge over every sink of a domain: the
+free registers, the registers behind gates and the SRAM clock pins. It must
+be at most 80 ps in each mode at both corners. In ``shift`` the sinks of the
+four trees form one domain, that of ``scan_clk``. The planned SRAM lead is
+part of the 80 ps, not added to it. The lead is held at the fast corner, and
+at the slow corner with the late derate it is about twice as long, because
+the tree's cells are about 1.65 times slower there, the 5% derates add 10%,
+and the wire of a tap branch does not slow down with them. The budget at the
+slow corner, where it is tightest, is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the spread at SS
+     - ps
+   * - SRAM pin ahead of the registers that drive it, for a 24 ps lead at FF
+     - 48 to 54
+   * - those registers ahead of the latest register of the domain
+     - 26 to 32
+   * - every sink of the domain
+     - 80
+
+The registers that drive an SRAM must then sit in the late part of their
+tree. Those of the core SRAMs sit 28 to 40 ps ahead of the latest core
+register at SS, so the SRAM pins of the core tree can be within 80 ps only
+with their leads close to 24 ps, and some only once their driving registers
+are clocked later.
 
 A macro clock gate stands beside its macro pin and is the tree's own strong
 gate (``ICGx5p33DC``, 18 ps into the pin at the fast corner). Nearby macro
@@ -661,10 +692,43 @@ gate and the wire to it, leads the registers that drive the macro. The four
 free egress read pins each have a tap buffer beside the pin. The taps of a
 tree net do not load it: they hang on a driver of their own, a ``BUFx12f`` on
 the input of the net's tree buffer, placed amid the taps, so that the
-registers below the net keep the tree's own timing. After routing, a pin
-that leads by less than 24 ps on the extracted wires has its driving
-registers clocked one buffer later, where that keeps them under 335 ps at
-the slow corner, and its gate swapped for an ``ICGx8DC``.
+registers below the net keep the tree's own timing.
+
+The placement estimate of the tree stage reads a tap branch 5 to 35 ps
+slower than the routed wires do, so the SRAM pins are set after routing, on
+the extracted wires, with these aims:
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - value
+   * - lead over the driving registers at FF in ``func``
+     - at least 24 ps (limit 22 ps)
+   * - lead kept by the skew steps below
+     - at least 26 ps
+   * - pin ahead of the latest register of its clock, every mode and corner
+     - at most 72 ps (limit 80 ps)
+   * - cap on a driving register clocked later for the lead
+     - 335 ps at SS
+   * - cap on a driving register clocked later for the skew
+     - 345 ps at SS
+
+A pin that leads by less than 24 ps has its driving registers clocked one
+buffer later, and its gate swapped for an ``ICGx8DC``. A pin more than 72 ps
+ahead of the latest register is made later in steps of 1 to 4 ps at the fast
+corner, each timed before the next, while its lead stays at 26 ps or more. The
+2 ps above the lead aim cover the sign-off extraction, which reads the leads
+of stepped pins up to 2.5 ps shorter than the router's. A step swaps the pin's
+gate for the next slower one of the same footprint, from ``ICGx8DC`` SLVT to
+``ICGx4DC`` LVT (a 75 ps slew into the pin at SS), or the tap buffer of a free
+pin for its LVT flavor, and after the slowest puts a ``BUFx2`` in front of it.
+Each ps of lead given up at FF brings the pin about 2.4 ps nearer the latest
+register at SS. Where the steps that a pin needs would take a driving
+register's lead below 24 ps, that register is clocked one buffer later first,
+once only: a second buffer took a leaf past the cap. The steps are taken
+twice, once on the wires as routed and once after the changes are routed,
+which read the first steps 4 to 8 ps short.
 
 The register gates are sinks of the tree. A gate with more than 32 registers
 is copied onto the same clock and enable before tree synthesis, each copy
