@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work, and again later, against the
-requirements alone. Rows M1 to M3 are counterexamples that the window models
+requirements alone. Rows M1 to M4 are counterexamples that the window models
 found. Each row is a fault that the review showed with a failing
 case, the fix now in the specification, and the test or run that covers it.
 Test names are the testbench runs of *Pegmatite-RoE verification plan*.
@@ -298,3 +298,87 @@ fail on a deliberately broken copy before it passed on the design.
        the own checks, which traces every chain of the final layout
        against the rewritten description and fails with two flops
        swapped.
+
+Findings at the ports of release 2.1
+------------------------------------
+
+Release 2.1 was checked at its ports against the requirements and the
+documents, and the window models were then extended to free sender phases
+and to steps of the time of day. Rows F1 to F7 are the faults found at the
+ports, and row M4 the fault that the extended models found on the repaired
+rules. Every covering test fails on the release 2.1 RTL (F7 only at 8 lanes,
+where the timing of playout lets the fault happen) and passes on the
+repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A cpri reset just after a period event: playout stalled and wrote the
+       old period into the cleared egress FIFO, the first period after the
+       reset went out as zero words and was counted missed.
+     - high
+     - A cpri reset ends the period that playout is writing, as a period
+       event does, and playout starts no period while it lasts.
+     - Run ``resets`` (ten cpri resets 1 to 9 ns into a period with b mod 16
+       of 7 and 0).
+   * - F2
+     - A ``tod_sync`` 3 cycles into a period with b = 16: the next period's
+       seek took the cut period's marked word of the same tag, and the
+       period after it was counted missed.
+     - high
+     - A seek takes the newest marked word of its tag.
+     - Run ``lock`` (a cut period and four pairs of moved ``tod_sync``), the
+       seek stop unit test (two marks of one tag).
+   * - F3
+     - One presentation time three periods late held the base with STAY,
+       and every later head was counted late while the flow stayed locked.
+     - high
+     - Two valid heads in a row found late unlock the flow, and the next
+       ACCEPT locks it again.
+     - Run ``timing`` (a head due three periods late, recovery after a late
+       head), messages model with odd packets.
+   * - F4
+     - A locking ACCEPT just before or just after a period event gave two
+       latencies one period apart for the same sender.
+     - high
+     - Each presentation time belongs to one period, whose bounds are moved
+       ``TOLERANCE`` earlier, and LOCK counts periods from pt - S +
+       ``TOLERANCE`` with thresholds rounded up.
+     - Run ``lock`` (seven locks at ``TOLERANCE`` 31 with the first beat 30 ns
+       before to 6 ns after the period start), both models.
+   * - F5
+     - A locking ACCEPT in flight across a step's period event locked the
+       flow one period late for good.
+     - high
+     - That ACCEPT returns RETRY and is sent again against the new S.
+     - Run ``lock`` (twelve steps met by a locking ACCEPT), pipeline model
+       with steps.
+   * - F6
+     - A rejected data packet that ended with the error flag or a byte too
+       many was counted under no cause.
+     - medium
+     - The parser counts the cause whatever the window answered.
+     - Runs ``reorder`` (rejected packets with an error or an extra byte).
+   * - F7
+     - A control-word miss whose read was in flight when a period event cut
+       the link was counted on the next link issued.
+     - low
+     - Each read keeps its link until its result returns.
+     - Run ``control`` (160 cut filler periods), at 8 lanes in ``make
+       lanes``.
+   * - M4
+     - A LOCK that placed its packet one period early, with the period
+       event coming while the packet was still written: the pending head
+       was counted late before its period ended.
+     - medium
+     - A pending head whose presentation time lies after the period stays,
+       as a valid one does.
+     - Both models; run ``lock`` (a lock with pt + ``TOLERANCE`` on a period
+       start 260 ns after S).
