@@ -189,8 +189,10 @@ LOCK (part of ACCEPT for an unlocked flow).
   in a later period than the one that holds its presentation time. It
   places a packet one period early only when pt + ``TOLERANCE`` falls
   exactly on a period start, and the head's STAY then holds the base for
-  that period. The base that LOCK sets does not depend on the side of a
-  period event on which the ACCEPT falls.
+  that period, whether the packet is still pending or valid. The empty
+  slots below such a packet are counted lost one period early, and a packet
+  that arrives for one of them after that is LATE. The base that LOCK sets
+  does not depend on the side of a period event on which the ACCEPT falls.
 
   LOCK also marks the flow fresh. Every period event clears the mark. An
   ADVANCE of a fresh flow changes nothing and returns UNLOCKED, because a
@@ -231,7 +233,8 @@ UNLOCKED. Otherwise the head slot (base mod 16) is tested:
     sends filler;
   * valid and pt < A - ``TOLERANCE``: counted late and emptied; result LATE;
   * valid otherwise: becomes draining; result RELEASED with the slot;
-  * pending: counted late and emptied; result LATE;
+  * pending and pt >= B - ``TOLERANCE``: stays; the result is STAY;
+  * pending otherwise: counted late and emptied; result LATE;
   * empty: counted lost; result LOST;
   * draining: cannot happen, because playout releases a slot before the next
     ADVANCE of its flow; the result is LOST, nothing is counted lost, and a
@@ -245,7 +248,7 @@ UNLOCKED. Otherwise the head slot (base mod 16) is tested:
   A valid head that is counted late sets the flow's late-head bit. If the bit was
   already set, the flow is also unlocked, because two heads in a row from
   earlier periods show that the base has fallen behind the sender, and the
-  next ACCEPT locks the flow again. A valid head that stays or is released
+  next ACCEPT locks the flow again. A head that stays or is released
   clears the bit.
 
   Except for STAY, the base then increments.
@@ -898,9 +901,9 @@ Window
   unlocked flow still empties its draining slot. Results return three cycles
   after the handshake, and counters move one cycle later.
 
-  The late-head bit is changed only by an ADVANCE that finds a valid head,
-  by LOCK and by unlocking. LOST, the LATE of a pending head and UNLOCKED
-  leave it as it is, so a lost or pending head between two late valid heads
+  The late-head bit is changed only by an ADVANCE that finds a valid head
+  or a pending head that stays, by LOCK and by unlocking. LOST, the LATE of
+  a pending head and UNLOCKED leave it as it is, so a lost or pending head between two late valid heads
   does not prevent the unlock. An ACCEPT takes its differences in its
   handshake cycle, and meets a step when the step's period event comes in
   either of the two cycles after it (stage 1 or stage 2). A step in stage 1

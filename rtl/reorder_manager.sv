@@ -524,9 +524,15 @@ module reorder_manager
           end
         end
         PENDING: begin
-          advance_result = PLAY_LATE;
-          advance_clear = 1'b1;
-          advance_late = 1'b1;
+          if (s2_stay) begin
+            advance_result = PLAY_STAY;
+            advance_head_timely = 1'b1;
+          end
+          else begin
+            advance_result = PLAY_LATE;
+            advance_clear = 1'b1;
+            advance_late = 1'b1;
+          end
         end
         EMPTY: begin
           advance_result = PLAY_LOST;
@@ -540,7 +546,7 @@ module reorder_manager
     end
   end
 
-  assign step_now = s2_advance & s2_locked & ~fresh_now & ~(head_state == VALID && s2_stay);
+  assign step_now = s2_advance & s2_locked & ~fresh_now & ~((head_state == VALID || head_state == PENDING) && s2_stay);
 
   // RELEASE finds its slot draining
   logic release_taken;
