@@ -557,16 +557,14 @@ package roe_model_pkg;
       bit [15:0] time_low;
       if (!w.locked || w.fresh) return UNLOCKED;
       head = w.base % 16;
-      case (w.state[head])
-        SLOT_EMPTY: return LOST;
-        SLOT_PENDING: return PLAY_LATE;
-        default: begin
-          time_low = w.packet[head].presentation[15:0];
-          if ($signed(16'(time_low - 16'(period_b - 32'(tolerance)))) >= 0) return STAY;
-          if ($signed(16'(time_low - 16'(period_a - 32'(tolerance)))) < 0) return PLAY_LATE;
-          return RELEASED;
-        end
-      endcase
+      if (w.state[head] == SLOT_EMPTY) return LOST;
+
+      // a pending head after the period stays as a valid one does
+      time_low = w.packet[head].presentation[15:0];
+      if ($signed(16'(time_low - 16'(period_b - 32'(tolerance)))) >= 0) return STAY;
+      if (w.state[head] == SLOT_PENDING) return PLAY_LATE;
+      if ($signed(16'(time_low - 16'(period_a - 32'(tolerance)))) < 0) return PLAY_LATE;
+      return RELEASED;
     endfunction
 
     function flow_window advanced_copy(flow_window w, bit [31:0] period_a, bit [31:0] period_b);
