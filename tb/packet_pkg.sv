@@ -98,6 +98,7 @@ package packet_pkg;
     bit send_in_reset = 0;
     bit race_advance = 0;
     bit lock_across_step = 0;
+    bit pending_at_event = 0;
     int verdict = 0;
     int lock_straddle = 0;
 

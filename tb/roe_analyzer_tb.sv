@@ -409,7 +409,7 @@ module roe_analyzer_tb;
         go = 1;
         mac_maybe_kind = 3;
       end
-      else if (candidate.send_in_reset) go = 1;
+      else if (candidate.send_in_reset || candidate.pending_at_event) go = 1;
       else if (burst_packets.exists(candidate.id)) begin
         go = 1;
         mac_maybe_kind = 5;
@@ -2506,6 +2506,64 @@ module roe_analyzer_tb;
                         n, latest_before, earliest_after, dropped));
   endtask
 
+  // Lock flow n with pt + TOLERANCE exactly on a period start that lies 260 ns
+  // after the one before, so that LOCK places the packet one period early. The
+  // packet pauses after its first beat and is still written when that period
+  // event and flow n's ADVANCE come. The pending head must stay, so the frame
+  // plays at the next event and the late count does not move. The packet is sent
+  // as definite because the head stays whether the ACCEPT and COMMIT fall before
+  // or after the event.
+  task automatic lock_pending_head(int n);
+    roe_packet packet;
+    longint target;
+    longint shown;
+    bit [31:0] presentation;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+    realtime first_beat;
+    realtime last_beat;
+    unlock_flow(n);
+
+    // pick a coming period start 260 ns after the one before
+    target = -1;
+    for (longint k = 2; k < 8 && target < 0; k++) begin
+      longint cycle;
+      cycle = last_start_cycle + k * FRAME_CYCLES;
+      if (32'(tod_at_cycle(cycle)) - 32'(tod_at_cycle(cycle - FRAME_CYCLES)) == 260) target = cycle;
+    end
+    if (target < 0) begin
+      fail("no period start 260 ns after the one before in the next 7 periods");
+      return;
+    end
+
+    // send the packet 40 ns before that start, with its last beat 100 ns after it
+    read_register(window_count_address(n, COUNT_LATE), late_before);
+    presentation = 32'(tod_at_cycle(target)) - 32'(model.tolerance);
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, flow_sequence[n], presentation);
+    flow_sequence[n] += 60;
+    packet.pause_after_beat = 0;
+    packet.pause_cycles = 40;
+    packet.pending_at_event = 1;
+    queue_packet(packet, cpri_edge_time(target) - 40.0 - MAC_LOW);
+    shown = shown_by_link[n];
+    while (last_start_cycle < target) @(period_tick);
+
+    // the frame leaves with the next period, whose east words land within 60 ns
+    wait_periods(2);
+    wait_until(last_start_time + 60.0);
+    first_beat = packet.start_time - cpri_edge_time(target);
+    last_beat = packet.end_time - cpri_edge_time(target);
+    read_register(window_count_address(n, COUNT_LATE), late_after);
+    note($sformatf("flow %0d locked with pt + TOLERANCE on the period start, beats from %0.2f to %0.2f ns: %0d frame played, late went up by %0d",
+                   n, first_beat, last_beat, shown_by_link[n] - shown, late_after - late_before));
+    if (first_beat > -20.0 || last_beat < 60.0)
+      fail($sformatf("flow %0d packet not written across the period event (%0.2f to %0.2f ns)", n, first_beat, last_beat));
+    if (shown_by_link[n] - shown != 1 || late_after != late_before)
+      fail($sformatf("flow %0d locked one period early with its head pending at the period event: %0d frames played and late up by %0d, expected 1 and 0",
+                     n, shown_by_link[n] - shown, late_after - late_before));
+    unlock_flow(n);
+  endtask
+
   task automatic test_lock();
     bit [31:0] lost_before;
     bit [31:0] late_before;
@@ -2589,6 +2647,8 @@ module roe_analyzer_tb;
     lock_latency_sweep(6);
     note("flow 7 meets steps of the time of day with a packet at the step");
     lock_across_step(7);
+    note("flow 0 locks one period early and is still written at the period event");
+    lock_pending_head(0);
     unlock_flow(6);
     unlock_flow(7);
     flow_active[6] = 1;
