@@ -88,8 +88,8 @@ The model applies the window rules of the specification as they now stand:
 * LOCK marks the flow fresh, each period event clears the mark, and ADVANCE of
   a fresh flow returns UNLOCKED and plays filler.
 * A period [A, B) owns the presentation times from A - ``TOLERANCE`` up to
-  B - ``TOLERANCE``. ADVANCE keeps a valid head with a later presentation time
-  (STAY), and LOCK takes its step count from pt - S + ``TOLERANCE`` against
+  B - ``TOLERANCE``. ADVANCE keeps a valid or pending head with a later
+  presentation time (STAY), and LOCK takes its step count from pt - S + ``TOLERANCE`` against
   thresholds of whole periods rounded up to the nanosecond.
 * Each flow has a late-head bit. A valid head from an earlier period sets it,
   and a second one in a row unlocks the flow. A released or staying head, LOCK
@@ -311,9 +311,15 @@ Runs
        comes 9.6 to 6.5 ns before the step's period start. ``STATUS`` and
        ``ACCEPTED`` tell whether the packet locked the flow, and the flow must
        play every frame from the next packet on. The step's period event must
-       fall between two such packets at most 1 ns apart.
-     - R3, S1, findings 1, 2 and 3, LOCK on either side of a period event and
-       across a step
+       fall between two such packets at most 1 ns apart. Last, flow 0 is locked
+       by a packet whose pt + ``TOLERANCE`` lies exactly on a period start
+       260 ns after the current one, which LOCK places one period early. The
+       packet pauses after its first beat and is written from about 38 ns
+       before that start to 99 ns after it, so its head is pending at flow 0's
+       ADVANCE. The frame must play at the next period, and
+       ``WINDOW_COUNT`` late must not move.
+     - R3, S1, findings 1, 2, 3 and 7, LOCK on either side of a period event
+       and across a step
    * - ``+test=resets +seed=6``
      - each reset alone in mid-traffic, mac resets in each beat of a packet,
        an access in the first cycle after each reset ends, all four resets
@@ -391,6 +397,9 @@ The model findings of *Reorder window models* map to the runs as follows.
    * - 3, the period event between the stages of a locking ACCEPT
      - ``lock``, flow 6 sweep
      - the frame of the lock at the period event is not played
+   * - 7, a LOCK one period early and a pending head
+     - ``lock``, flow 0 written across the period event
+     - the head is counted late and its frame is not played
 
 The flow 7 case depends on the LOCK reaching the reorder manager before link
 7's ADVANCE. At 3 lanes links 0 to 6 take at least 7 x 64 / 3 cycles, so that
