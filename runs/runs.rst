@@ -278,3 +278,13 @@ of the core.
      - 0
      - 0
      - not judged
+   * - `28 <28_repaired_rtl_trial.rst>`_
+     - the repaired RTL on the release 2.1 flow, to GDS; slack, electrical
+       and clocks pass
+     - +136.8 / +294.3 / +372.0
+     - +5,920
+     - +32.3 / +17.4 / +9.6
+     - +32.3 / +17.4 / +9.6
+     - not read
+     - not read
+     - not read
