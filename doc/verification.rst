@@ -609,10 +609,10 @@ Latency across resets and runs
 ------------------------------
 
 The east output must leave the pins a fixed number of ``cpri_clk`` cycles after
-the start of the period that contains a frame's presentation time, whatever
-resets came before. *East latency* derives D = 12 cycles from the basic-frame
+the start of the period that holds a frame's presentation time (its bounds
+moved ``TOLERANCE`` earlier), whatever resets came before. *East latency* derives D = 12 cycles from the basic-frame
 start to ``cpri_bf_strobe``, so a frame of link 0 leaves 64 + D + 1 = 77 cycles
-after the start of the period that contains its presentation time, and link n
+after the start of the period that holds its presentation time, and link n
 8n cycles later. The bench measures D at the first strobe of every run, checks
 every played frame against the first one, and after each recovery from a
 reset prints the latency of the frames played since.
@@ -656,47 +656,48 @@ assertion, and a reset of all four inputs together counts once.
      - 77 after each of 7
    * - ``reset_phase``
      - 7
-     - core 8, cpri 6
-     - 0, 23, 50, 71, 100, 133, 197, 251
-     - 77 after each of 14
+     - core 27, cpri 6, mac 1
+     - 0, 23, 46, 50, 71, 100, 103, 133, 197, 202, 251
+     - 77 after each of 33
    * - ``reset_phase``
      - 25
-     - core 8, cpri 6
-     - 0, 23, 50, 71, 100, 133, 197, 251
-     - 77 after each of 14
+     - core 27, cpri 6, mac 1
+     - 0, 23, 46, 50, 71, 100, 103, 133, 197, 202, 251
+     - 77 after each of 33
    * - ``reset_phase``
      - 26
-     - core 8, cpri 6
-     - 0, 23, 50, 71, 100, 133, 197, 251
-     - 77 after each of 14
+     - core 27, cpri 6, mac 1
+     - 0, 23, 46, 50, 71, 100, 103, 133, 197, 202, 251
+     - 77 after each of 33
    * - ``reset_phase``
      - 27
-     - core 8, cpri 6
-     - 0, 23, 50, 71, 100, 133, 197, 251
-     - 77 after each of 14
+     - core 27, cpri 6, mac 1
+     - 0, 23, 46, 50, 71, 100, 103, 133, 197, 202, 251
+     - 77 after each of 33
    * - ``resets``
      - 6
-     - core 2, cpri 2, mac 9, fab 2, all four 1
-     - 23, 25, 26, 27, 29, 33, 37, 61, 70, 85, 150, 167, 190, 227, 260
-     - 77 after each of 8
+     - core 2, cpri 12, mac 9, fab 2, all four 1
+     - 5, 6, 7, 8, 9, 10, 11, 12, 13, 23, 25, 26, 27, 29, 33, 36, 37, 61, 70, 128, 150, 167, 190, 227, 260
+     - 77 after each of 9
    * - ``resets``
      - 22
-     - core 2, cpri 2, mac 9, fab 2, all four 1
-     - 20, 25, 26, 29, 33, 37, 38, 70, 84, 150, 179, 190, 244, 245, 260
-     - 77 after each of 8
+     - core 2, cpri 12, mac 9, fab 2, all four 1
+     - 5, 6, 7, 8, 9, 10, 11, 12, 13, 20, 23, 25, 26, 29, 33, 37, 38, 70, 150, 179, 190, 244, 245, 260
+     - 77 after each of 9
    * - ``resets``
      - 23
-     - core 2, cpri 2, mac 9, fab 2, all four 1
-     - 21, 25, 26, 29, 33, 37, 39, 49, 70, 126, 150, 165, 179, 189, 190, 260
-     - 77 after each of 8
+     - core 2, cpri 12, mac 9, fab 2, all four 1
+     - 5, 6, 7, 8, 9, 10, 11, 12, 13, 23, 25, 26, 29, 33, 36, 37, 49, 70, 150, 165, 179, 189, 190, 233, 260
+     - 77 after each of 9
    * - ``resets``
      - 24
-     - core 2, cpri 2, mac 9, fab 2, all four 1
-     - 22, 24, 25, 29, 33, 37, 39, 65, 70, 111, 128, 150, 186, 190, 213, 260
-     - 77 after each of 8
+     - core 2, cpri 12, mac 9, fab 2, all four 1
+     - 5, 6, 7, 8, 9, 10, 11, 12, 13, 21, 24, 25, 29, 33, 37, 39, 65, 70, 111, 128, 149, 150, 190, 213, 260
+     - 77 after each of 9
 
-Every run measured D = 12, and the latency after every one of the 116
-recoveries is 77 cycles, the value of the specification.
+Every run measured D = 12, and the latency after every one of the 196
+recoveries is 77 cycles, the value of the specification (run on commit
+``ffe5487``, the repaired RTL and its bench).
 
 Mutant check
 ------------
