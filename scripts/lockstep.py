@@ -41,9 +41,17 @@ def copy_sources(arguments):
     if not modules:
         fail(f"no module found in the sources under {source}")
     suffix = arguments.suffix
+    gates = [pathlib.Path(cell).stem for cell in arguments.open_gates]
+    opened = 0
     listed = []
     for path in files:
         text = path.read_text()
+        for name in gates:
+            text, count = re.subn(rf"^(\s*){name}(\s*(#|[A-Za-z_][A-Za-z0-9_]*\s*\())", rf"\g<1>{name}{suffix}\2",
+                                  text, flags=re.M)
+            opened += count
+            if re.search(rf"\b{name}\b(?!{suffix})", re.sub(r"//.*", "", text)):
+                fail(f"{path} names the clock gate cell {name} outside an instance that can be opened")
         for name in modules:
             text = re.sub(rf"^(\s*module\s+){name}\b", rf"\g<1>{name}{suffix}", text, flags=re.M)
             text = re.sub(rf"^(\s*){name}(\s*(#|[A-Za-z_][A-Za-z0-9_]*\s*\())", rf"\g<1>{name}{suffix}\2", text,
@@ -55,9 +63,58 @@ def copy_sources(arguments):
         out.parent.mkdir(parents=True, exist_ok=True)
         out.write_text(text)
         listed.append(str(out))
+    extra = "".join(open_gate(pathlib.Path(cell), suffix) for cell in arguments.open_gates)
+    if gates and not opened:
+        fail(f"no instance of the clock gate cells {' '.join(gates)} found in the sources under {source}")
+
+    # keep the load gates closed when their enable is low
+    wrappers = {}
+    for entry in arguments.keep_gates:
+        module, _, instance = entry.partition(".")
+        path = next((out for out in map(pathlib.Path, listed)
+                     if re.search(rf"^\s*module\s+{module}{suffix}\b", out.read_text(), re.M)), None)
+        if path is None:
+            fail(f"load gate {entry}: no module {module} in the reference")
+        pattern = rf"^(\s*)([A-Za-z_][A-Za-z0-9_]*){suffix}(\s+{instance}\s*\()"
+        match = re.search(pattern, path.read_text(), re.M)
+        if not match:
+            fail(f"load gate {entry}: no instance {instance} in module {module}")
+        wrapper = match.group(2)
+        path.write_text(re.sub(pattern, rf"\g<1>{wrapper}_kept{suffix}\3", path.read_text(), flags=re.M))
+        wrappers[wrapper] = None
+    for wrapper in wrappers:
+        body = next((m.group(0) for f in files
+                     for m in re.finditer(rf"^\s*module\s+{wrapper}\b.*?^\s*endmodule\b", f.read_text(), re.M | re.S)),
+                    None)
+        if body is None:
+            fail(f"no module {wrapper} in the sources under {source}")
+        extra += re.sub(rf"module\s+{wrapper}\b", f"module {wrapper}_kept{suffix}", body, count=1) + "\n\n"
+    if extra:
+        out = target / "reference_clock_gates.sv"
+        out.write_text(extra)
+        listed.append(str(out))
     (target / "files.f").write_text("\n".join(listed) + "\n")
     print(f"lockstep: {len(files)} reference files copied to {target}, {len(modules)} modules and "
-          f"{len(packages)} packages renamed with {suffix}")
+          f"{len(packages)} packages renamed with {suffix}, gate cells held open, "
+          f"{len(arguments.keep_gates)} load gates kept")
+
+
+# A gate cell that passes every clock edge keeps the cell's ports, so that
+# the reference elaborates the same instances with no enable in the path.
+def open_gate(cell, suffix):
+    text = cell.read_text()
+    header = re.search(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        fail(f"no module header in {cell}")
+    ports = re.findall(r"\b(input|output)\s+(?:logic\s+)?([A-Za-z_][A-Za-z0-9_]*)", header.group(2))
+    inputs = [name for direction, name in ports if direction == "input"]
+    outputs = [name for direction, name in ports if direction == "output"]
+    if "CLK" not in inputs or len(outputs) != 1:
+        fail(f"{cell} is not a clock gate with input CLK and one output")
+    lines = [f"module {header.group(1)}{suffix} ("]
+    lines.append(",\n".join(f"  {direction} logic {name}" for direction, name in ports))
+    lines += [");", "", f"  assign {outputs[0]} = CLK;", "", "endmodule", ""]
+    return "\n".join(lines) + "\n"
 
 
 # flops, arrays and ports of one design, as Yosys reads it
@@ -163,6 +220,22 @@ def generate(arguments):
     print(f"lockstep: reading the reference ({len(reference_files)} files)")
     reference = read_design(reference_top, reference_files, cells, work, "reference")
 
+    # count the gates on both sides
+    gates = [pathlib.Path(cell).stem for cell in arguments.open_gates]
+    if gates:
+        kept = {entry.partition(".")[2] for entry in arguments.keep_gates}
+        found = {}
+        for label, top in (("design", arguments.top), ("reference", reference_top)):
+            cells = json.loads((work / f"{label}.json").read_text())["modules"][top]["cells"]
+            found[label] = {name for name, cell in cells.items() if cell["type"] in gates and name.count(".") > 0}
+        stray = [name for name in found["reference"] if name.split(".")[-2] not in kept or name not in found["design"]]
+        if not found["design"] or stray:
+            fail(f"{len(found['design'])} clock gates in the design under test, and {len(stray)} gates in the "
+                 f"reference that are not load gates of the design, such as {sorted(stray)[:1]}")
+        print(f"lockstep: {len(found['design'])} clock gates in the design under test, "
+              f"{len(found['design']) - len(found['reference'])} held open and {len(found['reference'])} load gates "
+              "kept in the reference")
+
     # An array of one design may be a packed vector of the same bits in the
     # other, where gated clocks write its elements. Such a pair is compared
     # as a bit stream, the unpacked side's elements reversed into the packed
@@ -252,7 +325,7 @@ def generate(arguments):
         "",
         "  function automatic void report(string name, string ours, string theirs);",
         "    differences++;",
-        "    $display(\"LOCKSTEP FAIL at %0.3f ns: %s differs, design %s, release 1.2 %s\", $realtime, name, ours, theirs);",
+        "    $display(\"LOCKSTEP FAIL at %0.3f ns: %s differs, design %s, reference %s\", $realtime, name, ours, theirs);",
         "  endfunction",
         "",
         "  function automatic void compare();",
@@ -293,7 +366,7 @@ def generate(arguments):
         "",
         "  // Start once every reset input has been released after the first reset.",
         "  // Until then the reset synchronizers hold x, and a gate forced open by",
-        "  // a reset that is still x can load a register that release 1.2 leaves x.",
+        "  // an enable that is still x gives an x edge that the open reference lacks.",
         "  bit armed = 1'b0;",
         "  always @(posedge core_rst_n or posedge fab_rst_n or posedge mac_rst_n or posedge cpri_rst_n)",
         "    if (core_rst_n === 1'b1 && fab_rst_n === 1'b1 && mac_rst_n === 1'b1 && cpri_rst_n === 1'b1)",
@@ -330,14 +403,18 @@ def main():
     copy = commands.add_parser("copy")
     copy.add_argument("--source", required=True)
     copy.add_argument("--target", required=True)
-    copy.add_argument("--suffix", default="_1_2")
+    copy.add_argument("--suffix", default="_open")
+    copy.add_argument("--open-gates", nargs="*", default=[])
+    copy.add_argument("--keep-gates", nargs="*", default=[])
     copy.add_argument("files", nargs="+")
     check = commands.add_parser("checker")
     check.add_argument("--top", default="roe_analyzer")
-    check.add_argument("--suffix", default="_1_2")
+    check.add_argument("--suffix", default="_open")
     check.add_argument("--design-files", required=True)
     check.add_argument("--reference-files", required=True)
     check.add_argument("--cells", nargs="*", default=[])
+    check.add_argument("--open-gates", nargs="*", default=[])
+    check.add_argument("--keep-gates", nargs="*", default=[])
     check.add_argument("--dut-path", default="roe_analyzer_tb.dut")
     check.add_argument("--settle-ns", default="0.02")
     check.add_argument("--work", required=True)
