@@ -15,7 +15,7 @@ help:
 	@echo "make lint          lint the RTL"
 	@echo "make bench         run every testbench run in the four-state simulator"
 	@echo "make lanes         run every testbench run at 4 and 8 power lanes"
-	@echo "make lockstep      run every testbench run with the release 1.2 RTL in lock-step beside the RTL"
+	@echo "make lockstep      run every testbench run with the RTL, its clock gates open, in lock-step beside the RTL"
 	@echo "make p1-test       cpri reset alone with idle flows, then one packet a flow must lock"
 	@echo "make payload-link-test  playout reads across link boundaries, with a window that answers in one cycle"
 	@echo "make seek-stop-test    egress seeks that must pass over a stale first-word mark at entry 6"
@@ -75,6 +75,14 @@ endif
 include tools/scan_sim.mk
 include tools/sim.mk
 include tools/lanes.mk
+# Gates that are the only load condition of their registers, which the
+# lock-step reference keeps, because held open they would load in every cycle.
+LOCKSTEP_LOAD_GATES := \
+  ingress_fifo.u_side_gate ingress_fifo.u_output_gate \
+  ingress_parser.u_header_gate ingress_parser.u_counter_gate \
+  playout.u_played_gate playout.u_fillers_gate playout.u_misses_gate \
+  reorder_manager.u_counter_gate reorder_manager.u_protocol_errors_gate \
+  timebase.u_period_gate timing_checker.u_histogram_gate
 include tools/lockstep.mk
 include tools/p1_test.mk
 include tools/unit_tests.mk
