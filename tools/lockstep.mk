@@ -1,6 +1,8 @@
-# Lock-step simulation against the release 1.2 RTL
+# Lock-step simulation against the RTL with its clock gates open
 
 LOCKSTEP_SOURCES ?= .
+LOCKSTEP_REFERENCE ?= .
+LOCKSTEP_GATE_CELLS ?= $(wildcard models/cells/ICG*.sv)
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_TIMEOUT ?= 120
 LOCKSTEP_THREADS ?= 4
@@ -9,30 +11,32 @@ LOCKSTEP_POPPY ?= poppy
 .PHONY: lockstep lockstep-bad-input
 
 # The bench drives the design under test, and a checker bound into it drives
-# a renamed copy of the release 1.2 RTL from the same pins and compares every
-# register, array and output just after each clock edge.
+# a renamed copy of the checkout's RTL, with every clock gate cell passing its
+# clock, from the same pins and compares every register, array and output
+# just after each clock edge.
 lockstep:
 	@rm -rf $(LOCKSTEP_DIR)
 	@mkdir -p $(LOCKSTEP_DIR)/reference
 
-# unpack and rename the release 1.2 RTL
-	@git archive --format=tar $(RTL_1_2_COMMIT) rtl design.json | tar -x -C $(LOCKSTEP_DIR)/reference
-	@python3 scripts/lockstep.py copy --source $(LOCKSTEP_DIR)/reference --target $(LOCKSTEP_DIR)/reference_1_2 \
-	  $(RTL_FILES_1_2)
+# copy and rename the RTL, gates open
+	@test -d $(LOCKSTEP_REFERENCE)/rtl || { echo "lockstep: FAIL, no rtl/ in $(LOCKSTEP_REFERENCE)"; exit 1; }
+	@cp -r $(LOCKSTEP_REFERENCE)/rtl $(LOCKSTEP_DIR)/reference/
+	@python3 scripts/lockstep.py copy --source $(LOCKSTEP_DIR)/reference --target $(LOCKSTEP_DIR)/reference_open \
+	  --open-gates $(LOCKSTEP_GATE_CELLS) --keep-gates $(LOCKSTEP_LOAD_GATES) -- $(RTL_FILES)
 
 # list the sources of both designs
 	@test -d $(LOCKSTEP_SOURCES)/rtl || { echo "lockstep: FAIL, no rtl/ in $(LOCKSTEP_SOURCES)"; exit 1; }
 	@{ python3 scripts/design_files.py rtl | tr ' ' '\n' | sed 's|^|$(abspath $(LOCKSTEP_SOURCES))/|'; \
 	  ls $(abspath $(LOCKSTEP_SOURCES))/models/macros/*.sv; } > $(LOCKSTEP_DIR)/design_files.txt
-	@{ cat $(LOCKSTEP_DIR)/reference_1_2/files.f; \
+	@{ cat $(LOCKSTEP_DIR)/reference_open/files.f; \
 	  ls $(abspath $(LOCKSTEP_SOURCES))/models/macros/*.sv; } > $(LOCKSTEP_DIR)/reference_files.txt
 
 # pair the registers and write the checker
 	@python3 scripts/lockstep.py checker --design-files $(LOCKSTEP_DIR)/design_files.txt \
 	  --reference-files $(LOCKSTEP_DIR)/reference_files.txt --cells $(LOCKSTEP_SOURCES)/models/cells/*.sv \
-	  --work $(LOCKSTEP_DIR)
+	  --open-gates $(LOCKSTEP_GATE_CELLS) --keep-gates $(LOCKSTEP_LOAD_GATES) --work $(LOCKSTEP_DIR)
 	@{ cat $(LOCKSTEP_DIR)/design_files.txt; ls $(LOCKSTEP_SOURCES)/models/cells/*.sv; \
-	  cat $(LOCKSTEP_DIR)/reference_1_2/files.f; \
+	  cat $(LOCKSTEP_DIR)/reference_open/files.f; \
 	  python3 scripts/design_files.py bench | tr ' ' '\n'; echo $(LOCKSTEP_DIR)/lockstep.sv; } > $(LOCKSTEP_DIR)/files.f
 
 # run every entry of the bench
