@@ -42,8 +42,8 @@ Make targets
    * - ``make lanes``
      - runs the 12 testbench runs at 4 and 8 power lanes (about 25 s)
    * - ``make lockstep``, ``make p1-test``
-     - the twelve runs beside the release 1.2 RTL with every register
-       compared, and the cpri reset test of finding P1
+     - the twelve runs beside the RTL with its clock gates open and every
+       register compared, and the cpri reset test of finding P1
    * - ``make broken-copies``, ``make mutant-survivors``
      - the checks of the gating on their broken copies, and the surviving
        mutants as patches

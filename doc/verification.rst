@@ -926,19 +926,19 @@ below.
        reset branch with the value of the other branch, which is the same
        logic in a different text
      - ``make lockstep``, all twelve runs stop at ``u_timebase.period_first``,
-       the first at 130 ns in ``workload``
+       the first at 130 ns in ``workload`` (with the open-gate reference)
    * - 26 (all): address bit 1 inverted in the write of ``entry_link`` that
        shifts entry 2 into entry 1 in ``playout.sv``
      - ``mutant_26_entry_link_shift.patch``, skips that write for entry 1.
        The mutant writes address 3, which the three-entry array does not
        have, so the write is lost in both
      - ``make lockstep``, all twelve runs stop at ``u_playout.entry_link``,
-       the first at 234 ns in ``workload``
+       the first at 234 ns in ``workload`` (with the open-gate reference)
    * - 99 (control): ``entry_index <= 4'd3`` stuck at 0 for
        ``fresh_b_high`` in ``ingress_parser.sv``
      - ``mutant_99_fresh_b_high.patch``, the same change in the text
      - ``make lockstep``, all twelve runs stop at ``u_ingress_parser.b_high``,
-       the first at 1,065 ns in ``workload``
+       the first at 1,065 ns in ``workload`` (with the open-gate reference)
 
 The three caught mutants change registers but no output that the bench sees,
 which is why only the lock-step run finds them. Mutant 12 leaves
@@ -948,7 +948,7 @@ value. Mutant 99 clears ``b_high`` and ``skid_high`` for a data continuation
 entry. For data, ``b_low`` is set whenever ``b_high`` is, and the high flags
 are read only for control words, so the written beats are the same. Mutant 26 keeps entry 1's link when entry 2 shifts down. At 3
 lanes entry 2 is never written in the bench, so its first difference is an
-unknown link copied in release 1.2 against the held link 0. In two states the
+unknown link copied in the reference against the held link 0. In two states the
 entries would differ as soon as entry 1 holds a link other than entry 2's
 initial value, but that was argued and not run.
 
@@ -958,7 +958,8 @@ differs from the held one. Without the reset term the gate is closed only in
 cycles in which the register would load the value it already holds, so every
 register has the same value in every cycle. The reset term is there for the
 rule that every gate is open during its reset. With the mutant, the
-lock-step run passes all twelve runs (36 s). No formal proof was run, and no
+lock-step run passed all twelve runs against release 1.2 (36 s), and passes
+them against the open-gate reference of the repaired RTL (55 s). No formal proof was run, and no
 assertion can catch a mutant that changes no register.
 
 Mutant 10 is the seek bound mutant of the release 1.2 draw (see the table
@@ -1117,11 +1118,16 @@ mutants 8 and 10 it runs the bad input of the unit test in
 ``MUTANT_UNIT_CASES``, which passes only when the test fails with its
 mutant's message (``payload read of flow`` and ``found a word, expected
 nothing``). For mutants 12, 26 and 99 it runs ``make lockstep-bad-input``
-with the patch and the register of the table. For mutant 5 it only checks
-that the patch still applies and lists it as not caught. It passes only when
-both unit tests fail as expected and each of the three lock-step runs stops
-at its register in every failing run. It took 25 s with 4 threads, 1 s of it
-for the unit tests, because every run stops at its first difference.
+with the patch and the register of the table. Each patched copy runs as
+``dut`` against the open-gate reference of the unpatched ``rtl/`` (see
+*Release 2.0 against release 1.2*), so a mutant shows at the first register
+that it changes. For mutant 5 it only checks that the patch still applies and
+lists it as not caught. It passes only when both unit tests fail as expected
+and each of the three lock-step runs stops at its register in every failing
+run. All five patches apply to the repaired RTL unchanged. On that RTL the
+target took 41 s with 4 threads, 2 s of it for the unit tests, because every
+run stops at its first difference. Mutants 12, 26 and 99 stop all twelve runs
+at their registers, the first at 130, 234 and 1,065 ns in ``workload``.
 
 Each of its checks was seen to fail on a bad input:
 
@@ -1656,38 +1662,84 @@ and now on the corrected RTL:
 Release 2.0 against release 1.2
 -------------------------------
 
-Release 2.0 adds clock gates and must otherwise equal the release 1.2 RTL
-(commit ``d3be17a``) at every register and output in ``func``. Two checks
-outside the locked testbench cover this.
+Release 2.0 added clock gates to the release 1.2 function, and a gate must
+change no register, array or output in ``func``. The repaired RTL differs from
+release 1.2 by design, so the gates are now checked against the RTL itself
+with its gates open. The comparison with release 1.2 (commit ``d3be17a``), by
+lock-step simulation and by proof, holds for the release 2.1 RTL at commit
+``e6e2bad`` and is no longer run.
 
 ``make lockstep`` runs the twelve bench runs of ``design.json`` with the
 current RTL as ``dut``. A checker bound into ``roe_analyzer`` drives a copy of
-the release 1.2 RTL, taken from git with its modules and package renamed with
-the suffix ``_1_2``, from the same pins. The register list is generated: Yosys
-reads each design with ``read_slang``, and every flop and every array, with
-its hierarchical name, must have a partner of the same shape in the other
-design, or the target stops before any run. Kit cells are read as ports only,
-so a clock gate's latch is not a register. The checker compares every
-register, every array and every output 20 ps after each edge of every clock.
-Arrays up to 8,192 bits are compared whole. The SRAM macros are compared at
-the word that each design's write port addresses. The first difference stops
-the run with a line such as::
+the same ``rtl/``, with its modules and package renamed with the suffix
+``_open``, from the same pins. In the copy every instance of a kit clock gate
+cell (``ICGx2_ASAP7_75t_L``, which ``clock_gate`` wraps for every gate of the
+design, those of the SRAM wrappers included) is replaced by a cell of the same
+ports that passes its clock at every edge. The target fails when the design
+under test has no gate or the reference keeps a gate that is not a load gate
+(below). The register list is generated: Yosys reads each design with
+``read_slang``, and every flop and every array, with its hierarchical name,
+must have a partner of the same shape in the other design, or the target stops
+before any run. Kit cells are read as ports only, so a clock gate's latch is
+not a register. The checker compares every register, every array and every
+output 20 ps after each edge of every clock. Arrays up to 8,192 bits are
+compared whole. The SRAM macros are compared at the word that each design's
+write port addresses. The first difference stops the run with a line such
+as::
 
-    LOCKSTEP FAIL at 5103.020 ns: roe_analyzer_tb.dut.u_reorder_manager.window_locked differs, design 8, release 1.2 0
+    LOCKSTEP FAIL at 5103.020 ns: roe_analyzer_tb.dut.u_reorder_manager.window_locked differs, design 8, reference 0
+
+Eleven gates are the only load condition of their registers, which hold an
+assignment with no enable of their own (``counter <= counter + 1``, for
+example). Held open, such a register loads in every cycle, and the first run
+differed at 130 ns. The reference keeps these gates, listed in
+``LOCKSTEP_LOAD_GATES`` of the Makefile, so their enables are checked by the
+bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - load gates
+   * - ``ingress_fifo``
+     - ``u_side_gate`` (64 sideband entries), ``u_output_gate``
+   * - ``ingress_parser``
+     - ``u_header_gate``, ``u_counter_gate`` (14 counters)
+   * - ``playout``
+     - ``u_played_gate``, ``u_fillers_gate``, ``u_misses_gate`` (8 links each)
+   * - ``reorder_manager``
+     - ``u_counter_gate`` (32 counters), ``u_protocol_errors_gate``
+   * - ``timebase``
+     - ``u_period_gate``
+   * - ``timing_checker``
+     - ``u_histogram_gate`` (32 bins)
+
+Each of the eleven was taken off the list in turn, and every time the first
+run stopped at a register of that gate. The playout control flight gate
+shifts a link pipeline with no enable too, but held open it passes all twelve
+runs, because the pipeline holds one link whenever the gate is closed, so it
+is checked open. Of the 273 gate instances of the elaborated design, 103 are
+held open and 170 are load gates.
 
 Comparison starts once every reset input has been released after the first
-reset. Before that the reset synchronizers hold x, and a gate forced open by
-a reset that is still x can load a register that release 1.2 leaves x, which
-is no difference in function. Every later reset is compared in full.
+reset. Before that the reset synchronizers hold x, and a gate whose enable is
+still x gives an x edge that the open reference lacks, which is no difference
+in function. Every later reset is compared in full.
 
 A run passes when it has no difference, the bench ends with ``BENCH PASS`` and
-the checker reports its count of checks. On the release 1.2 RTL itself all
-twelve runs pass in 34 s with 4 threads (489 registers of 17,255 flop bits, 51
-arrays and 8 outputs). ``make lockstep-bad-input`` applies
+the checker reports its count of checks. On the repaired RTL (commit
+``cafd7fd``) all twelve runs pass in 42 s with 4 threads, 48 s for the whole
+target (501 registers of 19,908 flop bits, 43 arrays and 8 outputs, 36,611 to
+289,101 checks a run). ``make lockstep-bad-input`` applies
 ``tests/cases/lockstep_window_unlock.patch``, in which the unlock of the window
-table skips flow 3, and passes only when the lock-step run fails and every
-failing run names ``u_reorder_manager.window_locked``. All twelve runs stop
-there, the first at 5,103 ns in ``lock``.
+table skips flow 3, to a copy of ``rtl/`` that runs as ``dut`` against the
+open-gate reference of the unpatched ``rtl/``. It passes only when the
+lock-step run fails and every failing run names
+``u_reorder_manager.window_locked``. All twelve runs stop there, the first at
+5,103 ns in ``lock``, and the target took 36 s. The target fails with mutant 5
+as the patch, because the lock-step run passes on that copy, and with the P1
+copy of ``make broken-copies`` and ``LOCKSTEP_BAD_REGISTER`` set to
+``u_timebase.period_first``, because all twelve runs stop at another register.
 
 ``make p1-test`` runs ``tests/p1/p1_cpri_reset_tb.sv`` (about 8 us simulated,
 under a second). One packet a flow locks all eight flows, and the flows then
@@ -1729,8 +1781,24 @@ level of a power-lane adder tree, is compared whole. Values are printed in
 decimal. The lock-step runs use the four-state simulator; they were not run in
 Verilator.
 
-On the release 2.0 RTL (commit ``d46a22b``) all twelve lock-step runs pass in
-31 to 37 s, and ``make p1-test`` passes.
+The open-gate reference shows a gate that closes in a cycle in which one of
+its registers would change. It cannot show a fault of ``rtl/`` that the
+reference shares. A term missing from a gate's enable and from its registers'
+own condition alike (for example the fault of
+``tests/cases/p1_cpri_reset_unlock.patch``, had it been in ``rtl/``) leaves
+both designs equal, which was argued and not run, and only the bench or
+``make p1-test`` can catch it. A bad input patches the design under test
+alone, so there it shows. The enables of the eleven load gates are in both
+designs too, so a wrong enable there shows only at the bench's ports and
+counters. A gate that opens more often than needed changes no register, so
+it costs power and is not seen. Every result holds only for the cycles that
+the twelve runs reach.
+
+Against release 1.2, with that RTL renamed ``_1_2`` in place of the open-gate
+copy, all twelve lock-step runs passed in 31 to 37 s on the release 2.0 RTL
+(commit ``d46a22b``), comparing 489 registers of 17,255 flop bits, 51 arrays
+and 8 outputs. They passed again in CI at commit ``e1873b7``, whose RTL is that
+of release 2.1 (commit ``e6e2bad``).
 
 Equivalence with release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1753,11 +1821,13 @@ bits of those arrays had other names in the two designs and the proof ended
 ``INCONCLUSIVE``, with 5,469 registers left without a partner. Together with
 the sign-off equivalence of the netlist with the 2.0 RTL, this gives the 2.0
 RTL equal to the 1.2 RTL, arrays read as declared in 2.0, at every output and
-macro pin. The lock-step run compares with the 1.2 RTL as it was, each packed
-array of 2.0 as a bit stream against the unpacked array of 1.2.
+macro pin. The lock-step run against 1.2 compared with the 1.2 RTL as it was,
+each packed array of 2.0 as a bit stream against the unpacked array of 1.2.
 The proof pairs registers by behaviour, not by name, so register-by-register
-equality rests on the lock-step run. On the 2.0 RTL it ends ``EQUIVALENT``,
-the five wrapper proofs in about 4 minutes and the design in 11 s.
+equality rested on that lock-step run. On the 2.0 RTL it ends ``EQUIVALENT``,
+the five wrapper proofs in about 4 minutes and the design in 11 s. The proof
+and its bad input belong to the release 2.1 RTL (commit ``e6e2bad``) and were
+not run on the repaired RTL, which differs from release 1.2 by design.
 
 The bad inputs of the gating are applied by ``make broken-copies``:
 
@@ -1771,12 +1841,18 @@ The bad inputs of the gating are applied by ``make broken-copies``:
        (``tests/cases/p1_gate_without_cpri_reset.patch``)
      - P1
      - ``make p1-test``: 8 flows not taken as a LOCK. ``make lockstep``: all
-       twelve runs stop at ``u_reorder_manager.window_locked``.
+       twelve runs stop at ``u_reorder_manager.window_locked``, the first at
+       5,103 ns in ``lock``, with all eight flows still locked in the design.
    * - the ingress read gates on the not-empty flag computed ahead of the
        read (``tests/cases/p2_registered_read_enable.patch``)
      - P2
      - ``make lockstep``: all twelve runs stop at the ingress register
-       file's read data, the first at 967 ns.
+       file's read data (``g_macro[0].u_regfile.u_macro.rdata_out``), the
+       first at 722 ns in ``resets``.
+
+Both gates are held open in the lock-step reference, so each broken copy
+differs from the reference at the registers of its own gate. The target took
+50 s for both lock-step runs and the P1 test together.
 
 ``make eqcheck-1.2`` was seen to fail on the broken copies of the gating,
 each a missing enable term: ``NOT-EQUIVALENT`` with ``unlock_all`` taken off
