@@ -12,19 +12,19 @@ Continuous integration
 * the sign-off checks that need only the sources (``signoff run
   signoff/roe_analyzer.toml --only lock,design,bench,coverage,mutants``)
 * the testbench runs at 4 and 8 power lanes
-* the lock-step run against the release 1.2 RTL, and the cpri reset test of
-  finding P1
+* the lock-step run against the RTL with its clock gates open, and the cpri
+  reset test of finding P1
 * the unit tests of playout and of the egress FIFO
 * the broken copies of the gating, and the surviving mutants
 * the flow through global placement, the sign-off placement, macro and
   supply checks on the placed design, and ``signoff run --early`` on it
 * the equivalence of the synthesized and of the placed netlist with the RTL
-* the equivalence with the release 1.2 RTL and with its broken copy
 * the floorplan check, and that check once more on a damaged layout, where
   it must fail
 
-From a clean clone with an empty home folder, ``make ci`` passed all 16
-steps in 14.3 minutes (run 26).
+The equivalence with the release 1.2 RTL (``make eqcheck-1.2`` and its bad
+input) is no longer part of CI, because the repaired RTL differs from release
+1.2 by design. It holds at commit ``e6e2bad``, the release 2.1 commit.
 
 Make targets
 ------------
@@ -48,11 +48,13 @@ Make targets
      - the checks of the gating on their broken copies, and the surviving
        mutants as patches
    * - ``make payload-link-test``, ``make seek-stop-test``
-     - unit tests of playout and of the egress FIFO, which catch mutants 8
-       and 10 (``-bad-input`` runs each on its mutant)
+     - unit tests of playout and of the egress FIFO, which catch the
+       surviving mutants 30, 10 and 90 of the sign-off draw (``-bad-input``
+       runs each on a mutant)
    * - ``make eqcheck-1.2``, ``make eqcheck-1.2-bad-input``
      - proves the synthesized netlist equal to the release 1.2 RTL, and
-       shows the proof fail on a 1.2 copy with one output bit inverted
+       shows the proof fail on a 1.2 copy with one output bit inverted; run
+       them at commit ``e6e2bad`` (outside CI)
    * - ``make latency-table``
      - runs the reset runs over four seeds and tabulates the latency after
        every reset

@@ -36,8 +36,6 @@ step flow make place
 step signoff-placed make signoff-placed
 step signoff-early make signoff-early
 step equivalence make equivalence
-step equivalence-1.2 make eqcheck-1.2
-step equivalence-1.2-bad-input make eqcheck-1.2-bad-input
 step floorplan-check make floorplan-check
 step floorplan-check-bad-input make floorplan-check-bad-input
 

@@ -6,10 +6,12 @@ MUTANT_LOCKSTEP_CASES ?= \
   tests/cases/mutant_26_entry_link_shift.patch:roe_analyzer_tb.dut.u_playout.entry_link \
   tests/cases/mutant_99_fresh_b_high.patch:roe_analyzer_tb.dut.u_ingress_parser.b_high
 
-# patch and the unit test that must fail on it
+# patch, the unit test that must fail on it, and the failure text where it
+# is not the test's own (underscores stand for spaces)
 MUTANT_UNIT_CASES ?= \
   tests/cases/mutant_8_payload_read_flow.patch:payload-link \
-  tests/cases/mutant_10_seek_bound.patch:seek-stop
+  tests/cases/mutant_10_seek_bound.patch:seek-stop \
+  tests/cases/mutant_90_found_index_bit.patch:seek-stop:read_as
 
 # Caught by no own check: the lock-step run passes on it. Its patch must
 # still apply, so that the record stays true to rtl/.
@@ -45,12 +47,14 @@ mutant-survivors:
 	for entry in $(MUTANT_UNIT_CASES); do \
 	  patch=$${entry%%:*}; \
 	  test=$${entry#*:}; \
+	  message=""; \
+	  case $$test in *:*) message=$$(echo "$${test#*:}" | tr '_' ' '); test=$${test%%:*};; esac; \
 	  name=$$(basename $$patch .patch); \
 	  log=$(MUTANT_DIR)/$$name.log; \
 	  begin=$$SECONDS; \
 	  echo "mutant-survivors: $$name, $$test-test expected to fail"; \
 	  if $(MAKE) --no-print-directory $$test-test-bad-input UNIT_BROKEN_PATCH=$$patch \
-	       UNIT_DIR=$(MUTANT_DIR)/unit > $$log 2>&1; then \
+	       $${message:+UNIT_BROKEN_MESSAGE="$$message"} UNIT_DIR=$(MUTANT_DIR)/unit > $$log 2>&1; then \
 	    caught=$$((caught + 1)); \
 	    echo "mutant-survivors: $$name: caught, $$(grep "bad input: PASS" $$log | sed 's/.*PASS, //') ($$((SECONDS - begin)) s)"; \
 	  else \
