@@ -976,6 +976,40 @@ bench both stages hold the same link. At the top-level ports no run can make
 them differ (see *Mutants at more lanes*), so only a test of playout alone
 reaches it.
 
+Mutants of the repaired RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draw of the repaired RTL, with the bench of the repairs, catches
+28 of 30 over all modules and 19 of 20 in control logic, against the 26 and
+14 needed (``make signoff-function`` on commit ``7aae238``, 372 s with 8
+threads). Three mutants were proved equivalent and replaced, and one was set
+aside by the sign-off's rule (104: the late-head bit of flow 5 stuck at 0 in
+the unlock branch). Three survive, and a unit test catches each of them
+(``make mutant-survivors``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - patch
+     - check that catches it
+   * - 10 (all): bit 2 of the constant inverted in ``6'(i) < search_stop``
+     - ``mutant_10_seek_bound.patch``, as in release 2.0
+     - ``make seek-stop-test``, 5 failures
+   * - 30 (all): ``payload_read_flow`` takes ``line_link[1]``
+     - ``mutant_8_payload_read_flow.patch``, mutant 8 of the release 2.0 draw
+     - ``make payload-link-test``
+   * - 90 (control): bit 4 of the found index stuck at 0 in the search for
+       the newest marked word below the write pointer
+     - ``mutant_90_found_index_bit.patch``, the same change in the text
+     - ``make seek-stop-test``, 9 failures (entry 20 read in place of entry
+       4, the first at 469 ns)
+
+Mutant 90 maps a found entry of 16 to 31 onto 0 to 15, and 48 to 63 onto 32
+to 47, in the search below the write pointer. No top-level run fails on it,
+and why the bench's seeks miss those entries was not traced. The seek stop
+test's seeks over marks at such entries show it.
+
 Unit test of playout reads
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
