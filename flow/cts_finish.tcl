@@ -323,10 +323,13 @@ foreach entry $::sram_clock_pins {
 estimate_parasitics -placement
 
 # Give the taps of each tree net a driver of their own on the input of the
-# net's tree buffer, amid the taps. Three group buffers and their
-# stubs on a BUFx8 of the core trunk took the slew there to 130 ps and made
-# every register below that net later. A stronger tree buffer in its place
-# made its branch later by its larger input.
+# net's tree buffer. Three group buffers and their stubs on a BUFx8 of the
+# core trunk took the slew there to 130 ps and made every register below
+# that net later. A stronger tree buffer in its place made its branch later
+# by its larger input. The driver stands beside the tree buffer, not amid
+# the taps: placed amid them, its stubs of 20 to 60 um on the core trunk took
+# the slew under the second level to 69 ps and made the whole core tree
+# later at the slow corner.
 set tap_driver BUFx12f_ASAP7_75t_SL
 set tap_inputs {}
 dict for {pin_name tap} $taps {
@@ -352,16 +355,11 @@ dict for {net_name inputs} $tap_inputs {
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   set copy_net [odb::dbNet_create $block "[$driver getName]_taps"]
   [$copy findITerm Y] connect $copy_net
-  set sum_x 0
-  set sum_y 0
   foreach input $inputs {
-    lassign [[$input getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
     $input disconnect
     $input connect $copy_net
   }
-  $copy setLocation [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]
+  $copy setLocation {*}[$driver getLocation]
   $copy setPlacementStatus PLACED
   incr cloned
 }

@@ -234,9 +234,14 @@ set mended [mend_drivers [all_scenes_latest]]
 # buffer for the next slower flavor or size of the same footprint, and after
 # the slowest adds a trim buffer in front of it and starts again at the
 # fastest. The slowest gate gives the pin a 75 ps slew at the slow corner.
+# The tap buffer of a free pin steps down in drive as well as in Vt, since
+# the 14 ps of a trim left the egress read pins 90 ps ahead of the latest
+# register in shift. A weaker buffer into the pin also slows more at the
+# slow corner, which gives back more of the spread there for each ps of lead.
 set gate_masters {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L
   ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_L}
-set tap_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L}
+set tap_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set trim_master BUFx2_ASAP7_75t_SL
 set trim_limit 2
 
