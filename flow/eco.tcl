@@ -129,29 +129,31 @@ proc all_scenes_latest {} {
 # later, on a leaf of their own, where the slow corner leaves them room below
 # a cap on the insertion, 15 ps inside its limit. The placement estimate of
 # the tree stage read these leads 20 to 60 ps short of the routed ones, so
-# they are judged here on the extracted wires.
-set lead_aim 24.0
+# they are judged here on the extracted wires. The aim is 6 ps over the
+# 22 ps limit because the sign-off extraction read the leads of pins that
+# were never stepped about 5 ps shorter than this one.
+set lead_aim 28.0
 set lead_cap 335.0
 set lead_step 30.0
 set lead_buffer BUFx4_ASAP7_75t_SL
 set lead_gate ICGx8DC_ASAP7_75t_SL
 
 # An SRAM pin is a sink of its domain too, so it may lead the latest register
-# of its clock by at most the skew aim in every scene, 8 ps inside the 80 ps
-# limit because a step reads 4 to 8 ps short before it is routed. Each ps of
+# of its clock by at most the skew aim in every scene, 12 ps inside the 80 ps
+# limit. A step reads 4 to 8 ps short before it is routed, and the clock
+# check's extraction of the final layout reads the spread 4 to 5 ps longer
+# than this extraction, as it reads the latest register later. Each ps of
 # lead that the pin gives up at the fast corner brings it about 2.4 ps nearer
 # the latest register at the slow corner (the steps below). Where that would
 # take a register's lead below the aim, the register is clocked one buffer
 # later first, under a cap 5 ps inside the insertion limit. The registers
 # that drive the SRAMs sit 28 to 40 ps ahead of the latest core register at
 # the slow corner, so one buffer can make them the latest by a few ps.
-set skew_aim 72.0
+set skew_aim 68.0
 set skew_cap 345.0
 
-# The steps keep 2 ps more lead than the mend aims for, since the sign-off
-# extraction read the leads of stepped pins up to 2.5 ps shorter than this
-# one does.
-set step_lead_aim 26.0
+# The steps keep the lead that the mend aims for.
+set step_lead_aim 28.0
 set trim_ratio 2.4
 
 # registers later, for short leads and for the room that the steps need
@@ -226,7 +228,76 @@ proc mend_drivers {latest} {
   puts "eco: [llength $delay_buffers] leaves clocked later for the macro leads"
   return [expr {[llength $delay_buffers] + $swapped_gates}]
 }
-set mended [mend_drivers [all_scenes_latest]]
+# Swap the gate of every register group that ends later than the latest
+# free register for the gate's SLVT flavor, which has the same footprint. At
+# the slow corner in shift the latest registers were two power-lane groups
+# behind an LVT gate with two buffer levels of their own, 4 ps after the
+# latest free register, and they set the spread of every SRAM pin.
+proc register_gate {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+  return ""
+}
+
+proc speed_late_gates {} {
+  set block [ord::get_db_block]
+  set latest_free 0.0
+  set group_latest {}
+  set gate_of_net {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {![dict exists $gate_of_net $net_name]} {
+      dict set gate_of_net $net_name [register_gate $net]
+    }
+    set gate [dict get $gate_of_net $net_name]
+    if {$gate eq ""} {
+      set latest_free [expr {max($latest_free, $arrival)}]
+    } elseif {![dict exists $group_latest $gate] || $arrival > [dict get $group_latest $gate]} {
+      dict set group_latest $gate $arrival
+    }
+  }
+  set swapped 0
+  dict for {gate arrival} $group_latest {
+    set inst [$block findInst $gate]
+    set master [[$inst getMaster] getName]
+    if {$arrival <= $latest_free || ![regsub {_L$} $master _SL faster]} {
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    $inst setDoNotTouch $kept
+    puts [format "eco: %s ends %.1f ps after the latest free register, gate now %s" $gate [expr {$arrival - $latest_free}] $faster]
+    incr swapped
+  }
+  puts "eco: $swapped register gates of late groups swapped for their SLVT flavor"
+  return $swapped
+}
+set sped [speed_late_gates]
+
+set mended [expr {[mend_drivers [all_scenes_latest]] + $sped}]
 
 # Make each SRAM pin that is still early later by steps of 1 to 4 ps at the
 # fast corner, timed after each, until it is within the skew aim or the next
