@@ -683,10 +683,11 @@ slow corner, where it is tightest, is therefore:
      - 80
 
 The registers that drive an SRAM must then sit in the late part of their
-tree. Those of the core SRAMs sit 28 to 40 ps ahead of the latest core
+tree. Those of the core SRAMs sit 17 to 28 ps ahead of the latest core
 register at SS, so the SRAM pins of the core tree can be within 80 ps only
-with their leads close to 24 ps, and some only once their driving registers
-are clocked later.
+with short leads, and some only once their driving registers are clocked
+later. In ``shift`` the spread of a cpri or mac SRAM pin counts from the
+latest core register, which is the latest of the whole domain.
 
 A macro clock gate stands beside its macro pin and is the tree's own strong
 gate (``ICGx5p33DC``, 18 ps into the pin at the fast corner). Nearby macro
@@ -694,8 +695,11 @@ gates share one buffer on an early tap, chosen so that the pin, behind the
 gate and the wire to it, leads the registers that drive the macro. The four
 free egress read pins each have a tap buffer beside the pin. The taps of a
 tree net do not load it: they hang on a driver of their own, a ``BUFx12f`` on
-the input of the net's tree buffer, placed amid the taps, so that the
-registers below the net keep the tree's own timing.
+the input of the net's tree buffer, placed beside that buffer, so that the
+registers below the net keep the tree's own timing. The wire to the taps
+then hangs on the tap driver. Placed amid the taps, the driver put stubs of
+20 to 60 um on the core trunk, which took the slew under its second level
+to 69 ps and made every core register 15 to 20 ps later at SS.
 
 The placement estimate of the tree stage reads a tap branch 5 to 35 ps
 slower than the routed wires do, so the SRAM pins are set after routing, on
@@ -707,31 +711,40 @@ the extracted wires, with these aims:
    * - aim
      - value
    * - lead over the driving registers at FF in ``func``
-     - at least 24 ps (limit 22 ps)
+     - at least 28 ps (limit 22 ps)
    * - lead kept by the skew steps below
-     - at least 26 ps
+     - at least 28 ps
    * - pin ahead of the latest register of its clock, every mode and corner
-     - at most 72 ps (limit 80 ps)
+     - at most 68 ps (limit 80 ps)
    * - cap on a driving register clocked later for the lead
      - 335 ps at SS
    * - cap on a driving register clocked later for the skew
      - 345 ps at SS
 
-A pin that leads by less than 24 ps has its driving registers clocked one
-buffer later, and its gate swapped for an ``ICGx8DC``. A pin more than 72 ps
-ahead of the latest register is made later in steps of 1 to 4 ps at the fast
-corner, each timed before the next, while its lead stays at 26 ps or more. The
-2 ps above the lead aim cover the sign-off extraction, which reads the leads
-of stepped pins up to 2.5 ps shorter than the router's. A step swaps the pin's
-gate for the next slower one of the same footprint, from ``ICGx8DC`` SLVT to
-``ICGx4DC`` LVT (a 75 ps slew into the pin at SS), or the tap buffer of a free
-pin for its LVT flavor, and after the slowest puts a ``BUFx2`` in front of it.
-Each ps of lead given up at FF brings the pin about 2.4 ps nearer the latest
-register at SS. Where the steps that a pin needs would take a driving
-register's lead below 24 ps, that register is clocked one buffer later first,
-once only: a second buffer took a leaf past the cap. The steps are taken
-twice, once on the wires as routed and once after the changes are routed,
-which read the first steps 4 to 8 ps short.
+A pin that leads by less than 28 ps has its driving registers clocked one
+buffer later, and its gate swapped for an ``ICGx8DC``. The 6 ps over the
+limit cover the sign-off extraction, which reads the leads about 5 ps shorter
+than the router's. A pin more than 68 ps ahead of the latest register is made
+later in steps of 1 to 4 ps at the fast corner, each timed before the next,
+while its lead stays at 28 ps or more. The aim is 12 ps inside the limit
+because the clock check's own extraction of the final layout reads the
+latest register up to 10 ps later than the router's extraction and the
+spread 4 to 5 ps longer. A step swaps the pin's gate for the next slower one
+of the same footprint, from ``ICGx8DC`` SLVT to ``ICGx4DC`` LVT (a 75 ps slew
+into the pin at SS), or the tap buffer of a free pin for a slower flavor or a
+weaker size, from ``BUFx12f`` SLVT to ``BUFx4f`` RVT, and after the slowest
+puts a ``BUFx2`` in front of it. Each ps of lead given up at FF brings the
+pin about 2.4 ps nearer the latest register at SS. Where the steps that a pin
+needs would take a driving register's lead below 28 ps, that register is
+clocked one buffer later first, once only: a second buffer took a leaf past
+the cap. The steps are taken twice, once on the wires as routed and once
+after the changes are routed, which read the first steps 4 to 8 ps short.
+
+Before the steps, the gate of every register group that ends later than the
+latest free register is swapped for its SLVT flavor (``ICGx2``, the same
+footprint). At SS in ``shift`` the latest registers were two power-lane
+groups behind an LVT gate with two buffer levels of their own, 4 ps after
+the latest free register.
 
 The register gates are sinks of the tree. A gate with more than 32 registers
 is copied onto the same clock and enable before tree synthesis, each copy

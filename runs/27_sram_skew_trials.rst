@@ -106,11 +106,35 @@ macro lead at FF in ``func``.
      - 58.7
      - 27.0
      - 20 leaves later, one of 26 registers to 349.1 ps; dropped
-   * - **the steps stop at a 26 ps lead**
-     - **87.4**
-     - **49.1**
-     - **27.1**
-     - kept: the sign-off extraction reads 84.4 ps and a 23.5 ps lead
+   * - the steps stop at a 26 ps lead
+     - 87.4
+     - 49.1
+     - 27.1
+     - kept for release 2.1: the sign-off extraction reads 84.4 ps and a
+       23.5 ps lead
+   * - repaired RTL, flow as kept, rebuilt from synthesis
+     - 93.5
+     - 36.9
+     - 27.5
+     - reference for the trials below; core insertion 363.4 ps in
+       ``shift``, over the limit
+   * - tap drivers beside their tree buffer, tap buffers of free pins
+       stepped down in drive
+     - 81.1
+     - 41.1
+     - 24.7
+     - core insertion 345.8 ps; the ingress write pins of the mac tree
+       at the lead floor
+   * - late register groups on SLVT gates
+     - 82.7
+     - 37.6
+     - 24.3
+     - sign-off extraction 72.5 ps, but a 20.5 ps lead there
+   * - **lead aims 28 ps, skew aim 68 ps**
+     - **81.2**
+     - **37.6**
+     - **26.5**
+     - kept: the sign-off extraction reads 76.7 ps and a 22.7 ps lead
 
 The trial before the last reached 83.6 ps, and 79.9 ps on the sign-off
 extraction, but that extraction read its least lead 21.4 ps, under the
@@ -212,3 +236,132 @@ needs the sign-off's power report. The check's bad input ran: every SRAM pin
 on the root of its tree fails ``func`` at SS on the all-sink figure (core
 41.2 / 347.3 ps). Every trial ran with 6 threads; release 2.1 was built with
 8, and the rebuilt layout matched it in its hold cells.
+
+Repaired RTL
+------------
+
+The layout was rebuilt from synthesis on the repaired RTL (window, playout,
+egress and ingress repairs) with 8 threads and the flow as kept above. It
+read 93.5 ps over every sink in ``shift`` at SS, with the egress read pins of
+the cpri tree 90 ps ahead of the latest core register, and a core insertion
+of 363.4 ps in ``shift``, over the 350 ps limit (fab 350.9, mac 352.3 ps).
+Everything else passed, ``func`` at SS included (75.6 ps).
+
+The latest registers at SS in ``shift`` were the power-lane groups behind
+``u_power_lanes.u_next_gate.u_icg_copy1`` and ``u_current_gate.u_icg_copy1``
+(363.4 ps). Each sits behind an ``ICGx2`` LVT gate (40 ps at SS) with two
+buffer levels of its own under it, 4 ps after the latest free register
+(leaf 166, ``u_playout.time_end``). Some 800 registers were within 10 ps of
+them, so the late tail was the whole core tree and not one leaf. The delay
+lay in the trunk::
+
+   clkbuf_0 (BUFx24)       out  98.4 ps, tap driver stub 61 um away
+   clkbuf_2_0_0 (BUFx16f)  in  115.0, out 152.0 ps, slew 69 ps, 7 loads
+   level 3 buffers         in  173.5 to 181.1 ps
+
+The tree stage had placed each tap driver amid its taps, 20 to 60 um from
+the tree buffer whose input it shares, so the core trunk carried four long
+stubs. Placed beside the tree buffer, the drivers moved the wire onto their
+own nets. The core tree's mean arrival at the tree stage fell from 261.1 to
+241.0 ps, and the routed insertion in ``shift`` from 363.4 to 345.8 ps. The
+egress read pins then stopped at an LVT ``BUFx12f`` short of the aim, since a
+``BUFx2`` trim took 14 ps of lead. Their tap buffers now step down through
+RVT sizes to ``BUFx4f``. Each weaker buffer into the pin slows more at SS
+than at FF, so it gives back more spread for each ps of lead. The gates of
+the four groups that ended after the latest free register are swapped for
+``ICGx2`` SLVT, which took the latest register from 345.8 to 342.4 ps.
+
+The three extractions disagree by more than the aims allowed. On the kept
+layout, at SS in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - router (ECO)
+     - own
+     - sign-off
+   * - latest register (ps)
+     - 332.9
+     - 342.4
+     - 334.3
+   * - ``u_ingress_fifo.g_macro[5]`` ``rclk``, lead at FF / spread (ps)
+     - 27.5 / 64.6
+     - 29.1 / 67.0
+     - 23.9 / 59.8
+   * - ``u_ingress_fifo.g_macro[7]`` ``rclk``, lead at FF / spread (ps)
+     - 27.7 / 64.8
+     - 29.1 / 67.0
+     - 24.0 / 59.9
+   * - ``u_control_word_store.g_bank[1]`` ``clk``, lead at FF / spread (ps)
+     - 27.9 / 60.0
+     - 30.0 / 64.3
+     - 26.7 / 61.1
+   * - ``u_power_bins.g_bank[0]`` ``clk``, lead at FF (ps)
+     - 26.9
+     - 27.8
+     - 22.7
+
+The own extraction, taken from the final DEF, reads about 4% more
+capacitance on the clock nets than the router's and reads the latest
+register 9.5 ps later. The sign-off extraction reads the leads 4 to 5 ps
+shorter than either. The lead aims are therefore 28 ps and the skew aim
+68 ps. The three pins of release 2.1 that stayed over 80 ps are now 60 to
+61 ps ahead of the latest register on the sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repaired RTL, flow as kept, own
+     - kept, own
+     - kept, sign-off extraction
+   * - every sink, ``func`` SS, core / cpri / fab / mac (ps)
+     - 75.6 / 68.4 / 12.6 / 63.5
+     - 71.2 / 67.6 / 13.1 / 74.8
+     - 68.9 / 69.8 / 12.5 / 68.6
+   * - every sink, ``func`` FF, core / cpri / fab / mac (ps)
+     - 63.5 / 57.7 / 13.8 / 62.2
+     - 61.1 / 57.9 / 14.9 / 62.0
+     - 56.9 / 59.5 / 14.5 / 55.8
+   * - every sink, ``scan_clk``, ``shift`` SS / FF (ps)
+     - 93.5 / 69.0
+     - 81.2 / 70.6
+     - 76.7 / 64.3
+   * - registers, ``func`` SS, core / cpri / fab / mac (ps)
+     - 31.8 / 11.8 / 12.6 / 11.1
+     - 25.6 / 30.9 / 13.1 / 24.7
+     - 24.2 / 30.3 / 12.5 / 24.3
+   * - registers, ``scan_clk``, ``shift`` SS / FF (ps)
+     - 36.9 / 26.3
+     - 37.6 / 29.3
+     - 32.4 / 23.9
+   * - longest insertion, ``func`` / ``shift`` SS (ps)
+     - 347.9 / 363.4
+     - 326.9 / 342.4
+     - 321.4 / 336.3
+   * - least macro lead at FF, ``func`` (ps)
+     - 27.5
+     - 26.5
+     - 22.7
+   * - hold cells (um2, share of the cell area)
+     - not measured
+     - 447.3, 3.56%
+     - 447.3, 3.56%
+   * - SLVT cells
+     - not measured
+     - 6.1%
+     - 6.1%
+
+Sign-off timing (``signoff run`` with ``--only slack``) passed on the kept
+layout: worst setup slack +122.7 ps and worst hold slack +10.5 ps. The cpri
+and mac register skews grew to 24 to 31 ps at SS, because the ECO clocks the
+registers that drive short-lead SRAM pins one buffer later.
+
+The own extraction still reads 81.2 ps over every sink in ``shift`` at SS,
+at ``u_ingress_fifo.g_macro[6]`` ``wclk`` of the mac tree, which is at the
+28 ps lead floor. The clock check passes in all four runs on the sign-off
+parasitics (SS for the slow corner, FF for the fast one). The cause of the
+9.5 ps that the own extraction adds on the latest register was not found.
+The electrical items, the clocks item of sign-off, the scan shift and reset
+simulations and ``make own-checks`` as a whole were not run on this layout.
