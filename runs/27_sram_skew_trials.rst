@@ -361,7 +361,11 @@ registers that drive short-lead SRAM pins one buffer later.
 The own extraction still reads 81.2 ps over every sink in ``shift`` at SS,
 at ``u_ingress_fifo.g_macro[6]`` ``wclk`` of the mac tree, which is at the
 28 ps lead floor. The clock check passes in all four runs on the sign-off
-parasitics (SS for the slow corner, FF for the fast one). The cause of the
-9.5 ps that the own extraction adds on the latest register was not found.
+parasitics (SS for the slow corner, FF for the fast one). The same check
+session, extracting the final database instead of the final DEF, reads the
+latest register at 332.9 ps, exactly as the router does. The 9.5 ps
+therefore come from reading the final DEF. The clock nets keep their
+non-default rule (``CTS_NDR_0``) through that read, and the cause was not
+found further.
 The electrical items, the clocks item of sign-off, the scan shift and reset
 simulations and ``make own-checks`` as a whole were not run on this layout.
