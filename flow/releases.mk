@@ -1,16 +1,17 @@
 # roe_analyzer releases
 
-# Release 2.0 is built by the flow from rtl/ and tb/, which hold the 1.1 and
-# 1.2 changes. A later release that is a functional ECO on the 2.0 layout
-# gets a block here, with its patches in eco/RELEASE/, and ECO_RELEASE picks
-# it for the ECO rules. None is defined yet, so those rules are left out.
+# The current release is built by the flow from rtl/ and tb/. A later release
+# that is a functional ECO on its layout gets a block here, with its patches
+# in eco/RELEASE/, and ECO_RELEASE picks it for the ECO rules. None is defined
+# yet, so those rules are left out.
 ECO_RELEASE ?=
 
 ifneq ($(ECO_RELEASE),)
 $(error ECO_RELEASE $(ECO_RELEASE) is not a release of this design, and no ECO release is defined yet)
 endif
 
-# The release 1.2 RTL, folded into rtl/, that release 2.0 must equal
+# The release 1.2 RTL that releases 2.0 and 2.1 equal. The repaired RTL of
+# release 2.2 does not, so make eqcheck-1.2 is run at the 2.1 commit e6e2bad.
 RTL_1_2_COMMIT := d3be17a
 RTL_FILES_1_2 := $(shell git show $(RTL_1_2_COMMIT):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
 
