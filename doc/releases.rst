@@ -1,10 +1,11 @@
 Pegmatite-RoE releases
 ======================
 
-``roe_analyzer`` has had five releases. Release 1.0 is the first released
-layout, releases 1.1 and 1.2 are functional ECOs on that layout, and releases
-2.0 and 2.1 lay out the release 1.2 function anew with clock gates. Each
-release is rebuilt from its own commit, outside CI.
+``roe_analyzer`` has had six releases. Release 1.0 is the first released
+layout, releases 1.1 and 1.2 are functional ECOs on that layout, releases
+2.0 and 2.1 lay out the release 1.2 function anew with clock gates, and
+release 2.2 lays out the function with seven faults repaired. Each release
+is rebuilt from its own commit, outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +15,11 @@ release is rebuilt from its own commit, outside CI.
      - run
      - sign-off state
      - rebuilt by
+   * - 2.2
+     - ``7aeb457``
+     - 29
+     - not signed off
+     - ``make signoff`` in a clean checkout of the commit
    * - 2.1
      - ``e6e2bad``
      - 25
@@ -39,6 +45,67 @@ release is rebuilt from its own commit, outside CI.
      - 13
      - signed off
      - ``make release-1.2``, on its way to 1.1 and 1.2
+
+Release 2.2
+-----------
+
+Release 2.2 repairs seven faults that release 2.1 showed at its ports, and
+one that the window models then found on the repaired rules (*Design
+review*, section *Findings at the ports of release 2.1*). Each presentation
+time now belongs to one period, whose bounds are moved ``TOLERANCE``
+earlier, and LOCK counts periods against thresholds rounded up, so the
+latency no longer depends on the side of the period event on which a flow
+locks. Two valid heads in a row found late unlock a flow, so that the next
+ACCEPT aligns it again, and a locking ACCEPT in flight across a step returns
+RETRY. A pending head after its period stays. A cpri reset ends playout's
+period, a seek takes the newest marked word of its tag, a rejected packet is
+counted under its drop cause, and a control-word miss counts on its own
+link. The specification, the latency page, the reference model and the
+window models follow these rules.
+
+The clock check now judges the skew over every sink of a domain, the SRAM
+clock pins included, and the tree and the routed ECO were changed to bring
+the SRAM pins nearer their registers (run 27). The block was laid out anew
+from synthesis with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (run 25)
+     - release 2.2 (run 29)
+   * - setup ``func`` at SS
+     - +141.6 ps
+     - +150.2 ps
+   * - hold at FF
+     - +8.7 ps
+     - +10.7 ps
+   * - skew over every sink at SS, worst domain
+     - 130.8 ps (run 27, own extraction)
+     - 81.1 ps
+   * - least macro lead at FF
+     - 23.9 ps
+     - 16.9 ps
+   * - core tree insertion, ``shift`` at SS
+     - 331.4 ps
+     - 344.3 ps
+   * - hold buffers, share of the standard-cell area
+     - 3.35%
+     - 4.92%
+   * - power at the workload, one copy
+     - 50.0 mW
+     - 50.3 mW
+   * - synthesized cells
+     - 63,267
+     - 63,380
+
+Release 2.2 is **not signed off**. From a clean checkout of commit
+``7aeb457``, ``make signoff`` ended ``SIGNOFF PASS``, but its own clock
+check failed on the skew over every sink and on three macro leads, so it
+ended with an error (run 29). The repaired RTL differs from release 1.2 by
+design. The comparison with release 1.2 (``make eqcheck-1.2`` and the
+lock-step run against the 1.2 RTL) holds for release 2.1 at commit
+``e6e2bad``.
 
 Release 2.1
 -----------
@@ -151,20 +218,36 @@ before it applies the ECOs (run 17).
 Open items
 ----------
 
-These items of release 2.1 stay open.
+These items of release 2.2 stay open.
 
 * The skew over every sink of a domain, the SRAM clock pins included, is
-  130.8 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
-  80 ps; the registers alone spread 40.5 ps (run 27, own extraction). The
-  SRAM pins hang on early taps that lead their registers by 27 to 59 ps at
-  FF, about twice that at SS. The routed steps of run 27 bring the release
-  2.1 RTL to 84.4 ps on the sign-off extraction (87.4 ps on the own one),
-  with three pins still over: the ingress FIFO read pins 5 and 7 and control
-  word bank 1. Their driving registers sit too early in the core tree for
-  the lead they must keep.
+  81.1 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
+  80 ps, with the registers alone at 45.1 ps (run 29). An SRAM pin must
+  lead the registers that drive it by 22 ps at FF, and that lead is about
+  twice as long at SS, where the cells slow down and the wire of a tap
+  branch does not. Three rounds of changes to the tree and the routed ECO
+  brought the release 2.1 figure of 130.8 ps to 81.1 ps (run 27).
+* Three egress FIFO write-clock pins (banks 0, 2 and 3) lead their driving
+  registers by 19.4, 16.9 and 19.1 ps at FF, under the plan's 22 ps. Their
+  tap branch carries 75 to 130 um of wire below the level-3 tree buffer,
+  and most of their registers cannot be clocked later under the insertion
+  cap. Hold is met at these pins by hold buffers (*Hold buffers by cause*).
+  An earlier tap for these gate groups was not tried.
+* A seek takes the newest marked word of its tag. If a period's first word
+  were written after its seek while an older word with the same tag stood
+  in the FIFO, the seek would take the older one. D is derived so that the
+  first word is written before the seek, but no proof covers a cut period
+  followed by a moved ``tod_sync``.
+* The test of the control-word miss link fails on the release 2.1 RTL only
+  at 8 lanes (``make lanes``). At 3 and 4 lanes the bench's cut periods did
+  not make the fault happen.
+* After a LOCK one period early, an empty slot below its packet is counted
+  lost one period early, as the specification states. No test reaches it.
+* Realignment after two late heads unlocks the flow, and the next LOCK
+  empties the valid slots that were queued, so their frames are lost.
 * The core tree misses the 300 ps insertion target of the clocking plan. It
-  reaches 331.4 ps in ``shift`` and 316.1 ps in ``func`` at SS (runs 24 and
-  25), 18.6 ps inside the 350 ps limit. The tree has nine stages from the
+  reaches 344.3 ps in ``shift`` and 329.1 ps in ``func`` at SS (run 29),
+  5.7 ps inside the 350 ps limit. The tree has nine stages from the
   clock mux to its latest register, and the mux, the root buffer and the
   ``scan_clk`` port buffer take 67 ps before the trunk starts. Gates driving
   their own leaves, trees built on the root nets alone and another root
@@ -176,7 +259,7 @@ These items of release 2.1 stay open.
   or a cpri reset pass when only the count, or only its core copy, is
   cleared. *Pegmatite-RoE verification plan*, section *Core registers after
   a core reset*, describes these checks.
-* The cell count is about 63,000 after synthesis and 75,000 placed (run 25),
+* The cell count is about 63,400 after synthesis and 78,800 placed (run 29),
   against the plan's 50,000, within the locked ceiling of 100,000.
 * At 3 lanes a period's 64 words take exactly 171 core cycles, the stated
   bound, with no margin.

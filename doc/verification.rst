@@ -598,9 +598,7 @@ its frame: filler is sent at frame 167 where the model expects the packet
 (51 failures). With the RTL assertions left in, ``fresh_clear_check`` fires
 in that same attempt. Earlier checks were each
 seen to fail on a wrong expectation before they were trusted: a bench built
-with D = 13 fails at the first period, and a model with the tolerance one
-nanosecond short fails ``timing`` at the first head whose presentation time
-lies at B + ``TOLERANCE`` - 1.
+with D = 13 fails at the first period.
 
 All twelve runs also pass in the four-state simulator with the RTL assertions
 on (``make bench``, 11 s for the twelve).

@@ -369,3 +369,54 @@ non-default rule (``CTS_NDR_0``) through that read, and the cause was not
 found further.
 The electrical items, the clocks item of sign-off, the scan shift and reset
 simulations and ``make own-checks`` as a whole were not run on this layout.
+
+Final RTL
+---------
+
+On the final RTL (one more window change, in the reorder manager), the kept
+flow gave the layout of run 29: 81.1 ps over every sink at SS in ``func``
+(core) and ``shift``, and three egress FIFO write-clock pins short of their
+lead at FF (19.4, 16.9 and 19.1 ps on the sign-off extraction). Before the
+routed ECO those pins led by only 12.1 to 17.3 ps, and the ECO could clock
+only 9, 16 and 46 of their 71 close registers later under the 335 ps cap.
+
+Their gate groups hang on the tap driver of the level-3 buffer
+``clkbuf_3_3__f__020821_``, whose group buffers stand 74 and 131 um away,
+beside the gates. Below the level-3 net the pin pays 36.4 ps (tap driver),
+39.1 ps (group buffer, mostly wire), 20.4 ps (gate) and 3.4 ps at FF, and the
+driving registers about 99 ps in four buffer levels. The tree stage picks a
+tap by the distance to the tree net's nearest load (15 um here) and allows
+12 ps for it, so it did not count the wire from the tree buffer and read
+these leads as 4.0 to 8.3 ps.
+
+One trial kept a group buffer that stands far from its tree buffer but near
+another load on the tree net itself. Global routing then left one track of
+overflow and stopped, and the routed result, taken on by hand, did not move
+the pins earlier: the tree net's wire to the group was as long as the tap
+driver's had been.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off extraction)
+     - run 29
+     - trial
+   * - every sink, core ``func`` / ``scan_clk`` ``shift``, SS (ps)
+     - 81.1 / 81.1
+     - 83.1 / 83.1
+   * - register skew, worst (ps)
+     - 45.1
+     - 47.0
+   * - insertion, ``shift`` SS (ps)
+     - 344.3
+     - 345.2
+   * - egress write pins' lead at FF, banks 0 / 1 / 2 / 3 (ps)
+     - 19.4 / 22 or more / 16.9 / 19.1
+     - 20.4 / 23.8 / 21.0 / 29.8
+
+The trial was not kept. An earlier tap, one level up, for gate groups this
+far from their tree buffer was not tried. It would remove cell delay from
+the pins' path, which slows about 1.7 times at SS, and may push the spread
+further over 80 ps. Bank 3's pin shows the conflict: at its 28 ps lead floor
+it stood 81.8 ps ahead of the latest register, because its driving registers
+sit far ahead of the latest core register at SS.

@@ -268,9 +268,9 @@ of the core.
      - not run
      - as run 24
    * - `27 <27_sram_skew_trials.rst>`_
-     - skew over every sink, SRAM clock pins included: the routed steps and
-       the balance on both corners on the release 2.1 RTL, to GDS; 84.4 ps
-       against 80 (open)
+     - skew over every sink, SRAM clock pins included: three rounds of
+       tree and routed ECO changes, to GDS; 84.4 ps against 80 on the
+       release 2.1 RTL, 81.1 ps on the final RTL (run 29), open
      - +150 / +308 / +376
      - +5,976
      - +33.1 / +17.7 / +10.4
