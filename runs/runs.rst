@@ -288,3 +288,15 @@ of the core.
      - not read
      - not read
      - not read
+   * - `29 <29_release.rst>`_
+     - release 2.2 from a clean checkout: the repaired RTL and the run 27
+       trees to GDS, SIGNOFF PASS; the own clock check fails (81.1 ps over
+       every sink, three leads under 22 ps), so make signoff ends with an
+       error
+     - +150.2 / +322.5 / +387.3
+     - +5,943
+     - +31.8 / +19.3 / +10.7
+     - +31.8 / +19.3 / +10.7
+     - 0
+     - 0
+     - 32,556 (57%)
