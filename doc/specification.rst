@@ -697,9 +697,9 @@ free egress read pins each have a tap buffer beside the pin. The taps of a
 tree net do not load it: they hang on a driver of their own, a ``BUFx12f`` on
 the input of the net's tree buffer, placed beside that buffer, so that the
 registers below the net keep the tree's own timing. The wire to the taps
-then hangs on the tap driver. Placed amid the taps, the driver put stubs of
-20 to 60 um on the core trunk, which took the slew under its second level
-to 69 ps and made every core register 15 to 20 ps later at SS.
+then hangs on the tap driver. A driver placed amid its taps would put stubs
+of 20 to 60 um on the core trunk and make every core register 15 to 20 ps
+later at SS.
 
 The placement estimate of the tree stage reads a tap branch 5 to 35 ps
 slower than the routed wires do, so the SRAM pins are set after routing, on
@@ -736,15 +736,13 @@ weaker size, from ``BUFx12f`` SLVT to ``BUFx4f`` RVT, and after the slowest
 puts a ``BUFx2`` in front of it. Each ps of lead given up at FF brings the
 pin about 2.4 ps nearer the latest register at SS. Where the steps that a pin
 needs would take a driving register's lead below 28 ps, that register is
-clocked one buffer later first, once only: a second buffer took a leaf past
-the cap. The steps are taken twice, once on the wires as routed and once
+clocked one buffer later first, and only once, because a second buffer can
+take a leaf past the cap. The steps are taken twice, once on the wires as routed and once
 after the changes are routed, which read the first steps 4 to 8 ps short.
 
 Before the steps, the gate of every register group that ends later than the
 latest free register is swapped for its SLVT flavor (``ICGx2``, the same
-footprint). At SS in ``shift`` the latest registers were two power-lane
-groups behind an LVT gate with two buffer levels of their own, 4 ps after
-the latest free register.
+footprint).
 
 The register gates are sinks of the tree. A gate with more than 32 registers
 is copied onto the same clock and enable before tree synthesis, each copy
