@@ -471,9 +471,10 @@ Results
 -------
 
 The runs below are those of the sign-off bench (``signoff run
-signoff/roe_analyzer.toml -j 4 --only bench``, Verilator 5.046) on the frozen
-RTL with the bench of this revision. Run times are wall-clock seconds for the
-simulation alone, one run at a time.
+signoff/roe_analyzer.toml -j 1 --only bench``, Verilator 5.046) on the
+repaired RTL with its bench (commit ``7aeb457``). Run times are wall-clock
+seconds for the simulation alone, one run at a time, on a machine that was
+also running a sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -487,65 +488,65 @@ simulation alone, one run at a time.
      - pass
      - egress_mbps 62,914.7, egress_gap_cycles 0, latency_cpri_cycles 77
      - 83
-     - 0.98
+     - 1.57
    * - ``reorder``, seed 2
      - pass
      - latency_cpri_cycles 77
-     - 28
-     - 0.32
+     - 29
+     - 0.57
    * - ``reorder``, seed 12
      - pass
      - latency_cpri_cycles 77
-     - 28
-     - 0.48
+     - 29
+     - 0.69
    * - ``ahead``, seed 3
      - pass
      - latency_cpri_cycles 77
      - 24
-     - 0.45
+     - 0.73
    * - ``timing``, seed 4
      - pass
      - latency_cpri_cycles 77; flow 0's ADVANCE between head packets at
-       -6.45 and -5.27 ns
-     - 60
-     - 0.74
+       -5.65 and -5.81 ns
+     - 73
+     - 1.18
    * - ``lock``, seed 5
      - pass
-     - latency_cpri_cycles 77; period event between locks at -6.71 and -6.65 ns
-     - 96
-     - 1.71
+     - latency_cpri_cycles 77; period event between locks at -6.30 and -6.23 ns
+     - 188
+     - 2.88
    * - ``resets``, seed 6
      - pass
      - latency_cpri_cycles 77
-     - 55
-     - 0.80
+     - 93
+     - 1.58
    * - ``reset_phase``, seed 7
      - pass
      - latency_cpri_cycles 77
-     - 66
-     - 0.76
+     - 172
+     - 3.36
    * - ``ahb``, seed 8
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.45
+     - 0.81
    * - ``control``, seed 9
      - pass
      - latency_cpri_cycles 77
-     - 48
-     - 0.71
+     - 95
+     - 2.29
    * - ``latency``, seed 10
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.45
+     - 0.81
    * - ``latency``, seed 11
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.44
+     - 0.71
 
-The twelve runs take 8.3 s together.
+The twelve runs take 17.2 s together.
 
 Every run prints ``FIGURE latency_cpri_cycles 77``, so the latency is the same
 across seeds and resets. The workload measures 62,914.7 Mb/s on the east bus
