@@ -226,7 +226,7 @@ INTEGRATION_FIGURES := doc/integration_figures.rst
 INTEGRATION_SCAN_LOG := build/scan/scan_sim.log
 integration-doc: views scripts/integration_figures.py scripts/views_check.py signoff/roe_analyzer.limits.toml
 	@if [ -z "$(INTEGRATION_RUN)" ]; then \
-	  echo "integration-doc: set INTEGRATION_RUN to the number of the run that signed off the layout"; exit 1; fi
+	  echo "integration-doc: set INTEGRATION_RUN to the number of the run of the layout"; exit 1; fi
 	python3 scripts/integration_figures.py --run $(INTEGRATION_RUN) --timing $(VIEWS_TIMING) \
 	  --abstract $(VIEWS_DIR)/roe_analyzer.lef --netlist $(VIEWS_DIR)/roe_analyzer.v --gds $(VIEWS_DIR)/roe_analyzer.gds \
 	  --lef $(VIEWS_CELL_LEFS) --tech-lef $(VIEWS_KIT)/lef/asap7_tech_1x_201209.lef \

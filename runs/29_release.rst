@@ -68,7 +68,16 @@ run.
      - 81.1 ps
      - 62.4 ps
 
-@@RELEASE_RUN@@
+The release run of the sign-off, on the same checkout with
+``signoff/pending`` still empty, took 29 minutes::
+
+   SIGNOFF PASS roe_analyzer: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+
+Static IR drop read 0.81% on VDD and 1.13% on VSS, the worst of both at the
+tap driver of ``clkbuf_3_3__f__020821_``. DRC showed only the cell-level
+classes of a stock block, and LVS, routing and the GDS comparison found
+nothing.
 
 The mutants check of the sign-off, read from its report::
 
