@@ -1,5 +1,5 @@
 Run 04: repair in both modes, macro gaps, port buffers
-=====================================================
+======================================================
 
 Three fixes from run 03 went into this run:
 
