@@ -115,6 +115,10 @@ beside this run: 14 of 14 steps passed in 16.9 minutes.
      - 331.4 ps
      - 344.3 ps
 
+The own checks read the sign-off's ``TT.spef`` for every corner. The
+sign-off's three SPEF files of this layout are identical, since one set of
+RC rules serves every corner.
+
 The hold buffers grew by 206 um2, 131 of it at macro pins, whose leads are
 shorter, and 33 at input ports, as *Hold buffers by cause* shows for this
 layout. The hold page, the layout picture and the integration figures were
