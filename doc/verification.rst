@@ -981,9 +981,10 @@ Mutants of the repaired RTL
 The mutant draw of the repaired RTL, with the bench of the repairs, catches
 28 of 30 over all modules and 19 of 20 in control logic, against the 26 and
 14 needed, in the sign-off of run 29 and in ``make signoff-function`` on
-commit ``7aae238`` (372 s with 8 threads). Three mutants were proved equivalent and replaced, and one was set
-aside by the sign-off's rule (104: the late-head bit of flow 5 stuck at 0 in
-the unlock branch). Three survive, and a unit test catches each of them
+commit ``7aae238`` (372 s with 8 threads). Three mutants were proved
+equivalent and replaced. The sign-off's rule set aside mutant 104 (the
+late-head bit of flow 5 stuck at 0 in the unlock branch) and, in run 29,
+mutant 99 as well. Three survive, and a unit test catches each of them
 (``make mutant-survivors``):
 
 .. list-table::
