@@ -23,9 +23,9 @@ Continuous integration
   it must fail
 
 From a clean clone of commit ``7aeb457`` with an empty home folder, ``make
-ci`` passed all 14 steps in 16.9 minutes (run 29), and in 13.7 minutes on
-commit ``ff24939``, whose later changes touch only documents and a figure
-script. The equivalence with the
+ci`` passed all 14 steps in 16.9 minutes (run 29). On commit ``ff24939``,
+which adds the release 2.2 documents, the pending rows and a figure script,
+it passed in 13.7 minutes. The equivalence with the
 release 1.2 RTL (``make eqcheck-1.2`` and its bad input) is no longer part of
 CI, because the repaired RTL differs from release
 1.2 by design. It holds at commit ``e6e2bad``, the release 2.1 commit.
