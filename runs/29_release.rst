@@ -126,6 +126,7 @@ regenerated from this layout.
 
 Not run in this session: ``make release-1.2``, ``make release-2.0`` and
 ``make eqcheck-1.2``, which hold for release 2.1 at commit ``e6e2bad``.
-``make formal`` ran on the RTL of the egress repair (commit ``fba56c8``) and
-``make model`` on the repaired window rules, and neither was run again on
-this commit.
+After the release run, ``make model`` (every run as expected, the four
+passing models and the ten must-fail runs), ``make formal`` (pass) and ``make
+bench`` (the twelve runs in the four-state simulator, all pass) ran on the
+RTL and bench of this commit.
