@@ -127,6 +127,6 @@ regenerated from this layout.
 Not run in this session: ``make release-1.2``, ``make release-2.0`` and
 ``make eqcheck-1.2``, which hold for release 2.1 at commit ``e6e2bad``.
 After the release run, ``make model`` (every run as expected, the four
-passing models and the ten must-fail runs), ``make formal`` (pass) and ``make
+passing models and the twelve must-fail runs), ``make formal`` (pass) and ``make
 bench`` (the twelve runs in the four-state simulator, all pass) ran on the
 RTL and bench of this commit.
