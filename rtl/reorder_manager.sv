@@ -195,6 +195,9 @@ module reorder_manager
   logic                   next_late_head;
   logic [3:0]             next_rejects;
   logic [SLOTS-1:0][1:0]  next_state;
+  logic [3:0]             slot;
+  logic [3:0]             head;
+  logic                   accept_taken;
 
   // read the flow entry
   logic [15:0]            base_read;
@@ -264,8 +267,9 @@ module reorder_manager
   end
 
   // Compare the head time against the period bounds modulo 2^16, as only the
-  // low 16 bits are stored. A slot written by the operation in stage 2 is
-  // pending, so its time is never needed here.
+  // low 16 bits are stored. An ACCEPT in stage 2 writes its time only at the
+  // end of its cycle, so where it takes the head that stage 2 leaves, stage 1
+  // compares that ACCEPT's time instead of the table's.
   logic [3:0]  head_plain;
   logic [3:0]  head_step;
   logic [15:0] time_plain;
@@ -275,6 +279,10 @@ module reorder_manager
   logic [15:0] late_plain;
   logic [15:0] late_step;
 
+  logic [15:0] stay_taken;
+  logic [15:0] late_taken;
+  logic        forward_time;
+
   assign head_plain = base_read[3:0];
   assign head_step = base_read[3:0] + 4'd1;
   assign time_plain = time_read[head_plain];
@@ -283,12 +291,32 @@ module reorder_manager
   assign stay_step = time_step - s1_stay_bound;
   assign late_plain = time_plain - s1_late_bound;
   assign late_step = time_step - s1_late_bound;
+  assign stay_taken = s2_time - s1_stay_bound;
+  assign late_taken = s2_time - s1_late_bound;
+
+  // The taken slot is the head that stage 2 leaves: after a LOCK when it
+  // counts no period, otherwise when it is the head itself. Only an ACCEPT
+  // moves the base at LOCK, and only an ADVANCE steps it.
+  assign forward_time = forward_same & s2_accept & accept_taken
+                      & (lock_now ? s2_lock_steps == 4'd0 : slot == head);
 
   logic head_stay;
   logic head_late;
 
-  assign head_stay = forward_step ? ~stay_step[15] : ~stay_plain[15];
-  assign head_late = forward_step ? late_step[15] : late_plain[15];
+  always_comb begin
+    if (forward_step) begin
+      head_stay = ~stay_step[15];
+      head_late = late_step[15];
+    end
+    else if (forward_time) begin
+      head_stay = ~stay_taken[15];
+      head_late = late_taken[15];
+    end
+    else begin
+      head_stay = ~stay_plain[15];
+      head_late = late_plain[15];
+    end
+  end
 
   // LOCK: offset = pt - S, steps q from lead = offset + TOLERANCE. A negative
   // offset that is not late gives a lead below the first threshold.
@@ -392,8 +420,6 @@ module reorder_manager
 
   // stage 2: compare, decode the slot and write the entry
 
-  logic [3:0] slot;
-  logic [3:0] head;
   logic [1:0] slot_state;
   logic [1:0] head_state;
   logic       in_window;
@@ -426,7 +452,6 @@ module reorder_manager
 
   // ACCEPT outcome
   logic [2:0] accept_result;
-  logic       accept_taken;
   logic       accept_rejected;
   logic       accept_late;
 
