@@ -47,4 +47,7 @@ model: model-tools
 	  "packet counted late before its period ended" FIX_PENDING_STAY=false
 	$(MODEL_RUN) pipeline_early_lock_pending $(MODEL_PIPELINE) $(MODEL_BUILD) fail \
 	  "packet counted late before its period ended" FIX_PENDING_STAY=false
+	@# head time read from the table behind an ACCEPT, as in release 2.2
+	$(MODEL_RUN) pipeline_time_forward $(MODEL_PIPELINE) $(MODEL_BUILD) fail \
+	  "head stays after its period ended" FIX_TIME_FORWARD=false
 	@echo "model: all runs as expected"

@@ -28,6 +28,7 @@ const
   FIX_REALIGN: true;
   FIX_STEP_RETRY: true;
   FIX_PENDING_STAY: true;
+  FIX_TIME_FORWARD: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -70,6 +71,8 @@ type
     offset: wide_t;      -- pt - S of a LOCK, against the S of stage 1's cycle
     same_period: boolean;
     stepped: boolean;    -- a step came after the differences were taken
+    stay: boolean;       -- head time against the bounds, from stage 1
+    time_late: boolean;
   end;
 
   parser_state_t: enum { PARSER_IDLE, PARSER_REQUEST, PARSER_WAIT, PARSER_WRITE,
@@ -137,10 +140,11 @@ begin
   return t;
 end;
 
+-- Keep the time of an emptied slot, because only ACCEPT writes the time
+-- table and stage 1 reads the head's time there whatever the slot's state.
 procedure empty_slot(var e: entry_rec; i: slot_t);
 begin
   e.state[i] := EMPTY;
-  undefine e.time[i];
 end;
 
 procedure note_reject(var e: entry_rec);
@@ -156,9 +160,11 @@ begin
 end;
 
 -- stage 2: compare, decode and write one entry
--- d and offset come from stage 1; checks are on only for the table's copy
+-- d, offset, stay and time_late come from stage 1; checks are on only for the
+-- table's copy
 procedure execute(var e: entry_rec; op: op_rec; d_in: diff_t; offset: wide_t;
-                  same_period: boolean; stepped: boolean; checks: boolean;
+                  same_period: boolean; stepped: boolean; stay: boolean;
+                  time_late: boolean; checks: boolean;
                   var result: result_t; var seq_out: seq_t);
 var d: diff_t;
 var x: wide_t;
@@ -261,12 +267,13 @@ begin
     switch e.state[h]
     case VALID:
       pt := e.time[h];
-      if pt >= stay_bound() then
+      if stay then
+        if checks then assert pt >= stay_bound() "head stays after its period ended"; end;
         e.late_head := false;
         if checks then early_lock[op.flow] := false; end;
         result := STAY;
         return;
-      elsif pt < -PERIOD - TOLERANCE then
+      elsif time_late then
         if checks then assert false "valid head of a timely sender counted late"; end;
         if FIX_REALIGN then
           if e.late_head then
@@ -292,13 +299,13 @@ begin
           empty_slot(e, h);
         else
           e.state[h] := DRAINING;
-          undefine e.time[h];
         end;
         seq_out := e.base;
         result := RELEASED;
       end;
     case PENDING:
-      if FIX_PENDING_STAY & e.time[h] >= stay_bound() then
+      if FIX_PENDING_STAY & stay then
+        if checks then assert e.time[h] >= stay_bound() "head stays after its period ended"; end;
         e.late_head := false;
         if checks then early_lock[op.flow] := false; end;
         result := STAY;
@@ -430,6 +437,53 @@ begin
   undefine s.offset;
   undefine s.same_period;
   undefine s.stepped;
+  undefine s.stay;
+  undefine s.time_late;
+end;
+
+-- The model counts no laps of the window, so a time kept in an empty slot
+-- that has aged to FLOOR can be any number of laps old, or never written.
+-- Compared modulo 2^16 it can then read after the period, and stage 1 may
+-- read it so. No packet's own time is read this way, so no check is relaxed.
+function stale_time(e: entry_rec; i: slot_t): boolean;
+begin
+  return e.state[i] = EMPTY & e.time[i] = FLOOR;
+end;
+
+-- stage 1: compare the head's time with the bounds of the ADVANCE
+-- st carries the entry passed to stage 2, read is the table as stage 1 reads it
+procedure compare_head(var st: stage_rec; read: entry_rec; stepped: boolean;
+                       taken: boolean; taken_time: time_t; wrap: boolean);
+var i: slot_t;
+var t: time_t;
+var h: slot_t;
+begin
+  h := st.entry.base % SLOTS;
+  if st.entry.state[h] != PENDING & st.entry.state[h] != VALID then
+    undefine st.stay;
+    undefine st.time_late;
+    return;
+  end;
+
+  -- the stepped head is never written by stage 2, since only ADVANCE steps
+  if stepped then
+    i := (read.base + 1) % SLOTS;
+  else
+    i := read.base % SLOTS;
+  end;
+
+  -- take the time of the ACCEPT in stage 2 where it takes the head it leaves
+  if FIX_TIME_FORWARD & taken then
+    t := taken_time;
+  elsif wrap & stale_time(read, i) then
+    st.stay := true;
+    st.time_late := false;
+    return;
+  else
+    t := read.time[i];
+  end;
+  st.stay := t >= stay_bound();
+  st.time_late := t < -PERIOD - TOLERANCE;
 end;
 
 ruleset p: PHASE_FIRST..PHASE_LAST do
@@ -441,9 +495,10 @@ begin
     table[f].fresh := false;
     table[f].late_head := false;
     table[f].rejects := 0;
+    -- the time table has no reset
     for i: slot_t do
       table[f].state[i] := EMPTY;
-      undefine table[f].time[i];
+      table[f].time[i] := FLOOR;
     end;
   end;
   shadow := table;
@@ -508,12 +563,16 @@ ruleset p: PHASE_FIRST..PHASE_LAST do
 endruleset;
 
 -- one core cycle; write and read say whether the store port serves the parser
--- and playout in this cycle, and abort stands for a bad packet or a mac reset
-ruleset write: boolean; read: boolean; abort: boolean do
+-- and playout in this cycle, abort stands for a bad packet or a mac reset,
+-- and wrap for a stale head time that stage 1 reads after the period
+ruleset write: boolean; read: boolean; abort: boolean; wrap: boolean do
   rule "core cycle"
     (write | parser_state = PARSER_WRITE)
     & (read | reader_state = READER_READ)
     & (!abort | parser_state = PARSER_WRITE)
+    & (!wrap | stage1.valid & stage1.op.code = ADVANCE
+               & (stale_time(stage1.entry, stage1.entry.base % SLOTS)
+                  | stale_time(stage1.entry, (stage1.entry.base + 1) % SLOTS)))
   ==>
   var entry_op: op_rec;
   var entry_valid: boolean;
@@ -525,20 +584,37 @@ ruleset write: boolean; read: boolean; abort: boolean do
   var shadow_seq: seq_t;
   var d: diff_t;
   var written: entry_rec;
+  var forward: boolean;
+  var stepped: boolean;
+  var taken: boolean;
+  var stay: boolean;
+  var time_late: boolean;
+  var h: slot_t;
   begin
     -- stage 2: execute, write the table and the shadow, return the result
     undefine written;
+    undefine result;
     if stage2.valid then
       execute(stage2.entry, stage2.op, stage2.d, stage2.offset, stage2.same_period, stage2.stepped,
-              true, result, seq_out);
+              stage2.stay, stage2.time_late, true, result, seq_out);
       written := stage2.entry;
       table[stage2.op.flow] := written;
+
+      -- the abstract window compares the head's own time
       undefine d;
+      undefine stay;
+      undefine time_late;
       if stage2.op.code = ACCEPT | stage2.op.code = COMMIT | stage2.op.code = CANCEL then
         d := diff(stage2.op.seq, shadow[stage2.op.flow].base);
+      elsif stage2.op.code = ADVANCE then
+        h := shadow[stage2.op.flow].base % SLOTS;
+        if shadow[stage2.op.flow].state[h] = PENDING | shadow[stage2.op.flow].state[h] = VALID then
+          stay := shadow[stage2.op.flow].time[h] >= stay_bound();
+          time_late := shadow[stage2.op.flow].time[h] < -PERIOD - TOLERANCE;
+        end;
       end;
       execute(shadow[stage2.op.flow], stage2.op, d, stage2.offset, stage2.same_period,
-              stage2.stepped, false, shadow_result, shadow_seq);
+              stage2.stepped, stay, time_late, false, shadow_result, shadow_seq);
       assert shadow[stage2.op.flow] = written "pipelined entry differs from the abstract window";
       assert shadow_result = result "pipelined result differs from the abstract window";
       if stage2.op.code = ADVANCE then
@@ -555,11 +631,22 @@ ruleset write: boolean; read: boolean; abort: boolean do
     -- stage 1: read the entry, with stage 2's write forwarded for the same flow
     if stage1.valid then
       next1 := stage1;
-      if stage2.valid & stage2.op.flow = stage1.op.flow & !MUTANT_NO_FORWARD then
+      forward := stage2.valid & stage2.op.flow = stage1.op.flow & !MUTANT_NO_FORWARD;
+      if forward then
         next1.entry := written;
       end;
       if next1.op.code = ACCEPT | next1.op.code = COMMIT | next1.op.code = CANCEL then
         next1.d := diff(next1.op.seq, next1.entry.base);
+      end;
+
+      -- An ACCEPT in stage 2 writes its time only at the end of the cycle.
+      -- It takes the head that it leaves where the base it writes points at
+      -- its slot, which covers the head itself and a LOCK that counts no period.
+      if next1.op.code = ADVANCE then
+        stepped := forward & stage2.op.code = ADVANCE & result != STAY & result != UNLOCKED;
+        taken := forward & stage2.op.code = ACCEPT & result = ACCEPTED
+                 & written.base % SLOTS = stage2.op.slot;
+        compare_head(next1, stage1.entry, stepped, taken, stage2.op.time, wrap);
       end;
       stage2 := next1;
     else
@@ -619,6 +706,8 @@ ruleset write: boolean; read: boolean; abort: boolean do
       end;
       stage1.same_period := true;
       stage1.stepped := false;
+      undefine stage1.stay;
+      undefine stage1.time_late;
     else
       clear_stage(stage1);
     end;
