@@ -75,6 +75,10 @@ CONSTANT=VALUE``).
    * - ``messages_early_lock_pending``, ``pipeline_early_lock_pending``
      - ``FIX_PENDING_STAY`` off (finding 7 undone)
      - fail, packet counted late before its period ended
+   * - ``pipeline_time_forward``
+     - ``FIX_TIME_FORWARD`` off: stage 1 compares the table's time behind an
+       ACCEPT that takes the head, as release 2.2 does
+     - fail, head stays after its period ended
 
 Sizes
 -----
@@ -134,8 +138,9 @@ With a window of 3 slots and 12 sequence numbers, a difference d reads as late
 from -6 to -1, in the window from 0 to 2, and out of window from 3 to 5, which
 keeps the proportions of the block. Every sequence number is renumbered by -3
 when the period count passes 3, because that keeps slots and differences and
-cuts the states by four. Slots, payload and presentation times that no
-operation owns are undefined.
+cuts the states by four. Slots and payload that no operation owns are
+undefined, and so are the presentation times of the messages model. The
+pipeline model keeps the time of an emptied slot, as the time table does.
 
 The three phases give every case of the period rule. With ``TOLERANCE`` at one
 unit, phase 0 lies within ``TOLERANCE`` after a period start, phase 1 in the
@@ -227,6 +232,23 @@ replaces the table read before d is computed. Stage 2 applies the window rule
 to the entry that it carries, writes it to the table and returns the result in
 that cycle, two cycles after entry.
 
+For an ADVANCE, stage 1 also compares the head's presentation time with the
+two bounds of the period, as the RTL does, and stage 2 uses only the two
+results (stay, late). Stage 1 reads the time from the table at the table's
+base, or at the next slot when an ADVANCE of the same flow in stage 2 steps the
+base. An ACCEPT of the same flow in stage 2 writes its time only at the end of
+the cycle. Where it takes the head that stage 2 leaves (the head itself, or its
+own slot at a LOCK that counts no period), stage 1 compares that ACCEPT's time
+instead. Stage 2 carries the slot times only to write them back and for the
+checks.
+
+The time table has no reset and is written only by ACCEPT, so a slot keeps
+its last time when it is emptied. The model starts every time at its earliest
+value (5 units before the period start) and counts no laps of the window. A
+time that has aged to that value in an empty slot can therefore be any number
+of laps old, or never written, and compared modulo 2^16 it can read after the
+period. Stage 1 may read such a time either way.
+
 The parser writes beats 0 and 1 after ACCEPTED and sends COMMIT after the last
 beat. Playout issues the ADVANCE of flow 0 at the period event and the ADVANCE
 of flow 1 as soon as the result of flow 0 is back, while flow 0 streams. A
@@ -244,15 +266,18 @@ that stage 1 took, and its stage bit records that a step came since.
 An abstract window of the messages model's rules is kept beside the table. It
 is updated when an operation leaves stage 2, and its entry and result must
 equal the pipelined ones. The abstract window takes pt - S as stage 1 latched
-it. The model also checks ownership at each beat write, data at each beat read,
-order, counting, release period, LOCK and alignment as the messages model
-does, against the stored presentation times. Deadlock is checked in the
+it, and compares the head's own presentation time. A head that stays must lie
+at or after B - ``TOLERANCE``. The model also checks ownership at each beat
+write, data at each beat read, order, counting, release period, LOCK and
+alignment as the messages model does, against the stored presentation times. Deadlock is checked in the
 messages model only, because a core cycle can always be taken here.
 
 The pipeline model leaves out unlocking after rejects and core resets, which
-the messages model covers, odd packets, and a step while playout streams. The
-``pipeline`` run has one flow, and the ``pipeline_flows`` run, with two flows,
-has the middle phase only and no steps. The period event does not fall while
+the messages model covers, odd packets, and a step while playout streams. It
+reads a stale time after the period only in stage 1 and only as after both
+bounds, and it does not follow a live time that lies more than 32,767 ns from
+a bound. The ``pipeline`` run has one flow, and the ``pipeline_flows`` run,
+with two flows, has the middle phase only and no steps. The period event does not fall while
 the parser writes a packet, since a packet's 8 beats take far less than a
 period.
 
@@ -377,6 +402,19 @@ Without forwarding, the pipeline model fails within a few cycles: an ADVANCE
 enters behind the ACCEPT that locks its flow, writes back the unlocked entry
 that it read, and the new pending slot is lost.
 
+Release 2.2 compared the head's time in stage 1 without the ACCEPT in stage 2,
+and ``pipeline_time_forward`` shows the fault. Phase 2: ACCEPT of packet 11
+(pt = -1) enters stage 1 on an unlocked flow with base 0, and the period event
+comes, so its pt is now -4. It locks in stage 2 with q = 0, base 11, slot 2
+pending, and is not fresh. The ADVANCE in stage 1 reads the time at the old
+base, slot 0, which no packet has written, and reads it after the period. In
+stage 2 it keeps the pending head, whose own time lies in the period that has
+just ended, and the check stops the run there. By the window rule the base
+then stays a period behind the sender, so the next two heads are counted late,
+the second of them a timely packet, and the flow unlocks. With the ACCEPT's
+time forwarded (``FIX_TIME_FORWARD``, as in the repaired RTL), the pipeline
+model passes with every stale time read either way.
+
 The models found no fault in the rules of design review R1 (draining until
 RELEASE, RETRY on a draining slot), R3 (LOCK aligns the base) or R10 (a pending
 head counted late, a COMMIT below the window counts nothing), once the changes
@@ -410,11 +448,15 @@ follows.
   moves the base.
 * After a step the sender keeps its numbers and its presentation times, so
   every stored presentation time moves by the S difference.
+* A stale time that stage 1 reads after the period reads after both bounds.
+  Only a pending head can meet one, because a COMMIT finds its slot written,
+  and a pending head that is not kept is counted late whatever the late bound
+  gives.
 
 Run figures
 -----------
 
-Figures of one ``make model`` run with ``MODEL_THREADS=2``.
+Figures of one ``make model`` run with ``MODEL_THREADS=4``.
 
 .. list-table::
    :header-rows: 1
@@ -428,83 +470,90 @@ Figures of one ``make model`` run with ``MODEL_THREADS=2``.
      - pass
      - 1,315,236
      - 16,159,980
-     - 33
+     - 24
    * - ``messages_odd``
      - pass
      - 8,262,330
      - 30,753,558
-     - 79
+     - 54
    * - ``pipeline``
      - pass
-     - 18,643,068
-     - 54,492,132
-     - 158
+     - 19,304,010
+     - 57,930,615
+     - 88
    * - ``pipeline_flows``
      - pass
-     - 4,888,272
-     - 10,377,432
-     - 29
+     - 38,308,752
+     - 84,605,004
+     - 150
    * - ``messages_early_free``
      - fail as required
-     - 83,359
-     - 613,764
-     - 0
+     - 111,295
+     - 868,882
+     - 1
    * - ``pipeline_early_free``
      - fail as required
-     - 59,724
-     - 125,603
+     - 99,043
+     - 218,597
      - 0
    * - ``pipeline_no_forward``
      - fail as required
-     - 1,081
-     - 1,828
+     - 793
+     - 1,347
      - 0
    * - ``messages_late_accept_counted``
      - fail as required
-     - 14,115
-     - 104,500
+     - 8,348
+     - 54,291
      - 0
    * - ``messages_lock_before_advance``
      - fail as required
-     - 270
-     - 797
+     - 440
+     - 1,389
      - 0
    * - ``pipeline_lock_across_event``
      - fail as required
-     - 13,098
-     - 26,029
+     - 33,291
+     - 65,877
      - 0
    * - ``messages_release_window``
      - fail as required
-     - 17,285
-     - 134,229
+     - 4,947
+     - 31,108
      - 0
    * - ``pipeline_release_window``
      - fail as required
-     - 31,414
-     - 62,014
+     - 26,864
+     - 50,733
      - 0
    * - ``messages_odd_no_realign``
      - fail as required
-     - 1,704,797
-     - 5,542,998
-     - 9
+     - 1,646,445
+     - 5,344,620
+     - 6
    * - ``pipeline_lock_across_step``
      - fail as required
-     - 28,109
-     - 55,828
+     - 57,417
+     - 116,083
      - 0
    * - ``messages_early_lock_pending``
      - fail as required
-     - 2,013
-     - 10,572
+     - 355
+     - 968
      - 0
    * - ``pipeline_early_lock_pending``
      - fail as required
-     - 3,283
-     - 5,786
+     - 713
+     - 1,197
+     - 0
+   * - ``pipeline_time_forward``
+     - fail as required
+     - 696
+     - 1,143
      - 0
 
 The state counts of failing runs vary from run to run, because the threads
-reach the first error in a different order. The whole target took about 6
-minutes.
+reach the first error in a different order. The whole target took about 7
+minutes. Keeping the times of emptied slots took ``pipeline_flows`` from
+4,888,272 to 38,308,752 states and the one-flow ``pipeline`` from 18,643,068 to
+19,304,010.
