@@ -25,6 +25,7 @@ module roe_analyzer_tb;
   localparam realtime MAC_HIGH = 1.551;
   localparam realtime MAC_LOW = 1.552;
   localparam realtime MAC_PERIOD = 3.103;
+  localparam longint MAC_PERIOD_PS = 3103;
   localparam realtime BASIC_FRAME = 260.416;
   localparam int FRAME_CYCLES = 64;
   localparam realtime MINIMUM_RESET = 64.0;
@@ -2018,6 +2019,8 @@ module roe_analyzer_tb;
 
     note("head packets of flow 0 against its ADVANCE");
     race_across_advance(0);
+    stale_head_at_advance(0);
+    lock_at_cut_advance(2);
     recover("the ADVANCE sweep");
 
     note("presentation times after the period on each link");
@@ -2048,6 +2051,318 @@ module roe_analyzer_tb;
                        shown_by_link[n] - shown[n], what));
     end
     note($sformatf("frames played on links 0 to 7 in the last 4 periods after %s:%s", what, list));
+  endtask
+
+  // ------------------------------------------------------------------
+  // ACCEPT timing in core cycles after the period event
+
+  // An ACCEPT's header reaches the window a fixed time after the first beat,
+  // taken at the next core edge, and the period event a fixed time after the
+  // basic-frame start, taken likewise. The cycles between the two therefore
+  // depend only on where the first beat and the start fall between core edges.
+  // The bench measures them with the histogram at 1 ns bins and fits the two
+  // thresholds (ps after a core edge) and the cycle offset to what it sees.
+  typedef struct {
+    longint beat_ps;
+    longint start_ps;
+    int cycles;
+  } arrival_t;
+
+  typedef struct {
+    int flow;
+    longint beat_ps;
+    longint start_ps;
+    bit taken_before;
+  } advance_race_t;
+
+  typedef struct {
+    int mac_low;
+    int mac_high;
+    int event_low;
+    int event_high;
+    int offset;
+  } arrival_fit_t;
+
+  arrival_t arrivals[$];
+  advance_race_t advance_races[$];
+  arrival_fit_t arrival_fits[$];
+  int phase_bounds[2][$];
+  bit [31:0] histogram_seen[32];
+
+  function automatic longint picoseconds(realtime when);
+    return longint'(when * 1000.0);
+  endfunction
+
+  function automatic longint cpri_edge_ps(longint cycle);
+    return longint'(CPRI_START * 1000.0) + cycle * CPRI_PERIOD_PS;
+  endfunction
+
+  // first mac_clk rising edge at or after a time, in ps
+  function automatic longint mac_edge_ps(longint when_ps);
+    longint start_ps;
+    start_ps = longint'(MAC_START * 1000.0);
+    if (when_ps <= start_ps) return start_ps;
+    return start_ps + ((when_ps - start_ps + MAC_PERIOD_PS - 1) / MAC_PERIOD_PS) * MAC_PERIOD_PS;
+  endfunction
+
+  function automatic int arrival_residue(longint beat_ps, longint start_ps, int cycles);
+    return cycles - int'(beat_ps / 1000 - start_ps / 1000);
+  endfunction
+
+  // head packet of the ADVANCE sweep and the side of the ADVANCE it was taken on
+  function automatic void record_race(roe_packet packet, longint target, bit taken_before);
+    advance_race_t race;
+    race.flow = packet.flow;
+    race.beat_ps = picoseconds(packet.start_time);
+    race.start_ps = cpri_edge_ps(target);
+    race.taken_before = taken_before;
+    advance_races.push_back(race);
+  endfunction
+
+  // Fit every pair of threshold intervals between measured phases, with the
+  // offset that the first measurement then needs, and keep those that give
+  // every measurement
+  function automatic void fit_arrivals();
+    int first;
+    arrival_fits.delete();
+    if (arrivals.size() == 0) return;
+    for (int axis = 0; axis < 2; axis++) begin
+      int phases[$];
+      foreach (arrivals[i]) phases.push_back(int'((axis == 0 ? arrivals[i].beat_ps : arrivals[i].start_ps) % 1000));
+      phases.push_back(1000);
+      phases.sort();
+      phase_bounds[axis] = {0};
+      foreach (phases[i]) if (phases[i] != phase_bounds[axis][phase_bounds[axis].size() - 1])
+        phase_bounds[axis].push_back(phases[i]);
+    end
+    first = arrival_residue(arrivals[0].beat_ps, arrivals[0].start_ps, arrivals[0].cycles);
+    for (int i = 1; i < phase_bounds[0].size(); i++)
+      for (int j = 1; j < phase_bounds[1].size(); j++)
+        for (int offset = first - 1; offset <= first + 1; offset++) begin
+          bit fits;
+          fits = 1;
+          foreach (arrivals[k]) begin
+            int mac_step;
+            int event_step;
+            mac_step = (arrivals[k].beat_ps % 1000 >= phase_bounds[0][i]) ? 1 : 0;
+            event_step = (arrivals[k].start_ps % 1000 >= phase_bounds[1][j]) ? 1 : 0;
+            if (arrival_residue(arrivals[k].beat_ps, arrivals[k].start_ps, arrivals[k].cycles) !=
+                offset + mac_step - event_step) fits = 0;
+          end
+          if (fits) begin
+            arrival_fit_t fit;
+            fit.mac_low = phase_bounds[0][i - 1];
+            fit.mac_high = phase_bounds[0][i];
+            fit.event_low = phase_bounds[1][j - 1];
+            fit.event_high = phase_bounds[1][j];
+            fit.offset = offset;
+            arrival_fits.push_back(fit);
+          end
+        end
+  endfunction
+
+  // Cycles after the period event at which an ACCEPT reaches the window under one fit
+  function automatic void fit_range(arrival_fit_t fit, longint beat_ps, longint start_ps, output int low,
+                                    output int high);
+    int base;
+    int mac_phase;
+    int event_phase;
+    base = int'(beat_ps / 1000 - start_ps / 1000) + fit.offset;
+    mac_phase = int'(beat_ps % 1000);
+    event_phase = int'(start_ps % 1000);
+    low = base + (mac_phase >= fit.mac_high ? 1 : 0) - (event_phase > fit.event_low ? 1 : 0);
+    high = base + (mac_phase > fit.mac_low ? 1 : 0) - (event_phase >= fit.event_high ? 1 : 0);
+  endfunction
+
+  // The same under every fit; low > high while nothing is fitted
+  function automatic void predict_arrival(longint beat_ps, longint start_ps, output int low, output int high);
+    low = 1 << 30;
+    high = -(1 << 30);
+    foreach (arrival_fits[i]) begin
+      int fit_low;
+      int fit_high;
+      fit_range(arrival_fits[i], beat_ps, start_ps, fit_low, fit_high);
+      if (fit_low < low) low = fit_low;
+      if (fit_high > high) high = fit_high;
+    end
+  endfunction
+
+  // Largest number of fits that a first beat would leave with one answer; the
+  // lower it is, the more the measurement narrows the fit
+  function automatic int fits_left(longint beat_ps, longint start_ps);
+    int counts[int];
+    int largest;
+    foreach (arrival_fits[i]) begin
+      int low;
+      int high;
+      fit_range(arrival_fits[i], beat_ps, start_ps, low, high);
+      if (low == high) counts[low] = counts.exists(low) ? counts[low] + 1 : 1;
+    end
+    largest = 0;
+    foreach (counts[value]) if (counts[value] > largest) largest = counts[value];
+    return largest;
+  endfunction
+
+  // Send a packet of flow n beyond its window with its first beat at beat_ps,
+  // due so that its lead falls in the 1 ns bins for every arrival that the fit
+  // allows after the period start at start_cycle, about lead ns for the middle
+  // one, and give those bins
+  function automatic void lead_window(longint beat_ps, longint start_cycle, int lead, output int middle,
+                                     output int first_bin, output int last_bin);
+    int low;
+    int high;
+    predict_arrival(beat_ps, cpri_edge_ps(start_cycle), low, high);
+    if (low > high) begin
+      low = int'((beat_ps - cpri_edge_ps(start_cycle)) / 1000) - 10;
+      high = low + 29;
+    end
+    middle = low + (high - low) / 2;
+    first_bin = middle + lead + 1 - high;
+    last_bin = middle + lead + 1 - low;
+    if (first_bin < 1) first_bin = 1;
+    if (last_bin > 30) last_bin = 30;
+  endfunction
+
+  task automatic queue_lead_probe(int n, longint beat_ps, longint start_cycle, int lead, output roe_packet probe,
+                                  output int first_bin, output int last_bin);
+    int middle;
+    lead_window(beat_ps, start_cycle, lead, middle, first_bin, last_bin);
+    probe = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                      {flow_sequence[n][31:16], model.window[n].base + 16'd40},
+                      32'(tod_at_cycle(start_cycle)) + 32'(middle + lead));
+    queue_packet(probe, real'(beat_ps) / 1000.0 - MAC_LOW - 0.01);
+  endtask
+
+  // Take the arrival of a lead probe from the one bin that moved, and fit again
+  task automatic read_lead_probe(roe_packet probe, longint start_cycle, int first_bin, int last_bin,
+                                 output int cycles);
+    bit [31:0] value;
+    int moved;
+    int changes;
+    arrival_t arrival;
+    while (probe.start_time < 0) @(negedge mac_clk);
+    wait_until(probe.start_time + 40.0);
+    moved = -1;
+    changes = 0;
+    for (int bin = first_bin; bin <= last_bin; bin++) begin
+      read_register(histogram_address(bin), value);
+      if (value != histogram_seen[bin]) begin
+        changes++;
+        if (value == histogram_seen[bin] + 1) moved = bin;
+      end
+      histogram_seen[bin] = value;
+    end
+    cycles = 1 << 30;
+    if (changes != 1 || moved < 0) begin
+      fail($sformatf("%s: %0d of HISTOGRAM[%0d] to [%0d] moved, expected one bin by one", probe.describe(), changes,
+                     first_bin, last_bin));
+      return;
+    end
+    cycles = int'(probe.presentation - 32'(tod_at_cycle(start_cycle))) - (moved - 1);
+    arrival.beat_ps = picoseconds(probe.start_time);
+    arrival.start_ps = cpri_edge_ps(start_cycle);
+    arrival.cycles = cycles;
+    arrivals.push_back(arrival);
+    fit_arrivals();
+    if (arrival_fits.size() == 0)
+      fail($sformatf("no fit of ACCEPT timing gives all %0d measured arrivals", arrivals.size()));
+  endtask
+
+
+  // Cycles between the period events of two basic-frame starts, as the lowest
+  // and highest that the fits allow
+  function automatic void predict_event_gap(longint first_ps, longint second_ps, output int low, output int high);
+    int base;
+    int first_phase;
+    int second_phase;
+    base = int'(second_ps / 1000 - first_ps / 1000);
+    first_phase = int'(first_ps % 1000);
+    second_phase = int'(second_ps % 1000);
+    low = 1 << 30;
+    high = -(1 << 30);
+    foreach (arrival_fits[i]) begin
+      int fit_low;
+      int fit_high;
+      fit_low = base + (second_phase >= arrival_fits[i].event_high ? 1 : 0) -
+                (first_phase > arrival_fits[i].event_low ? 1 : 0);
+      fit_high = base + (second_phase > arrival_fits[i].event_low ? 1 : 0) -
+                 (first_phase >= arrival_fits[i].event_high ? 1 : 0);
+      if (fit_low < low) low = fit_low;
+      if (fit_high > high) high = fit_high;
+    end
+  endfunction
+
+  // Send a head packet of locked flow n, due long before, where the fit puts its
+  // ACCEPT exactly the given cycles after the period event of its ADVANCE, in one
+  // of the next twelve periods. Gives the side of the ADVANCE it was taken on. The
+  // packet pauses after its first beat, so that it is still pending at the ADVANCE
+  // and cannot unlock the flow as a second late valid head. A bad copy sent ahead
+  // and cancelled leaves a time before the period in its slot, so the head is
+  // counted late even where stage 1 reads the slot's time instead of its own.
+  task automatic race_arrival(int n, int cycles, output bit taken_first, output bit placed, output bit counted);
+    roe_packet packet;
+    longint target;
+    longint beat;
+    int address;
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    bit [15:0] head;
+
+    // find the period and the first beat
+    target = -1;
+    for (longint k = 3; k <= 12 && target < 0; k++) begin
+      longint cycle;
+      longint start_ps;
+      cycle = last_start_cycle + k * FRAME_CYCLES;
+      start_ps = cpri_edge_ps(cycle);
+      for (longint edge_ps = mac_edge_ps(start_ps - 20000); edge_ps <= start_ps + 200000 && target < 0;
+           edge_ps += MAC_PERIOD_PS) begin
+        int arrival_low;
+        int arrival_high;
+        predict_arrival(edge_ps, start_ps, arrival_low, arrival_high);
+        if (arrival_low == cycles && arrival_high == cycles) begin
+          target = cycle;
+          beat = edge_ps;
+        end
+      end
+    end
+    placed = (target >= 0);
+    counted = 0;
+    taken_first = 0;
+    if (!placed) return;
+
+    // every head up to then is empty, so each ADVANCE moves the base by one
+    head = model.window[n].base + 16'((target - last_start_cycle) / FRAME_CYCLES - 1);
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype, {flow_sequence[n][31:16], head},
+                       32'(tod_at_cycle(target)) - 1000);
+    begin
+      roe_packet bad;
+      bad = copy_packet(packet);
+      bad.error_last = 1;
+      queue_packet(bad, $realtime);
+    end
+    packet.race_advance = 1;
+    packet.pause_after_beat = 0;
+    packet.pause_cycles = 64;
+    queue_packet(packet, real'(beat) / 1000.0 - MAC_LOW - 0.01);
+    while (last_start_cycle < target) @(period_tick);
+
+    // read the lost count once this ADVANCE is done
+    wait_until(cpri_edge_time(target) + advance_latest(n) + 20.0);
+    address = window_count_address(n, COUNT_LOST);
+    model.expected_range(address, low, high);
+    read_register(address, value);
+    if (value < (low & 64'hFFFF_FFFF) || value > (high & 64'hFFFF_FFFF)) begin
+      fail($sformatf("flow %0d lost count %0d after a head packet at its ADVANCE, model expects %0d to %0d", n, value,
+                     low, high));
+      return;
+    end
+    counted = 1;
+    taken_first = (value == (low & 64'hFFFF_FFFF));
+    model.resolve(model.race_outcome, taken_first);
+    if (taken_first) model.window[n].reject_run = 0;
+    else model.window[n].reject_run++;
   endtask
 
   // Send the head packet of locked flow n, due long before, with its first beat
@@ -2105,6 +2420,7 @@ module roe_analyzer_tb;
       model.resolve(model.race_outcome, taken_first);
       if (taken_first) model.window[n].reject_run = 0;
       else model.window[n].reject_run++;
+      record_race(packet, target, taken_first);
     end
 
     // an in-window packet clears the run of rejects and is played two periods on
@@ -2168,6 +2484,465 @@ module roe_analyzer_tb;
     else note($sformatf("flow %0d: the ADVANCE falls between head packets at %0.2f and %0.2f ns", n, low_offset,
                         high_offset));
     wait_periods(3);
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+  endtask
+
+  // Flow n plays one packet a period with traffic held. Six of them, three
+  // periods apart, are due 34,000 ns after their proper time, which read modulo
+  // 2^16 lies before the period, so ADVANCE counts each late and empties its
+  // slot, and the slot keeps that time. Sixteen periods on, each such slot is the
+  // head again and its time reads about 29.6 us after the period. The packet of
+  // the first of those periods in which a first beat reaches the window exactly
+  // at the last cycle that the ADVANCE sweep took before flow n's ADVANCE is sent
+  // there, so its ACCEPT is in stage 2 while the ADVANCE is in stage 1. The
+  // pending head must be counted late once and the base must move on, so the
+  // next two periods play and the flow stays locked. Packets beyond the window,
+  // due a few ns after their arrival, measure the arrival cycles meanwhile.
+  task automatic stale_head_at_advance(int n);
+    localparam int STALE_SLOTS = 6;
+    localparam int LAST_PROBE = 15;
+    localparam int FIRST_CANDIDATE = 17;
+    localparam int LAST_PERIOD = FIRST_CANDIDATE + 3 * STALE_SLOTS + 3;
+    longint first_cycle;
+    bit [15:0] first_sequence;
+    bit advance_known;
+    int last_before;
+    int planned;
+    int attempt;
+    int late_head_period;
+    longint late_beat;
+    bit confirmed;
+    bit finished;
+    bit taken_first;
+    int arrival;
+    longint shown;
+    bit [31:0] late_before;
+    bit [31:0] lost_before;
+    bit [31:0] status;
+    bit [31:0] shift_before;
+    roe_packet followers[2];
+    int follower_first[2];
+    int follower_last[2];
+
+    note($sformatf("flow %0d: a late head in stage 2 with its ADVANCE in stage 1, on a slot with a stale time", n));
+    if (!model.window[n].locked) begin
+      fail($sformatf("flow %0d is not locked for the stale head case", n));
+      return;
+    end
+    hold_traffic($realtime + 1.0e6);
+    read_register('h1C, shift_before);
+    write_register('h1C, 0);
+    for (int bin = 1; bin <= 30; bin++) read_register(histogram_address(bin), histogram_seen[bin]);
+    arrivals.delete();
+    arrival_fits.delete();
+
+    // give the fit its first arrival
+    @(period_tick);
+    begin
+      roe_packet probe;
+      int first_bin;
+      int last_bin;
+      longint cycle;
+      cycle = last_start_cycle;
+      queue_lead_probe(n, mac_edge_ps(cpri_edge_ps(cycle) + 100000), cycle, 15, probe, first_bin, last_bin);
+      read_lead_probe(probe, cycle, first_bin, last_bin, arrival);
+    end
+
+    // number the periods from two after the next start
+    @(period_tick);
+    first_cycle = last_start_cycle + 2 * FRAME_CYCLES;
+    first_sequence = model.window[n].base + 16'd2;
+    advance_known = 0;
+    last_before = 0;
+    planned = -1;
+    attempt = -1;
+    late_head_period = -1;
+    late_beat = 0;
+    confirmed = 0;
+    finished = 0;
+    taken_first = 0;
+    shown = 0;
+    late_before = 0;
+    status = 0;
+    lost_before = 0;
+
+    for (int j = -1; j < LAST_PERIOD && !finished; j++) begin
+      longint cycle;
+      cycle = first_cycle + longint'(j) * FRAME_CYCLES;
+      wait_until(cpri_edge_time(cycle) + 20.0);
+
+      // read the lock ahead of the next packet, which would lock an unlocked flow again
+      if (attempt >= 0 && j == attempt + 3) begin
+        wait_until(cpri_edge_time(cycle) + 25.0);
+        read_register('h4, status);
+      end
+
+      // find the cycle of the ADVANCE from the sweep, once the fit has settled
+      if (j + 1 == FIRST_CANDIDATE) begin
+        int first_after;
+        int uncertain;
+        last_before = -(1 << 30);
+        first_after = 1 << 30;
+        uncertain = 0;
+        foreach (advance_races[i]) begin
+          int low;
+          int high;
+          if (advance_races[i].flow != n) continue;
+          predict_arrival(advance_races[i].beat_ps, advance_races[i].start_ps, low, high);
+          if (low != high) uncertain++;
+          else if (advance_races[i].taken_before) begin
+            if (low > last_before) last_before = low;
+          end
+          else if (low < first_after) first_after = low;
+        end
+        note($sformatf("%0d arrivals measured, %0d timing fits left; the sweep took heads up to cycle %0d before flow %0d's ADVANCE and from cycle %0d behind it, %0d of them not placed",
+                       arrivals.size(), arrival_fits.size(), last_before, n, first_after, uncertain));
+        advance_known = (first_after == last_before + 1);
+        if (!advance_known)
+          fail($sformatf("flow %0d's ADVANCE sweep does not place the ADVANCE in one cycle (taken before up to %0d, behind from %0d)",
+                         n, last_before, first_after));
+      end
+
+      // send the next period's packet against the ADVANCE where it arrives in that cycle
+      if (advance_known && !confirmed && planned < 0 && (attempt < 0 || j >= attempt + 2) && j + 1 >= FIRST_CANDIDATE &&
+          (j + 1 - FIRST_CANDIDATE) % 3 == 0 && j + 1 < FIRST_CANDIDATE + 3 * STALE_SLOTS) begin
+        longint event_ps;
+        event_ps = cpri_edge_ps(cycle + 2 * FRAME_CYCLES);
+        for (longint beat = mac_edge_ps(event_ps - 20000); beat <= event_ps + 8000 && planned < 0;
+             beat += MAC_PERIOD_PS) begin
+          int low;
+          int high;
+          int second_low;
+          int second_high;
+          int third_low;
+          int third_high;
+          predict_arrival(beat, event_ps, low, high);
+          predict_arrival(beat + 10 * MAC_PERIOD_PS, event_ps, second_low, second_high);
+          predict_arrival(beat + 29 * MAC_PERIOD_PS, event_ps, third_low, third_high);
+          // the followers must fix the arrival on their own, 31 and 90 cycles after it
+          if (low == high && low == last_before && second_low == second_high && second_low == low + 31 &&
+              third_low == third_high && third_low == low + 90) begin
+            planned = j + 1;
+            late_beat = beat;
+          end
+        end
+      end
+
+      // the packet for the next period, one period ahead
+      if (j + 1 != planned && j + 1 != late_head_period && !(confirmed && j == attempt + 3)) begin
+        roe_packet packet;
+        bit [31:0] presentation;
+        presentation = 32'(tod_at_cycle(cycle + FRAME_CYCLES)) + 130;
+        if ((j + 1) % 3 == 1 && j + 1 < 3 * STALE_SLOTS) presentation += 34000;
+        packet = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                           {flow_sequence[n][31:16], first_sequence + 16'(j + 1)}, presentation);
+        queue_packet(packet, cpri_edge_time(cycle) + 40.0);
+      end
+
+      // measure one arrival, where it narrows the fit most
+      if (j >= 0 && j <= LAST_PROBE) begin
+        roe_packet probe;
+        int first_bin;
+        int last_bin;
+        longint best_beat;
+        int best_left;
+        best_beat = 0;
+        best_left = 1 << 30;
+        for (longint beat = mac_edge_ps(cpri_edge_ps(cycle) + 80000); beat <= cpri_edge_ps(cycle) + 120000;
+             beat += MAC_PERIOD_PS) begin
+          int left;
+          left = fits_left(beat, cpri_edge_ps(cycle));
+          if (left < best_left) begin
+            best_left = left;
+            best_beat = beat;
+          end
+        end
+        queue_lead_probe(n, best_beat, cycle, 15, probe, first_bin, last_bin);
+        read_lead_probe(probe, cycle, first_bin, last_bin, arrival);
+      end
+
+      // checks of the attempt three periods on
+      if (attempt >= 0 && j == attempt + 3) begin
+        bit [31:0] late_after;
+        bit [31:0] lost_after;
+        wait_until(cpri_edge_time(cycle) + 150.0);
+        read_register(window_count_address(n, COUNT_LATE), late_after);
+        read_register(window_count_address(n, COUNT_LOST), lost_after);
+        note($sformatf("flow %0d after the late head: %0d of 2 frames played, late up by %0d, lost up by %0d, %s", n,
+                       shown_by_link[n] - shown, late_after - late_before, lost_after - lost_before,
+                       status[n] ? "locked" : "unlocked"));
+        if (shown_by_link[n] - shown != 2)
+          fail($sformatf("flow %0d played %0d of the 2 frames after a late head on a stale slot, expected 2", n,
+                         shown_by_link[n] - shown));
+        if (!status[n]) fail($sformatf("flow %0d unlocked after a late head on a stale slot", n));
+        if (late_after - late_before != (taken_first ? 1 : 0) || lost_after - lost_before != (taken_first ? 0 : 1))
+          fail($sformatf("flow %0d late head %s the ADVANCE: late up by %0d and lost by %0d, expected %0d and %0d", n,
+                         taken_first ? "before" : "behind", late_after - late_before, lost_after - lost_before,
+                         taken_first ? 1 : 0, taken_first ? 0 : 1));
+        attempt = -1;
+        finished = confirmed;
+      end
+
+      // the late packet, two packets that time its arrival, and the next period's packet after them
+      if (planned >= 0 && j == planned) begin
+        roe_packet packet;
+        roe_packet follower;
+        longint event_cycle;
+        event_cycle = cycle + FRAME_CYCLES;
+        packet = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                           {flow_sequence[n][31:16], first_sequence + 16'(j)}, 32'(tod_at_cycle(cycle)) + 130);
+        packet.race_advance = 1;
+        queue_packet(packet, real'(late_beat) / 1000.0 - MAC_LOW - 0.01);
+        queue_lead_probe(n, late_beat + 10 * MAC_PERIOD_PS, event_cycle, 8, followers[0],
+                         follower_first[0], follower_last[0]);
+        queue_lead_probe(n, late_beat + 29 * MAC_PERIOD_PS, event_cycle, 22, followers[1],
+                         follower_first[1], follower_last[1]);
+        follower = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                             {flow_sequence[n][31:16], first_sequence + 16'(j + 2)},
+                             32'(tod_at_cycle(event_cycle + FRAME_CYCLES)) + 130);
+        queue_packet(follower, cpri_edge_time(event_cycle) + 150.0);
+        late_head_period = j + 2;
+        wait_until(cpri_edge_time(cycle) + 150.0);
+        read_register(window_count_address(n, COUNT_LATE), late_before);
+        read_register(window_count_address(n, COUNT_LOST), lost_before);
+        attempt = j;
+        planned = -1;
+      end
+
+      // which side of the ADVANCE took the late head, and in which cycle it arrived
+      if (attempt >= 0 && j == attempt + 1) begin
+        int address;
+        bit [31:0] value;
+        longint unsigned low;
+        longint unsigned high;
+        int follower_cycles[2];
+        int late_cycles;
+        wait_until(cpri_edge_time(cycle) + 120.0);
+        address = window_count_address(n, COUNT_LOST);
+        model.expected_range(address, low, high);
+        read_register(address, value);
+        taken_first = (value == (low & 64'hFFFF_FFFF));
+        if (value < (low & 64'hFFFF_FFFF) || value > (high & 64'hFFFF_FFFF))
+          fail($sformatf("flow %0d lost count %0d after the late head, model expects %0d to %0d", n, value, low, high));
+        model.resolve(model.race_outcome, taken_first);
+        // both timing packets after it were rejected
+        if (taken_first) model.window[n].reject_run = 2;
+        else model.window[n].reject_run++;
+        for (int f = 0; f < 2; f++)
+          read_lead_probe(followers[f], cycle, follower_first[f], follower_last[f], follower_cycles[f]);
+        shown = shown_by_link[n];
+        late_cycles = follower_cycles[0] - 31;
+        note($sformatf("flow %0d late head %0.2f ns from the period start, taken %s the ADVANCE; its followers arrived %0d and %0d cycles after the period event",
+                       n, real'(late_beat - cpri_edge_ps(cycle)) / 1000.0, taken_first ? "before" : "behind",
+                       follower_cycles[0], follower_cycles[1]));
+        if (follower_cycles[1] - follower_cycles[0] != 59)
+          note("the followers do not fix the late head's arrival to one cycle");
+        else if (late_cycles != last_before)
+          note($sformatf("the late head arrived %0d cycles after the period event, not %0d", late_cycles,
+                         last_before));
+        else if (!taken_first)
+          fail($sformatf("flow %0d head arriving %0d cycles after the period event was taken behind the ADVANCE, which the sweep took before it",
+                         n, late_cycles));
+        else begin
+          confirmed = 1;
+          note($sformatf("flow %0d late head arrived %0d cycles after the period event, in stage 2 with the ADVANCE in stage 1",
+                         n, late_cycles));
+        end
+      end
+    end
+
+    if (!confirmed)
+      fail($sformatf("no late head of flow %0d reached stage 2 in the cycle of its ADVANCE in stage 1", n));
+    write_register('h1C, shift_before);
+    traffic_hold_until = $realtime;
+    control_hold_until = $realtime;
+  endtask
+
+  // A LOCK of flow n that counts no period, in stage 2 while link n's ADVANCE is
+  // in stage 1, where the ADVANCE's stage 2 meets the period event of a moved
+  // tod_sync. That event clears the fresh mark before the ADVANCE reads it, so
+  // the ADVANCE acts on the pending head, whose own time lies after the period:
+  // it must stay, and the flow's late count must not move. The slot holds the
+  // time of an older packet, which reads before the period. The step then
+  // unlocks the flow. The cycle of link n's ADVANCE comes from head packets
+  // placed by the fit of ACCEPT timing, and two packets that lock other flows
+  // after the step time the LOCK's arrival.
+  task automatic lock_at_cut_advance(int n);
+    int last_before;
+    int first_after;
+    int old_head_slot;
+    longint cut_cycle;
+    longint sync_cycle;
+    longint lock_beat;
+    bit [31:0] shift_before;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+    bit [31:0] accepted_before;
+    bit [31:0] accepted_after;
+    bit [31:0] status;
+    roe_packet packet;
+    roe_packet followers[2];
+    int follower_first[2];
+    int follower_last[2];
+    int follower_cycles[2];
+    int lock_cycles;
+    int window_middle;
+
+    note($sformatf("flow %0d: a LOCK in stage 2 with link %0d's ADVANCE in stage 1, whose stage 2 meets a step", n, n));
+    if (!model.window[n].locked || arrival_fits.size() == 0) begin
+      fail($sformatf("flow %0d is not locked, or ACCEPT timing is not fitted, for the LOCK at a cut ADVANCE", n));
+      return;
+    end
+    hold_traffic($realtime + 1.0e6);
+    read_register('h1C, shift_before);
+    write_register('h1C, 0);
+
+    // bisect the cycle of link n's ADVANCE after the period event
+    last_before = 0;
+    first_after = int'(advance_latest(n));
+    while (first_after - last_before > 1) begin
+      int middle;
+      bit taken_first;
+      bit placed;
+      bit counted;
+      middle = (last_before + first_after) / 2;
+      race_arrival(n, middle, taken_first, placed, counted);
+      if (!placed) fail($sformatf("no first beat within 12 periods arrives %0d cycles after the period event", middle));
+      if (!placed || !counted) begin
+        write_register('h1C, shift_before);
+        traffic_hold_until = $realtime;
+        control_hold_until = $realtime;
+        return;
+      end
+      note($sformatf("flow %0d head packet arriving %0d cycles after the period event, taken %s the ADVANCE", n, middle,
+                     taken_first ? "before" : "behind"));
+      if (taken_first) last_before = middle;
+      else first_after = middle;
+    end
+    note($sformatf("link %0d's ADVANCE takes ACCEPTs up to cycle %0d before it", n, last_before));
+    lock_cycles = last_before - (first_after + 2);
+
+    // Unlock the flow at a known ADVANCE with late valid heads, with the next period's
+    // packet already in the slot of the head that it leaves. The old head slot then holds
+    // a time from before the cut period, and the LOCK takes that slot.
+    begin
+      longint first_cycle;
+      bit [15:0] first_sequence;
+      int late_heads;
+      first_cycle = last_start_cycle + 2 * FRAME_CYCLES;
+      first_sequence = model.window[n].base + 16'd2;
+      late_heads = model.window[n].late_head ? 1 : 2;
+      for (int i = 0; i <= late_heads; i++) begin
+        longint cycle;
+        bit [31:0] presentation;
+        cycle = first_cycle + longint'(i) * FRAME_CYCLES;
+        presentation = 32'(tod_at_cycle(cycle)) + ((i < late_heads) ? -32'd1000 : 32'd130);
+        packet = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                           {flow_sequence[n][31:16], first_sequence + 16'(i)}, presentation);
+        queue_packet(packet, cpri_edge_time(cycle - FRAME_CYCLES) + 40.0);
+      end
+      while (last_start_cycle < first_cycle + longint'(late_heads) * FRAME_CYCLES) @(period_tick);
+      wait_until(last_start_time + advance_latest(n) + 20.0);
+      if (model.window[n].locked) fail($sformatf("flow %0d still locked after %0d late valid heads", n, late_heads));
+      old_head_slot = model.window[n].base % 16;
+    end
+
+    // find a period, a tod_sync and a first beat that give the LOCK and the step their cycles
+    cut_cycle = -1;
+    for (longint k = 3; k <= 60 && cut_cycle < 0; k++) begin
+      longint cycle;
+      longint start_ps;
+      cycle = last_start_cycle + k * FRAME_CYCLES;
+      start_ps = cpri_edge_ps(cycle);
+      for (longint shift = 2; shift < FRAME_CYCLES && cut_cycle < 0; shift++) begin
+        int gap_low;
+        int gap_high;
+        predict_event_gap(start_ps, cpri_edge_ps(cycle + shift), gap_low, gap_high);
+        if (gap_low != first_after + 2 || gap_high != first_after + 2) continue;
+        for (longint edge_ps = mac_edge_ps(start_ps); edge_ps <= start_ps + 200000 && cut_cycle < 0;
+             edge_ps += MAC_PERIOD_PS) begin
+          int low;
+          int high;
+          int second_low;
+          int second_high;
+          int third_low;
+          int third_high;
+          predict_arrival(edge_ps, start_ps, low, high);
+          predict_arrival(edge_ps + 29 * MAC_PERIOD_PS, cpri_edge_ps(cycle + shift), second_low, second_high);
+          predict_arrival(edge_ps + 39 * MAC_PERIOD_PS, cpri_edge_ps(cycle + shift), third_low, third_high);
+          // the followers must fix the arrival on their own, 90 and 121 cycles after it
+          if (low == last_before && high == last_before && second_low == second_high &&
+              second_low == lock_cycles + 90 && third_low == third_high && third_low == lock_cycles + 121) begin
+            cut_cycle = cycle;
+            sync_cycle = cycle + shift;
+            lock_beat = edge_ps;
+          end
+        end
+      end
+    end
+    if (cut_cycle < 0) begin
+      fail($sformatf("no period within 60 puts a step's period event %0d cycles after link %0d's", first_after + 2, n));
+      write_register('h1C, shift_before);
+      traffic_hold_until = $realtime;
+      control_hold_until = $realtime;
+      return;
+    end
+
+    // the bins of the followers, then control words for the frames after the tod_sync and the counts before
+    while (last_start_cycle < cut_cycle - 2 * FRAME_CYCLES) @(period_tick);
+    lead_window(lock_beat + 29 * MAC_PERIOD_PS, sync_cycle, 8, window_middle, follower_first[0], follower_last[0]);
+    lead_window(lock_beat + 39 * MAC_PERIOD_PS, sync_cycle, 22, window_middle, follower_first[1], follower_last[1]);
+    for (int f = 0; f < 2; f++)
+      for (int bin = follower_first[f]; bin <= follower_last[f]; bin++)
+        read_register(histogram_address(bin), histogram_seen[bin]);
+    while (last_start_cycle < cut_cycle - FRAME_CYCLES) @(period_tick);
+    queue_first_control_words();
+    read_register(window_count_address(n, COUNT_LATE), late_before);
+    read_register(accepted_address(n), accepted_before);
+
+    // the LOCK into the old head slot, and its followers after the step
+    while (last_start_cycle < cut_cycle) @(period_tick);
+    request_sync(sync_cycle);
+    east_ignore(cut_cycle);
+    packet = make_data(source, n, flow_wire_id[n], model.data_subtype,
+                       {flow_sequence[n][31:4], 4'(old_head_slot)}, 32'(tod_at_cycle(cut_cycle)) + 100);
+    flow_sequence[n] += 60;
+    packet.lock_across_step = 1;
+    queue_packet(packet, real'(lock_beat) / 1000.0 - MAC_LOW - 0.01);
+    queue_lead_probe(6, lock_beat + 29 * MAC_PERIOD_PS, sync_cycle, 8, followers[0], follower_first[0],
+                     follower_last[0]);
+    queue_lead_probe(7, lock_beat + 39 * MAC_PERIOD_PS, sync_cycle, 22, followers[1], follower_first[1],
+                     follower_last[1]);
+
+    // lock flows 6 and 7 where their senders go on after the step's period
+    for (int f = 0; f < 2; f++)
+      followers[f].sequence_number = flow_sequence[6 + f] + 1 - 32'(flow_lead[6 + f]);
+
+    // when the LOCK arrived, and what the ADVANCE did
+    for (int f = 0; f < 2; f++)
+      read_lead_probe(followers[f], sync_cycle, follower_first[f], follower_last[f], follower_cycles[f]);
+    wait_until(cpri_edge_time(sync_cycle) + 200.0);
+    read_register('h4, status);
+    read_register(accepted_address(n), accepted_after);
+    read_register(window_count_address(n, COUNT_LATE), late_after);
+    model.settle_step_accept(status[n], accepted_after - accepted_before == 1);
+    note($sformatf("flow %0d LOCK %0.2f ns from the period start, step %0d cpri cycles in; followers arrived %0d and %0d cycles after the step's period event",
+                   n, real'(lock_beat - cpri_edge_ps(cut_cycle)) / 1000.0, sync_cycle - cut_cycle, follower_cycles[0],
+                   follower_cycles[1]));
+    note($sformatf("flow %0d after the step: %s, %0d committed, late up by %0d", n, status[n] ? "locked" : "unlocked",
+                   accepted_after - accepted_before, late_after - late_before));
+    if (follower_cycles[1] - follower_cycles[0] != 31 || follower_cycles[0] - 90 != lock_cycles)
+      fail($sformatf("flow %0d LOCK did not arrive %0d cycles before the step's period event", n, -lock_cycles));
+    else note($sformatf("flow %0d LOCK arrived %0d cycles before the step's period event, in stage 2 with the ADVANCE in stage 1",
+                        n, -lock_cycles));
+    if (accepted_after - accepted_before != 1 || status[n])
+      fail($sformatf("flow %0d LOCK before the step: %0d committed and %s, expected 1 and unlocked", n,
+                     accepted_after - accepted_before, status[n] ? "locked" : "unlocked"));
+    if (late_after != late_before)
+      fail($sformatf("flow %0d late count went up by %0d for a pending head due after its period", n,
+                     late_after - late_before));
+    write_register('h1C, shift_before);
     traffic_hold_until = $realtime;
     control_hold_until = $realtime;
   endtask
