@@ -284,9 +284,13 @@ Runs
        slots of one parity with bit 1 low and of the other with it high. With all
        traffic held, flow 0's head packet is sent against its ADVANCE 16
        times, bisected to the cycle and then just after it, where the ACCEPT
-       follows the ADVANCE through the pipeline. The run ends with one head
-       due a period after its own on each link, checked in the same way.
-     - R2, R10, S2, S3, heads that stay and the late-head bit
+       follows the ADVANCE through the pipeline. A late head of flow 0 then
+       meets its ADVANCE on a slot that holds a stale time, and a LOCK of
+       flow 2 meets link 2's ADVANCE at a moved ``tod_sync`` (see *Head time
+       at the ADVANCE*). The run ends with one head due a period after its
+       own on each link, checked in the same way.
+     - R2, R10, S2, S3, heads that stay and the late-head bit, the head
+       time that stage 2 leaves
    * - ``+test=lock +seed=5``
      - lock from random sequence numbers while the low 32 bits of the time of
        day wrap, steps of +7,777 and -3,001 ns, ``tod_sync`` moved 29 cycles
@@ -414,6 +418,11 @@ What the bench does not check
 * ``POWER_LANES`` other than 3 in the sign-off bench, which cannot override
   parameters. ``make lanes`` runs the twelve runs at 4 and 8 lanes (see *Lane
   counts*).
+* A head taken in stage 2 while its ADVANCE is in stage 1 is sent only on
+  flow 0 (a late head on a stale slot) and on flow 2 (a LOCK at a moved
+  ``tod_sync``). A head of a locked flow that is due after its period and
+  meets its ADVANCE that way, on a slot whose time reads before the period,
+  is not sent (see *Head time at the ADVANCE*).
 * The rule that no LOCK is made before the first period event after a reset,
   except during a cpri reset. ``resets`` sends packets while a cpri reset
   holds period events off, but no run sends one between a core reset and the
@@ -2014,3 +2023,145 @@ The runs of the sign-off bench took these times, three at a time:
      -
      - 19.1
      - 16.2
+
+Head time at the ADVANCE
+------------------------
+
+An ADVANCE compares the presentation time of the head that stage 2 leaves
+(*Pegmatite-RoE analyzer specification*, section *The window and the accept
+pipeline*). When an ACCEPT of the same flow is in stage 2 and takes that
+head, its time reaches the table only at the end of the cycle, so the
+ADVANCE in stage 1 must compare the ACCEPT's own time. The release 2.2 RTL
+compared the time that the table still held, which belongs to an older
+packet. The repaired RTL compares the ACCEPT's time for the head itself and
+for a LOCK that counts no period. Two cases of the ``timing`` run cover it.
+
+Placing an ACCEPT in a given cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench finds the cycles at the ports. With ``HIST_SHIFT`` at 0 the
+histogram has 1 ns bins, and ``now`` is S plus the core cycles since the
+period event. A packet due a few ns after it arrives therefore shows, in the
+bin that moves, the core cycle in which its ACCEPT arrived after the period
+event. An ACCEPT reaches the window a fixed time after its first beat,
+taken at the next core edge, and the period event likewise after the
+basic-frame start. The arrival cycle thus depends only on where the first
+beat and the start fall between core edges. The bench measures 17 packets
+beyond the window, each at the first beat that narrows the choice most, and
+keeps every pair of thresholds and cycle offset that gives all of them. One
+choice is left in every run below. It places the head packets of the
+ADVANCE sweep: link 0's ADVANCE takes ACCEPTs that arrive up to cycle 0, and
+none from cycle 1.
+
+Where a case sends an ACCEPT into a chosen cycle, two packets follow it at
+fixed spacings of ``mac_clk`` cycles. Their bins must show arrivals 31 and 90
+cycles after the first packet's (90 and 121 for the LOCK), which only one
+arrival of the first packet gives, so the cycle is confirmed without the fit.
+A case fails if none of its attempts is confirmed this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what is sent
+     - what must hold
+   * - late head on a stale slot, flow 0, ``TOLERANCE`` 16
+     - Flow 0 plays one packet a period. Six packets, three periods apart,
+       are due 34,000 ns after their own time, which modulo 2^16 lies before
+       the period, so each is counted late and its slot keeps that time.
+       Sixteen periods on, the slot is the head again and its time reads
+       about 29.6 us after the period. The packet of the first such period
+       that the fit allows arrives in cycle 0, in stage 2 while the ADVANCE
+       is in stage 1. The packets of the next two periods are on time.
+     - the head is counted late once and nothing is lost, the next two
+       periods play, and the flow stays locked (``STATUS`` is read before
+       the next packet could lock it again)
+   * - LOCK at a cut ADVANCE, flow 2
+     - Head packets placed by the fit bisect link 2's ADVANCE (42 cycles
+       after the period event at 3 lanes, 34 at 4, 35 at 8). Late valid heads
+       unlock the flow at a known ADVANCE, with the next period's packet in
+       the slot of the head that it leaves. A LOCK into that slot, counting
+       no period, arrives in the cycle before link 2's ADVANCE. A
+       ``tod_sync`` moved 11 (3 lanes) or 9 (4 and 8 lanes) ``cpri_clk``
+       cycles into the period puts the step's period event in the
+       ADVANCE's stage 2. That event clears the fresh mark, so the ADVANCE
+       acts on the pending head, whose own time lies after the period.
+     - the head stays and ``WINDOW_COUNT`` late does not move, the LOCK is
+       committed, and the step unlocks the flow
+
+Each head packet of the bisection pauses after its first beat, so it is
+still pending at the ADVANCE, and a bad copy sent ahead and cancelled leaves
+a time before the period in its slot. Without the copy, a bisection head
+that meets the ADVANCE as in the first case can stay on the release 2.2 RTL
+and move the bisection by one cycle.
+
+The LOCK case needs a step. A LOCK is marked fresh unless a period event
+comes in its own stage 1 or stage 2, and the ADVANCE of a fresh flow changes
+nothing. Playout hands link 0's ADVANCE to the window in the cycle after the
+period event, and later links at least 17 cycles after it. A LOCK that meets
+an event in its own stages is therefore in stage 2 at the latest in the
+cycle before any ADVANCE of that period reaches stage 1, and the table holds
+its time by then. Probes bound into the reorder manager, in a build that is
+not kept in the repository, saw link 0's ADVANCE one cycle after the event
+in all 2,952 periods that had one in the twelve runs at 3 lanes, and in all
+1,116 of the ``timing``, ``lock`` and ``control`` runs at 4 and at 8 lanes.
+An ADVANCE of the period before came within two cycles of an event only
+where a moved ``tod_sync`` cut that period (in the event's cycle in
+``control`` at 3 and 8 lanes, two cycles ahead in ``lock`` at 4 lanes). Such
+an event is a step, which unlocks every flow and gives RETRY to a LOCK that
+meets it in stage 1 or stage 2. What remains is the path of the second case,
+where the step's event falls in the stage 2 of an ADVANCE that was in stage
+1 beside the LOCK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - lanes
+     - first failure of each case
+   * - release 2.2
+     - 3
+     - ``BENCH FAIL at 64406.000 ns: flow 0 played 0 of the 2 frames after
+       a late head on a stale slot, expected 2``, with the flow unlocked and
+       late up by 2, and ``BENCH FAIL at 78326.000 ns: flow 2 late count went
+       up by 1 for a pending head due after its period``
+   * - release 2.2
+     - 4
+     - the same flow 0 lines at 64406.000 ns, and ``BENCH FAIL at
+       76494.000 ns: flow 2 late count went up by 1 for a pending head due
+       after its period``
+   * - release 2.2
+     - 8
+     - the same flow 0 lines at 64406.000 ns, and ``BENCH FAIL at
+       76234.000 ns: flow 2 late count went up by 1 for a pending head due
+       after its period``
+   * - repaired
+     - 3, 4 and 8
+     - ``BENCH PASS``. The late head arrives 0 cycles after the period event
+       (followers at 31 and 90), 2 of 2 frames play, late goes up by 1 and
+       the flow stays locked. The LOCK arrives 3 cycles before the step's
+       period event (followers at 87 and 118), late does not move and the
+       flow is unlocked.
+
+On the release 2.2 RTL the flow 0 case also makes link 0 send filler where
+the model expects the next period's packet (first at 64000.497 ns), and the
+audit reads ``WINDOW_COUNT`` lost and late of flow 0 off the model.
+
+The two cases add 21.7 us to the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before (us)
+     - simulated after (us)
+     - Verilator before (s)
+     - Verilator after (s)
+   * - ``timing``, seed 4
+     - 73.0
+     - 94.7
+     - 1.08
+     - 1.55
+
+The sign-off bench check passes all twelve runs in about a minute, building
+included, on 4 jobs.
