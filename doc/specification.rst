@@ -151,9 +151,11 @@ of the presentation time of its packet. The payload of slot i of flow n is at
 ``(n, i)`` in the payload store.
 
 All changes go through one two-stage pipeline in the order in which they enter
-it. Stage 1 reads the flow's entry and computes differences; stage 2 compares,
-decodes the slot and writes the entry, and forwards its write to stage 1 for
-the same flow. ADVANCE and RELEASE have priority at the entry over the
+it. Stage 1 reads the flow's entry, computes differences and compares the
+head's presentation time with the period bounds; stage 2 compares the
+differences, decodes the slot and writes the entry. Stage 2 forwards its
+write to stage 1 for the same flow, the presentation time of a slot that it
+takes included. ADVANCE and RELEASE have priority at the entry over the
 parser's operations, and the parser waits. ``TOLERANCE`` is a register (ns,
 default 16). For an operation with sequence number s, d = s - base, taken
 modulo 2^16 and read as signed.
