@@ -382,3 +382,33 @@ repaired RTL.
        as a valid one does.
      - Both models; run ``lock`` (a lock with pt + ``TOLERANCE`` on a period
        start 260 ns after S).
+
+Findings at the ports of release 2.2
+------------------------------------
+
+Release 2.2 was checked at its ports in the same way. Row F8 is the one
+fault found. Its covering tests fail on the release 2.2 RTL at 3, 4 and 8
+lanes and pass on the repaired RTL, and the pipeline model fails on it with
+the repair switched off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F8
+     - A late head whose ACCEPT was in stage 2 while its flow's ADVANCE was
+       in stage 1 was judged by the time that its slot still held from an
+       older packet. The ADVANCE returned STAY for a pending head due before
+       B - ``TOLERANCE``, the next two heads were counted late, the flow was
+       unlocked and two frames were lost.
+     - high
+     - Stage 1 compares the time of the stage 2 ACCEPT where that ACCEPT
+       takes the head that stage 2 leaves, the head itself or the slot of a
+       LOCK that counts no period.
+     - Run ``timing`` (a late head on a stale slot, a LOCK at a cut
+       ADVANCE), pipeline model (``pipeline_time_forward``).
