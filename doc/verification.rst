@@ -481,9 +481,9 @@ Results
 
 The runs below are those of the sign-off bench (``signoff run
 signoff/roe_analyzer.toml -j 1 --only bench``, Verilator 5.046) on the
-repaired RTL with its bench (commit ``7aeb457``). Run times are wall-clock
-seconds for the simulation alone, one run at a time, on a machine that was
-also running a sign-off.
+release 2.3 RTL with its bench (commit ``d6aaee0``). Run times are
+wall-clock seconds for the simulation alone, one run at a time, on a machine
+that was also running a sign-off and the window models.
 
 .. list-table::
    :header-rows: 1
@@ -497,65 +497,65 @@ also running a sign-off.
      - pass
      - egress_mbps 62,914.7, egress_gap_cycles 0, latency_cpri_cycles 77
      - 83
-     - 1.57
+     - 2.30
    * - ``reorder``, seed 2
      - pass
      - latency_cpri_cycles 77
      - 29
-     - 0.57
+     - 0.75
    * - ``reorder``, seed 12
      - pass
      - latency_cpri_cycles 77
      - 29
-     - 0.69
+     - 0.73
    * - ``ahead``, seed 3
      - pass
      - latency_cpri_cycles 77
      - 24
-     - 0.73
+     - 0.61
    * - ``timing``, seed 4
      - pass
      - latency_cpri_cycles 77; flow 0's ADVANCE between head packets at
        -5.65 and -5.81 ns
-     - 73
-     - 1.18
+     - 95
+     - 2.42
    * - ``lock``, seed 5
      - pass
      - latency_cpri_cycles 77; period event between locks at -6.30 and -6.23 ns
      - 188
-     - 2.88
+     - 4.63
    * - ``resets``, seed 6
      - pass
      - latency_cpri_cycles 77
      - 93
-     - 1.58
+     - 2.56
    * - ``reset_phase``, seed 7
      - pass
      - latency_cpri_cycles 77
      - 172
-     - 3.36
+     - 4.35
    * - ``ahb``, seed 8
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.81
+     - 0.89
    * - ``control``, seed 9
      - pass
      - latency_cpri_cycles 77
      - 95
-     - 2.29
+     - 2.11
    * - ``latency``, seed 10
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.81
+     - 1.00
    * - ``latency``, seed 11
      - pass
      - latency_cpri_cycles 77
      - 34
-     - 0.71
+     - 0.67
 
-The twelve runs take 17.2 s together.
+The twelve runs take 23.0 s together.
 
 Every run prints ``FIGURE latency_cpri_cycles 77``, so the latency is the same
 across seeds and resets. The workload measures 62,914.7 Mb/s on the east bus
@@ -705,7 +705,7 @@ assertion, and a reset of all four inputs together counts once.
 
 Every run measured D = 12, and the latency after every one of the 196
 recoveries is 77 cycles, the value of the specification (run on commit
-``ffe5487``, the repaired RTL and its bench).
+``d6aaee0``, the release 2.3 RTL and its bench).
 
 Mutant check
 ------------
@@ -989,11 +989,11 @@ Mutants of the repaired RTL
 
 The mutant draw of the repaired RTL, with the bench of the repairs, catches
 28 of 30 over all modules and 19 of 20 in control logic, against the 26 and
-14 needed, in the sign-off of run 29 and in ``make signoff-function`` on
-commit ``7aae238`` (372 s with 8 threads). Three mutants were proved
-equivalent and replaced. The sign-off's rule set aside mutant 104 (the
-late-head bit of flow 5 stuck at 0 in the unlock branch) and, in run 29,
-mutant 99 as well. Three survive, and a unit test catches each of them
+14 needed, in the sign-off of run 29, in ``make signoff-function`` on
+commit ``7aae238`` (372 s with 8 threads) and, with the release 2.3 RTL and
+bench, in the sign-off of run 30. Three mutants were proved equivalent and
+replaced. The sign-off's rule set aside mutant 104 (the late-head bit of
+flow 5 stuck at 0 in the unlock branch) and, in run 29, mutant 99 as well. Three survive, and a unit test catches each of them
 (``make mutant-survivors``):
 
 .. list-table::
