@@ -100,7 +100,7 @@ include formal/formal.mk
 broken-copies:
 	$(MAKE) --no-print-directory p1-test-bad-input P1_BROKEN_PATCH=tests/cases/p1_gate_without_cpri_reset.patch
 	$(MAKE) --no-print-directory lockstep-bad-input LOCKSTEP_BAD_PATCH=tests/cases/p1_gate_without_cpri_reset.patch \
-	  LOCKSTEP_BAD_REGISTER=roe_analyzer_tb.dut.u_reorder_manager.window_locked
+	  LOCKSTEP_BAD_REGISTER='roe_analyzer_tb.dut.u_reorder_manager.window_\(locked\|late_head\)'
 	$(MAKE) --no-print-directory lockstep-bad-input LOCKSTEP_BAD_PATCH=tests/cases/p2_registered_read_enable.patch \
 	  LOCKSTEP_BAD_REGISTER='roe_analyzer_tb.dut.u_ingress_fifo.g_macro\[0\].u_regfile.u_macro.rdata_out'
 
