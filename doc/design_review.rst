@@ -248,8 +248,8 @@ fail on a deliberately broken copy before it passed on the design.
        and ``make p1-test``, a cpri reset alone with idle flows followed by
        one packet a flow. With ``unlock_all`` taken off the window gate
        (``make broken-copies``) the test fails with 8 flows not taken as a
-       LOCK and the lock-step run stops at ``window_locked`` in all twelve
-       runs.
+       LOCK and the lock-step run stops at ``window_locked`` in eleven
+       runs and at ``window_late_head`` in ``timing``.
    * - P2
      - The ingress FIFO holds one entry. At the edge where the read is
        issued, a not-empty flag computed ahead of the read falls, so a gate

@@ -1883,9 +1883,12 @@ The bad inputs of the gating are applied by ``make broken-copies``:
    * - the window gate without ``unlock_all``
        (``tests/cases/p1_gate_without_cpri_reset.patch``)
      - P1
-     - ``make p1-test``: 8 flows not taken as a LOCK. ``make lockstep``: all
-       twelve runs stop at ``u_reorder_manager.window_locked``, the first at
-       5,103 ns in ``lock``, with all eight flows still locked in the design.
+     - ``make p1-test``: 8 flows not taken as a LOCK. ``make lockstep``:
+       eleven runs stop at ``u_reorder_manager.window_locked``, the first at
+       5,103 ns in ``lock``, with all eight flows still locked in the design,
+       and ``timing`` at ``window_late_head`` (78,064 ns, flow 6's bit kept
+       across a step). Both bits are cleared only through that gate, so the
+       bad input accepts either.
    * - the ingress read gates on the not-empty flag computed ahead of the
        read (``tests/cases/p2_registered_read_enable.patch``)
      - P2
