@@ -993,7 +993,9 @@ The mutant draw of the repaired RTL, with the bench of the repairs, catches
 commit ``7aae238`` (372 s with 8 threads) and, with the release 2.3 RTL and
 bench, in the sign-off of run 30. Three mutants were proved equivalent and
 replaced. The sign-off's rule set aside mutant 104 (the late-head bit of
-flow 5 stuck at 0 in the unlock branch) and, in run 29, mutant 99 as well. Three survive, and a unit test catches each of them
+flow 5 stuck at 0 in the unlock branch) and, in run 29, mutant 99 as well,
+which run 30 proved equivalent. The draw of run 30 holds the same mutants
+as that of run 29, with the same verdicts otherwise. Three survive, and a unit test catches each of them
 (``make mutant-survivors``):
 
 .. list-table::
