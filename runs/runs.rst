@@ -300,3 +300,15 @@ of the core.
      - 0
      - 0
      - 32,556 (57%)
+   * - `30 <30_release.rst>`_
+     - release 2.3 from a clean checkout: the window repair of F8 on the
+       release 2.2 flow, to GDS, SIGNOFF PASS; the own clock check fails
+       (82.7 ps over every sink, ten leads under 22 ps), so make signoff
+       ends with an error
+     - +131.4 / +337.0 / +400.5
+     - +5,921
+     - +34.5 / +19.4 / +10.9
+     - +34.5 / +19.4 / +10.9
+     - 0
+     - 0
+     - 32,559 (57%)
