@@ -1,11 +1,11 @@
 Pegmatite-RoE releases
 ======================
 
-``roe_analyzer`` has had six releases. Release 1.0 is the first released
+``roe_analyzer`` has had seven releases. Release 1.0 is the first released
 layout, releases 1.1 and 1.2 are functional ECOs on that layout, releases
-2.0 and 2.1 lay out the release 1.2 function anew with clock gates, and
-release 2.2 lays out the function with seven faults repaired. Each release
-is rebuilt from its own commit, outside CI.
+2.0 and 2.1 lay out the release 1.2 function anew with clock gates, release
+2.2 lays out the function with seven faults repaired, and release 2.3 with
+one more. Each release is rebuilt from its own commit, outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,11 @@ is rebuilt from its own commit, outside CI.
      - run
      - sign-off state
      - rebuilt by
+   * - 2.3
+     - ``722bb72``
+     - 30
+     - not signed off
+     - ``make signoff`` in a clean checkout of the commit
    * - 2.2
      - ``7aeb457``
      - 29
@@ -45,6 +50,55 @@ is rebuilt from its own commit, outside CI.
      - 13
      - signed off
      - ``make release-1.2``, on its way to 1.1 and 1.2
+
+Release 2.3
+-----------
+
+Release 2.3 repairs one fault of the reorder window that release 2.2 showed
+at its ports (*Design review*, section *Findings at the ports of release
+2.2*). An ADVANCE in stage 1 compared its head's presentation time with the
+period bounds while an ACCEPT of the same flow in stage 2 took that head,
+and read the time that the slot still held from an older packet. Stage 1
+now compares the ACCEPT's own time there. The specification, the pipeline
+model and the testbench follow. The block was laid out anew from synthesis
+with the flow of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (run 29)
+     - release 2.3 (run 30)
+   * - setup ``func`` at SS
+     - +150.2 ps
+     - +131.4 ps
+   * - hold at FF
+     - +10.7 ps
+     - +10.9 ps
+   * - skew over every sink at SS, worst domain
+     - 81.1 ps
+     - 82.7 ps
+   * - SRAM clock pins leading by less than 22 ps at FF
+     - 3 of 34, least 16.9 ps
+     - 10 of 34, least 12.2 ps
+   * - core tree insertion, ``shift`` at SS
+     - 344.3 ps
+     - 338.7 ps
+   * - hold buffers, share of the standard-cell area
+     - 4.92%
+     - 5.24%
+   * - power at the workload, one copy
+     - 50.3 mW
+     - 50.7 mW
+   * - synthesized cells
+     - 63,380
+     - 63,145
+
+Release 2.3 is **not signed off**. From a clean checkout of commit
+``722bb72``, ``make signoff`` ended ``SIGNOFF PASS``, but its own clock
+check failed on the skew over every sink and on ten SRAM clock pin leads,
+so it ended with an error (run 30). The sign-off record in
+``runs/signoff.csv`` holds this layout's figures.
 
 Release 2.2
 -----------
@@ -218,21 +272,28 @@ before it applies the ECOs (run 17).
 Open items
 ----------
 
-These items of release 2.2 stay open.
+These items of release 2.3 stay open.
 
 * The skew over every sink of a domain, the SRAM clock pins included, is
-  81.1 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
-  80 ps, with the registers alone at 45.1 ps (run 29). An SRAM pin must
+  82.7 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
+  80 ps, with the registers alone at 42.5 ps (core) and 53.0 ps
+  (``scan_clk``) (run 30). An SRAM pin must
   lead the registers that drive it by 22 ps at FF, and that lead is about
   twice as long at SS, where the cells slow down and the wire of a tap
   branch does not. Three rounds of changes to the tree and the routed ECO
-  brought the release 2.1 figure of 130.8 ps to 81.1 ps (run 27).
-* Three egress FIFO write-clock pins (banks 0, 2 and 3) lead their driving
-  registers by 19.4, 16.9 and 19.1 ps at FF, under the plan's 22 ps. Their
-  tap branch carries 75 to 130 um of wire below the level-3 tree buffer,
-  and most of their registers cannot be clocked later under the insertion
-  cap. Hold is met at these pins by hold buffers (*Hold buffers by cause*).
-  An earlier tap for these gate groups was not tried.
+  brought the release 2.1 figure of 130.8 ps to 81.1 ps in release 2.2
+  (runs 27 and 29).
+* Ten SRAM clock pins lead their driving registers by less than the plan's
+  22 ps at FF (run 30): the egress FIFO write pins of banks 0 to 3 (13.2 to
+  21.6 ps), the ingress FIFO read pins of macros 0, 1, 5 and 7 (12.5 to
+  20.5 ps) and the power bin pins of banks 0 and 1 (12.2 and 18.2 ps).
+  Release 2.2 had three, all egress FIFO write pins. The egress write pins'
+  tap branch carries 75 to 130 um of wire below the level-3 tree buffer
+  (run 27). In this layout the routed ECO clocked only some of each pin's
+  close registers later under the insertion cap (14 of 74 for power bin
+  bank 0, one of 7 for the ingress read pins), and the cause was not traced
+  further. Hold is met at these pins by hold buffers (*Hold buffers by
+  cause*). An earlier tap for these gate groups was not tried.
 * A seek takes the newest marked word of its tag. If a period's first word
   were written after its seek while an older word with the same tag stood
   in the FIFO, the seek would take the older one. D is derived so that the
@@ -241,13 +302,20 @@ These items of release 2.2 stay open.
 * The test of the control-word miss link fails on the release 2.1 RTL only
   at 8 lanes (``make lanes``). At 3 and 4 lanes the bench's cut periods did
   not make the fault happen.
+* The time that stage 1 takes from an ACCEPT in stage 2 is tested at the
+  ports on flow 0 (a late head on a slot with a stale time) and on flow 2
+  (a LOCK at an ADVANCE cut by a moved ``tod_sync``). A head of a locked
+  flow due after its period that meets its ADVANCE this way, on a slot
+  whose time reads before the period, is not sent. The pipeline model reads
+  a stale time after the period only in a slot that it holds empty at its
+  earliest time.
 * After a LOCK one period early, an empty slot below its packet is counted
   lost one period early, as the specification states. No test reaches it.
 * Realignment after two late heads unlocks the flow, and the next LOCK
   empties the valid slots that were queued, so their frames are lost.
 * The core tree misses the 300 ps insertion target of the clocking plan. It
-  reaches 344.3 ps in ``shift`` and 329.1 ps in ``func`` at SS (run 29),
-  5.7 ps inside the 350 ps limit. The tree has nine stages from the
+  reaches 338.7 ps in ``shift`` and 323.5 ps in ``func`` at SS (run 30),
+  11.3 ps inside the 350 ps limit. The tree has nine stages from the
   clock mux to its latest register, and the mux, the root buffer and the
   ``scan_clk`` port buffer take 67 ps before the trunk starts. Gates driving
   their own leaves, trees built on the root nets alone and another root
@@ -259,7 +327,10 @@ These items of release 2.2 stay open.
   or a cpri reset pass when only the count, or only its core copy, is
   cleared. *Pegmatite-RoE verification plan*, section *Core registers after
   a core reset*, describes these checks.
-* The cell count is about 63,400 after synthesis and 78,800 placed (run 29),
+* Hold buffers take 669.0 um2, 5.24% of the standard-cell area (run 30),
+  over the plan's 5% target and within the 10% limit. The SRAM input pins
+  take 338.4 um2 of it (*Hold buffers by cause*).
+* The cell count is about 63,100 after synthesis and 78,600 placed (run 30),
   against the plan's 50,000, within the locked ceiling of 100,000.
 * At 3 lanes a period's 64 words take exactly 171 core cycles, the stated
   bound, with no margin.

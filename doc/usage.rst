@@ -22,10 +22,9 @@ Continuous integration
 * the floorplan check, and that check once more on a damaged layout, where
   it must fail
 
-From a clean clone of commit ``7aeb457`` with an empty home folder, ``make
-ci`` passed all 14 steps in 16.9 minutes (run 29). On commit ``ff24939``,
-which adds the release 2.2 documents, the pending rows and a figure script,
-it passed in 13.7 minutes. The equivalence with the
+From a clean clone of commit ``d09503d`` with an empty home folder, ``make
+ci`` passed all 14 steps in 15.8 minutes (run 30). The commits after it, up
+to the release 2.3 commit ``722bb72``, change documents only. The equivalence with the
 release 1.2 RTL (``make eqcheck-1.2`` and its bad input) is no longer part of
 CI, because the repaired RTL differs from release
 1.2 by design. It holds at commit ``e6e2bad``, the release 2.1 commit.
