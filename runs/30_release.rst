@@ -186,5 +186,5 @@ bench`` (the twelve runs in the four-state simulator, all pass) and ``make
 latency-table`` (77 cycles after all 196 recoveries) ran on the RTL and bench
 of this commit, which ``d6aaee0`` already held.
 
-Not run in this session: ``make release-1.2``, ``make release-2.0`` and
+Not run for this release: ``make release-1.2``, ``make release-2.0`` and
 ``make eqcheck-1.2``, which hold for release 2.1 at commit ``e6e2bad``.
