@@ -223,11 +223,12 @@ def register_name(instance):
 class Simulation:
     """Evaluates every net of a netlist over random patterns of its boundary."""
 
-    def __init__(self, netlist, library, held, seed):
+    def __init__(self, netlist, library, held, seed, originals=None):
         self.netlist = netlist
         self.library = library
         self.held = held
         self.seed = seed
+        self.originals = originals or {}
         self.driver = {}
         self.loads = {}
         self.functions = {}
@@ -338,7 +339,7 @@ class Simulation:
         cell = self.library[master]
         state = cell.get("state")
         if cell.get("clock_gate") or not state or function is None:
-            return self.boundary_value(f"output:{name}/{pin}[{index}]")
+            return self.boundary_value(f"output:{self.originals.get(name, name)}/{pin}[{index}]")
         first, second, next_state = state
         captured = self.boundary_value(f"register:{register_name(name)}")
         key = (master, "next_state")
@@ -371,6 +372,21 @@ def sinks(netlist, library):
     for output in netlist.outputs:
         found[("port", output, 0)] = ("port", output)
     return found
+
+
+def gate_copies(frozen, changed, library):
+    """Clock gates that the layout copied to share a gate's registers.
+
+    The clock tree stage gives a gate with many registers copies named
+    GATE_copyN, which read the gate's own inputs. Returns {copy: gate}.
+    """
+    copies = {}
+    for name, (master, _) in frozen.cells.items():
+        match = re.fullmatch(r"(.*)_copy\d+", name)
+        if match and library[master].get("clock_gate") and match.group(1) in frozen.cells \
+                and match.group(1) in changed.cells and name not in changed.cells:
+            copies[name] = match.group(1)
+    return copies
 
 
 def substitute(old, new, differing, old_sinks, new_sinks, by_signature, cone, library, prefix):
@@ -674,6 +690,8 @@ def main():
     parser.add_argument("--skip-port", nargs="*", default=[], help="output ports that only the layout drives")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--check-seeds", type=int, default=7,
+                        help="further seeds whose patterns every match and the patched netlist must agree on")
     parser.add_argument("--tcl", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--drop-last-move", action="store_true",
@@ -692,7 +710,8 @@ def main():
     for port in held:
         if port not in frozen.inputs or port not in changed_netlist.inputs:
             fail(f"held input {port} is not an input of both netlists")
-    old = Simulation(frozen, library, held, arguments.seed)
+    copies = gate_copies(frozen, changed_netlist, library)
+    old = Simulation(frozen, library, held, arguments.seed, copies)
     new = Simulation(changed_netlist, library, held, arguments.seed)
 
     # compare every sink of the changed netlist with the layout's
@@ -714,6 +733,19 @@ def main():
         if old.value(old_sinks[key][1]) != new.value(net):
             differing.append(key)
     extra = [key for key in old_sinks if key not in new_sinks and not skipped(key)]
+
+    # A copy of a clock gate stands for its gate when each of its inputs
+    # takes the value of the gate's own input in the layout. Its output
+    # then takes the gate's value, so the registers behind it compare as
+    # behind the gate.
+    copy_sinks = [key for key in extra if key[0] in copies]
+    for key in copy_sinks:
+        original = (copies[key[0]],) + key[1:]
+        if original not in old_sinks or old.value(old_sinks[key][1]) != old.value(old_sinks[original][1]):
+            fail(f"clock gate copy {key[0]} differs from {copies[key[0]]} at {key[1]}")
+    extra = [key for key in extra if key[0] not in copies]
+    if copies:
+        note(f"{len(copies)} copies of clock gates read as their gates, {len(copy_sinks)} of their inputs equal the gates'")
     note(f"{len(new_sinks)} sinks compared, {len(differing)} differ, {len(missing)} only in the changed netlist, "
          f"{len(extra)} only in the layout")
     for key in missing[:20] + extra[:20]:
@@ -741,14 +773,43 @@ def main():
         counters[kind] = counters.get(kind, 0) + 1
         return f"{arguments.prefix}{kind}_{counters[kind]}"
 
-    def layout_net(signature, preferred):
+    # A net of the layout that agrees on these patterns may still differ in
+    # rare cases, and a search among many nets finds such ones, so every
+    # match must agree once more over the patterns of further seeds.
+    checks = [(Simulation(frozen, library, held, arguments.seed + step, copies),
+               Simulation(changed_netlist, library, held, arguments.seed + step))
+              for step in range(1, arguments.check_seeds + 1)]
+    agreement = {}
+
+    def agrees(layout, net, complement):
+        key = (layout, net, complement)
+        if key not in agreement:
+            agreement[key] = True
+            for old_check, new_check in checks:
+                value = new_check.value(net)
+                if complement:
+                    value = ~value & MASK
+                if old_check.value(layout) != value:
+                    agreement[key] = False
+                    break
+        return agreement[key]
+
+    def layout_net(net, preferred, complement=False):
+        signature = new.value(net)
+        if complement:
+            signature = ~signature & MASK
         candidates = by_signature.get(signature)
         if not candidates:
             return None
-        for candidate in candidates:
-            if candidate in preferred:
+        ordered = [candidate for candidate in candidates if candidate in preferred]
+        ordered += [candidate for candidate in candidates if candidate not in preferred]
+        for candidate in ordered:
+            if agrees(candidate, net, complement):
                 return candidate
-        return candidates[0]
+        rejected.add(net)
+        return None
+
+    rejected = set()
 
     cost_memo = {}
 
@@ -756,12 +817,11 @@ def main():
         if net in cost_memo:
             return cost_memo[net]
         cost_memo[net] = float("inf")
-        signature = new.value(net)
-        if layout_net(signature, ()) is not None:
+        if layout_net(net, ()) is not None:
             result = 0
         else:
             result = float("inf")
-            if layout_net(~signature & MASK, ()) is not None:
+            if layout_net(net, (), complement=True) is not None:
                 result = 1
             inputs = new.inputs_of(net)
             source = new.driver.get(net)
@@ -777,8 +837,7 @@ def main():
     def realize(net, preferred):
         if net in realized:
             return realized[net]
-        signature = new.value(net)
-        match = layout_net(signature, preferred)
+        match = layout_net(net, preferred)
         if match is not None:
             realized[net] = ("layout", match)
             return realized[net]
@@ -788,7 +847,7 @@ def main():
             return realized[net]
         inputs = new.inputs_of(net)
         copy_cost = 1 + sum(cost(bit) for bit in inputs) if inputs else float("inf")
-        complement = layout_net(~signature & MASK, preferred)
+        complement = layout_net(net, preferred, complement=True)
         if complement is not None and copy_cost > 1:
             output = fresh("net")
             new_nets[output] = net
@@ -844,6 +903,12 @@ def main():
         reconnections.append((old_instance, pin, index, old_net, net))
         note(f"sink {old_instance}/{pin} differs: {old_net} in the layout, {new_net} in the changed netlist")
 
+    # The bad input leaves the last move out before the sweep, so that the
+    # old cone of its sink stays and only the simulation can refuse it.
+    if arguments.drop_last_move:
+        note(f"leaving out the move of {reconnections[-1][0]}/{reconnections[-1][1]}")
+        reconnections = reconnections[:-1]
+
     # sweep the layout's gates left without a load
     load_count = {net: len(loads) for net, loads in old.loads.items()}
     for _, _, connections, _ in new_cells:
@@ -878,18 +943,23 @@ def main():
                 pending.append(bits[0])
 
     # simulate the patched layout netlist against the changed one
-    if arguments.drop_last_move:
-        note(f"leaving out the move of {reconnections[-1][0]}/{reconnections[-1][1]}")
-        reconnections = reconnections[:-1]
-    patched = Simulation(patched_netlist(frozen, new_cells, reconnections, removed), library, held, arguments.seed)
+    patched = Simulation(patched_netlist(frozen, new_cells, reconnections, removed), library, held, arguments.seed, copies)
     patched_sinks = sinks(patched.netlist, library)
     mismatches = [key for key, (instance, net) in sorted(new_sinks.items())
                   if not skipped(key) and (key not in patched_sinks or patched.value(patched_sinks[key][1]) != new.value(net))]
+    for step, (_, new_check) in enumerate(checks, start=1):
+        if mismatches:
+            break
+        patched_check = Simulation(patched.netlist, library, held, arguments.seed + step, copies)
+        mismatches = [key for key, (instance, net) in sorted(new_sinks.items())
+                      if not skipped(key) and patched_check.value(patched_sinks[key][1]) != new_check.value(net)]
     for key in mismatches[:20]:
         note(f"patched sink {key[0]}/{key[1]}[{key[2]}] differs from the changed netlist")
     if mismatches:
         fail(f"the patched layout netlist differs from the changed netlist at {len(mismatches)} sinks")
-    note(f"the patched layout netlist equals the changed netlist at all {len(new_sinks)} sinks in simulation")
+    note(f"{len(rejected)} nets of the changed netlist had a layout net of equal signature that further seeds refused")
+    note(f"the patched layout netlist equals the changed netlist at all {len(new_sinks)} sinks in simulation, "
+         f"over {WIDTH * (1 + len(checks))} patterns of {1 + len(checks)} seeds")
 
     # nets whose pins change, and so are routed again
     rerouted = set()
