@@ -22,6 +22,11 @@ ROUTE_SCRIPTS := $(FLOW_CONFIG) flow/parasitics.tcl flow/global_route.tcl flow/m
 ECO_SCRIPTS := $(FLOW_CONFIG) flow/eco.tcl flow/modes.tcl $(MODE_SDCS)
 FINAL_SCRIPTS := $(FLOW_CONFIG) flow/parasitics.tcl flow/final_report.tcl
 SIGNOFF_CONFIG ?= signoff/roe_analyzer.toml
+# the shipped layout and the flow that placed it: the flow's own unless a
+# functional ECO release names others (flow/releases.mk)
+SHIPPED_LAYOUT ?= $(FLOW_DIR)
+SHIPPED_TARGET ?= final
+SHIPPED_FLOW ?= $(FLOW_DIR)
 
 .PHONY: synth floorplan place cts grt route eco final flow-timing flow-picture signoff-run signoff-timing
 synth: $(FLOW_DIR)/synth.odb
@@ -77,11 +82,11 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 .NOTPARALLEL: signoff
 signoff: signoff-run own-checks
 
-signoff-run: final
+signoff-run: $(SHIPPED_TARGET)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out build/signoff/roe_analyzer
 
 # timing, limits and trees of the final layout, between layouts
-signoff-timing: final
+signoff-timing: $(SHIPPED_TARGET)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff/timing
 
 # hand-off views
@@ -90,7 +95,7 @@ signoff-timing: final
 VIEWS_DIR := build/views
 VIEWS_TIMING := build/views_timing
 VIEWS_LOGS := $(VIEWS_TIMING)/logs
-VIEWS_LAYOUT := $(FLOW_DIR)
+VIEWS_LAYOUT := $(SHIPPED_LAYOUT)
 VIEWS_SIGNOFF := build/signoff/roe_analyzer
 SIGNOFF_PARASITICS := $(VIEWS_SIGNOFF)/parasitics
 VIEWS_MODES := func shift

@@ -44,6 +44,7 @@ proc report_scenes {label} {
 }
 report_scenes before
 set misses_before $limit_misses
+set setup_before [worst_slack -max]
 
 # record each cell's place and master
 set before {}
@@ -260,6 +261,65 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The new cells are the synthesized gates, which no repair has sized. Repair
+# setup through them on placement estimates, to the flow's setup margin or
+# to the worst setup slack of the start where that is larger, so that the
+# patch does not make the block's worst path, with
+# every cell of the start and every net that reaches one held, so that only
+# the new cells are resized or swapped in Vt and only nets among them are
+# buffered. The cells that the repair adds join the new ones, and all of
+# them are legalized again with every other cell locked.
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
+    lappend held_nets [$net getName]
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![dict exists $added_names [[$iterm getInst] getName]]} {
+      lappend held_nets [$net getName]
+      break
+    }
+  }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [dict keys $added_names]]
+set_dont_touch [get_nets $held_nets]
+estimate_parasitics -placement
+report_scenes estimate
+set_dont_use $::env(DONT_USE_CELLS)
+set setup_aim [expr {max($::env(SETUP_SLACK_MARGIN), $setup_before)}]
+puts [format "eco: repair aims at %.2f ps of setup slack" $setup_aim]
+repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+report_scenes repaired
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets $held_nets]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![dict exists $added_names [$inst getName]]} {
+    lappend added $inst
+    dict set added_names [$inst getName] 1
+    puts "eco: repair added [$inst getName] ([[$inst getMaster] getName])"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $added {
   lassign [$inst getLocation] x y
   puts [format "eco: %s %s placed at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -302,9 +362,9 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "eco: $resized cells resized, $moved cells of the start moved"
-if {$moved > 0} {
-  error "eco: $moved cells of the start moved"
+puts "eco: $resized cells of the start resized, $moved moved"
+if {$moved > 0 || $resized > 0} {
+  error "eco: $resized cells of the start resized and $moved moved"
 }
 
 # Time the new and reconnected cells on the extracted wires. A path through
@@ -334,6 +394,6 @@ foreach scene $scenes {
     }
   }
 }
-puts "eco: paths through the patched cells meet the margins, so no repair is run"
+puts "eco: paths through the patched cells meet the margins, so the hold ECO is not run"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,13 +1,34 @@
 # roe_analyzer releases
 
-# The current release is built by the flow from rtl/ and tb/. A later release
-# that is a functional ECO on its layout gets a block here, with its patches
-# in eco/RELEASE/, and ECO_RELEASE picks it for the ECO rules. None is defined
-# yet, so those rules are left out.
-ECO_RELEASE ?=
+# Release 2.3 is a functional ECO on the routed release 2.2 database: rtl/
+# holds its RTL, and its layout is the 2.2 layout with the window repair
+# patched in (flow/eco.mk). The 2.2 database is rebuilt by the make of its
+# own release commit, unpacked under build/, whose RTL differs from rtl/
+# only by the window repair and whose flow is the flow of this tree. With
+# ECO_RELEASE empty the ECO rules are left out, and the own checks and the
+# views read the flow's own layout of rtl/; the sign-off configuration names
+# the ECO layout either way.
+ECO_RELEASE ?= 2.3
 
-ifneq ($(ECO_RELEASE),)
-$(error ECO_RELEASE $(ECO_RELEASE) is not a release of this design, and no ECO release is defined yet)
+ifeq ($(ECO_RELEASE),2.3)
+ECO_DIR := build/eco_2_3
+ECO_STEM := eco_2_3
+ECO_VARIANT := eco_2_3
+ECO_PREFIX := eco23_
+ECO_BASE_RELEASE := 2.2
+ECO_BASE_COMMIT := 7aeb457
+ECO_BASE_TREE := build/release_2_2
+ECO_BASE_DIR := $(ECO_BASE_TREE)/build/flow
+# the thread count of the release 2.2 run, at which its layout repeats
+ECO_BASE_THREADS := 8
+# The ECO layout is the shipped one: the sign-off, the views and the own
+# checks read it, and the scan chains and the database before hold repair
+# are those of the release 2.2 flow.
+SHIPPED_LAYOUT := $(ECO_DIR)
+SHIPPED_TARGET := eco-layout
+SHIPPED_FLOW := $(ECO_BASE_DIR)
+else ifneq ($(ECO_RELEASE),)
+$(error ECO_RELEASE $(ECO_RELEASE) is not an ECO release of this design, use 2.3 or leave it empty)
 endif
 
 # The release 1.2 RTL that releases 2.0 and 2.1 equal. The repaired RTL of

@@ -5,9 +5,9 @@ OWN_DIR := build/own
 OWN_THREADS ?= 4
 
 # final layout, netlist and the database before hold repair
-OWN_LAYOUT ?= $(FLOW_DIR)/final.def
-OWN_NETLIST ?= $(FLOW_DIR)/final.v
-OWN_PRE_REPAIR ?= $(FLOW_DIR)/place.def
+OWN_LAYOUT ?= $(SHIPPED_LAYOUT)/final.def
+OWN_NETLIST ?= $(SHIPPED_LAYOUT)/final.v
+OWN_PRE_REPAIR ?= $(SHIPPED_FLOW)/place.def
 
 # kit views
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -61,8 +61,8 @@ own-power:
 
 # scan chains of the layout in the order of their description, which the
 # tree stage rewrites when it orders the chains by clock leaf
-OWN_CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
-OWN_CHAINS_CHECK = python3 scripts/check_floorplan.py --netlist $(FLOW_DIR)/synth.v --config flow/config.mk \
+OWN_CHAIN_FILE ?= $(SHIPPED_FLOW)/scan_chains.txt
+OWN_CHAINS_CHECK = python3 scripts/check_floorplan.py --netlist $(SHIPPED_FLOW)/synth.v --config flow/config.mk \
   --platform $(OWN_PLATFORM)
 
 own-chains:
