@@ -2,8 +2,8 @@
 
 CENSUS_DIR := build/census
 CENSUS_THREADS ?= 4
-CENSUS_FLOW ?= $(FLOW_DIR)
-CENSUS_LAYOUT ?= $(CENSUS_FLOW)/final.odb
+CENSUS_FLOW ?= $(SHIPPED_FLOW)
+CENSUS_LAYOUT ?= $(SHIPPED_LAYOUT)/final.odb
 CENSUS_CHAINS ?= $(CENSUS_FLOW)/scan_chains.txt
 CENSUS_SPEF ?= $(OWN_SIGNOFF_DIR)/parasitics/FF.spef
 CENSUS_HOLD_CELLS ?= $(OWN_DIR)/hold_cells.csv

@@ -57,7 +57,7 @@ own-reset-sim: $(OWN_DIR)/asap7_cells.v
 	cat $(OWN_DIR)/reset_sim.result; grep -q "PASS" $(OWN_DIR)/reset_sim.result
 
 # The placed layout has no clock tree, so the clock check must fail on it.
-OWN_BAD_CLOCK_LAYOUT ?= $(FLOW_DIR)/place.odb
+OWN_BAD_CLOCK_LAYOUT ?= $(SHIPPED_FLOW)/place.odb
 define own_bad_clocks
 echo "bad input: the placed layout, before the clock tree"; \
 if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_LAYOUT=$(OWN_BAD_CLOCK_LAYOUT) CLOCK_LEFS="$(OWN_LEFS)" \
@@ -70,7 +70,7 @@ endef
 
 # Macro gates moved onto leaf nets, as balanced sinks, must fail the macro
 # lead in functional mode at the fast corner.
-OWN_SINK_DATABASE ?= $(FLOW_DIR)/final.odb
+OWN_SINK_DATABASE ?= $(SHIPPED_LAYOUT)/final.odb
 define own_bad_macro_lead
 echo "bad input: every macro gate moved onto a leaf net of its tree"; \
 SINK_LAYOUT=$(OWN_SINK_DATABASE) SINK_LIBS="$(OWN_LIBS_fast)" SINK_SDC=constraints/roe_analyzer_func.sdc \

@@ -4,8 +4,8 @@ POPPY ?= poppy
 SCAN_LAYPNR ?= laypnr
 SCAN_THREADS ?= 4
 SCAN_DIR := build/scan
-SCAN_LAYOUT ?= build/flow/final.odb
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_LAYOUT ?= $(SHIPPED_LAYOUT)/final.odb
+SCAN_CHAINS ?= $(SHIPPED_FLOW)/scan_chains.txt
 SCAN_MACRO_MODELS := $(wildcard models/macros/*.sv)
 
 .PHONY: scan-sim scan-sim-bad-input
