@@ -82,7 +82,8 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 .NOTPARALLEL: signoff
 signoff: signoff-run own-checks
 
-signoff-run: $(SHIPPED_TARGET)
+# The sign-off reads the synthesis of rtl/ as files.synth.
+signoff-run: $(SHIPPED_TARGET) $(FLOW_DIR)/synth.v
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out build/signoff/roe_analyzer
 
 # timing, limits and trees of the final layout, between layouts
