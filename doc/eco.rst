@@ -1,20 +1,14 @@
 Pegmatite-RoE functional ECOs
 =============================
 
-Releases 1.1 and 1.2 were functional ECOs. Each one was the routed layout of
-the release before it with a scripted change, so release 1.2 is the 1.0
-layout with the ECOs of 1.1 and 1.2 applied in turn. Release 2.0 is laid out
-anew, and its ``rtl/`` and ``tb/`` hold both changes, so the patches, the ECO
-configurations and the targets below are those of the release 1.2 commit
-``f572c90``, which ``make release-1.2`` unpacks under ``build/release_1_2`` and
-signs off there. This page describes them as they were. The ECO stage and
-the patch finder stay in this tree for a later ECO on the 2.0 layout, and
-their make rules are read only when ``ECO_RELEASE`` names such a release.
-
-When they were built, the 1.0 design stayed as it was, so ``make final``
-built the 1.0 database, and the RTL and test changes of a release were
-patches in ``eco/1.1/`` and ``eco/1.2/``, applied in that order to copies of
-``rtl/`` and ``tb/``.
+Releases 1.1, 1.2 and 2.3 are functional ECOs: each is the routed layout of
+the release before it with a scripted change. Release 1.2 is the 1.0 layout
+with the ECOs of 1.1 and 1.2 applied in turn, and release 2.3 is the
+release 2.2 layout with the window repair of finding F8. This tree builds
+release 2.3. The patches, the ECO configurations and the targets of
+releases 1.1 and 1.2 are those of the release 1.2 commit ``f572c90``, which
+``make release-1.2`` unpacks under ``build/release_1_2`` and signs off
+there, and the sections on them describe them as they were.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +18,13 @@ patches in ``eco/1.1/`` and ``eco/1.2/``, applied in that order to copies of
      - layout change
      - sign-off configuration
      - run
+   * - 2.3
+     - stage 1 of the reorder window compares the time of an ACCEPT in
+       stage 2 where that ACCEPT takes the head (finding F8)
+     - 48 cells added, 2 removed, 2 register inputs moved, 155 nets
+       routed again
+     - ``signoff/roe_analyzer.toml``
+     - 31
    * - 1.1
      - the read side of the egress FIFO leaves reset open (finding T1)
      - 2 cells added, 1 removed, 13 nets routed again
@@ -36,6 +37,172 @@ patches in ``eco/1.1/`` and ``eco/1.2/``, applied in that order to copies of
        again
      - ``signoff/roe_analyzer_eco_1_2.toml``
      - 16
+
+Release 2.3
+-----------
+
+The window repair changes the data inputs of two registers of the reorder
+manager, ``s2_stay`` and ``s2_time_late``: where an ACCEPT in stage 2 takes
+the head that stage 2 leaves, they take the ACCEPT's time compared with the
+period bounds in place of the table's. A first layout of the repair, laid
+out anew from synthesis with the flow of release 2.2 (commit ``722bb72``,
+run 30), placed the clock tree and the registers differently, and the routed
+hold and lead ECO then clocked fewer close registers of the SRAM pins later.
+The release 2.2 layout is nearer the clock targets that both miss, so release
+2.3 carries the repair on that layout and keeps its tree, its registers and
+its hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - release 2.3
+   * - RTL
+     - stage 1 compares the table's time of the head
+     - the ACCEPT's time where it takes the head (``rtl/`` of this tree)
+   * - testbench
+     - the runs of release 2.2
+     - the same runs, the timing run with the two cases of finding F8
+   * - layout
+     - the release 2.2 database (commit ``7aeb457``, run 29)
+     - 48 cells added, the two gates that drove the changed inputs removed,
+       155 nets routed again
+   * - sign-off
+     - ``signoff/roe_analyzer.toml`` at ``7aeb457``
+     - ``signoff/roe_analyzer.toml``, with a ``[frozen]`` table against the
+       release 2.2 layout
+
+Building release 2.3
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/releases.mk`` names the ECO (``ECO_RELEASE`` = 2.3, the default) and
+the shipped layout, which ``make signoff``, the views and the own checks
+read. Each target reruns only when the content of its inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco-base``
+     - the release 2.2 layout, built by the ``make final`` of commit
+       ``7aeb457``, unpacked under ``build/release_2_2``, at 8 threads, the
+       thread count of its release run. Its RTL differs from ``rtl/`` only
+       by the window repair, and its flow is the flow of this tree
+   * - ``make eco-source``
+     - ``build/eco_2_3/source.v``: ``rtl/`` with
+       ``eco/2.3/head_time_source.patch``, through the flow's synthesis
+       script
+   * - ``make eco-patch``
+     - ``build/eco_2_3/patch.tcl`` and ``patch.txt``: the changes to the
+       release 2.2 layout, with the patch's own estimate of its size
+   * - ``make eco-patch-bad-input``
+     - the release 2.2 layout against its own synthesized netlist, the patch
+       with its last pin move left out, and a layout whose first copy of a
+       clock gate has its enable on ``scan_en``: each must be refused for
+       its own reason
+   * - ``make eco-layout``
+     - ``build/eco_2_3/final.odb``, ``final.def``, ``final.v`` and
+       ``final.gds``
+   * - ``make signoff``
+     - the whole sign-off of the ECO layout, then the own checks on it
+
+The patch source writes the repaired choice of the two flags as the
+release 2.2 flags with the forwarded time chosen after them, and keeps
+those nets, so it is the same function as ``rtl/``. From the synthesis of
+``rtl/`` itself the patch finder found no net of the layout for most of the
+head time table's read in the new cones, and copied 213 cells and removed
+186. From the patch source it copies the choice, the two comparisons of the
+ACCEPT's time and the forwarding condition, 48 cells, and the old flags
+stay as they were. The sign-off's ``files.synth`` is the synthesis of
+``rtl/``, not the patch source: its ``equiv`` check proves the ECO layout's
+netlist against that synthesis, and ``make eqcheck`` proves the synthesis
+against ``rtl/``. A proof of the ECO layout's netlist against ``rtl/``
+with the equivalence checker, as for releases 1.1 and 1.2, ended
+inconclusive after 18 minutes in run 31: the 202 copies of clock gates that the
+tree stage adds found no partner in the reference. It is not a target.
+
+Finding the patch of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_patch.py`` works as for release 1.1 (below), with two
+additions:
+
+* The clock tree stage gives a register gate with many registers copies
+  named ``GATE_copyN``, which only the layout has. The finder reads each
+  copy as its gate once every input of the copy equals the gate's input in
+  the layout, so the registers behind a copy compare as behind the gate.
+  The release 2.2 layout has 202 such copies.
+* A net of the layout that agrees with a net of the changed netlist over
+  the 4,096 patterns may still differ in rare cases, and the search among
+  many nets finds such ones: a first patch of release 2.3, copied from the
+  synthesis of ``rtl/``, passed the finder's simulation and failed the
+  sign-off's equivalence at the two changed registers. Every match now has
+  to agree over the patterns of seven further seeds as well, and the
+  patched netlist is compared at every register, macro and output over all
+  eight seeds, 32,768 patterns.
+
+For release 2.3 it finds the two changed register inputs, copies 48 cells
+from the patch source and removes the AO21 and the OAI22 that drove them in
+release 2.2.
+
+The release 2.3 stage
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/functional_eco.tcl`` runs as for release 1.1 (below), with a repair
+of the new cells before routing. The copied cells are synthesized gates
+that no repair has sized: unrepaired, the paths through them read 67 to
+124 ps of setup slack at SS on the router's extraction of trial layouts,
+where the start's worst is 144.6 ps. The stage times the design on
+placement estimates with every cell of the start and every net that
+reaches one held, and repairs setup to the flow's 100 ps margin or to the
+start's worst setup slack where that is larger. Only the new cells can
+change, by size or threshold voltage. The stage stops with an error where
+a cell of the start was resized or moved.
+
+In run 31 the stage cleared 470 fill cells, placed the 48 cells, repaired
+setup on estimates from 111.4 to 132.2 ps by the size and threshold voltage
+of new cells, and routed 133 nets again with 0 router violations. No cell
+of the start moved or changed size, and the slew, capacitance and fanout
+misses stayed at 0. Its own timing on the extracted wires, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - through the patched cells, setup / hold
+   * - ``func`` slow
+     - +144.62
+     - +138.12
+     - +32.13
+     - +32.13
+     - +138.1 / +61.7
+   * - ``func`` fast
+     - +392.91
+     - +392.91
+     - +11.06
+     - +11.06
+     - +491.2 / +25.0
+   * - ``shift`` slow
+     - +5,935.79
+     - +5,932.49
+     - +32.13
+     - +32.13
+     - +8,868.1 / +61.7
+   * - ``shift`` fast
+     - +6,322.85
+     - +6,321.14
+     - +11.06
+     - +11.06
+     - +9,221.2 / +25.0
+
+The sign-off of the ECO layout reads +150.2 ps of setup at SS, the figure
+of release 2.2, so on its extraction the new paths are not the worst.
 
 Release 1.1
 -----------
@@ -150,8 +317,8 @@ register during a core reset gets ERROR, as for every core register.
      - ``signoff/roe_analyzer_eco_1_2.toml``, with a ``[frozen]`` table
        against the 1.1 layout
 
-Building an ECO
----------------
+Building the ECOs of releases 1.1 and 1.2
+-----------------------------------------
 
 The targets below are described as they stand in the release 1.2 commit
 (``f572c90``), where ``make signoff`` builds and signs off every release up
@@ -204,6 +371,10 @@ release's own layout.
 Finding the patch
 -----------------
 
+This section describes the finder as release 1.2 used it. Release 2.3's
+additions are above.
+
+
 No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it by
 comparing the netlist of the layout before with the resynthesized one.
 Synthesis keeps every register's name, so each register, macro and output
@@ -253,6 +424,10 @@ cloned. Copying the cones instead would have added 118 cells and removed 113.
 The layout stage
 ----------------
 
+This section describes the stage as releases 1.1 and 1.2 used it. Release
+2.3's repair is above.
+
+
 ``flow/functional_eco.tcl`` runs on a copy of the routed database of the
 release before:
 
@@ -287,7 +462,10 @@ modes, macros, crossings and exceptions as the 1.0 configuration, through
 layout with the layout of the release before, and keeps the ports, the pin
 shapes and their order, the outline, the place of every cell and the clock
 tree. In release 1.1 the AO32 that the patch removes is the one exception.
-Release 1.2 removes and moves no cell, so it needs none.
+Release 1.2 removes and moves no cell, so it needs none. In release 2.3 the
+AO21 and the OAI22 that the patch removes are the exceptions, and the
+configuration is ``signoff/roe_analyzer.toml`` itself, with its start the
+release 2.2 layout under ``build/release_2_2``.
 
 The goals on the size of the change come from the patch's estimate, written
 before the sign-off run: the cells added, removed and resized, and the nets
@@ -296,4 +474,5 @@ since the router can move neighbouring wires to clear spacing. For release
 1.1 that is at most 2 cells added, 1 removed, none resized and 16 nets, and
 for release 1.2 at most 2 added, none removed or resized and 27 nets. The 1.2
 estimate counts every net that a moved input may take, 23 in all, since the
-stage picks the nearest of them.
+stage picks the nearest of them. For release 2.3 it is at most 48 cells
+added, 2 removed, none resized and 235 nets.

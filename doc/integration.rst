@@ -10,16 +10,19 @@ constraints of each mode and corner.
 
 The views are those of release 2.3, the release 2.1 function with eight
 faults of the window, playout, the egress seek and the ingress counts
-repaired, laid out anew from synthesis. Release 2.3 is not signed off: its
-own clock check misses the 80 ps skew over every sink by 2.7 ps and the
-planned lead of ten SRAM clock pins (*Pegmatite-RoE releases*, section
-*Open items*). Its ports, pin order, outline and power grid are those of
-release 1.2, so a floorplan made for an earlier release takes 2.3
-unchanged. The cells, the clock trees, the scan order and the timing views
-are new, so the top is timed again with the 2.3 views, and its scan patterns
-follow the new chain order. Each copy draws 50.7 mW at the workload against
-121.1 mW in release 1.2, which lowers the supply current and the drop that
-the chip's grid sees.
+repaired: the release 2.2 layout with the last repair as a functional ECO.
+Release 2.3 is not signed off: its own clock check misses the 80 ps skew
+over every sink by 1.1 ps and the planned lead of three SRAM clock pins
+(*Pegmatite-RoE releases*, section *Open items*). Its ports, pin order,
+outline and power grid are those of release 1.2, so a floorplan made for an
+earlier release takes 2.3 unchanged. Its clock trees, scan order and
+registers are those of release 2.2, and 48 cells in the reorder manager are
+new, so a top timed with the 2.2 views is timed again with the 2.3 views,
+and its scan patterns follow the 2.2 chain order. The first layout of
+release 2.3 (run 30), laid out anew, is superseded, with its views and
+chain order. Each copy draws 50.3 mW at the workload against 121.1 mW in
+release 1.2, which lowers the supply current and the drop that the chip's
+grid sees.
 
 .. include:: integration_figures.rst
    :start-after: .. part: source

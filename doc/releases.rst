@@ -4,8 +4,9 @@ Pegmatite-RoE releases
 ``roe_analyzer`` has had seven releases. Release 1.0 is the first released
 layout, releases 1.1 and 1.2 are functional ECOs on that layout, releases
 2.0 and 2.1 lay out the release 1.2 function anew with clock gates, release
-2.2 lays out the function with seven faults repaired, and release 2.3 with
-one more. Each release is rebuilt from its own commit, outside CI.
+2.2 lays out the function with seven faults repaired, and release 2.3 is a
+functional ECO on the release 2.2 layout that repairs one more. Each
+release is rebuilt from its own commit, outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +17,11 @@ one more. Each release is rebuilt from its own commit, outside CI.
      - sign-off state
      - rebuilt by
    * - 2.3
-     - ``722bb72``
-     - 30
+     - ``3eaec1c``
+     - 31
      - not signed off
-     - ``make signoff`` in a clean checkout of the commit
+     - ``make signoff`` in a clean clone of the commit, which rebuilds 2.2
+       from ``7aeb457`` on the way
    * - 2.2
      - ``7aeb457``
      - 29
@@ -60,45 +62,64 @@ at its ports (*Design review*, section *Findings at the ports of release
 period bounds while an ACCEPT of the same flow in stage 2 took that head,
 and read the time that the slot still held from an older packet. Stage 1
 now compares the ACCEPT's own time there. The specification, the pipeline
-model and the testbench follow. The block was laid out anew from synthesis
-with the flow of release 2.2.
+model and the testbench follow.
+
+Its layout is the release 2.2 layout with the repair as a functional ECO
+(*Pegmatite-RoE functional ECOs*, section *Release 2.3*): 48 cells added,
+the two gates that drove the changed register inputs removed, and no other
+cell moved or resized, so the clock tree, the registers and the hold cells
+are those of release 2.2. A first layout, laid out anew from synthesis with
+the flow of release 2.2 (commit ``722bb72``, run 30), placed the tree and
+the registers differently and stood further from the clock targets, and
+is superseded.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.2 (run 29)
-     - release 2.3 (run 30)
+     - first layout of 2.3 (run 30)
+     - release 2.3 (run 31)
    * - setup ``func`` at SS
      - +150.2 ps
      - +131.4 ps
+     - +150.2 ps
    * - hold at FF
      - +10.7 ps
      - +10.9 ps
+     - +10.7 ps
    * - skew over every sink at SS, worst domain
      - 81.1 ps
      - 82.7 ps
+     - 81.1 ps
    * - SRAM clock pins leading by less than 22 ps at FF
      - 3 of 34, least 16.9 ps
      - 10 of 34, least 12.2 ps
+     - 3 of 34, least 16.9 ps
    * - core tree insertion, ``shift`` at SS
      - 344.3 ps
      - 338.7 ps
+     - 344.3 ps
    * - hold buffers, share of the standard-cell area
      - 4.92%
      - 5.24%
+     - 4.92%
    * - power at the workload, one copy
      - 50.3 mW
      - 50.7 mW
-   * - synthesized cells
-     - 63,380
-     - 63,145
+     - 50.3 mW
+   * - placed cells
+     - 78,756
+     - 78,567
+     - 78,802
 
-Release 2.3 is **not signed off**. From a clean checkout of commit
-``722bb72``, ``make signoff`` ended ``SIGNOFF PASS``, but its own clock
-check failed on the skew over every sink and on ten SRAM clock pin leads,
-so it ended with an error (run 30). The sign-off record in
-``runs/signoff.csv`` holds this layout's figures.
+Release 2.3 is **not signed off**. From a clean clone of commit ``3eaec1c``
+with an empty build folder, ``make signoff`` rebuilt the release 2.2 layout
+to the DEF of run 29, applied the ECO and ended ``SIGNOFF PASS`` on the ECO
+layout, but its own clock check failed on the skew over every sink and on
+three SRAM clock pin leads, the figures of release 2.2, so it ended with an
+error (run 31). The release run on the same layout, with the two misses in
+``signoff/pending``, ended ``SIGNOFF PASS``.
 
 Release 2.2
 -----------
@@ -275,25 +296,22 @@ Open items
 These items of release 2.3 stay open.
 
 * The skew over every sink of a domain, the SRAM clock pins included, is
-  82.7 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
-  80 ps, with the registers alone at 42.5 ps (core) and 53.0 ps
-  (``scan_clk``) (run 30). An SRAM pin must
-  lead the registers that drive it by 22 ps at FF, and that lead is about
-  twice as long at SS, where the cells slow down and the wire of a tap
-  branch does not. Three rounds of changes to the tree and the routed ECO
-  brought the release 2.1 figure of 130.8 ps to 81.1 ps in release 2.2
-  (runs 27 and 29).
-* Ten SRAM clock pins lead their driving registers by less than the plan's
-  22 ps at FF (run 30): the egress FIFO write pins of banks 0 to 3 (13.2 to
-  21.6 ps), the ingress FIFO read pins of macros 0, 1, 5 and 7 (12.5 to
-  20.5 ps) and the power bin pins of banks 0 and 1 (12.2 and 18.2 ps).
-  Release 2.2 had three, all egress FIFO write pins. The egress write pins'
-  tap branch carries 75 to 130 um of wire below the level-3 tree buffer
-  (run 27). In this layout the routed ECO clocked only some of each pin's
-  close registers later under the insertion cap (14 of 74 for power bin
-  bank 0, one of 7 for the ingress read pins), and the cause was not traced
-  further. Hold is met at these pins by hold buffers (*Hold buffers by
-  cause*). An earlier tap for these gate groups was not tried.
+  81.1 ps at SS in ``func`` (core) and in ``shift`` (``scan_clk``), against
+  80 ps, with the registers alone at 45.1 ps (run 31, the release 2.2
+  tree). An SRAM pin must lead the registers that drive it by 22 ps at FF,
+  and that lead is about twice as long at SS, where the cells slow down and
+  the wire of a tap branch does not. Three rounds of changes to the tree
+  and the routed ECO brought the release 2.1 figure of 130.8 ps to 81.1 ps
+  (runs 27 and 29), the best figure, which release 2.3 keeps by carrying
+  its repair as a functional ECO. The first layout of release 2.3, laid
+  out anew, read 82.7 ps (run 30).
+* Three SRAM clock pins lead their driving registers by less than the
+  plan's 22 ps at FF (run 31): the egress FIFO write pins of banks 0, 2 and
+  3 (19.4, 16.9 and 19.1 ps). Their tap branch carries 75 to 130 um of wire
+  below the level-3 tree buffer (run 27), and the routed ECO clocked only
+  part of their close registers later under the insertion cap. Hold is met
+  at these pins by hold buffers (*Hold buffers by cause*). An earlier tap
+  for these pins was not tried.
 * A seek takes the newest marked word of its tag. If a period's first word
   were written after its seek while an older word with the same tag stood
   in the FIFO, the seek would take the older one. D is derived so that the
@@ -314,8 +332,8 @@ These items of release 2.3 stay open.
 * Realignment after two late heads unlocks the flow, and the next LOCK
   empties the valid slots that were queued, so their frames are lost.
 * The core tree misses the 300 ps insertion target of the clocking plan. It
-  reaches 338.7 ps in ``shift`` and 323.5 ps in ``func`` at SS (run 30),
-  11.3 ps inside the 350 ps limit. The tree has nine stages from the
+  reaches 344.3 ps in ``shift`` and 329.1 ps in ``func`` at SS (run 31),
+  5.7 ps inside the 350 ps limit. The tree has nine stages from the
   clock mux to its latest register, and the mux, the root buffer and the
   ``scan_clk`` port buffer take 67 ps before the trunk starts. Gates driving
   their own leaves, trees built on the root nets alone and another root
@@ -327,10 +345,7 @@ These items of release 2.3 stay open.
   or a cpri reset pass when only the count, or only its core copy, is
   cleared. *Pegmatite-RoE verification plan*, section *Core registers after
   a core reset*, describes these checks.
-* Hold buffers take 669.0 um2, 5.24% of the standard-cell area (run 30),
-  over the plan's 5% target and within the 10% limit. The SRAM input pins
-  take 338.4 um2 of it (*Hold buffers by cause*).
-* The cell count is about 63,100 after synthesis and 78,600 placed (run 30),
+* The cell count is about 63,100 after synthesis and 78,800 placed (run 31),
   against the plan's 50,000, within the locked ceiling of 100,000.
 * At 3 lanes a period's 64 words take exactly 171 core cycles, the stated
   bound, with no margin.

@@ -22,12 +22,14 @@ Continuous integration
 * the floorplan check, and that check once more on a damaged layout, where
   it must fail
 
-From a clean clone of commit ``d09503d`` with an empty home folder, ``make
-ci`` passed all 14 steps in 15.8 minutes (run 30). The commits after it, up
-to the release 2.3 commit ``722bb72``, change documents only. The equivalence with the
-release 1.2 RTL (``make eqcheck-1.2`` and its bad input) is no longer part of
-CI, because the repaired RTL differs from release
-1.2 by design. It holds at commit ``e6e2bad``, the release 2.1 commit.
+From a clean clone of commit ``3eaec1c`` with an empty home folder, ``make
+ci`` passed all 14 steps in 14.5 minutes (run 31). The commits after it
+change the pending rows and documents only. CI places ``rtl/`` with the flow
+of this tree; the shipped layout is the release 2.2 layout with the release
+2.3 ECO, which ``make signoff`` builds outside CI. The equivalence with the
+release 1.2 RTL (``make eqcheck-1.2`` and its bad input) is no longer part
+of CI, because the repaired RTL differs from release 1.2 by design. It
+holds at commit ``e6e2bad``, the release 2.1 commit.
 
 Make targets
 ------------
@@ -65,9 +67,15 @@ Make targets
        ``eco``, ``final``
      - runs the flow to that stage, saving a database after each; a stage
        reruns only when its inputs' content changed
+   * - ``make eco-base``, ``eco-source``, ``eco-patch``, ``eco-layout``
+     - the release 2.2 layout from its commit under ``build/release_2_2``,
+       the synthesis of the ECO patch source, the patch, and the ECO layout
+       under ``build/eco_2_3`` (*Pegmatite-RoE functional ECOs*)
+   * - ``make eco-patch-bad-input``
+     - shows the patch finder refuse three bad inputs (outside CI)
    * - ``make signoff``
-     - rebuilds every stage to GDS, signs off the layout and runs the
-       project's own checks on it
+     - builds the ECO layout as above, signs it off and runs the project's
+       own checks on it
    * - ``make own-checks``
      - skew, insertion, macro leads and gated groups, hold buffers by cause,
        SLVT share, the chain order of the layout against its description,

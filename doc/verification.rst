@@ -991,11 +991,12 @@ The mutant draw of the repaired RTL, with the bench of the repairs, catches
 28 of 30 over all modules and 19 of 20 in control logic, against the 26 and
 14 needed, in the sign-off of run 29, in ``make signoff-function`` on
 commit ``7aae238`` (372 s with 8 threads) and, with the release 2.3 RTL and
-bench, in the sign-off of run 30. Three mutants were proved equivalent and
-replaced. The sign-off's rule set aside mutant 104 (the late-head bit of
-flow 5 stuck at 0 in the unlock branch) and, in run 29, mutant 99 as well,
-which run 30 proved equivalent. The draw of run 30 holds the same mutants
-as that of run 29, with the same verdicts otherwise. Three survive, and a unit test catches each of them
+bench, in the sign-offs of runs 30 and 31. Three mutants were proved
+equivalent and replaced. The sign-off's rule set aside mutant 104 (the
+late-head bit of flow 5 stuck at 0 in the unlock branch) and, in run 29,
+mutant 99 as well, which runs 30 and 31 proved equivalent. The draws of
+runs 30 and 31 hold the same mutants as that of run 29, with the same
+verdicts otherwise. Three survive, and a unit test catches each of them
 (``make mutant-survivors``):
 
 .. list-table::

@@ -312,3 +312,15 @@ of the core.
      - 0
      - 0
      - 32,559 (57%)
+   * - `31 <31_release_eco.rst>`_
+     - release 2.3 as a functional ECO on the release 2.2 layout, from a
+       clean checkout: 48 cells added, 2 removed, SIGNOFF PASS; the own
+       clock check fails on the release 2.2 tree (81.1 ps over every sink,
+       three leads under 22 ps), so make signoff ends with an error
+     - +150.2 / +324.6 / +385.7
+     - +5,940
+     - +31.8 / +19.3 / +10.7
+     - +31.8 / +19.3 / +10.7
+     - 0
+     - 0
+     - 32,562 (57%)
