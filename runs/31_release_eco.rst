@@ -234,3 +234,14 @@ Not run for this release: ``make release-1.2``, ``make release-2.0`` and
 The RTL and the bench are those of run 30 (commit ``d6aaee0`` on), so
 ``make model``, ``make formal``, ``make bench`` and ``make latency-table``
 were not run again; run 30 gives their results.
+
+The sign-off record in ``runs/signoff.csv`` held the figures of run 30's
+layout. A third sign-off of this layout in the same clone, ``signoff run
+signoff/roe_analyzer.toml --record``, renewed it from this layout (setup
+0.150184 ns, power 50.33 mW, cell area 12,695.9 um2) in 32 minutes::
+
+   SIGNOFF PASS roe_analyzer: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A clean clone of commit ``d3614c5``, which holds every change of this run
+but the renewed record, ran ``make ci`` with an empty home folder: 14 of 14
+steps passed in 13.5 minutes.

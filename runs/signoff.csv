@@ -2,21 +2,21 @@ name,figure,value
 roe_analyzer,bench_egress_gap_cycles,0
 roe_analyzer,bench_egress_mbps,62914.7
 roe_analyzer,bench_latency_cpri_cycles,77
-roe_analyzer,cell_area_um2,12767.4
+roe_analyzer,cell_area_um2,12695.9
 roe_analyzer,core_area_um2,57556.9
 roe_analyzer,die_area_um2,59666.2
 roe_analyzer,die_aspect,1.29369
 roe_analyzer,excepted_endpoints,407
 roe_analyzer,exceptions,21
-roe_analyzer,hold_slack_ns,0.010919
+roe_analyzer,hold_slack_ns,0.010675
 roe_analyzer,max_delays_ns,12.172
 roe_analyzer,period_ns,1
-roe_analyzer,power_mw,50.6936
-roe_analyzer,registers_clock_power_mw,14.3154
-roe_analyzer,setup_slack_ns,0.131371
+roe_analyzer,power_mw,50.3273
+roe_analyzer,registers_clock_power_mw,14.1062
+roe_analyzer,setup_slack_ns,0.150184
 roe_analyzer,synth_cells,63145
 roe_analyzer,timed_endpoints,80503
-roe_analyzer,wire_length_um,690853
+roe_analyzer,wire_length_um,686521
 roe_analyzer_eco,bench_egress_gap_cycles,0
 roe_analyzer_eco,bench_egress_mbps,62914.7
 roe_analyzer_eco,bench_latency_cpri_cycles,77
