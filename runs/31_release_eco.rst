@@ -244,4 +244,7 @@ signoff/roe_analyzer.toml --record``, renewed it from this layout (setup
 
 A clean clone of commit ``d3614c5``, which holds every change of this run
 but the renewed record, ran ``make ci`` with an empty home folder: 14 of 14
-steps passed in 13.5 minutes.
+steps passed in 13.5 minutes. On ``8a0bdf5``, with the record, a first
+``make ci`` failed four steps when the machine's disk filled with build
+folders of earlier runs. Those folders were removed, and ``make ci`` in a
+new clean clone of ``8a0bdf5`` passed 14 of 14 steps in 11.4 minutes.
